@@ -1,0 +1,331 @@
+Spot engine interface
+=====================
+
+This document gives what is seen at the ports and registers of
+``spot_engine``. Function, number formats and internal timing are in the
+specification (Spot engine specification).
+
+Ports
+-----
+
+All signals are active high unless the name ends in ``_n``.
+
+Strip stream (west, strip_clk)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - description
+   * - ``strip_clk``
+     - in
+     - 1
+     - strip clock, 100 MHz, asynchronous to core_clk
+   * - ``rst_strip_n``
+     - in
+     - 1
+     - strip domain reset, asynchronous assertion
+   * - ``strip_valid``
+     - in
+     - 1
+     - a beat is offered
+   * - ``strip_ready``
+     - out
+     - 1
+     - the beat is taken at the edge where valid and ready are both high
+   * - ``strip_data``
+     - in
+     - 64
+     - bitmap bits 64 i to 64 i + 63 of beat i, bit 64 i + j on bit j
+   * - ``strip_beam``
+     - in
+     - 3
+     - the beam whose line the beat belongs to
+   * - ``strip_last``
+     - in
+     - 1
+     - last beat (the 128th) of a line
+
+``strip_ready`` is a register output and does not depend on the beat offered
+in the same cycle. It is high only when the strip domain is out of reset, the
+link is in service and every beam has a half that is not full (or the beat is
+being discarded by the line rule). A beat for a beam whose line count is not
+yet at its resume point is taken and discarded. Beats of different beams may
+interleave. ``strip_beam`` values at or above BEAMS are taken and discarded.
+
+Pixel bus (east, core_clk)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - description
+   * - ``pix_data``
+     - out
+     - 160
+     - lane b (bits 20 b + 19 to 20 b) carries beam b; pixel k of the group at
+       bits 20 b + 5 k + 4 to 20 b + 5 k as {bit, code[3:0]}
+   * - ``pix_valid``
+     - out
+     - 8
+     - lane b carries a group in this cycle
+   * - ``pix_sweep_start``
+     - out
+     - 1
+     - lane 0 carries group 0 of a sweep in this cycle
+
+All three are register outputs. A lane's data is 0 in cycles without its
+valid. Within a sweep lane b is valid on exactly 2,048 consecutive cycles, and
+lane b + 1 starts exactly 4 cycles after lane b.
+
+Register port (south, reg_clk)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - description
+   * - ``core_clk``
+     - in
+     - 1
+     - core clock, 130 MHz
+   * - ``reg_clk_out``
+     - out
+     - 1
+     - register clock (core_clk divided by two) for the AXI4-Lite master
+   * - ``rst_core_n``
+     - in
+     - 1
+     - core domain reset
+   * - ``rst_reg_n``
+     - in
+     - 1
+     - register domain reset, the AXI4-Lite ARESETn
+   * - ``s_axi_awvalid``, ``s_axi_awready``
+     - in, out
+     - 1, 1
+     - write address handshake
+   * - ``s_axi_awaddr``
+     - in
+     - 12
+     - write byte address
+   * - ``s_axi_wvalid``, ``s_axi_wready``
+     - in, out
+     - 1, 1
+     - write data handshake
+   * - ``s_axi_wdata``, ``s_axi_wstrb``
+     - in
+     - 32, 4
+     - write data and byte strobes
+   * - ``s_axi_bvalid``, ``s_axi_bready``
+     - out, in
+     - 1, 1
+     - write response handshake
+   * - ``s_axi_bresp``
+     - out
+     - 2
+     - always OKAY (0)
+   * - ``s_axi_arvalid``, ``s_axi_arready``
+     - in, out
+     - 1, 1
+     - read address handshake
+   * - ``s_axi_araddr``
+     - in
+     - 12
+     - read byte address
+   * - ``s_axi_rvalid``, ``s_axi_rready``
+     - out, in
+     - 1, 1
+     - read data handshake
+   * - ``s_axi_rdata``, ``s_axi_rresp``
+     - out
+     - 32, 2
+     - read data, response always OKAY (0)
+
+Test (north)
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - description
+   * - ``test_mode``
+     - in
+     - 1
+     - scan test: clock gates open, strip and register clock roots on core_clk
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable
+   * - ``scan_in``
+     - in
+     - SCAN_CHAINS
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - SCAN_CHAINS
+     - chain outputs, tied low in the RTL and joined to the chains by the flow
+
+test_mode and scan_en must be 0 in function and BIST.
+
+AXI4-Lite behaviour
+-------------------
+
+The slave holds one write and one read at a time. AWREADY and WREADY are
+raised independently, so address and data may come in either order, and the
+write is carried out once both are taken. BVALID rises after the write has
+taken effect (for a mesh write, after the SRAM write). RVALID rises with the
+read data. A new address is accepted only after the previous response of the
+same kind has been taken.
+
+When a write and a read are both ready to be carried out in the same reg_clk
+cycle, the write goes first, so a read of MESH_DATA issued together with a
+write of MESH_DATA returns the node after the written one.
+
+Addresses are word addresses (bits 1 and 0 are ignored). An address that
+names no register reads 0 and ignores writes, with an OKAY response.
+
+While the register domain or the core domain is in reset, or a core reset is
+being entered, AWREADY, WREADY and ARREADY are low. An access accepted before
+a core reset request is completed before the core enters reset, and its
+response is given. Register contents are kept through a core reset and read
+back unchanged after it.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - CTRL
+     - RW
+     - 0
+     - bit 0 RUN; bit 1 BIST_GO (write 1 to start, reads 0)
+   * - 0x004
+     - STATUS
+     - RO / W1C
+     - 0
+     - bit 0 SWEEP_ACTIVE; bit 1 LINK_READY; bit 2 BIST_BUSY; bit 3
+       BIST_DONE; bit 4 BIST_PASS; bit 8 STRIP_ERROR (write 1 to clear)
+   * - 0x008
+     - SWEEP_COUNT
+     - RO
+     - 0
+     - bits 15 to 0: sweeps completed since RUN rose
+   * - 0x00C
+     - LINE_START
+     - RW
+     - 0
+     - bits 14 to 0: line of beam 0 in the first sweep after RUN rises
+   * - 0x010
+     - MESH_INDEX
+     - RW
+     - 0
+     - bits 11 to 0: node index r * 33 + c, 0 to 4,091
+   * - 0x014
+     - MESH_DATA
+     - RW
+     - 
+     - bits 15 to 0: node at MESH_INDEX; each access advances MESH_INDEX
+   * - 0x020
+     - BIST_FAIL
+     - RO
+     - 0
+     - bit i: SRAM i failed in the last BIST run
+   * - 0x024
+     - BIST_CYCLES
+     - RO
+     - 0
+     - core cycles of the last BIST run
+   * - 0x030
+     - ID
+     - RO
+     - 0x53504F54
+     - block identifier
+
+Register details
+~~~~~~~~~~~~~~~~
+
+CTRL
+  RUN starts printing. On its rising edge SWEEP_COUNT is cleared, the sweep
+  index n restarts at 0 and beam 0's first sweep uses zero residues. On its
+  falling edge the running sweep completes and no further sweep starts.
+  BIST_GO is taken only with RUN 0 (in the register as written or in the same
+  write), with no sweep running and no BIST run busy; otherwise it is ignored.
+  Byte strobes apply to CTRL, LINE_START and MESH_INDEX.
+
+STATUS
+  SWEEP_ACTIVE is 1 from a sweep's start until its last lane has sent its last
+  group. LINK_READY is 1 while the buffer link is in service. BIST_BUSY is 1
+  from BIST_GO until the run ends, BIST_DONE is set at its end and cleared by
+  the next BIST_GO, BIST_PASS is 1 when the last run found no fault.
+  STRIP_ERROR is set by a short or long strip line and cleared by writing 1
+  to bit 8.
+
+LINE_START
+  Sampled at each rising edge of RUN and each release of the core reset.
+
+MESH_INDEX and MESH_DATA
+  A write of MESH_DATA with both low strobes set stores bits 15 to 0 at node
+  MESH_INDEX and then advances MESH_INDEX; with either low strobe clear it
+  does nothing. A read of MESH_DATA returns the node at MESH_INDEX in bits 15
+  to 0 (bits 31 to 16 read 0) and advances MESH_INDEX. MESH_INDEX advances
+  from 4,091 to 0. Mesh access is allowed during sweeps; see the specification
+  (Memory access rules) for what a beam sees. BIST overwrites the mesh.
+
+BIST_FAIL
+  SRAMs are numbered 2 b for beam b's even strip SRAM, 2 b + 1 for its odd
+  one, 16 to 19 for residue SRAMs 0 to 3 and 20 to 23 for mesh SRAMs 0 to 3.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - mesh write and beam read of the same node
+     - the beam gets the old or the new node; the order is free
+   * - mesh write and beam read in the same cycle
+     - the beam read goes first; the write waits at most 16 cycles
+   * - register write and read in the same reg_clk cycle
+     - write first
+   * - residue read and write of one word
+     - never in the same cycle; reads of a sweep follow the writes of the last
+   * - strip write to a half that a beam reads
+     - never; the half is not free until the sweep that reads it ends
+   * - BIST_GO with the stream active
+     - the link is held first; beats wait with strip_ready low
+   * - BIST_GO with RUN 1 or a sweep running
+     - ignored
+   * - RUN written 0 during a sweep
+     - the sweep completes
+   * - strip reset alone during a sweep
+     - the sweep completes; the link is resynchronised after it
+   * - core reset alone during a sweep
+     - the sweep is abandoned and its lanes fall silent; after release the link
+       is resynchronised and beams resume on the same stream sweep
+   * - core reset with a register access in flight
+     - the access completes and is answered before the core enters reset
+   * - register reset alone
+     - register state returns to reset values, RUN is 0, so printing stops
+       after the running sweep
