@@ -50,7 +50,10 @@ Strip stream (west, strip_clk)
      - last beat (the 128th) of a line
 
 ``strip_ready`` is a register output and does not depend on the beat offered
-in the same cycle. It is high only when the strip domain is out of reset, the
+in the same cycle. It rises only in the cycle after ``strip_valid`` has been
+seen high, so that the strip domain's clock gate can stay closed while the
+stream is quiet, and a source must not wait for ready before raising valid.
+It is also low for one cycle after each ``strip_last``. It is high only when the strip domain is out of reset, the
 link is in service and every beam has a half that is not full (or the beat is
 being discarded by the line rule). A beat for a beam whose line count is not
 yet at its resume point is taken and discarded. Beats of different beams may
@@ -306,7 +309,7 @@ Requests that meet
    * - mesh write and beam read of the same node
      - the beam gets the old or the new node; the order is free
    * - mesh write and beam read in the same cycle
-     - the beam read goes first; the write waits at most 16 cycles
+     - the beam read goes first; the write waits at most 40 cycles
    * - register write and read in the same reg_clk cycle
      - write first
    * - residue read and write of one word

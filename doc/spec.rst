@@ -252,7 +252,10 @@ Memory access rules
   two start requests are 2 cycles apart and beams start 4 cycles apart), and
   are served with a fixed latency. A register-port mesh access waits for an
   edge at which it cannot delay a beam read and does not fall on the middle
-  edge of one. It waits at most 16 cycles.
+  edge of one. Slots are free per SRAM. At a sweep start the beams' column
+  requests come every 2 cycles for about 32 cycles on the two SRAMs of rows r
+  and r + 1, so an access to those SRAMs can wait up to 40 cycles there, and
+  waits at most 16 cycles elsewhere in a sweep.
 * A mesh node written during a sweep is seen by a beam request that reaches
   the SRAM after the write, and not by one that reached it before. Which of
   the two a given beam gets is free.

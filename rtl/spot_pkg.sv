@@ -9,9 +9,9 @@ package spot_pkg;
   localparam int MESH_LAT = 6;
 
   // the loop register holds group g in cycle LOOP_LAT + g after the start cycle
-  localparam int LOOP_LAT = 24;
+  localparam int LOOP_LAT = 18;
 
-  // the beam's pixel register holds group g in cycle PIX_LAT + g after the start cycle
-  localparam int PIX_LAT = 25;
+  // pix carries group g in cycle PIX_LAT + g after the start cycle
+  localparam int PIX_LAT = 18;
 
 endpackage

@@ -1,0 +1,137 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, by
+working concrete cases through it: area and pin counts against the floorplan,
+timing budgets across boundaries and corners, the clock and power plans, and
+the design's own hazards. A second reading of the plan added cases S1 to S6.
+Each row gives the failing case, its severity, the fix now in the
+specification (or the reason for none) and the test or run that covers it.
+Severity is one of: breaks a requirement, likely breaks a requirement, costs
+margin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 12 28 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The register reset held the divider, so reg_clk stopped and the
+       register domain's reset synchronizer never saw an edge to release on.
+       Held by the raw pin instead, the divider would restart asynchronously.
+     - breaks a requirement
+     - The divider runs through the register reset and is cleared only at the
+       edge where the core-clock copy of the reset is released. The register
+       domain is released two reg_clk edges later.
+     - bench run ``reset_reg``; four-state run with no unknown reg_clk_out or
+       control output after reset
+   * - R2
+     - With three link registers beam b + 1 got the residue of pixel x - 4.
+     - breaks a requirement
+     - Exactly two registers from beam b's loop register to beam b + 1's
+       precompute register.
+     - bench run ``workload``, every pixel of all eight lanes against the
+       model with nonzero residues
+   * - R3
+     - A port accepted transfers after its logic's reset had started, so a mesh
+       write was answered OKAY and lost, and strip beats were taken.
+     - breaks a requirement
+     - The core enters reset only after the register port has stopped
+       accepting and the strip port has stopped (``link_held``).
+     - bench runs ``reset_core`` and ``reset_strip``
+   * - R4
+     - A reset that cleared the whole buffer handshake freed a half still
+       being printed, and the stream overwrote it.
+     - breaks a requirement
+     - One resynchronisation rule (Buffer link): the running sweep completes
+       before any half is cleared on either side.
+     - bench runs ``reset_strip`` and ``reset_core``
+   * - R5
+     - BIST switched port A's clock under live strip writes and left every
+       half marked full with March data in it.
+     - breaks a requirement
+     - mbist holds the link before any BIST enable, strip SRAMs are read
+       through port B only, and the link is resynchronised after the run.
+     - bench run ``bist``; netlist BIST simulation of all 24 SRAMs within
+       50,000 cycles; crossings in the bist mode
+   * - R6
+     - The single-port macro's 6.45 ns clock-to-output leaves under 0.4 ns in
+       one cycle.
+     - likely breaks a requirement
+     - Two-cycle mesh reads with a multicycle of 2 on this path only (see S1).
+     - RTL assertion in ``mesh_store``; placed and signed-off timing in func
+       and bist
+   * - R7
+     - Ten macro rows with 80 um channels need more core height than a 62%
+       outline gives.
+     - likely breaks a requirement
+     - 50 um beam channels and one shared residue channel, a stack of about
+       1,850 um.
+     - floorplan script and the project's floorplan check
+   * - R8
+     - Beam channels holding bit_window logic are too full to route under 740
+       macro pins.
+     - likely breaks a requirement
+     - Only write, capture and hold cells in a channel; bit_window in the east
+       band.
+     - global route with no overflow, congestion map with the first routed run
+   * - R9
+     - Four single-port macros do not fit in one row of the east zone.
+     - costs margin
+     - A 2 x 2 block in the south-east corner around a shared channel.
+     - floorplan script and the layout picture
+   * - S1
+     - With the mesh macro enabled for two edges, it starts a second read at
+       the middle edge, and capture two cycles after the first read edge is
+       only one cycle after the second, so the multicycle of 2 is false.
+     - breaks a requirement
+     - The enable is high for the read edge only, no access is made at the
+       middle edge, and the capture register loads at the second edge.
+     - RTL assertion in ``mesh_store`` (no access at the middle edge, capture
+       only at the second), active in every bench run
+   * - S2
+     - Discarding each beam's beats until its own next line end after a core
+       reset left beam 0 one sweep ahead of the others for good, and dropped a
+       complete sweep when the stream was idle between lines.
+     - breaks a requirement
+     - The strip side keeps each beam's line count through a core reset and
+       resumes every beam on the newest sweep that no beam has begun (Line
+       rule).
+     - bench run ``reset_core``, checked against the model
+   * - S3
+     - A strip reset alone cleared one side's toggles, so a half read an even
+       or odd number of times came back full or empty by chance, and the
+       plan's two rules contradicted each other.
+     - breaks a requirement
+     - Either reset takes the link out of service, the running sweep
+       completes, and both sides clear their toggles through the
+       hold and held handshake before traffic resumes.
+     - bench run ``reset_strip``
+   * - S4
+     - A mesh write accepted before a core reset waited for a free slot and
+       was cleared by the reset, so its response never came or came for a
+       write that was lost.
+     - breaks a requirement
+     - Core reset entry waits until the register domain reports that nothing
+       accepted is outstanding.
+     - bench run ``reset_core`` with a mesh write in flight
+   * - S5
+     - Passing e >>> 1 to both neighbours lost one unit for every odd
+       residue, so a constant fraction of 1/256 never produced code 1 and every
+       edge was biased one way.
+     - breaks a requirement
+     - e >>> 1 goes to the next pixel and e - (e >>> 1) to the next line.
+     - model self-test with a constant small fraction; bench run ``workload``
+   * - S6
+     - The register clock stopped during its own reset, so a register domain
+       that enters reset on its clock, and the master on reg_clk_out, never
+       entered it.
+     - breaks a requirement
+     - The divider keeps running through the register reset, the register
+       domain enters reset asynchronously, and the reset must last at least
+       4 reg_clk cycles.
+     - bench run ``reset_reg`` (reg_clk_out toggles throughout)
