@@ -21,6 +21,8 @@ module axi_lite_slave (
   output logic [1:0]  s_axi_rresp,
 
   input  logic        stop,
+
+  output logic        stopped,
   output logic        write_valid,
   output logic [9:0]  write_address,
   output logic [31:0] write_data,
@@ -39,14 +41,18 @@ module axi_lite_slave (
   logic w_take;
   logic ar_take;
 
-  // ready stays low until the first edge after reset and while the core is stopped
+  // ready stays low until the first edge after reset and while the core is stopped.
+  // stop comes from the core clock, so it is registered here on reg_clk to keep the
+  // ready outputs free of core-clock paths.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       open <= 1'b0;
     end else begin
-      open <= 1'b1;
+      open <= !stop;
     end
   end
+
+  assign stopped = !open;
 
   assign s_axi_awready = open && !stop && !address_held && !s_axi_bvalid;
   assign s_axi_wready = open && !stop && !data_held && !s_axi_bvalid;

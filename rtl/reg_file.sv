@@ -56,6 +56,7 @@ module reg_file (
   localparam logic [31:0] ID_VALUE = 32'h5350_4f54;
   localparam logic [11:0] LAST_NODE = 12'd4091;
 
+  logic        port_stopped;
   logic        write_valid;
   logic [9:0]  write_address;
   logic [31:0] write_data;
@@ -87,6 +88,7 @@ module reg_file (
     .s_axi_rdata   (s_axi_rdata),
     .s_axi_rresp   (s_axi_rresp),
     .stop          (core_stop),
+    .stopped       (port_stopped),
     .write_valid   (write_valid),
     .write_address (write_address),
     .write_data    (write_data),
@@ -287,7 +289,7 @@ module reg_file (
     if (!rst_n) begin
       core_quiet <= 1'b1;
     end else begin
-      core_quiet <= core_stop && !write_valid && !read_valid && !mesh_request && !mesh_ack && !bist_start;
+      core_quiet <= port_stopped && !write_valid && !read_valid && !mesh_request && !mesh_ack && !bist_start;
     end
   end
 
