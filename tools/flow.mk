@@ -1,0 +1,3 @@
+SYNTHESIZE = gatesyn tools/synth.tcl
+LAYOUT = laypnr -exit -no_splash -threads $(THREADS)
+LAYOUT_LOG = -log

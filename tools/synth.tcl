@@ -1,0 +1,34 @@
+set platform $env(PLATFORM_DIR)
+set sram $env(SRAM_DIR)
+
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+foreach macro $env(MACROS) {
+    read_liberty $sram/lib/${macro}_slow_1p08V_125C.lib
+}
+read_lef -tech $platform/lef/sg13g2_tech.lef
+read_lef -library $platform/lef/sg13g2_stdcell.lef
+foreach macro $env(MACROS) {
+    read_lef -library $sram/lef/$macro.lef
+}
+
+# scan flops are swapped in after the floorplan, and clock gates come only from the RTL
+set_dont_use {sg13g2_sdf* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
+set_thread_count $env(THREADS)
+
+# registers stay as written, so that the netlist pairs with the RTL by name
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+
+foreach parameter $env(SYNTH_PARAMETERS) {
+    read_rtl -parameter $parameter
+}
+read_rtl -top $env(TOP) {*}$env(SYNTH_FILES)
+read_sdc -read_dir $env(SDC_HELPER_DIR) $env(SYNTH_SDC)
+
+synthesize
+report_results
+report_checks -path_count 5 > $env(REPORT_DIR)/synth_paths.rpt
+report_cell_usage -flat > $env(REPORT_DIR)/synth_cells.rpt
+write_netlist -flat $env(SYNTH_NETLIST)
