@@ -1,0 +1,2 @@
+include tools/flow.mk
+include flow/flow.mk

@@ -1,0 +1,10 @@
+source flow/common.tcl
+source flow/settings/floorplan.tcl
+source flow/settings/place.tcl
+read_stage 2_2_grid
+
+# a first placement, by wire length alone, only to order the scan chains
+set_routing_layers -signal $signal_bottom_layer-$signal_top_layer
+global_placement -density $place_density
+
+write_stage 3_1_global_place

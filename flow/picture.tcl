@@ -1,0 +1,8 @@
+set platform $env(PLATFORM_DIR)
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+foreach macro $env(MACROS) {
+    read_lef $env(SRAM_DIR)/lef/$macro.lef
+}
+read_def $env(BUILD_DIR)/3_3_place.def
+save_image -resolution 2.0 $env(REPORT_DIR)/place.png

@@ -1,0 +1,4 @@
+set scan_flop sg13g2_sdfrbp_1
+set scan_chain_limit 850
+set scan_band 60.0
+set sync_first_stage {\.meta_q(\[\d+\])?(\$\S*)?$}

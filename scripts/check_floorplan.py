@@ -1,0 +1,372 @@
+#!/usr/bin/env python3
+"""Hold a placed DEF and the flow's settings to the floorplan and scan targets."""
+import glob
+import os
+import re
+import sys
+
+SETTINGS = 'flow/settings'
+SCAN_CHAINS_PORT = re.compile(r'scan_in\[(\d+)\]$')
+
+SIDES = [
+    (re.compile(r'(strip_|rst_strip_n$)'), 'west'),
+    (re.compile(r'pix_'), 'east'),
+    (re.compile(r'(s_axi_|core_clk$|rst_core_n$|rst_reg_n$|reg_clk_out$)'), 'south'),
+    (re.compile(r'(test_mode$|scan_en$|scan_in|scan_out)'), 'north'),
+]
+
+# instance pattern, orientation: pins face the channel below the beam rows,
+# and the residue and mesh pairs face each other
+MACROS = [
+    (re.compile(r'gen_beam\[\d\]\.u_strip_(even|odd)\.u_macro$'), 'N', 16),
+    (re.compile(r'u_residue_store\.gen_sram\[[01]\]\.u_sram\.u_macro$'), 'N', 2),
+    (re.compile(r'u_residue_store\.gen_sram\[[23]\]\.u_sram\.u_macro$'), 'FS', 2),
+    (re.compile(r'u_mesh_store\.gen_sram\[[01]\]\.u_sram\.u_macro$'), 'FS', 2),
+    (re.compile(r'u_mesh_store\.gen_sram\[[23]\]\.u_sram\.u_macro$'), 'N', 2),
+]
+
+failures = []
+
+
+def check(condition, message):
+    print(('ok    ' if condition else 'FAIL  ') + message)
+    if not condition:
+        failures.append(message)
+
+
+def read_settings():
+    values = {}
+    for path in sorted(glob.glob(os.path.join(SETTINGS, '*.tcl'))):
+        for line in open(path):
+            found = re.match(r'set (\w+) (.+)$', line.strip())
+            if found:
+                value = found.group(2).strip('{}')
+                try:
+                    values[found.group(1)] = float(value)
+                except ValueError:
+                    values[found.group(1)] = value
+    return values
+
+
+def read_lef(paths):
+    masters = {}
+    for path in paths:
+        master = None
+        pin = None
+        for line in open(path):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == 'MACRO':
+                master = {'pins': {}, 'class': ''}
+                masters[words[1]] = master
+            elif master is None:
+                continue
+            elif words[0] == 'CLASS' and pin is None:
+                master['class'] = words[1]
+            elif words[0] == 'SIZE':
+                master['size'] = (float(words[1]), float(words[3]))
+            elif words[0] == 'PIN':
+                pin = words[1]
+            elif words[0] == 'DIRECTION' and pin:
+                master['pins'][pin] = words[1]
+            elif words[0] == 'END' and len(words) > 1 and words[1] == pin:
+                pin = None
+    return masters
+
+
+def unescape(name):
+    return name.replace('\\', '')
+
+
+def read_def(path):
+    design = {'components': {}, 'pins': {}, 'nets': {}, 'blockages': 0, 'special_layers': set(), 'wire_layers': set()}
+    section = None
+    statement = []
+    for line in open(path):
+        words = line.split()
+        if not words:
+            continue
+        if section is None:
+            if words[0] == 'UNITS':
+                design['dbu'] = float(words[3])
+            elif words[0] == 'DIEAREA':
+                numbers = [float(word) for word in words if re.match(r'-?\d+$', word)]
+                design['die'] = numbers
+            elif words[0] in ('COMPONENTS', 'PINS', 'NETS', 'SPECIALNETS', 'BLOCKAGES'):
+                section = words[0]
+            continue
+        if words[0] == 'END' and len(words) > 1 and words[1] == section:
+            section = None
+            continue
+        statement.extend(words)
+        if statement[-1] != ';':
+            continue
+        parse_statement(design, section, statement)
+        statement = []
+    return design
+
+
+def parse_statement(design, section, words):
+    if section == 'COMPONENTS':
+        name, master = unescape(words[1]), words[2]
+        place = None
+        for index, word in enumerate(words):
+            if word in ('PLACED', 'FIXED', 'FIRM', 'COVER'):
+                place = (float(words[index + 2]), float(words[index + 3]), words[index + 5])
+        design['components'][name] = (master, place)
+    elif section == 'PINS':
+        name = unescape(words[1])
+        common = {'net': unescape(words[words.index('NET') + 1]) if 'NET' in words else None, 'use': None}
+        if 'USE' in words:
+            common['use'] = words[words.index('USE') + 1]
+        layer = None
+        for index, word in enumerate(words):
+            if word == 'LAYER':
+                layer = words[index + 1]
+            elif word in ('PLACED', 'FIXED', 'FIRM'):
+                place = (float(words[index + 2]), float(words[index + 3]))
+                design['pins'].setdefault(name, []).append(dict(common, layer=layer, place=place))
+    elif section == 'NETS':
+        name = unescape(words[1])
+        terms = []
+        index = 2
+        while index < len(words) and words[index] == '(':
+            terms.append((unescape(words[index + 1]), words[index + 2]))
+            index += 4
+        design['nets'][name] = terms
+        for index, word in enumerate(words):
+            if word in ('ROUTED', 'NEW', 'FIXED', 'COVER') and index + 1 < len(words):
+                design['wire_layers'].add(words[index + 1])
+    elif section == 'SPECIALNETS':
+        for index, word in enumerate(words):
+            if word in ('ROUTED', 'NEW', 'FIXED', 'COVER', 'SHIELD') and index + 1 < len(words):
+                design['special_layers'].add(words[index + 1])
+    elif section == 'BLOCKAGES':
+        if 'SOFT' in words:
+            design['blockages'] += 1
+
+
+def main():
+    if len(sys.argv) != 2:
+        raise SystemExit('usage: check_floorplan.py PLACED.def')
+    settings = read_settings()
+    platform = os.environ['PLATFORM_DIR']
+    sram = os.environ['SRAM_DIR']
+    lefs = [f'{platform}/lef/sg13g2_stdcell.lef'] + sorted(glob.glob(f'{sram}/lef/*.lef'))
+    masters = read_lef(lefs)
+    design = read_def(sys.argv[1])
+    dbu = design['dbu']
+    die = [value / dbu for value in design['die']]
+    width, height = die[2] - die[0], die[3] - die[1]
+
+    check_outline(settings, width, height)
+    core_area, macros = check_macros(settings, design, masters, dbu, die)
+    check_utilization(settings, design, masters, core_area)
+    check_keepouts(settings, design, masters, macros, dbu)
+    check_pins(settings, design, dbu, die, macros)
+    check_grid(settings, design, dbu, die)
+    check_chains(settings, design, masters)
+    print(f'{len(failures)} failed' if failures else 'floorplan and scan targets met')
+    sys.exit(1 if failures else 0)
+
+
+def check_outline(settings, width, height):
+    check(abs(width / height - 4 / 3) < 0.005, f'die {width:.2f} x {height:.2f} um is 4:3 ({width / height:.4f})')
+    check(width * height < 7e6, f'die area {width * height / 1e6:.3f} mm2 under 7 mm2')
+    margin = settings['core_margin']
+    check(10 <= margin <= 20, f'core {margin:.1f} um inside the die')
+
+
+def check_macros(settings, design, masters, dbu, die):
+    margin = settings['core_margin']
+    core = (die[0] + margin, die[1] + margin, die[2] - margin, die[3] - margin)
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    macros = {}
+    for name, (master, place) in design['components'].items():
+        if masters.get(master, {}).get('class') == 'BLOCK':
+            macros[name] = (master, place)
+    check(len(macros) == 24, f'{len(macros)} SRAM macros placed (24)')
+    for pattern, orientation, count in MACROS:
+        found = [name for name in macros if pattern.match(name)]
+        right = [name for name in found if macros[name][1] and macros[name][1][2] == orientation]
+        check(len(found) == count and len(right) == count,
+              f'{pattern.pattern}: {len(right)} of {count} in {orientation}')
+    grid = 0.005 * dbu
+    on_grid = all(place and place[0] % grid == 0 and place[1] % grid == 0 for master, place in macros.values())
+    check(on_grid, 'macros on the manufacturing grid')
+    inside = True
+    for master, place in macros.values():
+        size = masters[master]['size']
+        x, y = place[0] / dbu, place[1] / dbu
+        inside &= core[0] - 1e-6 <= x and x + size[0] <= core[2] + 1e-6 and core[1] - 1e-6 <= y and y + size[1] <= core[3] + 1e-6
+    check(inside, 'macros inside the core')
+    west = [name for name in macros if 'u_mesh_store' not in name]
+    west_right = max(macros[name][1][0] / dbu + masters[macros[name][0]]['size'][0] for name in west)
+    check(west_right - die[0] < die[2] / 2 + 30, f'two-port SRAMs in the west zone (east edge {west_right:.1f} um)')
+    check(design['blockages'] >= 21, f"{design['blockages']} soft blockages in channel mouths (21)")
+    return core_area, macros
+
+
+def check_utilization(settings, design, masters, core_area):
+    area = 0.0
+    for name, (master, place) in design['components'].items():
+        if re.match(r'sg13g2_(fill|decap)', master):
+            continue
+        size = masters[master]['size']
+        area += size[0] * size[1]
+    utilization = 100 * area / core_area
+    print(f'      cell and macro area {area / 1e6:.3f} mm2 in a core of {core_area / 1e6:.3f} mm2')
+    check(utilization <= settings['target_utilization'], f'utilization {utilization:.1f}% at most {settings["target_utilization"]:.0f}%')
+
+
+def check_keepouts(settings, design, masters, macros, dbu):
+    halo = settings['macro_halo'] - 1e-3
+    boxes = []
+    for master, place in macros.values():
+        size = masters[master]['size']
+        x, y = place[0] / dbu, place[1] / dbu
+        boxes.append((x - halo, y - halo, x + size[0] + halo, y + size[1] + halo))
+    inside = 0
+    for name, (master, place) in design['components'].items():
+        if name in macros or place is None:
+            continue
+        size = masters[master]['size']
+        x, y = place[0] / dbu, place[1] / dbu
+        for box in boxes:
+            if x < box[2] and x + size[0] > box[0] and y < box[3] and y + size[1] > box[1]:
+                inside += 1
+                break
+    check(inside == 0, f'{inside} cells inside the {settings["macro_halo"]:.0f} um macro halos')
+
+
+def side_of(place, die):
+    x, y = place
+    gaps = {'west': x - die[0], 'east': die[2] - x, 'south': y - die[1], 'north': die[3] - y}
+    return min(gaps, key=gaps.get)
+
+
+def check_pins(settings, design, dbu, die, macros):
+    layers = ['Metal1', 'Metal2', 'Metal3', 'Metal4', 'Metal5']
+    top = layers.index(settings['signal_top_layer'])
+    wrong_side, wrong_layer = [], []
+    for name, pins in design['pins'].items():
+        for pin in pins:
+            if pin.get('use') in ('POWER', 'GROUND'):
+                continue
+            side = side_of((pin['place'][0] / dbu, pin['place'][1] / dbu), die)
+            wanted = next((want for pattern, want in SIDES if pattern.match(name)), None)
+            if wanted != side:
+                wrong_side.append(f'{name} {side}')
+            if pin['layer'] not in layers[:top + 1]:
+                wrong_layer.append(name)
+    check(not wrong_side, f'pins on their sides {wrong_side[:4]}')
+    check(not wrong_layer, f'pins on Metal1 to {settings["signal_top_layer"]} {wrong_layer[:4]}')
+    strip_height = 136.97
+    outside = []
+    for name, pins in design['pins'].items():
+        found = re.match(r'pix_(data\[(\d+)\]|valid\[(\d)\])$', name)
+        if not found:
+            continue
+        beam = int(found.group(2)) // 20 if found.group(2) else int(found.group(3))
+        row = macros.get(f'gen_beam[{beam}].u_strip_even.u_macro')
+        bottom = row[1][1] / dbu - settings['beam_channel']
+        y = pins[0]['place'][1] / dbu
+        if not bottom <= y <= bottom + settings['beam_channel'] + strip_height:
+            outside.append(name)
+    check(not outside, f'pixel lanes level with their beam rows {outside[:4]}')
+    check(settings['signal_top_layer'] == 'Metal5', 'signals routed on Metal5 at most')
+    check(not (design['wire_layers'] - set(layers)), f"signal wires on {sorted(design['wire_layers']) or 'no layer yet'}")
+
+
+def check_grid(settings, design, dbu, die):
+    check('TopMetal2' not in design['special_layers'], 'nothing on TopMetal2')
+    count = int(settings['trunk_count'])
+    for net in ('VDD', 'VSS'):
+        pins = design['pins'].get(net, [])
+        sides = [side_of((pin['place'][0] / dbu, pin['place'][1] / dbu), die) if pin['place'] else None for pin in pins]
+        layers = {pin['layer'] for pin in pins}
+        check(sides.count('north') == count and sides.count('south') == count and layers == {'TopMetal1'},
+              f'{net}: {sides.count("north")} north and {sides.count("south")} south pins on {sorted(layers)}')
+
+
+def check_chains(settings, design, masters):
+    scan_flop = settings['scan_flop']
+    first_stage = re.compile(settings['sync_first_stage'])
+    limit = int(settings['scan_chain_limit'])
+    family = scan_flop.rsplit('_', 1)[0] + '_'
+    flops = {name for name, (master, place) in design['components'].items() if master.startswith(family)}
+    sinks = {}
+    for net, terms in design['nets'].items():
+        for inst, pin in terms:
+            sinks.setdefault(net, []).append((inst, pin))
+    output_net = {}
+    for net, terms in design['nets'].items():
+        for inst, pin in terms:
+            master = design['components'].get(inst, (None,))[0]
+            if master and masters[master]['pins'].get(pin) == 'OUTPUT' and pin != 'Q_N':
+                output_net[inst] = net
+
+    # repair may put buffers or inverter pairs between a flop and the next one
+    def next_stops(net):
+        stops, todo, seen = [], [(net, 0)], set()
+        while todo:
+            net, inverted = todo.pop()
+            if (net, inverted) in seen:
+                continue
+            seen.add((net, inverted))
+            for inst, pin in sinks.get(net, []):
+                if inst == 'PIN':
+                    if pin.startswith('scan_out'):
+                        stops.append(('PIN', pin, inverted))
+                    continue
+                master = design['components'][inst][0]
+                if masters[master]['pins'].get(pin) != 'INPUT':
+                    continue
+                if inst in flops and pin == 'SCD':
+                    stops.append((inst, pin, inverted))
+                elif re.match(r'sg13g2_(buf|dlygate)', master) and inst in output_net:
+                    todo.append((output_net[inst], inverted))
+                elif re.match(r'sg13g2_inv', master) and inst in output_net:
+                    todo.append((output_net[inst], 1 - inverted))
+        return stops
+
+    chains = sorted(int(SCAN_CHAINS_PORT.match(name).group(1)) for name in design['pins'] if SCAN_CHAINS_PORT.match(name))
+    lengths, broken, bad_ends, covered = [], [], [], set()
+    for chain in chains:
+        net = design['pins'][f'scan_in[{chain}]'][0]['net']
+        length, last = 0, None
+        while True:
+            stops = next_stops(net) if net else []
+            if len(stops) != 1:
+                broken.append(chain)
+                break
+            inst, pin, inverted = stops[0]
+            if inverted:
+                broken.append(chain)
+                break
+            if inst == 'PIN':
+                if pin != f'scan_out[{chain}]':
+                    broken.append(chain)
+                break
+            if inst in covered:
+                broken.append(chain)
+                break
+            covered.add(inst)
+            length += 1
+            last = inst
+            net = output_net.get(inst)
+        lengths.append(length)
+        if last and first_stage.search(last):
+            bad_ends.append(chain)
+    check(len(chains) > 0 and not broken, f'{len(chains)} chains traced from scan_in to scan_out {broken[:4]}')
+    check(covered == flops, f'{len(covered)} of {len(flops)} scan flops in a chain')
+    check(lengths and max(lengths) <= limit, f'longest chain {max(lengths) if lengths else 0} flops, at most {limit}')
+    check(not bad_ends, f'no chain ends on a synchronizer first stage {bad_ends[:4]}')
+    plain = [name for name, (master, place) in design['components'].items()
+             if re.match(r'sg13g2_dfrbpq?_\d', master)]
+    check(not plain, f'{len(plain)} flops without scan')
+
+
+if __name__ == '__main__':
+    main()

@@ -1,0 +1,71 @@
+include = "signoff/spot_engine.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/synth.v"
+def = "build/flow/3_3_place.def"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/bist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# drivers and loads of the neighbouring blocks
+[[timing.port]]
+name = ["strip_*", "rst_strip_n"]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = ["pix_*"]
+driver = "sg13g2_buf_4"
+load_ff = 15
+
+[[timing.port]]
+name = ["s_axi_*", "core_clk", "rst_core_n", "rst_reg_n", "reg_clk_out"]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = ["scan_*", "test_*"]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# buffer handshake between the strip and core domains
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_strip_fill.full*", "u_strip_fill.link_held", "u_strip_fill.error_request", "u_sweep_seq.free*", "u_sweep_seq.link_hold", "u_sweep_seq.strip_error"]
+reason = "toggles and levels of the buffer link and the strip error handshake, each through a sync_2ff"
+
+# resets are asynchronous pins, each released through its own reset synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_reg_n", "rst_strip_n"]
+modes = ["func", "bist"]
+reason = "asynchronous reset pins"
+
+# in shift the reset synchronizers pass the pins through, so scan controls the resets
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_reg_n", "rst_strip_n"]
+modes = ["shift"]
+reason = "test mode bypasses the reset synchronizers"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after synthesis"
