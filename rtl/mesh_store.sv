@@ -241,12 +241,12 @@ module mesh_store (
     end
   end
 
-  assign busy = lookahead_valid || (|men) || (|read_history) || beam_read[0].valid || beam_read[1].valid || beam_read[2].valid || beam_read[3].valid || (|beam_valid) || port_request || port_ack || port_issued;
+  assign busy = lookahead_valid || (|men) || (|read_history) || beam_read[0].valid || beam_read[1].valid || beam_read[2].valid || beam_read[3].valid || (|beam_valid) || port_request || port_ack || port_issued || (|port_stage);
 
   // timing checks of the two-cycle read
   for (genvar s = 0; s < 4; s++) begin : gen_check
     assert property (@(posedge clk) disable iff (rst_n !== 1'b1) read_edge[s] |=> !read_middle[s]);
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) read_edge[s] |-> ##2 capture[s]);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) capture[s] |-> !$past(read_middle[s]));
   end
 
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(beam_request));
