@@ -1,2 +1,3 @@
 include tools/flow.mk
 include flow/flow.mk
+include tools/sim.mk
