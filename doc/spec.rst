@@ -518,6 +518,7 @@ One idle cycle lies before and after each change of a BIST enable.
 * Mesh SRAMs take one access every second cycle, as in function.
 
 When the run ends the link is resynchronised, so every buffer is empty, and
-the first sweep uses zero residues. BIST overwrites the mesh, which must be
-written again before printing. A pass or fail bit per SRAM and a done bit are
+the first sweep uses zero residues. March C- leaves every word of every SRAM
+at 0, so the mesh reads back as 0 after a run and must be written again before
+printing. A pass or fail bit per SRAM and a done bit are
 readable. The run takes about 16,000 core cycles, against 50,000 allowed.
