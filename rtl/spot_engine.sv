@@ -193,7 +193,7 @@ module spot_engine #(
     .rst_core_n   (rst_core_n),
     .test_mode    (test_mode),
     .quiet        (core_quiet),
-    .link_stopped (link_stopped),
+    .link_held    (link_held),
     .stop         (core_stop),
     .core_rst_n   (core_rst_n)
   );
