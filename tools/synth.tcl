@@ -27,7 +27,7 @@ foreach parameter $env(SYNTH_PARAMETERS) {
 read_rtl -top $env(TOP) {*}$env(SYNTH_FILES)
 read_sdc -read_dir $env(SDC_HELPER_DIR) $env(SYNTH_SDC)
 
-synthesize
+synthesize -stages $env(BUILD_DIR)/synth_stages
 report_results
 report_checks -path_count 5 > $env(REPORT_DIR)/synth_paths.rpt
 report_cell_usage -flat > $env(REPORT_DIR)/synth_cells.rpt
