@@ -1,5 +1,5 @@
 SIM_DIR ?= build/sim
-SIM_TESTS ?= workload reset_core reset_strip reset_reg bist mesh_write strip_errors idle registers
+SIM_TESTS ?= workload reset_core reset_core_quiet reset_strip reset_reg bist mesh_write strip_errors idle registers late_line
 SIM_PERIOD_NS ?= 7.692
 SIM_JOBS ?= 4
 VERILATOR ?= verilator
