@@ -72,11 +72,13 @@
     "plusargs": [
       "+test=workload",
       "+test=reset_core",
+      "+test=reset_core_quiet",
       "+test=reset_strip",
       "+test=reset_reg",
       "+test=bist",
       "+test=mesh_write",
       "+test=strip_errors",
+      "+test=late_line",
       "+test=idle",
       "+test=registers"
     ]

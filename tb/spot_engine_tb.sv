@@ -343,6 +343,18 @@ module spot_engine_tb;
 
   endtask
 
+  // the internal core reset silences every lane at once, and strip_ready must be low by then
+  task automatic watch_core_reset();
+    fork
+      begin
+        wait (pix_valid === 8'h0);
+        if (strip_ready !== 1'b0)
+          fail("strip_ready high when the core reset silenced the lanes");
+        stream.ready_allowed = 1'b0;
+      end
+    join_none
+  endtask
+
   // runs
   task automatic run_workload();
     realtime from_ns;
@@ -390,6 +402,7 @@ module spot_engine_tb;
     master.write_request(MESH_DATA, 32'h0000_5a5a, 4'hf, 0);
     rst_core_n = 1'b0;
     monitor.abandon = 1'b1;
+    watch_core_reset();
     master.write_response(MESH_DATA);
     master.wait_cycles(3);
     ports_closed = 1'b1;
@@ -426,6 +439,38 @@ module spot_engine_tb;
     // beams resume on stream sweep 3, which carries the bitmaps of sweep 0
     monitor.plan = '{0, 1};
     stop_after_running_sweep(4, 3);
+  endtask
+
+  task automatic run_reset_core_quiet();
+    int ahead;
+    load_case("mixed");
+    write_mesh();
+    stream_offset = 1;
+    for (int k = 0; k < 4; k++)
+      queue_sweep(k, INTERLEAVED);
+    monitor.plan = '{-1};
+    start_printing();
+
+    // core reset with the register port idle and beats of stream sweep 1 being taken
+    wait_until_started(1, 200);
+    @(negedge strip_clk iff strip_ready === 1'b1);
+    rst_core_n = 1'b0;
+    monitor.abandon = 1'b1;
+    watch_core_reset();
+    master.wait_cycles(30);
+    if (pix_valid !== 8'h0)
+      fail($sformatf("lanes still valid during core reset: %b", pix_valid));
+    rst_core_n = 1'b1;
+    stream.ready_allowed = 1'b1;
+    ahead = lines_ahead();
+    if (ahead != 2)
+      fail($sformatf("the stream had begun %0d lines on some beam, where the run needs 2", ahead));
+    monitor.drop_pending();
+    monitor.abandon = 1'b0;
+
+    // beams resume on stream sweep 2, which carries the bitmaps of sweep 0
+    monitor.plan = '{0};
+    stop_after_running_sweep(2, 1);
   endtask
 
   task automatic run_reset_strip();
@@ -497,7 +542,23 @@ module spot_engine_tb;
     realtime go_at;
     int polls;
     int ahead;
+    logic [15:0] first_pair[] = '{16'hffff, 16'ha5a5};
+    logic [15:0] last_pair[] = '{16'h5a5a, 16'hffff};
+    logic [15:0] zeros[] = '{16'h0, 16'h0};
     load_case("mixed");
+
+    // data in the first and last word of each mesh SRAM
+    for (int s = 0; s < 4; s++) begin
+      master.write(MESH_INDEX, s * 33);
+      master.write(MESH_DATA, 32'h0000_ffff);
+      master.write(MESH_DATA, 32'h0000_a5a5);
+      master.write(MESH_INDEX, (120 + s) * 33 + 31);
+      master.write(MESH_DATA, 32'h0000_5a5a);
+      master.write(MESH_DATA, 32'h0000_ffff);
+      check_mesh(s * 33, 2, first_pair);
+      check_mesh((120 + s) * 33 + 31, 2, last_pair);
+    end
+
     stream_offset = 1;
     stream.gap_percent = 20;
     for (int k = 0; k < 4; k++)
@@ -527,6 +588,11 @@ module spot_engine_tb;
     if (data == 0 || data >= 50000)
       fail($sformatf("BIST_CYCLES %0d", data));
 
+    // March C- makes 10 accesses per word, so each strip group takes 2,560 cycles and the last
+    // group, at one mesh access every second cycle, at least 10,239
+    if (data < 2 * 2560 + 10239)
+      fail($sformatf("BIST_CYCLES %0d is below the 15,359 cycles of the March accesses", data));
+
     // the BIST run cannot have ended before BIST_CYCLES core cycles after BIST_GO
     if (ready_rose_at < go_at + real'(data) * core_period)
       fail($sformatf("strip_ready high at %0.1f ns, %0.1f ns after BIST_GO, during a BIST run of %0d cycles",
@@ -537,6 +603,12 @@ module spot_engine_tb;
     ahead = lines_ahead();
     if (ahead != 2)
       fail($sformatf("the stream had begun %0d lines on some beam, where the run needs 2", ahead));
+
+    // the run leaves the mesh at 0
+    for (int s = 0; s < 4; s++) begin
+      check_mesh(s * 33, 2, zeros);
+      check_mesh((120 + s) * 33 + 31, 2, zeros);
+    end
     write_mesh();
     monitor.plan = '{0};
     start_printing();
@@ -632,6 +704,38 @@ module spot_engine_tb;
     master.expect_read(STATUS, 0, STRIP_ERROR);
   endtask
 
+  task automatic run_late_line();
+    load_case("mixed");
+    write_mesh();
+    queue_sweep(0, SEQUENTIAL);
+    for (int b = 0; b < 7; b++)
+      queue_line(1, b);
+    monitor.plan = '{0};
+    start_printing();
+
+    // beam 7's line for sweep 1 (half 1) follows well after those of the other beams
+    wait_completed(1);
+    for (int b = 0; b < 7; b++) begin
+      int limit = 40000;
+      while ((stream.lines_begun[b] != 2 || stream.line_open[b]) && limit > 0) begin
+        @(negedge core_clk);
+        limit--;
+      end
+      if (limit == 0)
+        fail($sformatf("beam %0d did not deliver its line for sweep 1", b));
+    end
+    repeat (500) @(negedge core_clk);
+    if (stream.lines_begun[7] != 1)
+      fail($sformatf("beam 7 had begun %0d lines, where the run needs 1", stream.lines_begun[7]));
+    master.expect_read(STATUS, 0, SWEEP_ACTIVE);
+
+    // sweep 1 may start only once the line is complete
+    monitor.plan.push_back(1);
+    queue_line(1, 7);
+    stop_after_running_sweep(2);
+    master.expect_read(SWEEP_COUNT, 2);
+  endtask
+
   task automatic run_idle();
     realtime from_ns;
     master.write(CTRL, 32'h1);
@@ -723,6 +827,25 @@ module spot_engine_tb;
       master.expect_read(MESH_DATA, 32'h0000_2000 + r);
     end
 
+    // walking patterns in both half-words of every mesh SRAM, the other half holding the complement.
+    // Columns 10 and 11 of rows 8 to 11 share one word in SRAMs 0 to 3, column 10 in the low half.
+    for (int s = 0; s < 4; s++)
+      for (int k = 0; k < 34; k++) begin
+        logic [15:0] pattern;
+        if (k < 2)
+          pattern = k == 0 ? 16'hffff : 16'h0000;
+        else if (k < 18)
+          pattern = 16'h1 << (k - 2);
+        else
+          pattern = ~(16'h1 << (k - 18));
+        master.write(MESH_INDEX, (8 + s) * 33 + 10);
+        master.write(MESH_DATA, {16'h0, pattern});
+        master.write(MESH_DATA, {16'h0, ~pattern});
+        master.write(MESH_INDEX, (8 + s) * 33 + 10);
+        master.expect_read(MESH_DATA, {16'h0, pattern});
+        master.expect_read(MESH_DATA, {16'h0, ~pattern});
+      end
+
     // write before read in the same cycle
     master.write(MESH_INDEX, 100);
     master.write(MESH_DATA, 32'h0000_1111);
@@ -766,11 +889,13 @@ module spot_engine_tb;
     case (test)
       "workload": run_workload();
       "reset_core": run_reset_core();
+      "reset_core_quiet": run_reset_core_quiet();
       "reset_strip": run_reset_strip();
       "reset_reg": run_reset_reg();
       "bist": run_bist();
       "mesh_write": run_mesh_write();
       "strip_errors": run_strip_errors();
+      "late_line": run_late_line();
       "idle": run_idle();
       "registers": run_registers();
       default: fail("unknown test");
