@@ -54,9 +54,9 @@ module axi_lite_slave (
 
   assign stopped = !open;
 
-  assign s_axi_awready = open && !stop && !address_held && !s_axi_bvalid;
-  assign s_axi_wready = open && !stop && !data_held && !s_axi_bvalid;
-  assign s_axi_arready = open && !stop && !read_valid && !s_axi_rvalid;
+  assign s_axi_awready = open && !address_held && !s_axi_bvalid;
+  assign s_axi_wready = open && !data_held && !s_axi_bvalid;
+  assign s_axi_arready = open && !read_valid && !s_axi_rvalid;
   assign aw_take = s_axi_awvalid && s_axi_awready;
   assign w_take = s_axi_wvalid && s_axi_wready;
   assign ar_take = s_axi_arvalid && s_axi_arready;
