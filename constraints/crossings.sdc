@@ -1,7 +1,7 @@
 # Strip and core meet only at two-flop synchronizers. Their first stages are
 # bounded to one core period, so that a toggle and the bits that it guards
 # arrive in order.
-set core_from_strip [get_pins -hierarchical {u_sweep_seq.*meta_q*/D}]
+set core_from_strip [get_pins -hierarchical {u_sweep_seq.*meta_q*/D u_core_reset_ctrl.u_held_sync.meta_q*/D}]
 set strip_from_core [get_pins -hierarchical {u_strip_fill.*meta_q*/D}]
 set_max_delay 7.692 -ignore_clock_latency -from [get_clocks strip_clk] -to $core_from_strip
 set_false_path -hold -from [get_clocks strip_clk] -to $core_from_strip

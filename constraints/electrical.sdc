@@ -1,4 +1,8 @@
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# A timing model written with a driver would count it into every arc, the
+# clock port's too, so the model's own views leave it out.
+if {![info exists ::timing_model]} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 
 set_load 0.010 [get_ports {strip_ready scan_out[*]}]
 set_load 0.015 [get_ports {pix_data[*] pix_valid[*] pix_sweep_start}]

@@ -15,7 +15,17 @@ set half_period 20.0
 set inputs [all_inputs -no_clocks]
 set_input_delay {*}$core -max $half_period $inputs
 set_input_delay {*}$core -min 0.0 $inputs
-set_output_delay {*}$core -max $half_period [all_outputs]
-set_output_delay {*}$core -min 0.0 [all_outputs]
+set outputs {}
+foreach port [all_outputs] {
+    if {[get_name $port] ne "reg_clk_out"} {
+        lappend outputs $port
+    }
+}
+set_output_delay {*}$core -max $half_period $outputs
+set_output_delay {*}$core -min 0.0 $outputs
+
+# reg_clk_out forwards core_clk through the test mux, so it is a clock here
+# and not data against a half-period budget
+create_generated_clock -name reg_clk_out -source [get_ports core_clk] -divide_by 1 [get_ports reg_clk_out]
 
 source constraints/derates.sdc

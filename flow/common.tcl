@@ -1,25 +1,51 @@
 set platform $env(PLATFORM_DIR)
 set sram $env(SRAM_DIR)
 set build $env(BUILD_DIR)
+set extraction_rules $platform/rcx_patterns.rules
 
 
-proc read_libraries {} {
-    global platform sram env
+# cell and SRAM views of each corner
+set corner_views {
+    slow {slow_1p08V_125C slow_1p08V_125C}
+    fast {fast_1p32V_m40C fast_1p32V_m55C}
+    typ {typ_1p20V_25C typ_1p20V_25C}
+}
+
+proc read_libraries {{corners slow}} {
+    global platform sram env corner_views
     read_lef $platform/lef/sg13g2_tech.lef
     read_lef $platform/lef/sg13g2_stdcell.lef
     foreach macro $env(MACROS) {
         read_lef $sram/lef/$macro.lef
     }
-    read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-    foreach macro $env(MACROS) {
-        read_liberty $sram/lib/${macro}_slow_1p08V_125C.lib
+    set option {}
+    if {[llength $corners] > 1} {
+        define_corners {*}$corners
+    }
+    foreach corner $corners {
+        if {[llength $corners] > 1} {
+            set option [list -corner $corner]
+        }
+        lassign [dict get $corner_views $corner] cells macros
+        read_liberty {*}$option $platform/lib/sg13g2_stdcell_$cells.lib
+        foreach macro $env(MACROS) {
+            read_liberty {*}$option $sram/lib/${macro}_$macros.lib
+        }
     }
 }
 
-proc read_stage {stage} {
+proc read_stage {stage {corners slow}} {
     global build
-    read_libraries
+    read_libraries $corners
     read_db $build/$stage.odb
+}
+
+# Port budgets count from the tree's mean arrival once it is built, so the
+# constraints are read again behind the tree.
+proc read_constraints {mode} {
+    set ::clock_tree_built 1
+    read_sdc constraints/$mode.sdc
+    set_propagated_clock [all_clocks]
 }
 
 proc write_stage {stage} {

@@ -1,12 +1,64 @@
 source flow/common.tcl
 source flow/settings/floorplan.tcl
+source flow/settings/scan.tcl
 read_libraries
 read_verilog $env(NETLIST)
 link_design $env(TOP)
 
+# outline from the netlist's area at the target utilization
+set site_width 0.48
+set row_height 3.78
+set scan_master [[ord::get_db] findMaster $scan_flop]
+set scan_area [expr {[$scan_master getWidth] * [$scan_master getHeight]}]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } elseif {[regexp $plain_flop [$master getName]]} {
+        set cell_area [expr {$cell_area + $scan_area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set cell_area [expr {$cell_area / $dbu / $dbu}]
+set macro_area [expr {$macro_area / $dbu / $dbu}]
+set core_area [expr {($cell_area + $macro_area) / ($target_utilization / 100.0)}]
+
+# The core starts on the first site and row past the margin. The die height
+# solves (ratio h - 2 x) (h - 2 y) = core area, and is then rounded up to whole rows.
+set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]
+set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
+set a $die_aspect
+set b [expr {-(2 * $margin_x + 2 * $margin_y * $die_aspect)}]
+set c [expr {4 * $margin_x * $margin_y - $core_area}]
+set height [expr {(-$b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a)}]
+set rows [expr {int(ceil(($height - 2 * $margin_y) / $row_height))}]
+set sites [expr {int(round(($die_aspect * ($rows * $row_height + 2 * $margin_y) - 2 * $margin_x) / $site_width))}]
+set die_width [expr {$sites * $site_width + 2 * $margin_x}]
+set die_height [expr {$rows * $row_height + 2 * $margin_y}]
+puts [format "outline: %.0f um2 of cells and %.0f um2 of macros at %.0f%% need %.2f x %.2f um" \
+    $cell_area $macro_area $target_utilization $die_width $die_height]
+
+# The outline was frozen with the RTL and is kept whatever a later netlist
+# needs, so a change of utilization is reported and the die never grows.
+set derived_width $die_width
+set derived_height $die_height
+set die_width $frozen_die_width
+set die_height $frozen_die_height
+set core_used [expr {($die_width - 2 * $margin_x) * ($die_height - 2 * $margin_y)}]
+puts [format "outline: frozen at %.2f x %.2f um, utilization %.1f%%" \
+    $die_width $die_height [expr {100 * ($cell_area + $macro_area) / $core_used}]]
+if {$derived_width > $die_width || $derived_height > $die_height} {
+    puts "outline: the netlist needs more than the frozen outline at $target_utilization%"
+}
+
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+    -core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]
 
 # tracks on the cell grid
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
@@ -22,8 +74,6 @@ set core_left [expr {[$core xMin] / double($dbu)}]
 set core_bottom [expr {[$core yMin] / double($dbu)}]
 set core_right [expr {[$core xMax] / double($dbu)}]
 set core_top [expr {[$core yMax] / double($dbu)}]
-set site_width 0.48
-set row_height 3.78
 
 proc snap_x {x} {
     global core_left site_width
@@ -65,6 +115,10 @@ for {set beam 0} {$beam < 8} {incr beam} {
 }
 set upper_y [snap_y [expr {$row_top - $strip_height}]]
 set lower_y [snap_y [expr {$upper_y - $residue_channel - $strip_height}]]
+if {$lower_y < $core_bottom} {
+    error [format "the SRAM stack needs %.1f um more core height" [expr {$core_bottom - $lower_y}]]
+}
+puts [format "stack: %.1f um of core left below the lowest residue row" [expr {$lower_y - $core_bottom}]]
 lappend rows [list "u_residue_store.gen_sram\[0\].u_sram.u_macro" "u_residue_store.gen_sram\[1\].u_sram.u_macro" $upper_y R0]
 lappend rows [list "u_residue_store.gen_sram\[2\].u_sram.u_macro" "u_residue_store.gen_sram\[3\].u_sram.u_macro" $lower_y MX]
 foreach row $rows {
@@ -90,6 +144,14 @@ foreach {index x y orientation} $mesh_places {
 
 # keep-outs
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Row pieces in the gap between an SRAM pair cross no TopMetal1 strap, so
+# their rails could not be fed. The gap is left to the vertical wires.
+foreach row [$block getRows] {
+    if {[[$row getBBox] dx] < $least_row_width * $dbu} {
+        odb::dbRow_destroy $row
+    }
+}
 
 # channel mouths stay open for the wires that leave the channels
 proc soft_blockage {x1 y1 x2 y2} {

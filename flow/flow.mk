@@ -20,7 +20,7 @@ export NETLIST = $(B)/synth.v
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 STAGE_COMMON := flow/common.tcl
 
-.PHONY: synth floorplan place timing picture congestion check_floorplan FORCE
+.PHONY: synth floorplan place cts global_route route final gds lef netlist sdc liberty spef views timing picture congestion check_floorplan FORCE
 FORCE:
 
 # A stage key holds the hash of its inputs and of the key before it. It is
@@ -44,8 +44,22 @@ $(B)/keys/global_place.key: $(B)/keys/grid.key FORCE
 	$(call write_key,$< $(STAGE_COMMON) flow/global_place.tcl flow/settings/place.tcl $(CONSTRAINTS),)
 $(B)/keys/stitch.key: $(B)/keys/global_place.key FORCE
 	$(call write_key,$< $(STAGE_COMMON) flow/scan_stitch.tcl flow/settings/scan.tcl,)
-$(B)/keys/place.key: $(B)/keys/stitch.key FORCE
+$(B)/keys/spares.key: $(B)/keys/stitch.key FORCE
+	$(call write_key,$< $(STAGE_COMMON) flow/spares.tcl flow/settings/spares.tcl,)
+$(B)/keys/place.key: $(B)/keys/spares.key FORCE
 	$(call write_key,$< $(STAGE_COMMON) flow/place.tcl flow/settings/place.tcl $(CONSTRAINTS),)
+$(B)/keys/cts.key: $(B)/keys/place.key FORCE
+	$(call write_key,$< $(STAGE_COMMON) flow/cts.tcl flow/settings/cts.tcl $(CONSTRAINTS),)
+$(B)/keys/global_route.key: $(B)/keys/cts.key FORCE
+	$(call write_key,$< $(STAGE_COMMON) flow/global_route.tcl flow/settings/route.tcl $(CONSTRAINTS),)
+$(B)/keys/route.key: $(B)/keys/global_route.key FORCE
+	$(call write_key,$< $(STAGE_COMMON) flow/route.tcl flow/settings/route.tcl $(CONSTRAINTS),)
+$(B)/keys/repair.key: $(B)/keys/route.key FORCE
+	$(call write_key,$< $(STAGE_COMMON) flow/route_repair.tcl flow/settings/cts.tcl $(CONSTRAINTS),)
+$(B)/keys/eco.key: $(B)/keys/repair.key FORCE
+	$(call write_key,$< $(STAGE_COMMON) flow/eco.tcl flow/settings/cts.tcl $(CONSTRAINTS),)
+$(B)/keys/finish.key: $(B)/keys/eco.key FORCE
+	$(call write_key,$< $(STAGE_COMMON) flow/finish.tcl flow/fill_rules.py flow/settings/route.tcl,)
 
 $(B)/synth.v: $(B)/keys/synth.key
 	@mkdir -p $(REPORT_DIR)
@@ -65,23 +79,64 @@ $(eval $(call stage,2_1_scan,flow/scan_swap.tcl,scan,$(B)/1_floorplan.odb))
 $(eval $(call stage,2_2_grid,flow/grid.tcl,grid,$(B)/2_1_scan.odb))
 $(eval $(call stage,3_1_global_place,flow/global_place.tcl,global_place,$(B)/2_2_grid.odb))
 $(eval $(call stage,3_2_stitch,flow/scan_stitch.tcl,stitch,$(B)/3_1_global_place.odb))
-$(eval $(call stage,3_3_place,flow/place.tcl,place,$(B)/3_2_stitch.odb))
+$(eval $(call stage,3_3_spares,flow/spares.tcl,spares,$(B)/3_2_stitch.odb))
+$(eval $(call stage,3_4_place,flow/place.tcl,place,$(B)/3_3_spares.odb))
+$(eval $(call stage,4_cts,flow/cts.tcl,cts,$(B)/3_4_place.odb))
+$(eval $(call stage,5_1_global_route,flow/global_route.tcl,global_route,$(B)/4_cts.odb))
+$(eval $(call stage,5_2_route,flow/route.tcl,route,$(B)/5_1_global_route.odb))
+$(eval $(call stage,5_3_repair,flow/route_repair.tcl,repair,$(B)/5_2_route.odb))
+$(eval $(call stage,6_1_eco,flow/eco.tcl,eco,$(B)/5_3_repair.odb))
+$(eval $(call stage,6_final,flow/finish.tcl,finish,$(B)/6_1_eco.odb))
 
-$(B)/reports/place_%.rpt: $(B)/3_3_place.odb
-	MODE=$* $(LAYOUT) $(LAYOUT_LOG) $(REPORT_DIR)/place_$*.log flow/report_timing.tcl
+# hand-off views, each timing corner in a session of its own
+VIEW_CORNERS ?= slow typ fast
+V := $(B)/views
+$(V)/$(TOP).lef $(V)/$(TOP).v $(V)/$(TOP).sdc &: $(B)/6_final.odb
+	$(LAYOUT) $(LAYOUT_LOG) $(REPORT_DIR)/abstract.log flow/abstract.tcl
+$(V)/$(TOP)_%.lib $(V)/$(TOP)_%.spef &: $(B)/6_final.odb
+	CORNER=$* $(LAYOUT) $(LAYOUT_LOG) $(REPORT_DIR)/views_$*.log flow/views.tcl
 
-$(B)/reports/place.png: $(B)/3_3_place.odb
-	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash flow/picture.tcl > $(REPORT_DIR)/picture.log 2>&1
+KLAYOUT_TECH ?= $(PLATFORM_DIR)/sg13g2.lyt
+$(B)/6_final.gds: $(B)/6_final.odb flow/stream.py
+	$(PYTHON) flow/stream.py $(B)/6_final.def $@ $(KLAYOUT_TECH) \
+	    $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	    $(foreach m,$(MACROS),$(SRAM_DIR)/lef/$(m).lef) -- \
+	    $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach m,$(MACROS),$(SRAM_DIR)/gds/$(m).gds) \
+	    > $(REPORT_DIR)/stream.log 2>&1 || { tail -20 $(REPORT_DIR)/stream.log; exit 1; }
+
+# timing of one stage, each mode at each corner
+TIMING_STAGE ?= 3_4_place
+TIMING_CORNERS ?= slow fast
+$(B)/reports/$(TIMING_STAGE)_%.rpt: $(B)/$(TIMING_STAGE).odb
+	STAGE=$(TIMING_STAGE) MODE=$(firstword $(subst _, ,$*)) CORNER=$(lastword $(subst _, ,$*)) \
+	    $(LAYOUT) $(LAYOUT_LOG) $(REPORT_DIR)/$(TIMING_STAGE)_$*.log flow/report_timing.tcl
+
+$(B)/reports/%_congestion.png: $(B)/%.odb
+	STAGE=$* QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash flow/congestion_picture.tcl > $(REPORT_DIR)/picture_$*.log 2>&1
+
+$(B)/reports/%.png: $(B)/%.odb
+	STAGE=$* QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash flow/picture.tcl > $(REPORT_DIR)/picture_$*.log 2>&1
 
 synth: $(B)/synth.v
 floorplan: $(B)/2_2_grid.odb
-place: $(B)/3_3_place.odb
-timing: $(foreach m,$(TIMING_MODES),$(B)/reports/place_$(m).rpt)
-picture: $(B)/reports/place.png
-check_floorplan: $(B)/3_3_place.odb
-	$(PYTHON) scripts/check_floorplan.py $(B)/3_3_place.def
+place: $(B)/3_4_place.odb
+cts: $(B)/4_cts.odb
+global_route: $(B)/5_1_global_route.odb
+route: $(B)/5_2_route.odb
+final: $(B)/6_final.odb
+gds: $(B)/6_final.gds
+lef: $(V)/$(TOP).lef
+netlist: $(V)/$(TOP).v
+sdc: $(V)/$(TOP).sdc
+liberty: $(foreach c,$(VIEW_CORNERS),$(V)/$(TOP)_$(c).lib)
+spef: $(foreach c,$(VIEW_CORNERS),$(V)/$(TOP)_$(c).spef)
+views: gds lef netlist sdc liberty spef
+timing: $(foreach m,$(TIMING_MODES),$(foreach c,$(TIMING_CORNERS),$(B)/reports/$(TIMING_STAGE)_$(m)_$(c).rpt))
+picture: $(B)/reports/3_4_place.png $(B)/reports/6_final.png $(B)/reports/5_1_global_route_congestion.png
+check_floorplan: $(B)/3_4_place.odb
+	$(PYTHON) scripts/check_floorplan.py $(B)/3_4_place.def $(NETLIST)
 
-$(B)/reports/congestion.log: $(B)/3_3_place.odb
+$(B)/reports/congestion.log: $(B)/3_4_place.odb
 	$(LAYOUT) $(LAYOUT_LOG) $@ flow/report_congestion.tcl
 
 congestion: $(B)/reports/congestion.log

@@ -16,23 +16,36 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Five trunk pairs, spaced evenly, sit midway between two pairs of straps, so
-# the two stripe sets on TopMetal1 never touch.
+# the two stripe sets on TopMetal1 never touch. Offsets below are left edges,
+# and a stripe's own offset places its middle.
 set trunk_pair [expr {2 * $trunk_width + $trunk_spacing}]
 set strap_pair [expr {2 * $strap_width + $trunk_spacing}]
 set trunk_pitch [expr {$strap_pitch * round($core_width / $trunk_count / $strap_pitch)}]
 set trunk_offset [expr {($core_width - ($trunk_count - 1) * $trunk_pitch - $trunk_pair) / 2}]
 set strap_offset [expr {fmod($trunk_offset - ($strap_pitch - $trunk_pair - $strap_pair) / 2 - $strap_pair + 10 * $strap_pitch, $strap_pitch)}]
 
-# The core's Metal5 is left to signals. Core Metal5 stripes left the rails
-# beside them without via stacks to TopMetal1 (PDN-0179), so the rails rise to
-# TopMetal1 directly.
+# Core Metal5 stripes run along the rails, each centred on a rail of its own
+# net, so the rail's via stack to TopMetal1 ends in the stripe. A stripe between
+# rails, or over a rail of the other net, sits on those stacks' Metal5 pads, and
+# the rails beside it were left without vias (PDN-0179).
+# The lowest rail is VSS, so supply rails lie an odd number of rows up.
+set row_height 3.78
+set stripe_offset $row_height
+set stripe_spacing [expr {($core_stripe_rows / 2 - 1) * $row_height - $core_stripe_width}]
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer Metal5 -width $core_stripe_width -spacing $stripe_spacing \
+    -pitch [expr {$core_stripe_rows * $row_height}] -offset $stripe_offset
 add_pdn_stripe -grid core -layer TopMetal1 -width $trunk_width -spacing $trunk_spacing \
-    -pitch $trunk_pitch -offset $trunk_offset -number_of_straps $trunk_count -extend_to_boundary
+    -pitch $trunk_pitch -offset [expr {$trunk_offset + $trunk_width / 2}] -number_of_straps $trunk_count -extend_to_boundary
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -spacing $trunk_spacing \
-    -pitch $strap_pitch -offset $strap_offset
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+    -pitch $strap_pitch -offset [expr {$strap_offset + $strap_width / 2}]
+
+# A via stack as wide as its strap closes every Metal2 and Metal4 track under
+# it, a fifth of the vertical tracks in the logic, so the stacks are narrow.
+add_pdn_connect -grid core -layers {Metal1 Metal5} -max_columns $rail_via_columns
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $rail_via_columns
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # SRAMs: Metal5 across their Metal4 supply pins
 define_pdn_grid -name sram -macro -cells {RM_IHPSG13_.*} -starts_with POWER -grid_over_boundary

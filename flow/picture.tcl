@@ -4,5 +4,5 @@ read_lef $platform/lef/sg13g2_stdcell.lef
 foreach macro $env(MACROS) {
     read_lef $env(SRAM_DIR)/lef/$macro.lef
 }
-read_def $env(BUILD_DIR)/3_3_place.def
-save_image -resolution 2.0 $env(REPORT_DIR)/place.png
+read_def $env(BUILD_DIR)/$env(STAGE).def
+save_image -resolution 2.0 $env(REPORT_DIR)/$env(STAGE).png

@@ -1,16 +1,20 @@
 source flow/common.tcl
 source flow/settings/floorplan.tcl
 source flow/settings/place.tcl
-read_stage 3_2_stitch
+read_stage 3_3_spares
 read_sdc constraints/func.sdc
 set_wire_values
 set_routing_layers -signal $signal_bottom_layer-$signal_top_layer
 
+# The scan enable drives every scan flop, but a port under case analysis gets
+# no port buffer and no repair, so it is left free here.
+unset_case_analysis [get_ports scan_en]
 buffer_ports
+insert_buffer -net scan_en -buffer_cell sg13g2_buf_4 -buffer_name scan_en_port -net_name scan_en_port
 global_placement -timing_driven -density $place_density -incremental
 estimate_parasitics -placement
-repair_design
+repair_design -case_ports
 detailed_placement
 check_placement
 
-write_stage 3_3_place
+write_stage 3_4_place

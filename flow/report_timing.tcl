@@ -1,13 +1,27 @@
 source flow/common.tcl
-read_stage 3_3_place
-read_sdc constraints/$env(MODE).sdc
+set stage $env(STAGE)
+set corner $env(CORNER)
+read_stage $stage $corner
 set_wire_values
-estimate_parasitics -placement
 
-set report $env(REPORT_DIR)/place_$env(MODE).rpt
+# before the tree the clocks are ideal, behind it the constraints are read again
+if {[string match {[3]_*} $stage]} {
+    read_sdc constraints/$env(MODE).sdc
+    estimate_parasitics -placement
+} elseif {[string match {4_*} $stage]} {
+    estimate_parasitics -placement
+    read_constraints $env(MODE)
+    estimate_parasitics -placement
+} else {
+    extract_parasitics -ext_model_file $extraction_rules
+    read_constraints $env(MODE)
+}
+
+set report $env(REPORT_DIR)/${stage}_$env(MODE)_$corner.rpt
 report_wns > $report
 report_tns >> $report
 report_worst_slack -min >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_clock_skew >> $report
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 >> $report
-report_checks -path_delay min -group_path_count 3 -digits 3 >> $report
+report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 3 >> $report

@@ -12,7 +12,7 @@ set scan_enable [$block findNet scan_en]
 set swapped 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {![regexp {^sg13g2_dfrbpq?_[12]$} [$master getName]]} continue
+    if {![regexp $plain_flop [$master getName]]} continue
     set name [$inst getName]
     set pins {}
     foreach iterm [$inst getITerms] {

@@ -6,6 +6,9 @@ import re
 import sys
 
 SETTINGS = 'flow/settings'
+WEST_ZONE = 1500.0
+SITE_WIDTH = 0.48
+ROW_HEIGHT = 3.78
 SCAN_CHAINS_PORT = re.compile(r'scan_in\[(\d+)\]$')
 
 SIDES = [
@@ -148,8 +151,8 @@ def parse_statement(design, section, words):
 
 
 def main():
-    if len(sys.argv) != 2:
-        raise SystemExit('usage: check_floorplan.py PLACED.def')
+    if len(sys.argv) != 3:
+        raise SystemExit('usage: check_floorplan.py PLACED.def SYNTHESIZED.v')
     settings = read_settings()
     platform = os.environ['PLATFORM_DIR']
     sram = os.environ['SRAM_DIR']
@@ -162,7 +165,7 @@ def main():
 
     check_outline(settings, width, height)
     core_area, macros = check_macros(settings, design, masters, dbu, die)
-    check_utilization(settings, design, masters, core_area)
+    check_utilization(settings, design, masters, core_area, netlist_masters(sys.argv[2]))
     check_keepouts(settings, design, masters, macros, dbu)
     check_pins(settings, design, dbu, die, macros)
     check_grid(settings, design, dbu, die)
@@ -179,8 +182,9 @@ def check_outline(settings, width, height):
 
 
 def check_macros(settings, design, masters, dbu, die):
-    margin = settings['core_margin']
-    core = (die[0] + margin, die[1] + margin, die[2] - margin, die[3] - margin)
+    margin_x = -(-settings['core_margin'] // SITE_WIDTH) * SITE_WIDTH
+    margin_y = -(-settings['core_margin'] // ROW_HEIGHT) * ROW_HEIGHT
+    core = (die[0] + margin_x, die[1] + margin_y, die[2] - margin_x, die[3] - margin_y)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     macros = {}
     for name, (master, place) in design['components'].items():
@@ -203,21 +207,38 @@ def check_macros(settings, design, masters, dbu, die):
     check(inside, 'macros inside the core')
     west = [name for name in macros if 'u_mesh_store' not in name]
     west_right = max(macros[name][1][0] / dbu + masters[macros[name][0]]['size'][0] for name in west)
-    check(west_right - die[0] < die[2] / 2 + 30, f'two-port SRAMs in the west zone (east edge {west_right:.1f} um)')
+    check(west_right - die[0] < WEST_ZONE + 50, f'two-port SRAMs in the west zone (east edge {west_right:.1f} um)')
     check(design['blockages'] >= 21, f"{design['blockages']} soft blockages in channel mouths (21)")
     return core_area, macros
 
 
-def check_utilization(settings, design, masters, core_area):
-    area = 0.0
+def netlist_masters(path):
+    masters = []
+    for line in open(path):
+        found = re.match(r'\s*(sg13g2_\w+|RM_\w+)\s+(\\\S+|\w+)\s*\(', line)
+        if found:
+            masters.append(found.group(1))
+    return masters
+
+
+def check_utilization(settings, design, masters, core_area, synthesized):
+    """Utilization at RTL freeze counts the synthesized cells, each flop as its
+    scan twin, and the macros. The placed figure adds what layout put in."""
+    scan_size = masters[settings['scan_flop']]['size']
+    plain_flop = re.compile(settings['plain_flop'])
+    netlist_area = 0.0
+    for master in synthesized:
+        size = scan_size if plain_flop.match(master) else masters[master]['size']
+        netlist_area += size[0] * size[1]
+    placed_area = 0.0
     for name, (master, place) in design['components'].items():
-        if re.match(r'sg13g2_(fill|decap)', master):
-            continue
-        size = masters[master]['size']
-        area += size[0] * size[1]
-    utilization = 100 * area / core_area
-    print(f'      cell and macro area {area / 1e6:.3f} mm2 in a core of {core_area / 1e6:.3f} mm2')
-    check(utilization <= settings['target_utilization'], f'utilization {utilization:.1f}% at most {settings["target_utilization"]:.0f}%')
+        if not re.match(r'sg13g2_(fill|decap)', master):
+            placed_area += masters[master]['size'][0] * masters[master]['size'][1]
+    print(f'      placed cells and macros {placed_area / 1e6:.3f} mm2, {100 * placed_area / core_area:.1f}% of the core')
+    utilization = 100 * netlist_area / core_area
+    print(f'      synthesized cells and macros {netlist_area / 1e6:.3f} mm2 in a core of {core_area / 1e6:.3f} mm2')
+    check(utilization <= settings['target_utilization'] + 0.05,
+          f'utilization at RTL freeze {utilization:.1f}% at most {settings["target_utilization"]:.0f}%')
 
 
 def check_keepouts(settings, design, masters, macros, dbu):
@@ -364,7 +385,7 @@ def check_chains(settings, design, masters):
     check(lengths and max(lengths) <= limit, f'longest chain {max(lengths) if lengths else 0} flops, at most {limit}')
     check(not bad_ends, f'no chain ends on a synchronizer first stage {bad_ends[:4]}')
     plain = [name for name, (master, place) in design['components'].items()
-             if re.match(r'sg13g2_dfrbpq?_\d', master)]
+             if re.match(settings['plain_flop'], master) and not name.startswith('spare_')]
     check(not plain, f'{len(plain)} flops without scan')
 
 

@@ -3,7 +3,36 @@ design = "design.json"
 
 [files]
 synth = "build/flow/synth.v"
-def = "build/flow/3_3_place.def"
+def = "build/flow/6_final.def"
+gds = "build/flow/6_final.gds"
+
+# the chip's TopMetal2 straps land on the five trunks of each rail at the
+# south and north edges
+[power]
+sources.VDD = [
+    ["TopMetal1", 285.32, 10.00],
+    ["TopMetal1", 785.32, 10.00],
+    ["TopMetal1", 1285.32, 10.00],
+    ["TopMetal1", 1785.32, 10.00],
+    ["TopMetal1", 2285.32, 10.00],
+    ["TopMetal1", 285.32, 1940.48],
+    ["TopMetal1", 785.32, 1940.48],
+    ["TopMetal1", 1285.32, 1940.48],
+    ["TopMetal1", 1785.32, 1940.48],
+    ["TopMetal1", 2285.32, 1940.48],
+]
+sources.VSS = [
+    ["TopMetal1", 315.32, 10.00],
+    ["TopMetal1", 815.32, 10.00],
+    ["TopMetal1", 1315.32, 10.00],
+    ["TopMetal1", 1815.32, 10.00],
+    ["TopMetal1", 2315.32, 10.00],
+    ["TopMetal1", 315.32, 1940.48],
+    ["TopMetal1", 815.32, 1940.48],
+    ["TopMetal1", 1315.32, 1940.48],
+    ["TopMetal1", 1815.32, 1940.48],
+    ["TopMetal1", 2315.32, 1940.48],
+]
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"

@@ -1,4 +1,9 @@
 set rail_width 0.44
+set rail_via_columns 4
+
+# Metal5 along the rails, one pair of stripes every 16 rows
+set core_stripe_width 2.20
+set core_stripe_rows 16
 
 # TopMetal1 trunks through the block pins, and straps between them
 set trunk_count 5

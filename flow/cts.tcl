@@ -1,0 +1,25 @@
+source flow/common.tcl
+source flow/settings/floorplan.tcl
+source flow/settings/cts.tcl
+read_stage 3_4_place {slow fast}
+read_sdc constraints/func.sdc
+set_wire_values
+set_routing_layers -signal $signal_bottom_layer-$signal_top_layer
+
+clock_tree_synthesis -sink_clustering_size $cluster_size -buf_list $clock_buffers \
+    -root_buf $clock_root_buffer -max_skew $clock_max_skew
+estimate_parasitics -placement
+read_constraints func
+estimate_parasitics -placement
+report_clock_skew
+
+repair_design -case_ports
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+write_stage 4_cts

@@ -1,0 +1,13 @@
+source flow/common.tcl
+source flow/settings/floorplan.tcl
+source flow/settings/route.tcl
+read_stage 5_1_global_route {slow fast}
+set_wire_values
+read_constraints func
+set_routing_layers -signal $signal_bottom_layer-$signal_top_layer -clock $signal_bottom_layer-$signal_top_layer
+
+detailed_route -output_drc $env(REPORT_DIR)/route_drc.rpt -verbose 1
+check_antennas
+check_wiring
+
+write_stage 5_2_route

@@ -1,0 +1,18 @@
+source flow/common.tcl
+source flow/settings/cts.tcl
+source flow/settings/route.tcl
+read_stage 5_2_route {slow fast}
+set_wire_values
+read_constraints func
+
+repair_routed_timing -hold_margin $hold_margin \
+    -extract_args [list -ext_model_file $extraction_rules] \
+    -route_args [list -output_drc $env(REPORT_DIR)/repair_drc.rpt]
+check_antennas
+detailed_route -check_only -output_drc $env(REPORT_DIR)/repair_drc.rpt
+
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+write_stage 5_3_repair
