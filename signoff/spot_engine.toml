@@ -76,7 +76,7 @@ load_ff = 10
 # buffer handshake between the strip and core domains
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_strip_fill.full*", "u_strip_fill.link_held", "u_strip_fill.error_request", "u_sweep_seq.free*", "u_sweep_seq.link_hold", "u_sweep_seq.strip_error"]
+from = ["u_strip_fill.full*", "u_strip_fill.link_held", "u_strip_fill.error_request", "u_sweep_seq.free*", "u_sweep_seq.link_hold", "u_sweep_seq.u_error_sync.q"]
 reason = "toggles and levels of the buffer link and the strip error handshake, each through a sync_2ff"
 
 # resets are asynchronous pins, each released through its own reset synchronizer
