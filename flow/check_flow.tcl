@@ -51,7 +51,7 @@ close $drc
 puts $report "router_violations $markers"
 
 # slack of this mode and corner, with extracted wires
-extract_parasitics -ext_model_file $extraction_rules
+read_extracted_wires check_flow_${mode}_$corner
 read_constraints $mode
 puts $report "setup/$mode/$corner [format %.3f [sta::worst_slack -max]]"
 puts $report "hold/$mode/$corner [format %.3f [sta::worst_slack -min]]"

@@ -9,7 +9,7 @@ if {[string match {[123]_*} $stage]} {
 } elseif {[regexp {^(4_|5_1_)} $stage]} {
     estimate_parasitics -placement
 } else {
-    extract_parasitics -ext_model_file $extraction_rules
+    read_extracted_wires ${stage}_clock_$env(CORNER)
 }
 read_constraints func
 

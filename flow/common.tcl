@@ -13,6 +13,7 @@ set corner_views {
 
 proc read_libraries {{corners slow}} {
     global platform sram env corner_views
+    set ::loaded_corners $corners
     read_lef $platform/lef/sg13g2_tech.lef
     read_lef $platform/lef/sg13g2_stdcell.lef
     foreach macro $env(MACROS) {
@@ -52,6 +53,23 @@ proc write_stage {stage} {
     global build
     write_db $build/$stage.odb
     write_def $build/$stage.def
+}
+
+# Extracted wires reach timing only through a SPEF that is read back, once
+# for each corner. Without it timing sees no wires at all.
+proc read_extracted_wires {name} {
+    global extraction_rules build
+    set spef $build/$name.spef
+    extract_parasitics -ext_model_file $extraction_rules
+    write_spef $spef
+    if {[llength $::loaded_corners] > 1} {
+        foreach corner $::loaded_corners {
+            read_spef -corner $corner $spef
+        }
+    } else {
+        read_spef $spef
+    }
+    file delete $spef
 }
 
 proc set_wire_values {} {

@@ -13,7 +13,11 @@ read_constraints func
 estimate_parasitics -placement
 report_clock_skew
 
+# The tree builder moves the clock gates away from the test_mode tree that
+# placement built, so its nets and scan_en's are repaired again while free.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -case_ports
+read_constraints func
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -56,6 +56,79 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen -dont_add_pins
 
+# A rail under a Metal5 stripe of its own net gets no stack at the straps, and
+# its one Metal1 to Metal5 via is capped like the others, so a whole row hangs
+# on four cuts. Each such rail gets the straps' stack under every TopMetal1
+# wire of its net that crosses the stripe.
+set stack {}
+foreach level {1 2 3 4} {
+    lappend stack [format "via%d_%d_%d_%d_1_%d_410_410" $level [expr {$level + 1}] \
+        [expr {round($strap_width * 1000)}] [expr {round($rail_width * 1000)}] $rail_via_columns]
+}
+set stack_clearance [expr {round(5.0 * $dbu)}]
+set added_stacks 0
+foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set swire [lindex [$net getSWires] 0]
+    set rails [dict create]
+    set stripes {}
+    set columns {}
+    set rail_vias [dict create]
+    foreach box [$swire getWires] {
+        if {[$box isVia]} {
+            if {[[[$box getBlockVia] getBottomLayer] getName] eq "Metal1"} {
+                lassign [$box getViaXY] x y
+                dict lappend rail_vias $y $x
+            }
+            continue
+        }
+        set layer [[$box getTechLayer] getName]
+        if {$layer eq "Metal1"} {
+            dict lappend rails [expr {([$box yMin] + [$box yMax]) / 2}] [list [$box xMin] [$box xMax]]
+        } elseif {$layer eq "Metal5" && [$box getDX] > [$box getDY]} {
+            lappend stripes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        } elseif {$layer eq "TopMetal1"} {
+            lappend columns [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    foreach stripe $stripes {
+        lassign $stripe stripe_left stripe_bottom stripe_right stripe_top
+        dict for {y spans} $rails {
+            if {$y < $stripe_bottom || $y > $stripe_top} {
+                continue
+            }
+            foreach span $spans {
+                set left [expr {max([lindex $span 0], $stripe_left)}]
+                set right [expr {min([lindex $span 1], $stripe_right)}]
+                foreach column $columns {
+                    lassign $column column_left column_bottom column_right column_top
+                    if {$column_left < $left || $column_right > $right || $y < $column_bottom || $y > $column_top} {
+                        continue
+                    }
+                    set x [expr {($column_left + $column_right) / 2}]
+                    set taken 0
+                    if {[dict exists $rail_vias $y]} {
+                        foreach other [dict get $rail_vias $y] {
+                            if {abs($other - $x) < $stack_clearance} {
+                                set taken 1
+                            }
+                        }
+                    }
+                    if {$taken} {
+                        continue
+                    }
+                    foreach via $stack {
+                        odb::dbSBox_create $swire [$block findVia $via] $x $y STRIPE
+                    }
+                    dict lappend rail_vias $y $x
+                    incr added_stacks
+                }
+            }
+        }
+    }
+}
+puts "grid: $added_stacks stacks added under Metal5 stripes"
+
 # block pins where the trunks meet the north and south edges
 set die [$block getDieArea]
 set layer [[ord::get_db_tech] findLayer TopMetal1]

@@ -13,7 +13,7 @@ if {$stage eq "synth"} {
     if {[regexp {^([34]_|5_1_)} $stage]} {
         estimate_parasitics -placement
     } else {
-        extract_parasitics -ext_model_file $extraction_rules
+        read_extracted_wires ${stage}_power
     }
     read_constraints func
 }

@@ -13,7 +13,7 @@ if {[string match {[3]_*} $stage]} {
     read_constraints $env(MODE)
     estimate_parasitics -placement
 } else {
-    extract_parasitics -ext_model_file $extraction_rules
+    read_extracted_wires ${stage}_$env(MODE)_$corner
     read_constraints $env(MODE)
 }
 

@@ -17,6 +17,19 @@ set strip_names {}
 foreach cell [all_registers -clock strip_clk -cells] {
     dict set strip_names [get_full_name $cell] 1
 }
+
+# A flop that launches a generated clock, such as a divider, passes its scan
+# output to a flop of that clock at the clock's own edge, so hold misses by the
+# clock tree's latency behind it. Such flops end their chain, on a scan_out port.
+set clock_source_names {}
+foreach clock [all_clocks] {
+    if {![get_property $clock is_generated]} continue
+    foreach pin [get_property $clock sources] {
+        foreach start [get_fanin -to $pin -startpoints_only -flat] {
+            dict set clock_source_names [get_full_name [get_cells -of_objects $start]] 1
+        }
+    }
+}
 set core_flops {}
 set strip_flops {}
 foreach inst [$block getInsts] {
@@ -78,6 +91,12 @@ proc first_stage {inst} {
 
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set members [lindex $chains $chain]
+    foreach inst $members {
+        if {[dict exists $clock_source_names [string map {\\ {}} [$inst getName]]]} {
+            set index [lsearch -exact $members $inst]
+            set members [concat [lreplace $members $index $index] [list $inst]]
+        }
+    }
 
     # A chain must not end on a synchronizer's first stage, whose output may
     # feed only the second stage: the last other flop moves to the end.

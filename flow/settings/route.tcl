@@ -4,6 +4,12 @@
 # layers whole.
 set layer_adjustments {Metal2 0 Metal3 0 Metal4 0 Metal5 0}
 
+# Sign-off's extraction gives about a tenth more wire capacitance than the
+# flow's, and up to a quarter more slew at the end of a long net, so the last
+# electrical repair keeps these shares of each limit in hand.
+set slew_margin 25
+set cap_margin 15
+
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 
