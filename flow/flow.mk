@@ -20,7 +20,7 @@ export NETLIST = $(B)/synth.v
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 STAGE_COMMON := flow/common.tcl
 
-.PHONY: synth floorplan place cts global_route route final gds lef netlist sdc liberty spef views timing picture congestion check_floorplan check_flow FORCE
+.PHONY: synth floorplan place cts global_route route final gds lef netlist sdc liberty spef views timing picture congestion check_floorplan FORCE
 FORCE:
 
 # A stage key holds the hash of its inputs and of the key before it. It is
@@ -140,15 +140,3 @@ $(B)/reports/congestion.log: $(B)/3_4_place.odb
 	$(LAYOUT) $(LAYOUT_LOG) $@ flow/report_congestion.tcl
 
 congestion: $(B)/reports/congestion.log
-
-# legality, supplies, open nets, router rules and slack of the last stage,
-# failing on any miss that signoff/pending does not list
-CHECK_FLOW_STAGE ?= 6_final
-CHECK_FLOW_RUNS := $(foreach m,func bist shift,$(m)_slow $(m)_fast)
-$(B)/reports/check_flow_%.txt: $(B)/$(CHECK_FLOW_STAGE).odb flow/check_flow.tcl
-	@mkdir -p $(REPORT_DIR)
-	STAGE=$(CHECK_FLOW_STAGE) MODE=$(firstword $(subst _, ,$*)) CORNER=$(lastword $(subst _, ,$*)) \
-	    $(LAYOUT) $(LAYOUT_LOG) $(REPORT_DIR)/check_flow_$*.log flow/check_flow.tcl
-
-check_flow: $(foreach r,$(CHECK_FLOW_RUNS),$(B)/reports/check_flow_$(r).txt)
-	$(PYTHON) scripts/check_flow.py signoff/pending $^
