@@ -1,0 +1,58 @@
+Runs
+====
+
+Each row is one run of the flow or of the sign-off command that decided
+something. Slack is at the slow corner in the functional mode unless stated,
+hold is the worst over the corners timed, overflow is global routing's and
+DRC the router's violations. Utilization is the specification's (cells and
+macros over the core, without fill and decap). The records beside this table
+give cause, fix and figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area
+     - record
+   * - r01
+     - placement, first outline
+     - -2.08
+     - -6.32
+     - -0.56
+     - 44 gcells (estimate)
+     - 
+     - 0.660 mm2 cells, 47.1%
+     - r01_trial_placement.rst
+   * - r02
+     - GDS, frozen outline
+     - -1.02
+     - -3.07
+     - -1.06
+     - 0
+     - 0
+     - 61.7% at freeze
+     - r02_first_route.rst
+   * - r03
+     - whole sign-off
+     - 0.940 (sign-off)
+     - 0
+     - -0.021 (shift, fast)
+     - 0
+     - 0
+     - 61.7% at freeze
+     - r03_first_signoff.rst
+   * - r04
+     - sign-off ir, slack, electrical
+     - 0.537 (sign-off)
+     - 0
+     - 0.030 (shift, fast)
+     - 0
+     - 0
+     - 61.7% at freeze
+     - r04_grid_and_hold.rst
