@@ -495,13 +495,24 @@ Idle is the core clock running, no sweep, the strip stream quiet and the
 register port polled. Idle standard-cell power must stay at or below 15% of
 the workload's.
 
+Decap cells fill 5.5% of the row area, placed before detailed routing, and
+plain fill cells the rest. A spare group (NAND, NOR, inverter, multiplexer,
+two flops, a clock gate, inputs tied low) lies in every 150 um square of the
+core that holds logic. Metal and Activ fill are added to the kit's density
+rules, except on TopMetal2, which the block leaves to the chip.
+
 Test
 ----
 
 Full scan with mux-D scan flops, swapped in after the floorplan and stitched
 by placement. In shift mode every flop runs on core_clk, so chains need no
 lockup latches. Each chain holds at most 850 flops, and no chain ends on a
-synchronizer's first stage.
+synchronizer's first stage or passes from a flop that launches a generated
+clock. There are 16 chains: 15 of at most 467 core and register flops, and
+one of the 232 strip-domain flops, whose ports are timed against strip_clk in
+function. In test mode the reset synchronizers and the core reset sequencer
+pass the reset pins straight through, so that scan shift does not reset the
+design through their flops.
 
 ``mbist`` is started from the register port with RUN low. Before it raises
 any BIST enable it takes the link out of service (``link_hold``) and waits for
