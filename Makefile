@@ -5,3 +5,43 @@ include tools/equiv.mk
 include tools/checks.mk
 include scripts/checks.mk
 include tools/power.mk
+
+SIGNOFF_CONFIG ?= signoff/spot_engine.toml
+SIGNOFF_OUT ?= build/signoff
+
+.PHONY: ci signoff signoff-function signoff-layout signoff-early own-checks
+
+# function checks of the sign-off command, with their own output folder
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
+
+# layout, timing and logic checks of the routed design, with their own output folder
+SIGNOFF_LAYOUT_CHECKS := placement,macros,grid,routing,antenna,parasitics,corners,slack,electrical,clocks,sdc,constrained,exceptions,structure,crossings
+
+signoff-layout: views
+	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_LAYOUT_CHECKS) --out $(SIGNOFF_OUT)/layout
+
+# constraints and placement of the placed design, before routing
+signoff-early: $(B)/3_4_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(B)/3_4_place.def
+
+# the project's own checks of what the sign-off command does not measure
+OWN_CHECKS := check_floorplan layout-checks check-idle-power scan-shift four-state bist-netlist equiv
+
+own-checks:
+	@failed=0; for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || { failed=$$((failed + 1)); echo "own check $$check failed"; }; \
+	done; test $$failed -eq 0
+
+signoff: views
+	signoff run $(SIGNOFF_CONFIG)
+	$(MAKE) --no-print-directory own-checks
+
+# continuous integration: every step runs, and the last line counts them
+CI_STEPS := signoff-function views signoff-layout signoff-early check_floorplan equiv scan-shift four-state bist-netlist
+
+ci:
+	@passed=0; failed=0; for step in $(CI_STEPS); do \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "ci step $$step failed"; fi; \
+	done; echo "$$passed passed, $$failed failed"; test $$failed -eq 0
