@@ -1,5 +1,6 @@
 include tools/flow.mk
 include flow/flow.mk
+include flow/fill.mk
 include tools/sim.mk
 include tools/equiv.mk
 include tools/checks.mk

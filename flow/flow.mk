@@ -124,7 +124,7 @@ cts: $(B)/4_cts.odb
 global_route: $(B)/5_1_global_route.odb
 route: $(B)/5_2_route.odb
 final: $(B)/6_final.odb
-gds: $(B)/6_final.gds
+gds: $(V)/$(TOP).gds
 lef: $(V)/$(TOP).lef
 netlist: $(V)/$(TOP).v
 sdc: $(V)/$(TOP).sdc

@@ -4,7 +4,7 @@ design = "design.json"
 [files]
 synth = "build/flow/synth.v"
 def = "build/flow/6_final.def"
-gds = "build/flow/6_final.gds"
+gds = "build/flow/6_final_filled.gds"
 
 # the chip's TopMetal2 straps land on the five trunks of each rail at the
 # south and north edges
