@@ -56,3 +56,12 @@ give cause, fix and figures.
      - 0
      - 61.7% at freeze
      - r04_grid_and_hold.rst
+   * - r05
+     - whole sign-off, RTL freeze
+     - 0.449 (sign-off)
+     - 0
+     - 0.015 (shift, fast)
+     - 0
+     - 0
+     - 62.43% at freeze, 65.84% routed
+     - r05_signoff.rst
