@@ -1,6 +1,7 @@
 include tools/flow.mk
 include flow/flow.mk
 include flow/fill.mk
+include flow/fill_timing.mk
 include tools/sim.mk
 include tools/equiv.mk
 include tools/checks.mk
@@ -27,7 +28,7 @@ signoff-early: $(B)/3_4_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(B)/3_4_place.def
 
 # the project's own checks of what the sign-off command does not measure
-OWN_CHECKS := check_floorplan layout-checks check-idle-power scan-shift four-state bist-netlist equiv
+OWN_CHECKS := check_floorplan layout-checks check-idle-power fill-timing scan-shift four-state bist-netlist equiv
 
 own-checks:
 	@failed=0; for check in $(OWN_CHECKS); do \
@@ -39,7 +40,7 @@ signoff: views
 	$(MAKE) --no-print-directory own-checks
 
 # continuous integration: every step runs, and the last line counts them
-CI_STEPS := signoff-function views signoff-layout signoff-early check_floorplan equiv scan-shift four-state bist-netlist
+CI_STEPS := signoff-function views signoff-layout signoff-early check_floorplan fill-timing equiv scan-shift four-state bist-netlist
 
 ci:
 	@passed=0; failed=0; for step in $(CI_STEPS); do \

@@ -60,7 +60,31 @@ power-up, BIST on all 24 SRAMs in 15,422 cycles on the synthesized and
 routed netlists, and equivalence of the final netlist with the RTL.
 
 TM2.c stays open: the kit asks for 25% TopMetal2 over the die, but
-TopMetal2 belongs to the chip, so the block draws none. The Activ and metal
-fill is added to the GDS alone, so the extracted parasitics that timing and
-the hand-off SPEF use do not see its coupling to signal wires (fill keeps
-0.5 um from them).
+TopMetal2 belongs to the chip, so the block draws none.
+
+The Activ and metal fill is added to the GDS alone, so sign-off's extraction
+does not see it. The ``fill-timing`` check adds the 397,409 metal fill tiles
+of the GDS to the database and extracts again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup without, with fill (ns)
+     - hold without, with fill (ns)
+   * - func and bist, slow
+     - 0.741, 0.684
+     - 0.325, 0.292
+   * - func and bist, fast
+     - 2.804, 2.795
+     - 0.127, 0.128
+   * - shift, slow
+     - 10.421, 10.280
+     - 0.168, 0.170
+   * - shift, fast
+     - 15.251, 15.196
+     - 0.051, 0.050
+
+Wire capacitance rises from 733.6 pF to 750.8 pF (2.35%). The flow's
+extraction reads less than sign-off's, so the absolute figures sit above
+sign-off's; the change that fill makes is the result.
