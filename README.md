@@ -36,7 +36,7 @@ uncertainty in.
 | idle standard-cell power | at most 15% of full load | 2.8% (own check, slow corner) | r05 |
 | decap | at least 5% of row area | 5.50% | r05 |
 | spare groups | one per 150 um square of logic | 218 groups, 181 of 181 squares | r05 |
-| timing with the GDS fill in place | slack at least 0 | setup -0.06 ns and hold -0.003 ns against no fill, all positive (own check) | r05 |
+| timing with the GDS fill in place | slack at least 0 | setup at most 0.06 ns and hold at most 0.033 ns lower than without fill, all positive (own check) | r05 |
 | antennas, router DRC | none | 0, 0 | r05 |
 | DRC (kit decks, with density) | clean | clean but TM2.c (open) | r05 |
 | LVS | clean | clean | r05 |
@@ -120,7 +120,7 @@ Weaknesses that no check flags:
   extraction and the hand-off SPEF do not see its coupling to signal wires.
   The project's `fill-timing` check adds the GDS fill to the database and
   times it again: wire capacitance rises 2.35%, setup slack falls by at most
-  0.06 ns and hold by at most 0.003 ns, and every mode and corner still
+  0.06 ns and hold by at most 0.033 ns, and every mode and corner still
   meets. Its extraction reads less than sign-off's, so it gives the change
   that fill makes, not sign-off's absolute slack.
 * Hold in the shift mode at the fast corner is 15 ps, because the ECO stage
