@@ -89,3 +89,9 @@ output_pct = [0.0, 50.0]
 [[goal]]
 figure = "bench_sweep_cycles"
 max = 2048
+
+# outline frozen at RTL freeze: 62% utilization in a 4:3 die of
+# 2,600.64 x 1,950.48 um; the die never grows
+[[goal]]
+figure = "die_area_um2"
+max = 5072500
