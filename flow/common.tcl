@@ -2,6 +2,7 @@ set platform $env(PLATFORM_DIR)
 set sram $env(SRAM_DIR)
 set build $env(BUILD_DIR)
 set extraction_rules $platform/rcx_patterns.rules
+source $env(LAYOUT_HOOKS)
 
 
 # cell and SRAM views of each corner

@@ -8,6 +8,6 @@ set_routing_layers -signal $signal_bottom_layer-$signal_top_layer -clock $signal
 
 detailed_route -output_drc $env(REPORT_DIR)/route_drc.rpt -verbose 1
 check_antennas
-check_wiring
+check_routed_wiring
 
 write_stage 5_2_route

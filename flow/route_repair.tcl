@@ -5,9 +5,7 @@ read_stage 5_2_route {slow fast}
 set_wire_values
 read_constraints func
 
-repair_routed_timing -hold_margin $hold_margin \
-    -extract_args [list -ext_model_file $extraction_rules] \
-    -route_args [list -output_drc $env(REPORT_DIR)/repair_drc.rpt]
+repair_extracted_timing $hold_margin $extraction_rules $env(REPORT_DIR)/repair_drc.rpt
 check_antennas
 detailed_route -check_only -output_drc $env(REPORT_DIR)/repair_drc.rpt
 
