@@ -1,6 +1,6 @@
 source flow/common.tcl
 source flow/settings/route.tcl
-read_stage 6_1_eco
+read_stage 6_3_bist_hold
 
 # plain fill cells in the gaps that decap left
 filler_placement $filler_cells

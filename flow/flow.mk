@@ -18,7 +18,7 @@ export REPORT_DIR = $(B)/reports
 export NETLIST = $(B)/synth.v
 
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
-STAGE_COMMON := flow/common.tcl
+STAGE_COMMON := flow/common.tcl $(LAYOUT_HOOKS)
 
 .PHONY: synth floorplan place cts global_route route final gds lef netlist sdc liberty spef views timing picture congestion check_floorplan FORCE
 FORCE:
@@ -58,7 +58,11 @@ $(B)/keys/repair.key: $(B)/keys/route.key FORCE
 	$(call write_key,$< $(STAGE_COMMON) flow/route_repair.tcl flow/settings/cts.tcl $(CONSTRAINTS),)
 $(B)/keys/eco.key: $(B)/keys/repair.key FORCE
 	$(call write_key,$< $(STAGE_COMMON) flow/eco.tcl flow/settings/cts.tcl $(CONSTRAINTS),)
-$(B)/keys/finish.key: $(B)/keys/eco.key FORCE
+$(B)/keys/shift_hold.key: $(B)/keys/eco.key FORCE
+	$(call write_key,$< $(STAGE_COMMON) flow/test_hold.tcl flow/settings/cts.tcl $(CONSTRAINTS),shift)
+$(B)/keys/bist_hold.key: $(B)/keys/shift_hold.key FORCE
+	$(call write_key,$< $(STAGE_COMMON) flow/test_hold.tcl flow/settings/cts.tcl $(CONSTRAINTS),bist)
+$(B)/keys/finish.key: $(B)/keys/bist_hold.key FORCE
 	$(call write_key,$< $(STAGE_COMMON) flow/finish.tcl flow/fill_rules.py flow/settings/route.tcl,)
 
 $(B)/synth.v: $(B)/keys/synth.key
@@ -86,7 +90,15 @@ $(eval $(call stage,5_1_global_route,flow/global_route.tcl,global_route,$(B)/4_c
 $(eval $(call stage,5_2_route,flow/route.tcl,route,$(B)/5_1_global_route.odb))
 $(eval $(call stage,5_3_repair,flow/route_repair.tcl,repair,$(B)/5_2_route.odb))
 $(eval $(call stage,6_1_eco,flow/eco.tcl,eco,$(B)/5_3_repair.odb))
-$(eval $(call stage,6_final,flow/finish.tcl,finish,$(B)/6_1_eco.odb))
+$(eval $(call stage,6_final,flow/finish.tcl,finish,$(B)/6_3_bist_hold.odb))
+
+# hold in the test modes, one session each
+$(B)/6_2_shift_hold.odb: $(B)/keys/shift_hold.key | $(B)/6_1_eco.odb
+	HOLD_MODE=shift HOLD_FROM=6_1_eco HOLD_TO=6_2_shift_hold \
+	    $(LAYOUT) $(LAYOUT_LOG) $(REPORT_DIR)/6_2_shift_hold.log flow/test_hold.tcl
+$(B)/6_3_bist_hold.odb: $(B)/keys/bist_hold.key | $(B)/6_2_shift_hold.odb
+	HOLD_MODE=bist HOLD_FROM=6_2_shift_hold HOLD_TO=6_3_bist_hold \
+	    $(LAYOUT) $(LAYOUT_LOG) $(REPORT_DIR)/6_3_bist_hold.log flow/test_hold.tcl
 
 # hand-off views, each timing corner in a session of its own
 VIEW_CORNERS ?= slow typ fast
