@@ -1,10 +1,14 @@
 include = "signoff/spot_engine.limits.toml"
 design = "design.json"
 
+# the flow's build folder; a trial layout is judged with -D flow=FOLDER
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth.v"
-def = "build/flow/6_final.def"
-gds = "build/flow/6_final_filled.gds"
+synth = "$flow/synth.v"
+def = "$flow/6_final.def"
+gds = "$flow/6_final_filled.gds"
 
 # the chip's TopMetal2 straps land on the five trunks of each rail at the
 # south and north edges
