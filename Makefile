@@ -1,5 +1,6 @@
 include tools/flow.mk
 include flow/flow.mk
+include flow/views.mk
 include flow/fill.mk
 include flow/fill_timing.mk
 include tools/sim.mk
@@ -40,7 +41,7 @@ signoff: views
 	$(MAKE) --no-print-directory own-checks
 
 # continuous integration: every step runs, and the last line counts them
-CI_STEPS := signoff-function views signoff-layout signoff-early check_floorplan fill-timing equiv scan-shift four-state bist-netlist
+CI_STEPS := signoff-function views signoff-layout signoff-early check_floorplan check-abstract-bad fill-timing equiv scan-shift four-state bist-netlist
 
 ci:
 	@passed=0; failed=0; for step in $(CI_STEPS); do \

@@ -1,10 +1,6 @@
 source flow/common.tcl
 read_stage 6_final
-set_wire_values
-extract_parasitics -ext_model_file $extraction_rules
-read_constraints func
 
 file mkdir $build/views
 write_abstract_lef -bloat_occupied_layers $build/views/$env(TOP).lef
 write_verilog -remove_cells {sg13g2_fill_* sg13g2_decap_*} $build/views/$env(TOP).v
-write_sdc -map_hpins $build/views/$env(TOP).sdc

@@ -20,7 +20,7 @@ export NETLIST = $(B)/synth.v
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 STAGE_COMMON := flow/common.tcl $(LAYOUT_HOOKS)
 
-.PHONY: synth floorplan place cts global_route route final gds lef netlist sdc liberty spef views timing picture congestion check_floorplan FORCE
+.PHONY: synth floorplan place cts global_route route final gds lef netlist sdc liberty spef spares views timing picture congestion check_floorplan check-abstract-bad FORCE
 FORCE:
 
 # A stage key holds the hash of its inputs and of the key before it. It is
@@ -103,10 +103,20 @@ $(B)/6_3_bist_hold.odb: $(B)/keys/bist_hold.key | $(B)/6_2_shift_hold.odb
 # hand-off views, each timing corner in a session of its own
 VIEW_CORNERS ?= slow typ fast
 V := $(B)/views
-$(V)/$(TOP).lef $(V)/$(TOP).v $(V)/$(TOP).sdc &: $(B)/6_final.odb
+$(V)/$(TOP).lef $(V)/$(TOP).v &: $(B)/6_final.odb
 	$(LAYOUT) $(LAYOUT_LOG) $(REPORT_DIR)/abstract.log flow/abstract.tcl
 $(V)/$(TOP)_%.lib $(V)/$(TOP)_%.spef &: $(B)/6_final.odb
 	CORNER=$* $(LAYOUT) $(LAYOUT_LOG) $(REPORT_DIR)/views_$*.log flow/views.tcl
+
+# constraints of each mode, in a session of its own
+SDC_MODES ?= func bist shift
+$(V)/$(TOP)_%.sdc: $(B)/6_final.odb
+	MODE=$* $(LAYOUT) $(LAYOUT_LOG) $(REPORT_DIR)/sdc_$*.log flow/mode_sdc.tcl
+
+# spare groups for a later metal-only change
+$(V)/$(TOP)_spares.csv: $(B)/6_final.odb scripts/spare_list.py
+	$(PYTHON) scripts/spare_list.py $(B)/6_final.def $@ $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	    $(foreach m,$(MACROS),$(SRAM_DIR)/lef/$(m).lef)
 
 KLAYOUT_TECH ?= $(PLATFORM_DIR)/sg13g2.lyt
 $(B)/6_final.gds: $(B)/6_final.odb flow/stream.py
@@ -139,14 +149,30 @@ final: $(B)/6_final.odb
 gds: $(V)/$(TOP).gds
 lef: $(V)/$(TOP).lef
 netlist: $(V)/$(TOP).v
-sdc: $(V)/$(TOP).sdc
+sdc: $(foreach m,$(SDC_MODES),$(V)/$(TOP)_$(m).sdc)
 liberty: $(foreach c,$(VIEW_CORNERS),$(V)/$(TOP)_$(c).lib)
 spef: $(foreach c,$(VIEW_CORNERS),$(V)/$(TOP)_$(c).spef)
-views: gds lef netlist sdc liberty spef
+spares: $(V)/$(TOP)_spares.csv
+views: gds lef netlist sdc liberty spef spares
 timing: $(foreach m,$(TIMING_MODES),$(foreach c,$(TIMING_CORNERS),$(B)/reports/$(TIMING_STAGE)_$(m)_$(c).rpt))
 picture: $(B)/reports/3_4_place.png $(B)/reports/6_final.png $(B)/reports/5_1_global_route_congestion.png
-check_floorplan: $(B)/3_4_place.odb
-	$(PYTHON) scripts/check_floorplan.py $(B)/3_4_place.def $(NETLIST)
+check_floorplan: $(B)/3_4_place.odb $(V)/$(TOP).lef
+	$(PYTHON) scripts/check_floorplan.py $(B)/3_4_place.def $(NETLIST) $(V)/$(TOP).lef
+
+# The floorplan check must fail on a copy of the abstract with one pixel
+# pin moved to the west edge, and fail on that pin.
+ABSTRACT_BAD_DIR ?= build/checks/abstract_bad
+ABSTRACT_BAD_PIN ?= pix_valid[0]
+check-abstract-bad: $(B)/3_4_place.odb $(V)/$(TOP).lef
+	@mkdir -p $(ABSTRACT_BAD_DIR)
+	$(PYTHON) scripts/move_lef_pin.py $(V)/$(TOP).lef $(ABSTRACT_BAD_DIR)/$(TOP).lef '$(ABSTRACT_BAD_PIN)' west
+	@if $(PYTHON) scripts/check_floorplan.py $(B)/3_4_place.def $(NETLIST) $(ABSTRACT_BAD_DIR)/$(TOP).lef \
+	    > $(ABSTRACT_BAD_DIR)/check.rpt; then \
+	    echo "the floorplan check passed an abstract with $(ABSTRACT_BAD_PIN) on the west edge"; exit 1; fi
+	@grep '^FAIL' $(ABSTRACT_BAD_DIR)/check.rpt
+	@grep -qF "FAIL  abstract: signal pins on their sides ['$(ABSTRACT_BAD_PIN) west']" $(ABSTRACT_BAD_DIR)/check.rpt \
+	    || { echo "the floorplan check failed, but not on $(ABSTRACT_BAD_PIN) alone"; exit 1; }
+	@echo "the floorplan check fails on $(ABSTRACT_BAD_PIN) on the west edge, as it must"
 
 $(B)/reports/congestion.log: $(B)/3_4_place.odb
 	$(LAYOUT) $(LAYOUT_LOG) $@ flow/report_congestion.tcl

@@ -1,11 +1,16 @@
 #!/usr/bin/env python3
-"""Hold a placed DEF and the flow's settings to the floorplan and scan targets."""
+"""Hold a placed DEF, the block abstract and the flow's settings to the
+floorplan and scan targets."""
 import glob
+import math
 import os
 import re
 import sys
+import tomllib
 
 SETTINGS = 'flow/settings'
+SIGNOFF_CONFIG = 'signoff/spot_engine.toml'
+TOP = 'spot_engine'
 WEST_ZONE = 1500.0
 SITE_WIDTH = 0.48
 ROW_HEIGHT = 3.78
@@ -151,8 +156,13 @@ def parse_statement(design, section, words):
 
 
 def main():
-    if len(sys.argv) != 3:
-        raise SystemExit('usage: check_floorplan.py PLACED.def SYNTHESIZED.v')
+    if len(sys.argv) != 4:
+        raise SystemExit('usage: check_floorplan.py PLACED.def SYNTHESIZED.v ABSTRACT.lef')
+    missing = [path for path in sys.argv[1:] if not os.path.isfile(path)]
+    for path in missing:
+        check(False, f'{path} exists')
+    if missing:
+        sys.exit(1)
     settings = read_settings()
     platform = os.environ['PLATFORM_DIR']
     sram = os.environ['SRAM_DIR']
@@ -170,7 +180,8 @@ def main():
     check_pins(settings, design, dbu, die, macros)
     check_grid(settings, design, dbu, die)
     check_chains(settings, design, masters)
-    print(f'{len(failures)} failed' if failures else 'floorplan and scan targets met')
+    check_abstract(settings, design, sys.argv[3])
+    print(f'{len(failures)} failed' if failures else 'floorplan, abstract and scan targets met')
     sys.exit(1 if failures else 0)
 
 
@@ -181,9 +192,13 @@ def check_outline(settings, width, height):
     check(10 <= margin <= 20, f'core {margin:.1f} um inside the die')
 
 
+def core_margins(settings):
+    return (-(-settings['core_margin'] // SITE_WIDTH) * SITE_WIDTH,
+            -(-settings['core_margin'] // ROW_HEIGHT) * ROW_HEIGHT)
+
+
 def check_macros(settings, design, masters, dbu, die):
-    margin_x = -(-settings['core_margin'] // SITE_WIDTH) * SITE_WIDTH
-    margin_y = -(-settings['core_margin'] // ROW_HEIGHT) * ROW_HEIGHT
+    margin_x, margin_y = core_margins(settings)
     core = (die[0] + margin_x, die[1] + margin_y, die[2] - margin_x, die[3] - margin_y)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     macros = {}
@@ -387,6 +402,214 @@ def check_chains(settings, design, masters):
     plain = [name for name, (master, place) in design['components'].items()
              if re.match(settings['plain_flop'], master) and not name.startswith('spare_')]
     check(not plain, f'{len(plain)} flops without scan')
+
+
+class AbstractError(Exception):
+    pass
+
+
+# statements of a block abstract, by the block they stand in
+LEF_STATEMENTS = {
+    'library': {'VERSION', 'BUSBITCHARS', 'DIVIDERCHAR', 'NAMESCASESENSITIVE'},
+    'units': {'DATABASE'},
+    'macro': {'FOREIGN', 'CLASS', 'SIZE', 'ORIGIN', 'SYMMETRY', 'SITE', 'PROPERTY'},
+    'pin': {'DIRECTION', 'USE', 'SHAPE', 'TAPERRULE', 'NETEXPR', 'MUSTJOIN',
+            'SUPPLYSENSITIVITY', 'GROUNDSENSITIVITY'},
+    'shapes': {'LAYER', 'RECT', 'CLASS'},
+}
+
+
+def read_abstract(path):
+    """Pins and obstructions of the block's MACRO. A statement outside the
+    ones that an abstract holds stops the parse, and so do vias and polygons,
+    whose extent this check does not work out."""
+    abstract = {'pins': {}, 'obs': [], 'layers': set()}
+    block, pin, shapes, layer = 'library', None, None, None
+    statement, start = [], 0
+    for number, line in enumerate(open(path), 1):
+        words = line.split('#', 1)[0].split()
+        if not words:
+            continue
+        if not statement:
+            start = number
+        statement.extend(words)
+        head = statement[0]
+        opens = head in ('MACRO', 'PIN', 'PORT', 'OBS', 'UNITS', 'END')
+        if not opens and statement[-1] != ';':
+            continue
+        words, statement = statement, []
+        where = f'{path}:{start}'
+        abstract['layers'].update(word for index, word in enumerate(words) if index and words[index - 1] == 'LAYER')
+        if head == 'END':
+            name = words[1] if len(words) > 1 else None
+            if block == 'shapes' and name is None:
+                block, layer = ('pin' if pin else 'macro'), None
+            elif block == 'pin' and name == pin:
+                block, pin = 'macro', None
+            elif block == 'macro' and name == abstract.get('name'):
+                block = 'library'
+            elif block == 'units' and name == 'UNITS':
+                block = 'library'
+            elif block == 'library' and name == 'LIBRARY':
+                block = 'done'
+            else:
+                raise AbstractError(f'{where}: unexpected {" ".join(words)} in {block}')
+        elif head == 'MACRO' and block == 'library' and 'name' not in abstract:
+            abstract['name'] = words[1]
+            block = 'macro'
+        elif head == 'UNITS' and block == 'library':
+            block = 'units'
+        elif head == 'PIN' and block == 'macro':
+            pin = words[1]
+            abstract['pins'][pin] = {'use': 'SIGNAL', 'shapes': []}
+            block = 'pin'
+        elif head == 'PORT' and block == 'pin':
+            shapes = abstract['pins'][pin]['shapes']
+            block = 'shapes'
+        elif head == 'OBS' and block == 'macro':
+            shapes, pin = abstract['obs'], None
+            block = 'shapes'
+        elif block == 'macro' and head == 'SIZE':
+            abstract['size'] = (float(words[1]), float(words[3]))
+        elif block == 'macro' and head == 'ORIGIN' and (float(words[1]), float(words[2])) != (0.0, 0.0):
+            raise AbstractError(f'{where}: origin away from 0 0')
+        elif block == 'pin' and head == 'USE':
+            abstract['pins'][pin]['use'] = words[1]
+        elif block == 'shapes' and head == 'LAYER':
+            layer = words[1]
+        elif block == 'shapes' and head == 'RECT':
+            numbers = [word for word in words[1:-1] if word != 'MASK']
+            if len(numbers) == 5 and words[1] == 'MASK':
+                numbers = numbers[1:]
+            if layer is None or len(numbers) != 4:
+                raise AbstractError(f'{where}: rectangle without a layer or with {len(numbers)} numbers')
+            x0, y0, x1, y1 = map(float, numbers)
+            shapes.append((layer, (min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1))))
+        elif head in LEF_STATEMENTS.get(block, ()) or (block == 'pin' and head.startswith('ANTENNA')):
+            pass
+        else:
+            raise AbstractError(f'{where}: {head} not read in {block}')
+    if block != 'done':
+        raise AbstractError(f'{path}: ends inside {block}')
+    if abstract.get('name') != TOP or 'size' not in abstract:
+        raise AbstractError(f'{path}: no MACRO {TOP} with a SIZE')
+    return abstract
+
+
+def covered_area(boxes):
+    xs = sorted({x for box in boxes for x in (box[0], box[2])})
+    area = 0.0
+    for left, right in zip(xs, xs[1:]):
+        spans = sorted((box[1], box[3]) for box in boxes if box[0] <= left and box[2] >= right)
+        top = None
+        for bottom, upper in spans:
+            if top is None or bottom > top:
+                area += (right - left) * (upper - bottom)
+                top = upper
+            elif upper > top:
+                area += (right - left) * (upper - top)
+                top = upper
+    return area
+
+
+def edges_touched(box, width, height):
+    touched = set()
+    if abs(box[0]) < 1e-6:
+        touched.add('west')
+    if abs(box[2] - width) < 1e-6:
+        touched.add('east')
+    if abs(box[1]) < 1e-6:
+        touched.add('south')
+    if abs(box[3] - height) < 1e-6:
+        touched.add('north')
+    return touched
+
+
+def supply_taps(settings, width, height):
+    """Tap rectangles of each rail, worked out as the grid stage places them:
+    five trunk pairs spread evenly over the core, VSS one trunk and one
+    spacing east of VDD, each ending in a square pin at both edges."""
+    margin_x = core_margins(settings)[0]
+    core_width = width - 2 * margin_x
+    count = int(settings['trunk_count'])
+    trunk, spacing = settings['trunk_width'], settings['trunk_spacing']
+    pitch = settings['strap_pitch'] * math.floor(core_width / count / settings['strap_pitch'] + 0.5)
+    offset = (core_width - (count - 1) * pitch - (2 * trunk + spacing)) / 2
+    taps = {}
+    for index, net in enumerate(('VDD', 'VSS')):
+        taps[net] = []
+        for number in range(count):
+            left = margin_x + offset + number * pitch + index * (trunk + spacing)
+            for bottom in (0.0, height - trunk):
+                taps[net].append((left, bottom, left + trunk, bottom + trunk))
+    return taps
+
+
+def same_boxes(found, wanted):
+    key = lambda box: tuple(round(value, 3) for value in box)
+    return sorted(map(key, found)) == sorted(map(key, wanted))
+
+
+def check_abstract(settings, design, path):
+    try:
+        abstract = read_abstract(path)
+    except (AbstractError, ValueError, IndexError) as error:
+        check(False, f'abstract read: {error}')
+        return
+    width, height = abstract['size']
+    pins = abstract['pins']
+    signals = {name: pin for name, pin in pins.items() if pin['use'] not in ('POWER', 'GROUND')}
+    check(True, f'abstract read: {len(signals)} signal pins, {len(pins) - len(signals)} supply pins')
+    die = [value / design['dbu'] for value in design['die']]
+    check(abs(width - (die[2] - die[0])) < 1e-3 and abs(height - (die[3] - die[1])) < 1e-3,
+          f'abstract: outline {width} x {height} um, the placed die')
+
+    placed = {name for name, shapes in design['pins'].items() if shapes[0].get('use') not in ('POWER', 'GROUND')}
+    check(set(signals) == placed, f'abstract: signal pins those of the placed design, '
+                                  f'missing {sorted(placed - set(signals))[:4]}, extra {sorted(set(signals) - placed)[:4]}')
+
+    layers = ['Metal1', 'Metal2', 'Metal3', 'Metal4', 'Metal5']
+    allowed = layers[:layers.index(settings['signal_top_layer']) + 1]
+    wrong_side, wrong_layer = [], []
+    for name, pin in sorted(signals.items()):
+        wanted = next((want for pattern, want in SIDES if pattern.match(name)), None)
+        sides = [edges_touched(box, width, height) for layer, box in pin['shapes']]
+        if not sides or any(touched != {wanted} for touched in sides):
+            wrong_side.append(f"{name} {'/'.join(sorted(set().union(*sides))) or 'inside'}")
+        if not pin['shapes'] or any(layer not in allowed for layer, box in pin['shapes']):
+            wrong_layer.append(name)
+    check(not wrong_side, f'abstract: signal pins on their sides {wrong_side[:4]}')
+    check(not wrong_layer, f'abstract: signal pins on Metal1 to {settings["signal_top_layer"]} {wrong_layer[:4]}')
+
+    outline = width * height
+    open_layers = []
+    for layer in layers + ['TopMetal1']:
+        boxes = [box for shape_layer, box in abstract['obs'] if shape_layer == layer]
+        if abs(covered_area(boxes) - outline) > 1e-3 * outline:
+            open_layers.append(layer)
+    check(not open_layers, f'abstract: obstructions over the outline on Metal1 to Metal5 and TopMetal1 {open_layers}')
+    chip_layers = sorted(abstract['layers'] & {'TopMetal2', 'TopVia2'})
+    check(not chip_layers, f'abstract: nothing on TopMetal2 {chip_layers}')
+
+    taps = supply_taps(settings, die[2] - die[0], die[3] - die[1])
+    for net, wanted in taps.items():
+        shapes = pins.get(net, {}).get('shapes', [])
+        on_layer = [box for layer, box in shapes if layer == 'TopMetal1']
+        check(len(on_layer) == len(shapes) and same_boxes(on_layer, wanted),
+              f'abstract: {net} has {len(wanted) // 2} TopMetal1 taps on the north and south edges at the grid\'s trunks '
+              f'({len(shapes)} shapes)')
+
+    try:
+        with open(SIGNOFF_CONFIG, 'rb') as config:
+            sources = tomllib.load(config)['power']['sources']
+        centres = {net: sorted((round((box[0] + box[2]) / 2, 3), round((box[1] + box[3]) / 2, 3)) for box in boxes)
+                   for net, boxes in taps.items()}
+        listed = {net: sorted((round(x, 3), round(y, 3)) for layer, x, y in sources.get(net, []) if layer == 'TopMetal1')
+                  for net in taps}
+        same = listed == centres and all(len(sources.get(net, [])) == len(listed[net]) for net in taps)
+        check(same, f'sign-off power sources at the tap centres ({SIGNOFF_CONFIG})')
+    except (OSError, KeyError, ValueError, tomllib.TOMLDecodeError) as error:
+        check(False, f'sign-off power sources read from {SIGNOFF_CONFIG}: {error!r}')
 
 
 if __name__ == '__main__':
