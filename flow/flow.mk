@@ -105,7 +105,7 @@ VIEW_CORNERS ?= slow typ fast
 V := $(B)/views
 $(V)/$(TOP).lef $(V)/$(TOP).v &: $(B)/6_final.odb
 	$(LAYOUT) $(LAYOUT_LOG) $(REPORT_DIR)/abstract.log flow/abstract.tcl
-$(V)/$(TOP)_%.lib $(V)/$(TOP)_%.spef &: $(B)/6_final.odb
+$(V)/$(TOP)_%.lib $(V)/$(TOP)_%.spef &: $(B)/6_final.odb flow/views.tcl flow/settings/views.tcl
 	CORNER=$* $(LAYOUT) $(LAYOUT_LOG) $(REPORT_DIR)/views_$*.log flow/views.tcl
 
 # constraints of each mode, in a session of its own
