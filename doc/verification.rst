@@ -33,7 +33,8 @@ Runs
      - Peak load: steepest mesh (nodes of plus and minus 128 pixels
        alternating), a bitmap that toggles every pixel, strip fill running,
        three sweeps back to back, lines across the mesh clamp. Every pixel
-       checked. Prints ``FIGURE sweep_cycles``.
+       checked. Prints ``FIGURE sweep_cycles`` and the peak window (see Peak
+       workload).
      - R2, S5
    * - ``reset_core``
      - Core reset in mid-sweep and mid-stream with an accepted MESH_DATA
@@ -89,6 +90,105 @@ The mesh read timing of finding S1 is held by assertions in ``mesh_store``
 are live in every run. ``tb/mesh_macro_check.sv`` also watches the macro pins
 in the project's own simulator runs; sign-off's bench leaves it out because it
 binds into the design.
+
+Peak workload
+-------------
+
+The peak load is all eight beams at full rate on a bitmap that toggles every
+pixel, at the steepest mesh, with strip fill running. The ``workload`` run
+prints it and marks a window in which every part of it holds. Sign-off's power
+and drop checks and the idle-power check (``make check-idle-power``) average
+over that window alone, whose bounds the bench prints as ``FIGURE
+workload_from_ns`` and ``FIGURE workload_to_ns``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - part of the load
+     - how the run meets it
+   * - eight beams at 4 pixels per cycle
+     - ``pix_valid`` is all ones in every core cycle of the window. The window
+       lies in the second sweep, the first in which beam 0 takes residues from
+       a line above.
+   * - bitmap
+     - even beams print 0x5555... and odd beams 0xAAAA..., so every bitmap
+       bit differs from its neighbours on every beam, and the strip data
+       inverts at every beat.
+   * - steepest accepted mesh
+     - rows 0, 1, 122 and 123 hold 0x7FFF (127.996 pixels) in even columns
+       and 0x8000 (-128 pixels) in odd columns. Adjacent nodes are 255.996
+       pixels apart, the most that a 16-bit node allows below the 256 pixels of
+       the specification (Source position). Each pair of rows holds the same
+       nodes, so every line printed, at the mesh clamp and after the wrap to
+       line 0, has slopes of 65,535/65,536 pixel per pixel.
+   * - strip fill
+     - the stream interleaves the eight beams beat by beat. The window opens at
+       the first beat taken once all lanes are valid and closes when the first
+       line of that stream sweep is complete, because the strip side then waits
+       for a half that the running sweep still prints.
+
+The fill of a sweep takes 1,024 strip cycles, about 1,330 core cycles, against
+2,048 core cycles of printing, so it fits inside a sweep. It begins as soon as
+the sweep before frees its halves, about 53 core cycles before all lanes of the
+next sweep are valid, and its last 7 beats, the final beats of beams 1 to 7,
+wait for the halves of that sweep. The window is the part between. The bench
+fails the run if a lane is low in any core cycle of the window, if the strip
+takes no beat for more than 3 strip cycles in a row inside it, or if it is
+shorter than 1,000 core cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - figure
+     - value
+     - run
+   * - window
+     - 37,539 to 47,298 ns
+     - ``build/signoff_power_bench``
+   * - core cycles in the window (``workload_core_cycles``)
+     - 1,269
+     - ``build/signoff_power_bench``
+   * - core cycles with all eight lanes valid (``workload_full_lane_cycles``)
+     - 1,269
+     - ``build/signoff_power_bench``
+   * - strip beats taken (``workload_strip_beats``)
+     - 976
+     - ``build/signoff_power_bench``
+   * - longest stretch without a beat (``workload_longest_beat_gap``)
+     - 0 strip cycles
+     - ``build/signoff_power_bench``
+   * - power, slow corner
+     - 58.37 mW (44.16 internal, 14.13 switching, 0.084 leakage, 4.70 of it
+       in macros)
+     - ``build/signoff_power_after``
+   * - static drop at that power
+     - VDD 0.342% (3.69 mV), VSS 0.340% (3.67 mV)
+     - ``build/signoff_power_after``
+   * - idle standard-cell power
+     - 4.9% of the window's
+     - ``build/checks/power_window``
+
+``build/signoff_power_bench`` is ``signoff run signoff/spot_engine.toml --only
+bench --out build/signoff_power_bench``, and the simulator targets of
+``tools/sim.mk`` print the same window. ``build/signoff_power_after`` is
+``signoff run signoff/spot_engine.toml --only power,ir --out
+build/signoff_power_after``, and ``build/checks/power_window`` is ``make
+check-idle-power POWER_DIR=build/checks/power_window``.
+
+Static drop is linear in the current drawn, so at 1.25 times the peak power
+the drop is 0.427% (4.61 mV) on VDD and 0.425% (4.59 mV) on VSS, against the
+limit of 2%.
+
+Note that the steepest mesh is not the mesh of highest power. With slopes this
+close to one pixel per pixel the fraction of the source position hardly
+changes along a line, so the codes, the residues and the printed bit are
+nearly constant. A mesh whose line slopes lie between 0.945 and 1 pixel per
+pixel, from nodes of opposite sign in rows r and r + 1, drew 75.63 mW in the
+same window, with drops of 0.536% (5.79 mV) on VDD and 0.499% (5.39 mV) on VSS,
+or 0.670% and 0.623% at 1.25 times that power (``build/signoff_power_oldmesh``,
+the same power and drop command on a copy of the project with that peak case).
 
 Mutants
 -------

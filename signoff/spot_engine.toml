@@ -11,8 +11,10 @@ def = "$flow/6_final.def"
 gds = "$flow/6_final_filled.gds"
 
 # the chip's TopMetal2 straps land on the five trunks of each rail at the
-# south and north edges
+# south and north edges; power is taken over the workload run's peak window
 [power]
+from_ns = "workload_from_ns"
+to_ns = "workload_to_ns"
 sources.VDD = [
     ["TopMetal1", 285.32, 10.00],
     ["TopMetal1", 785.32, 10.00],

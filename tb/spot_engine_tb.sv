@@ -355,24 +355,113 @@ module spot_engine_tb;
     join_none
   endtask
 
+  // peak window, where all eight lanes print while the strip fills the next sweep at full rate
+  localparam int SWEEP_BEATS = 8 * BEATS;
+  localparam int LONGEST_BEAT_GAP = 3;
+  localparam int SHORTEST_WINDOW = 1000;
+
+  logic lanes_full = 1'b0;
+  logic in_window = 1'b0;
+  realtime window_from = 0.0;
+  realtime window_to = 0.0;
+  realtime first_short_cycle = 0.0;
+  int window_cycles = 0;
+  int window_full_cycles = 0;
+  int window_beats = 0;
+  int window_longest_gap = 0;
+
+  always @(negedge core_clk) begin
+    lanes_full = pix_valid === 8'hff;
+    if (in_window) begin
+      window_cycles++;
+      if (lanes_full)
+        window_full_cycles++;
+      else if (window_cycles - window_full_cycles == 1)
+        first_short_cycle = $realtime;
+    end
+  end
+
+  // The window opens in the second sweep, the first in which beam 0 takes residues
+  // from a line above, at the first beat taken with all lanes full. It closes when one
+  // of the lines then open is complete, since the strip side next waits for a half that
+  // the running sweep still prints. At a rising strip edge the count holds exactly the
+  // beats taken at earlier rising edges.
+  function automatic logic line_ended(input int begun[8]);
+    for (int b = 0; b < 8; b++)
+      if (stream.lines_begun[b] != begun[b] || !stream.line_open[b])
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic watch_peak_window();
+    int counted;
+    int begun[8];
+    int gap = 0;
+    counted = stream.taken;
+    forever begin
+      @(posedge strip_clk);
+      if (lanes_full && monitor.sweeps_started >= 2 && stream.taken != counted)
+        break;
+      counted = stream.taken;
+    end
+    window_from = $realtime;
+    in_window = 1'b1;
+
+    counted = stream.taken;
+    begun = stream.lines_begun;
+    while (!line_ended(begun)) begin
+      @(posedge strip_clk);
+      gap = stream.taken == counted ? gap + 1 : 0;
+      if (gap > window_longest_gap)
+        window_longest_gap = gap;
+      window_beats += stream.taken - counted;
+      counted = stream.taken;
+    end
+    window_to = $realtime;
+    in_window = 1'b0;
+  endtask
+
+  task automatic report_peak_window();
+    if (in_window) begin
+      fail("the peak window is still open at the end of the run");
+      return;
+    end
+    if (window_to == 0.0) begin
+      fail("the strip took no beat while all eight lanes printed");
+      return;
+    end
+    $display("FIGURE workload_from_ns %0d", longint'($ceil(window_from)));
+    $display("FIGURE workload_to_ns %0d", longint'($floor(window_to)));
+    $display("FIGURE workload_core_cycles %0d", window_cycles);
+    $display("FIGURE workload_full_lane_cycles %0d", window_full_cycles);
+    $display("FIGURE workload_strip_beats %0d", window_beats);
+    $display("FIGURE workload_longest_beat_gap %0d", window_longest_gap);
+    if (window_full_cycles != window_cycles)
+      fail($sformatf("%0d of %0d core cycles of the peak window lack a lane, the first at %0.1f ns",
+                     window_cycles - window_full_cycles, window_cycles, first_short_cycle));
+    if (window_longest_gap > LONGEST_BEAT_GAP)
+      fail($sformatf("the strip took no beat for %0d strip cycles in the peak window", window_longest_gap));
+    if (window_cycles < SHORTEST_WINDOW)
+      fail($sformatf("peak window of %0d core cycles, at least %0d needed", window_cycles, SHORTEST_WINDOW));
+  endtask
+
   // runs
   task automatic run_workload();
-    realtime from_ns;
     load_case("peak");
     write_mesh();
     for (int k = 0; k < 4; k++)
       queue_sweep(k, INTERLEAVED);
     monitor.plan = '{0, 1, 2};
+    fork
+      watch_peak_window();
+    join_none
     start_printing();
-    wait_until_started(1);
-    from_ns = $realtime;
     wait_until_started(2, 1000);
     master.expect_read(STATUS, SWEEP_ACTIVE, SWEEP_ACTIVE);
     stop_after_running_sweep(3);
-    $display("FIGURE workload_from_ns %0d", longint'(from_ns));
-    $display("FIGURE workload_to_ns %0d", longint'($realtime));
     master.expect_read(SWEEP_COUNT, 3);
     master.expect_read(STATUS, 0, SWEEP_ACTIVE | STRIP_ERROR);
+    report_peak_window();
     $display("FIGURE sweep_cycles %0d", monitor.max_sweep_cycles);
   endtask
 

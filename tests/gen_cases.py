@@ -54,14 +54,13 @@ def make_case(name, mesh, line_start, stream, sweeps):
 # steepest mesh and bitmaps that toggle on every pixel, with lines that
 # cross the mesh clamp and then wrap to line 0
 def peak_case():
-    generator = random.Random(11)
     mesh = [0] * model.MESH_NODES
     for row in (0, 1, 122, 123):
         for c in range(model.MESH_COLUMNS):
-            # adjacent nodes about 256 pixels apart, alternating in sign
-            magnitude = 0x7FFF - generator.randrange(0, 600 if row in (1, 123) else 8)
-            sign = 1 if (c + row) % 2 == 0 else -1
-            mesh[row * model.MESH_COLUMNS + c] = (sign * magnitude) & 0xFFFF
+            # the two extreme nodes alternate along the row, 255.996 pixels apart, and the
+            # row pairs repeat them, because a difference between rows r and r + 1
+            # draws a line's interpolated columns towards each other
+            mesh[row * model.MESH_COLUMNS + c] = 0x7FFF if c % 2 == 0 else 0x8000
     toggle = [[0x5555555555555555 if b % 2 == 0 else 0xAAAAAAAAAAAAAAAA] * model.BEATS
               for b in range(model.BEAMS)]
     stream = [toggle]
