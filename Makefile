@@ -29,19 +29,23 @@ signoff-early: $(B)/3_4_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(B)/3_4_place.def
 
 # the project's own checks of what the sign-off command does not measure
-OWN_CHECKS := check_floorplan layout-checks check-idle-power fill-timing scan-shift four-state bist-netlist equiv
+OWN_CHECKS := check_floorplan check-abstract-bad layout-checks check-idle-power fill-timing scan-shift four-state bist-netlist equiv
 
 own-checks:
 	@failed=0; for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || { failed=$$((failed + 1)); echo "own check $$check failed"; }; \
 	done; test $$failed -eq 0
 
+# SIGNOFF_FLAGS=--record writes the run's figures into runs/signoff.csv
+SIGNOFF_FLAGS ?=
+
 signoff: views
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory own-checks
+	$(MAKE) --no-print-directory release-manifest timing-model-table
 
 # continuous integration: every step runs, and the last line counts them
-CI_STEPS := signoff-function views signoff-layout signoff-early check_floorplan check-abstract-bad fill-timing equiv scan-shift four-state bist-netlist
+CI_STEPS := signoff-function views release-manifest signoff-layout signoff-early check_floorplan check-abstract-bad fill-timing equiv scan-shift four-state bist-netlist
 
 ci:
 	@passed=0; failed=0; for step in $(CI_STEPS); do \
