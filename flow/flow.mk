@@ -139,6 +139,10 @@ $(B)/reports/%_congestion.png: $(B)/%.odb
 $(B)/reports/%.png: $(B)/%.odb
 	STAGE=$* QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash flow/picture.tcl > $(REPORT_DIR)/picture_$*.log 2>&1
 
+# the README's picture, made from the final layout
+doc/layout.png: $(B)/reports/6_final.png
+	convert $< -resize 640x -colors 256 $@
+
 synth: $(B)/synth.v
 floorplan: $(B)/2_2_grid.odb
 place: $(B)/3_4_place.odb
