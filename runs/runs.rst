@@ -65,3 +65,12 @@ give cause, fix and figures.
      - 0
      - 62.43% at freeze, 65.84% routed
      - r05_signoff.rst
+   * - r06
+     - release 1.0: whole sign-off and ``--release``
+     - 0.449 (sign-off)
+     - 0
+     - 0.098 (every mode, fast)
+     - 0
+     - 0
+     - 62.43% at freeze
+     - r06_release.rst
