@@ -135,3 +135,69 @@ margin.
        domain enters reset asynchronously, and the reset must last at least
        4 reg_clk cycles.
      - bench run ``reset_reg`` (reg_clk_out toggles throughout)
+
+Findings at closure
+-------------------
+
+A reading of the frozen design's sign-off run (r05) added cases C1 to C6.
+Their figures before and after are in the record of run r06.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 12 28 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - Power and drop averaged the whole ``workload`` run, mesh loading,
+       start-up and drain included, so the drop limit was not judged at the
+       peak load.
+     - likely breaks a requirement
+     - The run marks a window in which all eight lanes are valid every cycle
+       and the strip takes a beat every cycle, on the steepest accepted mesh
+       and a bitmap that toggles every pixel. Sign-off's power and drop and
+       the idle check use that window alone.
+     - bench run ``workload`` (fails if a lane or the strip idles in the
+       window); sign-off power and ir
+   * - C2
+     - The steepest mesh is not the mesh of highest power: with slopes this
+       close to one pixel per pixel the fraction, codes and residues hardly
+       change along a line.
+     - costs margin
+     - None in the design. The requirements define the peak load with the
+       steepest mesh, and sign-off judges that. A less steep mesh drew 30%
+       more power, and its drop at 1.25 times that power is still within the
+       limit (verification document, Peak workload).
+     - sign-off power and ir on a copy with the less steep case
+   * - C3
+     - Hold was repaired in the functional mode alone, so scan paths had 15 ps
+       at the fast corner, less than the 33 ps that the GDS fill takes off
+       some hold paths.
+     - likely breaks a requirement
+     - Hold is repaired in the shift and BIST modes too, each in a session of
+       its own after the ECO, with the same 0.10 ns margin.
+     - sign-off slack; ``make fill-timing``
+   * - C4
+     - The sign-off command runs the kit's global TopMetal2 density rule on a
+       block that must leave TopMetal2 to the chip.
+     - breaks a requirement (tool)
+     - None in the block. The item stays open with a ``tool:`` reason, and
+       the integration notes give the TopMetal2 density that the chip must
+       bring.
+     - sign-off drc (open item)
+   * - C5
+     - The three hand-off SPEF files were one nominal extraction, so the slow
+       and fast views carried the same wires.
+     - costs margin
+     - The views are extracted with sign-off's rules and via resistances,
+       with capacitance scaled to each corner.
+     - ``make timing-model-table``
+   * - C6
+     - Two layout steps used commands that only one layout tool has, inside
+       the layout scripts.
+     - costs margin
+     - Both moved behind two procs in the tool folder's hooks.
+     - whole flow rebuild (repair results unchanged)

@@ -1,55 +1,170 @@
 Integration notes
 =================
 
-``spot_engine`` is handed to chip integration as one hardened block with
-these views, all written from the final database by ``make views``:
+``spot_engine`` is handed to chip integration as one hardened block. Every
+view is written by ``make views`` from the final database that ``make
+signoff`` judges, into ``build/flow/views/``, and ``make release-manifest``
+lists each file with its size and SHA-256 in ``spot_engine_manifest.txt``
+beside them. The release record (run r06) holds that list.
 
 .. list-table::
    :header-rows: 1
 
    * - view
      - file
-   * - layout, filled
-     - ``build/flow/views/spot_engine.gds``
+   * - layout, with Activ and metal fill
+     - ``spot_engine.gds``
    * - abstract
-     - ``build/flow/views/spot_engine.lef``
-   * - timing models
-     - ``build/flow/views/spot_engine_{slow,typ,fast}.lib``
+     - ``spot_engine.lef``
+   * - timing models, one corner each
+     - ``spot_engine_slow.lib``, ``spot_engine_typ.lib``, ``spot_engine_fast.lib``
    * - netlist
-     - ``build/flow/views/spot_engine.v``
-   * - parasitics
-     - ``build/flow/views/spot_engine_{slow,typ,fast}.spef``
-   * - constraints
-     - ``build/flow/views/spot_engine.sdc``
+     - ``spot_engine.v``
+   * - parasitics, one corner each
+     - ``spot_engine_slow.spef``, ``spot_engine_typ.spef``, ``spot_engine_fast.spef``
+   * - constraints, one mode each
+     - ``spot_engine_func.sdc``, ``spot_engine_bist.sdc``, ``spot_engine_shift.sdc``
+   * - spare groups
+     - ``spot_engine_spares.csv``
+
+The corners are slow (1.08 V, 125 C, maximum RC), typical (1.20 V, 25 C)
+and fast (1.32 V, -40 C, minimum RC). The SPEF files are extracted with the
+kit's rules and the technology LEF's via resistances, as in sign-off, and the
+slow and fast files scale capacitance by 1.12 and 0.88. The Liberty view of a
+corner is written in a session with only that corner loaded, from the
+functional constraints without a driving cell.
+
+The SPEF files, like sign-off's extraction, leave out the Activ and metal
+fill, which is added to the GDS alone. The project's ``fill-timing`` check
+adds the GDS fill to the database and times every mode again at the slow and
+fast corners (run r06): wire capacitance rises 2.34%, setup slack falls by
+at most 0.057 ns in func and BIST and 0.141 ns in shift (of 10.45 ns), and
+hold slack by at most 0.033 ns. Sign-off's worst hold slack of 0.098 ns and
+worst setup slack of 0.449 ns cover these changes.
 
 Placement at the top
 --------------------
 
-The block must keep its pins on the sides given in the specification (Spot
-engine specification, Floorplan): strip stream west, pixel bus east, register
-port, clocks and resets south, test pins north. Signals use Metal1 to Metal5
-inside the block. The block's supply grid ends on TopMetal1, and TopMetal2
-above it belongs to the chip. Each rail (VDD, VSS) has five TopMetal1 pins on
-the north edge and five on the south edge, which the chip's TopMetal2 straps
-must land on. The block's static drop is held to 1.6% at its peak workload,
-which is 2% at 1.25 times peak power; the chip's own drop to the pins adds to
-this, so the chip budget must leave room for both.
+The outline is 2,600.64 x 1,950.48 um. Pins lie on the sides given in the
+specification (Floorplan): strip stream west, pixel bus, beam valids and sweep
+start east, register port, clocks and resets south, test pins north. Signal
+pins and wires use Metal1 to Metal5. The abstract obstructs Metal1 to Metal5
+and TopMetal1 over the whole outline and draws nothing on TopMetal2, which
+belongs to the chip. ``make check_floorplan`` holds the abstract to these
+rules.
+
+Supply
+------
+
+The block's grid uses Metal5 and TopMetal1 and ends on TopMetal1. Each rail
+has five 20 x 20 um TopMetal1 pins on the south edge and five on the north
+edge, on the block's vertical trunks. The chip's TopMetal2 straps must land on
+every one of them with TopVia2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - pin centres, x (um)
+     - pin centres, y (um)
+   * - VDD
+     - 285.32, 785.32, 1,285.32, 1,785.32, 2,285.32
+     - 10.00 (south) and 1,940.48 (north)
+   * - VSS
+     - 315.32, 815.32, 1,315.32, 1,815.32, 2,315.32
+     - 10.00 (south) and 1,940.48 (north)
+
+At the peak workload the block draws 58.50 mW at the slow corner
+(54.2 mA at 1.08 V), about 5.4 mA for each pin of a rail (verification
+document, Peak workload). With ideal
+supplies at the twenty pins, its worst static drop is 0.342% on VDD and
+0.353% on VSS (run r06), or 0.427% and 0.441% at 1.25 times that power. The
+specification allows 2% per rail at 1.25 times peak power from the chip's
+supply to the cells, so the chip's own grid may drop at most the remaining
+1.55% of the supply between its bumps and the block's pins at 1.25
+times the block's peak current.
+
+The kit's density rules ask for 25% to 70% TopMetal2 over every die
+(TM2.c and TM2.d). The block draws no TopMetal2, so the chip must bring
+TopMetal2 straps or fill of 25% to 70% density over the block's area. Every
+other density rule passes inside the block with its own fill (run r06):
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - density in the block
+     - kit's range
+   * - Activ
+     - 38.96%
+     - 35% to 55%
+   * - GatPoly
+     - 20.35%
+     - at least 15%
+   * - Metal1
+     - 41.26%
+     - 35% to 60%
+   * - Metal2
+     - 36.93%
+     - 35% to 60%
+   * - Metal3
+     - 39.15%
+     - 35% to 60%
+   * - Metal4
+     - 43.04%
+     - 35% to 60%
+   * - Metal5
+     - 47.67%
+     - 35% to 60%
+   * - TopMetal1
+     - 43.24%
+     - 25% to 70%
+   * - TopMetal2
+     - 0.00%
+     - 25% to 70%, from the chip
 
 Clocks and resets
 -----------------
 
-``core_clk`` (130 MHz) feeds the block directly. The register clock is made
-inside, and the AXI4-Lite master must run on ``reg_clk_out``. ``strip_clk``
-(100 MHz) is asynchronous to both. The three resets are asynchronous inputs
-and each resets its own domain only. At power-up all three must be asserted
-together, with the clocks running, for at least 8 core cycles and 4 strip
-cycles. ``rst_reg_n`` must stay low at least 4 reg_clk cycles.
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - direction
+     - what the chip provides or takes
+   * - ``core_clk``
+     - in
+     - 130 MHz (7.692 ns), the block's main clock
+   * - ``strip_clk``
+     - in
+     - 100 MHz (10.0 ns), asynchronous to core_clk
+   * - ``reg_clk_out``
+     - out
+     - core_clk divided by 2 (15.384 ns). The AXI4-Lite master must run on
+       it, and the register port's budgets count from it.
+   * - ``rst_core_n``, ``rst_reg_n``, ``rst_strip_n``
+     - in
+     - asynchronous, active low, each for its own domain
+
+At power-up all three resets must be asserted together, with core_clk and
+strip_clk running, for at least 8 core cycles and 4 strip cycles. Each reset
+can later be asserted alone. ``rst_reg_n`` is the register port's ARESETn and
+must stay low for at least 4 reg_clk cycles; reg_clk_out keeps toggling
+through it. Registers can be accessed from the first reg_clk cycle after the
+register reset ends. The block has no clock of its own to switch and no power
+domain.
+
+The block's clock tree carries about 2.4 ns of insertion delay on core_clk
+at the typical corner. The Liberty views give it as clock tree path arcs, so
+the chip must time the block with propagated clocks and balance its own
+registers on the block's ports against that latency.
 
 Port timing
 -----------
 
 Port budgets are counted from the mean clock arrival at the block's
-registers, and the AXI4-Lite ports from ``reg_clk_out``:
+registers, and the AXI4-Lite ports from ``reg_clk_out``. Sign-off times each
+port with the driver and load below.
 
 .. list-table::
    :header-rows: 1
@@ -58,19 +173,19 @@ registers, and the AXI4-Lite ports from ``reg_clk_out``:
      - input and output delay
      - driver assumed
      - load assumed
-   * - strip stream
+   * - strip stream (``strip_*``, ``rst_strip_n``)
      - 4.5 ns of 10.0 ns
      - sg13g2_buf_4
      - 10 fF
-   * - pixel bus, valids, sweep start
+   * - pixel bus, valids, sweep start (``pix_*``)
      - 3.1 ns of 7.692 ns
      - sg13g2_buf_4
      - 15 fF
-   * - AXI4-Lite, against reg_clk_out
-     - 8.5 ns of 15.384 ns
+   * - AXI4-Lite (``s_axi_*``), clocks, core and register resets
+     - 8.5 ns of 15.384 ns, against reg_clk_out
      - sg13g2_buf_4
      - 20 fF
-   * - test pins
+   * - test pins (``scan_*``, ``test_*``)
      - half the shift period (20 ns of 40 ns)
      - sg13g2_buf_4
      - 10 fF
@@ -78,12 +193,265 @@ registers, and the AXI4-Lite ports from ``reg_clk_out``:
 The source of the strip stream must raise ``strip_valid`` without waiting
 for ``strip_ready``, because ready follows valid by one cycle.
 
-Test
-----
+Test and BIST
+-------------
 
-Scan uses 16 chains (``scan_in[15:0]`` to ``scan_out[15:0]``) at 25 MHz on
-``core_clk`` with ``test_mode`` and ``scan_en`` high. The last chain holds the
-strip-domain flops. ``test_mode`` opens every clock gate, puts the strip and
-register clock roots on ``core_clk`` and passes the reset pins straight to
-the flops. In function and BIST both test pins must be 0. BIST is started from
-the register port (interface document, CTRL) and overwrites the mesh.
+Scan uses 16 chains (``scan_in[15:0]`` to ``scan_out[15:0]``) on
+``core_clk`` at 25 MHz (40 ns), with ``test_mode`` at 1 throughout and
+``scan_en`` at 1 to shift and 0 to capture. The longest chain holds 467 flops
+and chain 15 holds the 232 strip-domain flops. ``test_mode`` opens every
+clock gate, puts the strip and register clock roots on core_clk and passes
+the reset pins straight to the flops, so the resets must be held high during
+shift. In function and BIST both test pins must be 0. Scan timing at the top
+must use ``spot_engine_shift.sdc`` with the netlist and SPEF, because the
+Liberty views hold the functional mode only.
+
+BIST runs from the register port (interface document, Registers):
+
+1. Write CTRL with RUN at 0 and wait until STATUS shows SWEEP_ACTIVE at 0.
+2. Write CTRL with BIST_GO at 1. The block takes the buffer link out of
+   service, and strip beats wait with ``strip_ready`` low.
+3. Poll STATUS until BIST_DONE is 1 (about 15,400 core cycles, at most
+   50,000), then read BIST_PASS, BIST_FAIL (one bit for each SRAM) and
+   BIST_CYCLES.
+4. Write the mesh again before printing, because March C- leaves every word at
+   0. The buffer link resumes on its own, with empty buffers.
+
+Spare groups
+------------
+
+218 spare groups lie in the core, one in each 150 um square that holds
+logic, and a narrow group in the channels between the SRAMs. Each holds two
+NAND2, two NOR2, an inverter, a 2-to-1 multiplexer, two reset flops and a
+clock gate, and a narrow group one NAND2, NOR2, inverter, flop and clock
+gate, with every input tied low by the group's own tie cells. ``spot_engine_spares.csv`` lists each group's
+position and cells, for a later metal-only change.
+
+Figures that rest on estimates
+------------------------------
+
+The SRAMs enter every check through the kit's abstract (LEF) and Liberty
+models only, so these figures are estimates where the SRAMs are concerned:
+
+* DRC and LVS treat the SRAMs as black boxes, checked at their boundary and
+  pins only.
+* Static drop ends at the SRAMs' supply pins. The drop inside an SRAM's own
+  grid is not included.
+* SRAM power is the Liberty's internal and leakage power at the slow corner,
+  on the activity of the simulated workload.
+* The fast-corner SRAM Liberty is characterized at -55 C and the cells' at
+  -40 C. Sign-off times the fast corner with both as they are.
+* Power is estimated from RTL activity of one workload window, without
+  glitches.
+
+Timing models
+-------------
+
+The Liberty views hold the functional mode, one corner each, and are written
+without a driving cell on the inputs. ``make timing-model-table`` times the
+final database again at each corner, with that corner's SPEF read back and
+the same constraints, and sets the model's figures beside the block's own for
+each interface. Both sides define the figures in the same way, from the edge
+at the clock port, with zero input and clock slew, and without input delays,
+output delays or clock uncertainty:
+
+* setup is the delay from the port to the register plus the register's setup
+  time, less the early latency of the capturing clock,
+* hold is the late latency of the capturing clock plus the register's hold
+  time, less the early delay from the port to the register,
+* clock to output runs from the rising clock edge to the output port, at the
+  port's load from the constraints. The model is read at that load plus its
+  pin's own capacitance, as a timer loads it.
+
+The table below was generated by ``make timing-model-table`` from the final
+database and views of run r06. Each cell gives the model's figure and then
+the block's, in ns. Bold cells differ by more than 20 ps, or have a figure on
+one side only. The test ports are timed in the shift mode, as in test, and
+once more in the functional mode, in which the model was written. The
+pixel bus has outputs only. The target also lists every port that differs
+by more than 20 ps (``ports_over_limit.txt`` beside the table).
+
+.. generated by scripts/timing_model_table.py from the final database and views of run r06
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - interface
+     - mode
+     - setup (ns)
+     - hold (ns)
+     - clock to output, max (ns)
+     - clock to output, min (ns)
+   * - slow
+     - strip stream
+     - func
+     - 0.990 / 0.990
+     - 1.568 / 1.568
+     - **3.439 / 3.610**
+     - **3.323 / 3.158**
+   * - slow
+     - pixel bus
+     - func
+     - none / none
+     - none / none
+     - **3.468 / 3.640**
+     - **3.113 / 2.959**
+   * - slow
+     - register port
+     - func
+     - -2.340 / -2.341
+     - 3.526 / 3.526
+     - **5.323 / 5.584**
+     - **4.774 / 4.540**
+   * - slow
+     - test
+     - shift
+     - **-0.382 / 6.181**
+     - **1.586 / 1.683**
+     - **4.291 / 4.504**
+     - **3.193 / 3.034**
+   * - slow
+     - test
+     - func
+     - -0.382 / -0.383
+     - 1.586 / 1.586
+     - **4.291 / 4.504**
+     - **3.193 / 3.034**
+   * - typ
+     - strip stream
+     - func
+     - 0.477 / 0.477
+     - 1.037 / 1.036
+     - **2.201 / 2.311**
+     - **2.117 / 2.012**
+   * - typ
+     - pixel bus
+     - func
+     - none / none
+     - none / none
+     - **2.182 / 2.289**
+     - **1.986 / 1.886**
+   * - typ
+     - register port
+     - func
+     - -1.458 / -1.459
+     - 2.195 / 2.195
+     - **3.281 / 3.443**
+     - **2.958 / 2.812**
+   * - typ
+     - test
+     - shift
+     - **-0.327 / 3.674**
+     - **1.052 / 1.099**
+     - **2.639 / 2.769**
+     - **2.022 / 1.921**
+   * - typ
+     - test
+     - func
+     - -0.327 / -0.327
+     - 1.052 / 1.052
+     - **2.639 / 2.769**
+     - **2.022 / 1.921**
+   * - fast
+     - strip stream
+     - func
+     - 0.227 / 0.227
+     - 0.711 / 0.711
+     - **1.478 / 1.551**
+     - **1.436 / 1.365**
+   * - fast
+     - pixel bus
+     - func
+     - none / none
+     - none / none
+     - **1.483 / 1.555**
+     - **1.350 / 1.282**
+   * - fast
+     - register port
+     - func
+     - -0.961 / -0.962
+     - 1.429 / 1.429
+     - **2.115 / 2.219**
+     - **1.932 / 1.837**
+   * - fast
+     - test
+     - shift
+     - **-0.290 / 2.250**
+     - **0.759 / 0.794**
+     - **1.700 / 1.839**
+     - **1.364 / 1.296**
+   * - fast
+     - test
+     - func
+     - -0.290 / -0.290
+     - 0.759 / 0.759
+     - **1.700 / 1.784**
+     - **1.364 / 1.296**
+
+Setup and hold agree within 1 ps at every corner in the functional mode.
+Every clock-to-output difference comes from the 5% early and late derates of
+the constraints. The model's setup and hold arcs are written with them, but
+its clock-to-output arcs without them, so the model's maximum is about 5%
+below the block's and its minimum about 5% above. A session of the same
+comparison on the views of run r05, with both derates set to 1.0 after the
+constraints, confirmed this at the typical corner in the functional mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - setup (ns)
+     - hold (ns)
+     - clock to output, max (ns)
+     - clock to output, min (ns)
+   * - strip stream
+     - 0.500 / 0.353
+     - 1.119 / 1.037
+     - 2.061 / 2.061
+     - 1.978 / 1.978
+   * - pixel bus
+     - none / none
+     - none / none
+     - 2.075 / 2.074
+     - 1.839 / 1.840
+   * - register port
+     - -1.479 / -1.626
+     - 2.255 / 2.128
+     - 3.185 / 3.184
+     - 2.857 / 2.859
+
+Chip integration must therefore apply its 5% early and late cell derates to
+the block's arcs, as the block's own constraints do. Without them the model's
+maximum clock to output reads 0.07 ns (fast) to 0.26 ns (slow, register port)
+short, and its minimum 0.07 ns to 0.23 ns long (run r06).
+
+The test ports differ in the shift mode for two reasons besides the derates,
+because the model holds the functional mode only:
+
+* ``scan_en`` is held at 0 by case analysis in the functional mode, so the
+  model has no arcs for it. Its setup (6.181 ns at the slow corner in run
+  r06) and hold stand only in the block's figures.
+* ``scan_in[15]`` and ``scan_out[15]`` belong to the strip-domain chain. The
+  model times them against ``strip_clk``, but in the shift mode the strip
+  clock root is switched onto ``core_clk``, whose path to these flops is
+  longer. On the views of run r05 at the slow corner, setup was -0.812 ns in
+  the model and -0.934 ns in the block, and hold 1.251 ns and 1.386 ns.
+
+Scan timing at chip level must therefore use the shift-mode SDC with the
+netlist and SPEF, not the Liberty views. ``test_mode`` is a constant in both
+modes and has no figures.
+
+The fast model's clock to output is below the slow model's at every
+interface (maximum 1.478 against 3.439 ns for the strip stream, 1.483 against
+3.468 ns for the pixel bus, 2.115 against 5.323 ns for the register port and
+1.700 against 4.291 ns for the test ports, run r06), so each corner's view
+carries its own delays.
+
+The model also carries the block's clock tree latency as clock tree path arcs
+(2.413 ns on ``core_clk`` at zero slew and the typical corner in run r05).
+With an ideal
+clock at the chip, OpenSTA takes that latency off the model's arcs. In a run
+of the typical model of run r05 at 15 fF, ``pix_data[159]`` leaves 2.003 ns
+after a propagated ``core_clk`` edge and -0.410 ns after an ideal one. The
+block must therefore be timed with propagated clocks.

@@ -146,39 +146,35 @@ shorter than 1,000 core cycles.
      - run
    * - window
      - 37,539 to 47,298 ns
-     - ``build/signoff_power_bench``
+     - r06, sign-off bench
    * - core cycles in the window (``workload_core_cycles``)
      - 1,269
-     - ``build/signoff_power_bench``
+     - r06, sign-off bench
    * - core cycles with all eight lanes valid (``workload_full_lane_cycles``)
      - 1,269
-     - ``build/signoff_power_bench``
+     - r06, sign-off bench
    * - strip beats taken (``workload_strip_beats``)
      - 976
-     - ``build/signoff_power_bench``
+     - r06, sign-off bench
    * - longest stretch without a beat (``workload_longest_beat_gap``)
      - 0 strip cycles
-     - ``build/signoff_power_bench``
+     - r06, sign-off bench
    * - power, slow corner
-     - 58.37 mW (44.16 internal, 14.13 switching, 0.084 leakage, 4.70 of it
+     - 58.50 mW (44.25 internal, 14.16 switching, 0.085 leakage, 4.70 of it
        in macros)
-     - ``build/signoff_power_after``
+     - r06, sign-off power
    * - static drop at that power
-     - VDD 0.342% (3.69 mV), VSS 0.340% (3.67 mV)
-     - ``build/signoff_power_after``
+     - VDD 0.342% (3.69 mV), VSS 0.353% (3.81 mV)
+     - r06, sign-off ir
    * - idle standard-cell power
-     - 4.9% of the window's
-     - ``build/checks/power_window``
+     - 4.9% of the window's (2.103 against 42.922 mW)
+     - r06, own check ``check-idle-power``
 
-``build/signoff_power_bench`` is ``signoff run signoff/spot_engine.toml --only
-bench --out build/signoff_power_bench``, and the simulator targets of
-``tools/sim.mk`` print the same window. ``build/signoff_power_after`` is
-``signoff run signoff/spot_engine.toml --only power,ir --out
-build/signoff_power_after``, and ``build/checks/power_window`` is ``make
-check-idle-power POWER_DIR=build/checks/power_window``.
+Run r06 is the whole sign-off run of release 1.0 (``make signoff``), whose
+record lists the commands.
 
 Static drop is linear in the current drawn, so at 1.25 times the peak power
-the drop is 0.427% (4.61 mV) on VDD and 0.425% (4.59 mV) on VSS, against the
+the drop is 0.427% (4.61 mV) on VDD and 0.441% (4.76 mV) on VSS, against the
 limit of 2%.
 
 Note that the steepest mesh is not the mesh of highest power. With slopes this
@@ -187,8 +183,9 @@ changes along a line, so the codes, the residues and the printed bit are
 nearly constant. A mesh whose line slopes lie between 0.945 and 1 pixel per
 pixel, from nodes of opposite sign in rows r and r + 1, drew 75.63 mW in the
 same window, with drops of 0.536% (5.79 mV) on VDD and 0.499% (5.39 mV) on VSS,
-or 0.670% and 0.623% at 1.25 times that power (``build/signoff_power_oldmesh``,
-the same power and drop command on a copy of the project with that peak case).
+or 0.670% and 0.623% at 1.25 times that power. That was ``signoff run
+--only power,ir`` on the layout of run r05, on a copy of the project with that
+peak case, beside 58.37 mW for the steepest mesh on the same layout.
 
 Mutants
 -------
