@@ -25,7 +25,7 @@ allow nothing open. Every other target is met.
 Slack is the worst over the corners and modes that sign-off times (slow
 1.08 V 125 C, typical, fast 1.32 V -40 C; func, bist, shift), with 5%
 derates, 3% setup uncertainty and 50 ps hold uncertainty in. Every figure is
-from run r06 unless the last column says otherwise.
+from run r06, by the check in the last column.
 
 | target | limit | measured | check |
 |---|---|---|---|
@@ -136,8 +136,8 @@ Weaknesses that no check flags:
   extraction and the hand-off SPEF do not see its coupling to signal wires.
   The project's `fill-timing` check adds the GDS fill to the database and
   times it again: wire capacitance rises 2.34%, setup slack falls by at
-  most 0.057 (0.141 in shift, of 10.45 ns) ns and hold by at most 0.033 ns, and every mode and
-  corner still meets. Its extraction reads less than sign-off's, so it gives
+  most 0.057 ns in func and BIST (0.141 ns in shift, of 10.45 ns) and hold
+  by at most 0.033 ns, and every mode and corner still meets. Its extraction reads less than sign-off's, so it gives
   the change that fill makes, not sign-off's absolute slack. Sign-off's hold
   margin (0.098 ns) covers the largest change.
 * The requirements define the peak load with the steepest mesh, but that is
