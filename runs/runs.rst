@@ -74,3 +74,12 @@ give cause, fix and figures.
      - 0
      - 62.43% at freeze
      - r06_release.rst
+   * - r07
+     - release rebuilt from main with sign-off 1.6d: whole sign-off and ``--release``
+     - 0.449 (sign-off)
+     - 0
+     - 0.098 (every mode, fast)
+     - 0
+     - 0
+     - 62.43% at freeze
+     - r07_repeat.rst

@@ -114,6 +114,30 @@ The project needs these installed tools:
 `build/` is not part of the repository; make it a link to a scratch folder
 before building if the checkout lies on a small disk.
 
+## Release 1.0
+
+Tag `v1.0` (annotated) marks commit d462452, the build that run r06 judged.
+It contains:
+
+* the frozen RTL of run r05 (BEAMS = 8, 24 SRAMs), its bench and model,
+  constraints for the func, bist and shift modes, and the flow from
+  synthesis to the filled GDS;
+* the hand-off views that `make views` writes from the database that sign-off
+  judges: filled GDS, LEF abstract, Liberty and SPEF for the slow, typical and
+  fast corners (each Liberty written in a session of its own, without a
+  driving cell), the final netlist, an SDC per mode and the spare groups,
+  listed with size and SHA-256 by `make release-manifest`;
+* the integration notes ([doc/integration.rst](doc/integration.rst)) with
+  supply taps, TopMetal2 density for the chip, clocks and resets, port
+  budgets, test and BIST, spares and the timing-model table;
+* the sign-off record of run r06 ([runs/r06_release.rst](runs/r06_release.rst),
+  runs/signoff.csv).
+
+Run r07 ([runs/r07_repeat.rst](runs/r07_repeat.rst)) rebuilt main from a
+fresh clone with the sign-off command's version 1.6d and tried the open
+TM2.c item again: the same verdicts, the same figures, and all 13 views
+byte for byte equal to those of r06.
+
 ## Open items
 
 `signoff/pending` lists what is not met, each with its figure and reason:
