@@ -21,8 +21,8 @@ judged the same build.
      - 40 minutes (2,385 s; drc alone 2,012 s)
      - SIGNOFF OPEN, 28 passed; open: drc
    * - ``signoff run --release``
-     - @RELTIME@
-     - @RELVERDICT@
+     - 19 minutes (1,159 s)
+     - SIGNOFF FAIL, 29 passed; failed: drc (TM2.c)
 
 .. code-block:: text
 
@@ -38,7 +38,20 @@ judged the same build.
    figures: ... power_mw=58.5 period_ns=7.692 setup_slack_ns=0.44858 hold_slack_ns=0.097671 ...
    SIGNOFF OPEN spot_engine (not signed off): 28 passed; open: drc; not applicable: frozen, rebuilt, levels, faults, record
 
-@RELEXCERPT@
+The release run printed every check as the whole run did; the record check
+compared the run with runs/signoff.csv and passed:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 1153 s
+           fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (1300.32, 975.24) in spot_engine [open: tool: ...]
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       26 of 26 items passed, 0 s
+   SIGNOFF FAIL spot_engine (not signed off): 29 passed; failed: drc; not applicable: frozen, rebuilt, levels, faults
+
+A clean clone of this commit's parent (32d4e4d) with an empty HOME then
+passed CI: ``12 passed, 0 failed`` in 13 minutes (799 s).
 
 TM2.c tried again
 -----------------
