@@ -116,3 +116,20 @@ BIST_LOGS := $(CHECK_DIR)/bist/synth$(BIST_SUFFIX).log \
 bist-netlist: $(BIST_LOGS)
 	@test -n "$(CHECK_STAGE)" || echo "note: no scan-stitched database, so only the synthesized netlist was run"
 	$(call check_verdict,$(BIST_LOGS))
+
+# the count_wrap run of the patched bench on a netlist, from ECO_BENCH_NETLIST
+ECO_BENCH_NETLIST ?= $(BUILD_DIR)/6_final.v
+ECO_BENCH_SOURCE ?= $(ECO_SOURCE)
+ECO_BENCH_NETLIST_DIR ?= build/eco/sim_netlist
+ECO_BENCH_NETLIST_LOG := $(ECO_BENCH_NETLIST_DIR)/$(basename $(notdir $(ECO_BENCH_NETLIST)))_count_wrap.log
+ECO_BENCH_FILES = $(addprefix $(ECO_BENCH_SOURCE)/tb/,axi_lite_master.sv strip_driver.sv pixel_monitor.sv \
+  spot_engine_tb.sv mesh_macro_check.sv)
+
+.PHONY: eco-bench-netlist
+
+$(ECO_BENCH_NETLIST_LOG): $(CHECK_DIR)/$(ECO_BENCH_NETLIST).exists eco-source FORCE
+	$(call check_sim,spot_engine_tb,+define+NETLIST $(CHECK_NETLIST_FLAGS) $(CHECK_KIT_FILES) $(ECO_BENCH_NETLIST) \
+	  $(ECO_BENCH_FILES),+test=count_wrap)
+
+eco-bench-netlist: $(ECO_BENCH_NETLIST_LOG)
+	$(call check_verdict,$(ECO_BENCH_NETLIST_LOG))

@@ -7,6 +7,8 @@ EQUIV_SCAN_PORTS ?= scan_out
 EQUIV_SCAN_HOLD ?= scan_en: 0
 EQUIV_THREADS ?= 4
 EQUIV_WALL_S ?= 1200
+EQUIV_RTL_FILES ?= $(RTL_FILES)
+EQUIV_DEPS ?= $(B)/$(EQUIV_LAYOUT_STAGE).odb $(B)/synth.v
 
 EQUIV_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach m,$(MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
@@ -20,7 +22,7 @@ equiv_list = $(subst $(equiv_space),$(equiv_comma)$(equiv_space),$(patsubst %,'%
 # reference, folder, extra options
 define equiv_reference
 	gatesyn ref --top $(TOP) $(addprefix --lib ,$(EQUIV_LIBERTY)) $(addprefix -G ,$(SYNTH_PARAMETERS)) \
-	  --threads $(EQUIV_THREADS) $(2) -o $(1)/in/ref.v --findings $(1)/in/ref.findings $(RTL_FILES) \
+	  --threads $(EQUIV_THREADS) $(2) -o $(1)/in/ref.v --findings $(1)/in/ref.findings $(EQUIV_RTL_FILES) \
 	  > $(1)/ref.log 2>&1 || { tail -20 $(1)/ref.log; exit 1; }
 endef
 
@@ -53,7 +55,7 @@ equiv-synth: $(EQUIV_SYNTH_NETLIST) $(B)/synth.v
 
 # The stitched chains drive the scan outputs, so these leave the reference and
 # the copy of the netlist, and scan_en is held low to compare functional mode.
-equiv: $(B)/$(EQUIV_LAYOUT_STAGE).odb $(B)/synth.v
+equiv: $(EQUIV_DEPS)
 	rm -rf $(EQUIV_DIR)/layout
 	mkdir -p $(EQUIV_DIR)/layout/in
 	$(call equiv_reference,$(EQUIV_DIR)/layout,$(addprefix --remove-port ,$(EQUIV_SCAN_PORTS)))

@@ -2,6 +2,7 @@ SIM_DIR ?= build/sim
 SIM_TESTS ?= workload reset_core reset_core_quiet reset_strip reset_reg bist mesh_write strip_errors idle registers late_line
 SIM_PERIOD_NS ?= 7.692
 SIM_JOBS ?= 4
+SIM_DEFINES ?=
 VERILATOR ?= verilator
 POPPY ?= poppy
 
@@ -25,8 +26,8 @@ SIM_TB_CHECKS := tb/mesh_macro_check.sv
 SIM_TOP := spot_engine_tb
 
 SIM_VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -j $(SIM_JOBS) -Wno-fatal -Wno-lint -Wno-style \
-  -Wno-MULTIDRIVEN -Wno-UNOPTFLAT -Wno-SPECIFYIGN -Wno-TIMESCALEMOD --x-assign unique --x-initial unique +define+FUNCTIONAL
-SIM_POPPY_FLAGS := +define+FUNCTIONAL --timescale 1ns/1ps --threads 1 --cache $(SIM_DIR)/poppy/cache
+  -Wno-MULTIDRIVEN -Wno-UNOPTFLAT -Wno-SPECIFYIGN -Wno-TIMESCALEMOD --x-assign unique --x-initial unique +define+FUNCTIONAL $(addprefix +define+,$(SIM_DEFINES))
+SIM_POPPY_FLAGS := +define+FUNCTIONAL $(addprefix +define+,$(SIM_DEFINES)) --timescale 1ns/1ps --threads 1 --cache $(SIM_DIR)/poppy/cache
 
 SIM_SOURCES := $(SIM_KIT_FILES) $(SIM_RTL_FILES) $(SIM_TB_FILES) $(SIM_TB_CHECKS)
 
