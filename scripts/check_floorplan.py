@@ -343,14 +343,16 @@ def check_chains(settings, design, masters):
             if master and masters[master]['pins'].get(pin) == 'OUTPUT' and pin != 'Q_N':
                 output_net[inst] = net
 
-    # repair may put buffers or inverter pairs between a flop and the next one
+    # Repair may put buffers or inverter pairs between a flop and the next
+    # one. A flop without scan joins a chain through a multiplexer ahead of
+    # its D, whose A1 the chain drives.
     def next_stops(net):
-        stops, todo, seen = [], [(net, 0)], set()
+        stops, todo, seen = [], [(net, 0, False)], set()
         while todo:
-            net, inverted = todo.pop()
-            if (net, inverted) in seen:
+            net, inverted, muxed = todo.pop()
+            if (net, inverted, muxed) in seen:
                 continue
-            seen.add((net, inverted))
+            seen.add((net, inverted, muxed))
             for inst, pin in sinks.get(net, []):
                 if inst == 'PIN':
                     if pin.startswith('scan_out'):
@@ -361,10 +363,14 @@ def check_chains(settings, design, masters):
                     continue
                 if inst in flops and pin == 'SCD':
                     stops.append((inst, pin, inverted))
+                elif muxed and pin == 'D' and re.match(settings['plain_flop'], master):
+                    stops.append((inst, pin, inverted))
+                elif re.match(r'sg13g2_mux2', master) and pin == 'A1' and inst in output_net:
+                    todo.append((output_net[inst], inverted, True))
                 elif re.match(r'sg13g2_(buf|dlygate)', master) and inst in output_net:
-                    todo.append((output_net[inst], inverted))
+                    todo.append((output_net[inst], inverted, muxed))
                 elif re.match(r'sg13g2_inv', master) and inst in output_net:
-                    todo.append((output_net[inst], 1 - inverted))
+                    todo.append((output_net[inst], 1 - inverted, muxed))
         return stops
 
     chains = sorted(int(SCAN_CHAINS_PORT.match(name).group(1)) for name in design['pins'] if SCAN_CHAINS_PORT.match(name))
@@ -396,11 +402,15 @@ def check_chains(settings, design, masters):
         if last and first_stage.search(last):
             bad_ends.append(chain)
     check(len(chains) > 0 and not broken, f'{len(chains)} chains traced from scan_in to scan_out {broken[:4]}')
-    check(covered == flops, f'{len(covered)} of {len(flops)} scan flops in a chain')
+    muxed = covered - flops
+    check(flops <= covered, f'{len(covered & flops)} of {len(flops)} scan flops in a chain'
+          + (f', and {len(muxed)} flop behind a scan multiplexer' if muxed else ''))
     check(lengths and max(lengths) <= limit, f'longest chain {max(lengths) if lengths else 0} flops, at most {limit}')
     check(not bad_ends, f'no chain ends on a synchronizer first stage {bad_ends[:4]}')
+    # a spare flop counts once its output is used
     plain = [name for name, (master, place) in design['components'].items()
-             if re.match(settings['plain_flop'], master) and not name.startswith('spare_')]
+             if re.match(settings['plain_flop'], master) and name not in covered
+             and (not name.startswith('spare_') or name in output_net)]
     check(not plain, f'{len(plain)} flops without scan')
 
 

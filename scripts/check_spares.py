@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Spare groups in every 150 um square of logic, with every input tied."""
+"""Spare groups in every 150 um square of logic, with every input of an unused spare tied."""
 import argparse
 import re
 import sys
@@ -129,8 +129,19 @@ def main():
                 outputs.append((inst, master))
         if len(outputs) == 1 and TIE.match(outputs[0][1]):
             tie_nets.add(net_name)
-    loose = []
+    # A spare whose output drives a net was taken by an ECO; its inputs
+    # carry logic, and it is listed instead of checked for ties.
+    used = {}
     for name in sorted(spare_names):
+        master = design['components'][name]['master']
+        if TIE.match(master):
+            continue
+        outputs = [pin for pin, view in masters[master]['pins'].items()
+                   if view['direction'] == 'OUTPUT' and (name, pin) in pin_net]
+        if outputs:
+            used[name] = pin_net[(name, outputs[0])]
+    loose = []
+    for name in sorted(spare_names - set(used)):
         master = design['components'][name]['master']
         for pin, view in masters[master]['pins'].items():
             if view['direction'] != 'INPUT' or view['use'] in ('POWER', 'GROUND'):
@@ -162,6 +173,19 @@ def main():
 
     print(f'{len(groups)} spare groups, {logic_squares} squares of logic '
           f'(logic cells over {100 * LEAST_LOGIC:.0f}% of the free row area), {sum(1 for key in free if free[key])} with rows')
+    for group, names in sorted(groups.items()):
+        taken = [name for name in names if name in used]
+        if not taken:
+            continue
+        left = {}
+        for name in names:
+            if name not in used and not TIE.match(design['components'][name]['master']):
+                left[design['components'][name]['master']] = left.get(design['components'][name]['master'], 0) + 1
+        print(f'{group}: used ' + ', '.join(f'{name} ({design["components"][name]["master"]}, {used[name]})'
+                                          for name in taken))
+        print(f'{group}: left ' + (', '.join(f'{count} {master}' for master, count in sorted(left.items())) or 'nothing'))
+    if used:
+        print(f'{len(used)} spare cells used in {sum(1 for names in groups.values() if set(names) & set(used))} groups')
     failures = [f'incomplete group {text}' for text in incomplete]
     failures += [f'input not tied: {text}' for text in loose]
     failures += [f'no complete group in square {text}' for text in lacking]

@@ -8,6 +8,9 @@ from collections import defaultdict
 STATEMENT = re.compile(r'^\s*(\\\S+|\w+)\s+(\\\S+|\w+)\s*\((.*)\)\s*$', re.S)
 PIN = re.compile(r'\.(\w+)\s*\(\s*(\\\S+\s|[^(){}]*?)\s*\)', re.S)
 ASSIGN = re.compile(r'^\s*assign\s+(\\\S+\s|[\w\[\]]+)\s*=\s*(\\\S+\s|[\w\[\]]+)\s*$', re.S)
+# a flop without scan joins a chain through a multiplexer ahead of its D
+PLAIN_FLOP = re.compile(r'sg13g2_dfrbp_\d+')
+MULTIPLEXER = re.compile(r'sg13g2_mux2_\d+')
 PORT_BUS = re.compile(r'^\s*(input|output|inout)\s+\[(\d+):(\d+)\]\s+(\S+)', re.M)
 
 
@@ -81,13 +84,13 @@ def read_netlist(path, directions):
 def next_stage(net, cells, loads, outputs, buffer, scan_flop):
     """Follow buffers and inverters from a net to the scan inputs and ports it reaches."""
     reached = []
-    pending = [(net, 0)]
+    pending = [(net, 0, False)]
     seen = set()
     while pending:
-        net, inversions = pending.pop()
-        if net in seen:
+        net, inversions, muxed = pending.pop()
+        if (net, muxed) in seen:
             continue
-        seen.add(net)
+        seen.add((net, muxed))
         for port in outputs.get(net, []):
             reached.append(('port', port, inversions))
         if re.fullmatch(r'scan_out\[\d+\]', net):
@@ -96,10 +99,14 @@ def next_stage(net, cells, loads, outputs, buffer, scan_flop):
             master, pins = cells[name]
             if scan_flop.fullmatch(master) and pin == 'SCD':
                 reached.append(('flop', name, inversions))
+            elif muxed and pin == 'D' and PLAIN_FLOP.fullmatch(master):
+                reached.append(('flop', name, inversions))
+            elif MULTIPLEXER.fullmatch(master) and pin == 'A1' and 'X' in pins:
+                pending.append((pins['X'], inversions, True))
             elif buffer.fullmatch(master):
                 for out_pin in ('X', 'Y'):
                     if out_pin in pins:
-                        pending.append((pins[out_pin], inversions + (master.startswith('sg13g2_inv'))))
+                        pending.append((pins[out_pin], inversions + (master.startswith('sg13g2_inv')), muxed))
     return reached
 
 
