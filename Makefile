@@ -8,11 +8,13 @@ include tools/equiv.mk
 include tools/checks.mk
 include scripts/checks.mk
 include tools/power.mk
+include eco/eco.mk
 
 SIGNOFF_CONFIG ?= signoff/spot_engine.toml
 SIGNOFF_OUT ?= build/signoff
 
-.PHONY: ci signoff signoff-function signoff-layout signoff-early own-checks
+.PHONY: ci signoff signoff-1.0 signoff-function signoff-layout signoff-early own-checks eco-own-checks
+.PHONY: eco-signoff-function eco-signoff-frozen
 
 # function checks of the sign-off command, with their own output folder
 signoff-function:
@@ -39,13 +41,41 @@ own-checks:
 # SIGNOFF_FLAGS=--record writes the run's figures into runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-signoff: views
+# release 1.0, as its own configuration judges it
+signoff-1.0: views
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory own-checks
 	$(MAKE) --no-print-directory release-manifest timing-model-table
 
+# release 1.1: release 1.0's database is rebuilt, the ECO is made on it, and
+# the ECO's own configuration judges the result
+ECO_SIGNOFF_CONFIG ?= signoff/spot_engine_eco.toml
+ECO_SIGNOFF_OUT ?= build/eco/signoff
+
+signoff: views eco-source eco-synth eco-layout eco-views
+	signoff run $(ECO_SIGNOFF_CONFIG) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory eco-own-checks
+	$(MAKE) --no-print-directory eco-manifest eco-timing-model-table
+
+ECO_OWN_CHECKS := check-release-1.0 eco-abstract eco-masks eco-masks-bad eco-floorplan check-abstract-bad \
+  eco-layout-checks eco-fill-timing eco-scan-shift eco-four-state eco-bist-netlist eco-equiv eco-bench eco-bench-routed
+
+eco-own-checks:
+	@failed=0; for check in $(ECO_OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || { failed=$$((failed + 1)); echo "own check $$check failed"; }; \
+	done; test $$failed -eq 0
+
+# the ECO's function, frozen and goal checks, with their own output folders
+eco-signoff-function: eco-source
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out $(ECO_DIR)/signoff_function
+
+eco-signoff-frozen: eco-layout
+	signoff run $(ECO_SIGNOFF_CONFIG) --only frozen,goals --out $(ECO_DIR)/signoff_frozen
+
 # continuous integration: every step runs, and the last line counts them
-CI_STEPS := signoff-function views release-manifest signoff-layout signoff-early check_floorplan check-abstract-bad fill-timing equiv scan-shift four-state bist-netlist
+CI_STEPS := signoff-function views release-manifest check-release-1.0 signoff-layout signoff-early check_floorplan \
+  check-abstract-bad fill-timing equiv scan-shift four-state bist-netlist \
+  eco-signoff-function eco-layout eco-masks eco-masks-bad eco-signoff-frozen eco-equiv eco-scan-shift eco-bench-routed
 
 ci:
 	@passed=0; failed=0; for step in $(CI_STEPS); do \

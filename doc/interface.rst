@@ -227,7 +227,8 @@ Registers
      - RO / W1C
      - 0
      - bit 0 SWEEP_ACTIVE; bit 1 LINK_READY; bit 2 BIST_BUSY; bit 3
-       BIST_DONE; bit 4 BIST_PASS; bit 8 STRIP_ERROR (write 1 to clear)
+       BIST_DONE; bit 4 BIST_PASS; bit 8 STRIP_ERROR (write 1 to clear);
+       bit 9 COUNT_WRAP (write 1 to clear, from release 1.1)
    * - 0x008
      - SWEEP_COUNT
      - RO
@@ -282,6 +283,13 @@ STATUS
   the next BIST_GO, BIST_PASS is 1 when the last run found no fault.
   STRIP_ERROR is set by a short or long strip line and cleared by writing 1
   to bit 8.
+  COUNT_WRAP exists from release 1.1 and reads 0 in release 1.0. It is set
+  in the register cycle in which SWEEP_COUNT goes from 0xFFFF to 0, which
+  comes at least 1.03 s after the last clear (65,536 sweeps of 2,048 cycles
+  at 7.692 ns). It stays set until a write of 1 to bit 9 or the next rising
+  edge of RUN, which clears SWEEP_COUNT too. A register reset clears it; a
+  core reset alone keeps it. Writes to bit 8 and bit 9 clear their own flag
+  only.
 
 LINE_START
   Sampled at each rising edge of RUN and each release of the core reset.
@@ -332,3 +340,9 @@ Requests that meet
    * - register reset alone
      - register state returns to reset values, RUN is 0, so printing stops
        after the running sweep
+   * - SWEEP_COUNT wrap and a write of 1 to STATUS bit 9 in the same
+       reg_clk cycle (release 1.1)
+     - COUNT_WRAP is set, so no wrap is lost
+   * - a sweep completing at SWEEP_COUNT 0xFFFF and a rising RUN in the same
+       reg_clk cycle (release 1.1)
+     - RUN wins: SWEEP_COUNT and COUNT_WRAP are cleared

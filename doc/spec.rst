@@ -330,6 +330,15 @@ lacks ``strip_last`` is ended at that beat, and its further beats up to and
 including the next ``strip_last`` are discarded. Either case sets the sticky
 status bit STRIP_ERROR.
 
+Sweep count
+~~~~~~~~~~~
+
+SWEEP_COUNT counts completed sweeps from the last rising edge of RUN and wraps
+from 0xFFFF to 0. From release 1.1 the sticky status bit COUNT_WRAP records
+the wrap, so that software polling less often than once in 1.03 s can tell
+that it happened. The register interface gives the set and clear rules and the
+outcome where a wrap meets a clearing write.
+
 Clocks, resets and modes
 ------------------------
 

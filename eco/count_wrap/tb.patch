@@ -1,0 +1,387 @@
+--- a/tb/spot_engine_tb.sv
++++ b/tb/spot_engine_tb.sv
+@@ -22,6 +22,7 @@
+   localparam logic [31:0] BIST_DONE = 32'h008;
+   localparam logic [31:0] BIST_PASS = 32'h010;
+   localparam logic [31:0] STRIP_ERROR = 32'h100;
++  localparam logic [31:0] COUNT_WRAP = 32'h200;
+ 
+   localparam int SEQUENTIAL = 0;
+   localparam int INTERLEAVED = 1;
+@@ -231,6 +232,144 @@
+     if (strip_ready === 1'b1 && $realtime >= ready_watch_from && ready_rose_at > $realtime)
+       ready_rose_at = $realtime;
+ 
++  // sweep count flops
++  wire [15:0] count_flops;
++  logic [15:0] count_load;
++  logic count_loading = 1'b0;
++
++`ifdef NETLIST
++  assign count_flops = {
++    dut.\u_reg_file.sweep_count[15]$_DFFE_PP0P_ .Q,
++    dut.\u_reg_file.sweep_count[14]$_DFFE_PP0P_ .Q,
++    dut.\u_reg_file.sweep_count[13]$_DFFE_PP0P_ .Q,
++    dut.\u_reg_file.sweep_count[12]$_DFFE_PP0P_ .Q,
++    dut.\u_reg_file.sweep_count[11]$_DFFE_PP0P_ .Q,
++    dut.\u_reg_file.sweep_count[10]$_DFFE_PP0P_ .Q,
++    dut.\u_reg_file.sweep_count[9]$_DFFE_PP0P_ .Q,
++    dut.\u_reg_file.sweep_count[8]$_DFFE_PP0P_ .Q,
++    dut.\u_reg_file.sweep_count[7]$_DFFE_PP0P_ .Q,
++    dut.\u_reg_file.sweep_count[6]$_DFFE_PP0P_ .Q,
++    dut.\u_reg_file.sweep_count[5]$_DFFE_PP0P_ .Q,
++    dut.\u_reg_file.sweep_count[4]$_DFFE_PP0P_ .Q,
++    dut.\u_reg_file.sweep_count[3]$_DFFE_PP0P_ .Q,
++    dut.\u_reg_file.sweep_count[2]$_DFFE_PP0P_ .Q,
++    dut.\u_reg_file.sweep_count[1]$_DFFE_PP0P_ .Q,
++    dut.\u_reg_file.sweep_count[0]$_DFFE_PP0P_ .Q
++  };
++
++  task automatic force_count();
++    force dut.\u_reg_file.sweep_count[0]$_DFFE_PP0P_ .D = count_load[0];
++    force dut.\u_reg_file.sweep_count[1]$_DFFE_PP0P_ .D = count_load[1];
++    force dut.\u_reg_file.sweep_count[2]$_DFFE_PP0P_ .D = count_load[2];
++    force dut.\u_reg_file.sweep_count[3]$_DFFE_PP0P_ .D = count_load[3];
++    force dut.\u_reg_file.sweep_count[4]$_DFFE_PP0P_ .D = count_load[4];
++    force dut.\u_reg_file.sweep_count[5]$_DFFE_PP0P_ .D = count_load[5];
++    force dut.\u_reg_file.sweep_count[6]$_DFFE_PP0P_ .D = count_load[6];
++    force dut.\u_reg_file.sweep_count[7]$_DFFE_PP0P_ .D = count_load[7];
++    force dut.\u_reg_file.sweep_count[8]$_DFFE_PP0P_ .D = count_load[8];
++    force dut.\u_reg_file.sweep_count[9]$_DFFE_PP0P_ .D = count_load[9];
++    force dut.\u_reg_file.sweep_count[10]$_DFFE_PP0P_ .D = count_load[10];
++    force dut.\u_reg_file.sweep_count[11]$_DFFE_PP0P_ .D = count_load[11];
++    force dut.\u_reg_file.sweep_count[12]$_DFFE_PP0P_ .D = count_load[12];
++    force dut.\u_reg_file.sweep_count[13]$_DFFE_PP0P_ .D = count_load[13];
++    force dut.\u_reg_file.sweep_count[14]$_DFFE_PP0P_ .D = count_load[14];
++    force dut.\u_reg_file.sweep_count[15]$_DFFE_PP0P_ .D = count_load[15];
++  endtask
++
++  task automatic release_count();
++    release dut.\u_reg_file.sweep_count[0]$_DFFE_PP0P_ .D;
++    release dut.\u_reg_file.sweep_count[1]$_DFFE_PP0P_ .D;
++    release dut.\u_reg_file.sweep_count[2]$_DFFE_PP0P_ .D;
++    release dut.\u_reg_file.sweep_count[3]$_DFFE_PP0P_ .D;
++    release dut.\u_reg_file.sweep_count[4]$_DFFE_PP0P_ .D;
++    release dut.\u_reg_file.sweep_count[5]$_DFFE_PP0P_ .D;
++    release dut.\u_reg_file.sweep_count[6]$_DFFE_PP0P_ .D;
++    release dut.\u_reg_file.sweep_count[7]$_DFFE_PP0P_ .D;
++    release dut.\u_reg_file.sweep_count[8]$_DFFE_PP0P_ .D;
++    release dut.\u_reg_file.sweep_count[9]$_DFFE_PP0P_ .D;
++    release dut.\u_reg_file.sweep_count[10]$_DFFE_PP0P_ .D;
++    release dut.\u_reg_file.sweep_count[11]$_DFFE_PP0P_ .D;
++    release dut.\u_reg_file.sweep_count[12]$_DFFE_PP0P_ .D;
++    release dut.\u_reg_file.sweep_count[13]$_DFFE_PP0P_ .D;
++    release dut.\u_reg_file.sweep_count[14]$_DFFE_PP0P_ .D;
++    release dut.\u_reg_file.sweep_count[15]$_DFFE_PP0P_ .D;
++  endtask
++`elsif SWEEP_COUNT_PRELOAD
++  assign count_flops = dut.u_reg_file.sweep_count;
++
++  task automatic force_count();
++    force dut.u_reg_file.sweep_count = count_load;
++  endtask
++
++  task automatic release_count();
++    release dut.u_reg_file.sweep_count;
++  endtask
++`else
++  // Sign-off's bench stays outside the design, so the preload and this run
++  // live in the extra bench that defines SWEEP_COUNT_PRELOAD.
++  assign count_flops = '0;
++
++  task automatic force_count();
++    fail("count_wrap preloads SWEEP_COUNT, which needs SWEEP_COUNT_PRELOAD or NETLIST");
++  endtask
++
++  task automatic release_count();
++  endtask
++`endif
++
++  // count from completed sweeps
++  logic [15:0] count_base = '0;
++  int count_base_sweeps = 0;
++
++  function automatic logic [15:0] expected_count();
++    return count_base + 16'(monitor.completed(7) - count_base_sweeps);
++  endfunction
++
++  task automatic set_count_base(input logic [15:0] value);
++    count_base = value;
++    count_base_sweeps = monitor.completed(7);
++  endtask
++
++  // the count is loaded through the flops' inputs, forced for one register edge; the RTL register is
++  // forced itself and keeps the value at the release, as the flops do
++  task automatic load_count(input logic [15:0] value);
++    count_load = value;
++    count_loading = 1'b1;
++    set_count_base(value);
++    @(master.tick);
++    force_count();
++    @(master.tick);
++    release_count();
++    @(master.tick);
++    count_loading = 1'b0;
++  endtask
++
++  // the register cycle of each count change is taken from the flops. The delay from a sweep's start
++  // to its increment is kept for each level of reg_clk_out at the start, because sweep_done lasts two
++  // core cycles and that phase decides which register edge sees it.
++  event sweep_started;
++  realtime sweep_start_time = 0.0;
++  logic sweep_start_phase = 1'b0;
++  realtime change_delay[2] = '{0.0, 0.0};
++  logic [15:0] count_seen;
++  int count_change_tick = -1;
++
++  always @(negedge core_clk)
++    if (pix_sweep_start === 1'b1) begin
++      sweep_start_time = $realtime;
++      sweep_start_phase = reg_clk_out === 1'b1;
++      ->sweep_started;
++    end
++
++  always @(master.tick) begin
++    if (count_flops !== count_seen) begin
++      count_change_tick = master.cycle;
++      if (count_flops === count_seen + 16'd1 && !count_loading)
++        change_delay[sweep_start_phase] = $realtime - sweep_start_time;
++    end
++    count_seen = count_flops;
++  end
++
+   // stream building
+   function automatic logic [63:0] beat_of(input int sweep, input int beam, input int beat);
+     int source;
+@@ -963,6 +1102,223 @@
+     master.expect_read(BIST_CYCLES, 0);
+   endtask
+ 
++  // count wrap
++  task automatic wait_register_cycle(input int cycle);
++    if (master.cycle > cycle)
++      fail($sformatf("register cycle %0d already passed, now %0d", cycle, master.cycle));
++    while (master.cycle < cycle)
++      @(master.tick);
++  endtask
++
++  // sweeps completed and counted
++  task automatic wait_sweeps(input int count);
++    wait_completed(monitor.completed(7) + count);
++    master.wait_cycles(8);
++  endtask
++
++  // waits for a sweep that starts in a phase of known delay and gives the register cycle in which its
++  // end changes the count. With wrap set, that sweep starts from 0xFFFF, loaded unless the count is
++  // there already. A sweep of unknown phase gets 0xFFFE instead, so that it ends short of the wrap and
++  // its delay is learnt.
++  task automatic next_count_edge(input logic wrap, output int at);
++    realtime change_time;
++    at = -1;
++    for (int tries = 0; tries < 3; tries++) begin
++      @(sweep_started);
++      if (change_delay[sweep_start_phase] == 0.0) begin
++        if (wrap)
++          load_count(16'hfffe);
++        continue;
++      end
++      change_time = sweep_start_time + change_delay[sweep_start_phase];
++      if (wrap && expected_count() != 16'hffff)
++        load_count(16'hffff);
++      else
++        @(master.tick);
++      at = master.cycle + $rtoi((change_time - $realtime) / (2.0 * core_period) + 0.5);
++      return;
++    end
++    fail("no sweep started in a phase of known delay");
++  endtask
++
++  task automatic check_count_edge(input int at);
++    while (master.cycle <= at)
++      @(master.tick);
++    if (count_change_tick != at)
++      fail($sformatf("the count changed in register cycle %0d, where %0d was predicted", count_change_tick, at));
++  endtask
++
++  // a read returns the registers as they stand in the register cycle whose edge took its address
++  task automatic read_at(input int at, input logic [11:0] address, input logic [31:0] expected,
++                         input logic [31:0] mask = 32'hffff_ffff);
++    wait_register_cycle(at - 2);
++    master.expect_read(address, expected, mask);
++    if (master.read_accepted != at)
++      fail($sformatf("read of 0x%03h taken in register cycle %0d, planned for %0d", address, master.read_accepted,
++                     at));
++  endtask
++
++  task automatic run_count_wrap();
++    localparam logic [31:0] FLAGS = COUNT_WRAP | STRIP_ERROR;
++    int wrap;
++    int at;
++    int executed;
++    int release_cycle;
++    logic [15:0] counted;
++    load_case("mixed");
++    write_mesh();
++
++    // long line sets STRIP_ERROR
++    queue_sweep(0, INTERLEAVED);
++    for (int b = 0; b < 8; b++)
++      queue_line(1, b, BEATS, b == 5 ? 5 : 0);
++    for (int k = 2; k < 24; k++)
++      queue_sweep(k, INTERLEAVED);
++    monitor.plan = '{0, 1, 2};
++    for (int k = 3; k < 24; k++)
++      monitor.plan.push_back(-1);
++    start_printing();
++    master.expect_read(SWEEP_COUNT, 0);
++    master.expect_read(STATUS, 0, COUNT_WRAP);
++    wait_until_started(2, 200);
++    master.expect_read(SWEEP_COUNT, 1);
++
++    // count near the wrap
++    load_count(16'hfffd);
++    master.expect_read(SWEEP_COUNT, 16'hfffd);
++    master.expect_read(STATUS, 0, COUNT_WRAP);
++    wait_until_started(3, 200);
++    master.expect_read(SWEEP_COUNT, 16'hfffe);
++    master.expect_read(STATUS, STRIP_ERROR, FLAGS);
++
++    // flag set at the wrap
++    next_count_edge(1'b1, wrap);
++    read_at(wrap - 5, SWEEP_COUNT, 16'hffff);
++    read_at(wrap - 1, STATUS, STRIP_ERROR, FLAGS);
++    read_at(wrap + 3, SWEEP_COUNT, 0);
++    read_at(wrap + 7, STATUS, FLAGS, FLAGS);
++    check_count_edge(wrap);
++
++    // flag held, count edges
++    next_count_edge(1'b0, at);
++    counted = expected_count();
++    read_at(at - 1, SWEEP_COUNT, counted);
++    read_at(at + 3, STATUS, FLAGS, FLAGS);
++    check_count_edge(at);
++    next_count_edge(1'b0, at);
++    read_at(at - 4, STATUS, FLAGS, FLAGS);
++    read_at(at, SWEEP_COUNT, counted + 16'd2);
++    check_count_edge(at);
++
++    // writes of 0 and 1
++    master.write(STATUS, 0);
++    master.expect_read(STATUS, FLAGS, FLAGS);
++    master.write(STATUS, COUNT_WRAP);
++    master.expect_read(STATUS, STRIP_ERROR, FLAGS);
++    master.expect_read(SWEEP_COUNT, expected_count());
++
++    // clearing write meeting the wrap, carried out in the edge that raises BVALID
++    next_count_edge(1'b1, wrap);
++    master.expect_read(STATUS, STRIP_ERROR, FLAGS);
++    wait_register_cycle(wrap - 3);
++    master.write(STATUS, COUNT_WRAP);
++    executed = master.cycle - 1;
++    check_count_edge(wrap);
++    if (executed != count_change_tick)
++      fail($sformatf("the clearing write took effect in register cycle %0d and the count wrapped in %0d", executed,
++                     count_change_tick));
++    master.expect_read(STATUS, FLAGS, FLAGS);
++    master.expect_read(SWEEP_COUNT, 0);
++
++    // STRIP_ERROR cleared alone
++    master.write(STATUS, STRIP_ERROR);
++    master.expect_read(STATUS, COUNT_WRAP, FLAGS);
++
++    // RUN fall and rise
++    wait_until_started(monitor.sweeps_started + 1, 200);
++    master.write(CTRL, 32'h0);
++    wait_sweeps(1);
++    master.expect_read(STATUS, COUNT_WRAP, FLAGS | SWEEP_ACTIVE);
++    master.expect_read(SWEEP_COUNT, expected_count());
++    master.write(CTRL, 32'h1);
++    set_count_base(0);
++    master.expect_read(STATUS, 0, FLAGS);
++    master.expect_read(SWEEP_COUNT, 0);
++
++    // register reset after a wrap
++    next_count_edge(1'b1, wrap);
++    read_at(wrap - 4, SWEEP_COUNT, 16'hffff);
++    read_at(wrap, STATUS, COUNT_WRAP, FLAGS);
++    read_at(wrap + 4, SWEEP_COUNT, 0);
++    check_count_edge(wrap);
++    wait_until_started(monitor.sweeps_started + 1, 200);
++    master.wait_cycles(1);
++    rst_reg_n = 1'b0;
++    master.abandon();
++    master.wait_cycles(1);
++    ports_closed = 1'b1;
++    master.wait_cycles(5);
++    ports_closed = 1'b0;
++    rst_reg_n = 1'b1;
++    reg_release_cycle = core_cycle;
++    release_cycle = master.cycle;
++    set_count_base(0);
++
++    // first access after the release
++    master.expect_read(STATUS, 0, FLAGS);
++    if (master.read_accepted - release_cycle > 6)
++      fail($sformatf("read accepted %0d register cycles after the register reset ended",
++                     master.read_accepted - release_cycle));
++    master.expect_read(SWEEP_COUNT, 0);
++    master.expect_read(CTRL, 0);
++    wait_sweeps(1);
++    master.expect_read(SWEEP_COUNT, expected_count());
++    master.expect_read(STATUS, 0, COUNT_WRAP);
++
++    // core reset alone mid-sweep
++    master.write(CTRL, 32'h1);
++    set_count_base(0);
++    next_count_edge(1'b1, wrap);
++    check_count_edge(wrap);
++    master.expect_read(STATUS, COUNT_WRAP, FLAGS);
++    wait_until_started(monitor.sweeps_started + 1, 200);
++    @(negedge strip_clk iff strip_ready === 1'b1);
++    rst_core_n = 1'b0;
++    monitor.abandon = 1'b1;
++    watch_core_reset();
++    master.wait_cycles(5);
++    ports_closed = 1'b1;
++    fork
++      master.expect_read(STATUS, COUNT_WRAP, FLAGS);
++      begin
++        master.wait_cycles(30);
++        if (pix_valid !== 8'h0)
++          fail($sformatf("lanes still valid during core reset: %b", pix_valid));
++        ports_closed = 1'b0;
++        rst_core_n = 1'b1;
++        release_cycle = master.cycle;
++        stream.ready_allowed = 1'b1;
++      end
++    join
++    if (master.read_accepted - release_cycle > 4)
++      fail($sformatf("read accepted %0d register cycles after the core reset ended",
++                     master.read_accepted - release_cycle));
++    monitor.drop_pending();
++    monitor.abandon = 1'b0;
++    master.expect_read(SWEEP_COUNT, expected_count());
++    master.expect_read(CTRL, 32'h1);
++
++    // counting on from the kept value
++    wait_sweeps(1);
++    master.expect_read(SWEEP_COUNT, expected_count());
++    master.expect_read(STATUS, COUNT_WRAP, FLAGS);
++    wait_until_started(monitor.sweeps_started + 1, 200);
++    master.write(CTRL, 32'h0);
++    wait_sweeps(1);
++    master.expect_read(SWEEP_COUNT, expected_count());
++    master.expect_read(STATUS, COUNT_WRAP, FLAGS | SWEEP_ACTIVE);
++  endtask
++
+   // watchdog
+   initial begin
+     #1ms;
+@@ -987,6 +1343,7 @@
+       "late_line": run_late_line();
+       "idle": run_idle();
+       "registers": run_registers();
++      "count_wrap": run_count_wrap();
+       default: fail("unknown test");
+     endcase
+     errors += master.errors + stream.errors + monitor.errors;
