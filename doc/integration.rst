@@ -227,6 +227,75 @@ clock gate, and a narrow group one NAND2, NOR2, inverter, flop and clock
 gate, with every input tied low by the group's own tie cells. ``spot_engine_spares.csv`` lists each group's
 position and cells, for a later metal-only change.
 
+Release 1.1
+-----------
+
+Release 1.1 adds STATUS bit 9 COUNT_WRAP (interface document, STATUS) as a
+metal-only change on release 1.0's final database. Its views are written by
+``make eco-views`` into ``build/eco/flow/views/`` and listed by ``make
+eco-manifest``, with the same names as release 1.0's. For the chip:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - change from release 1.0
+   * - layout
+     - Metal1, Via1, Metal2, Via2 and Metal3 and their fill only. Activ,
+       GatPoly, every cell and every shape from Via3 up, fill included, are
+       release 1.0's (``make eco-masks``), so the base masks and the upper
+       metal masks are reused.
+   * - abstract
+     - unchanged: every PIN block, obstruction and all else equals release
+       1.0's, and only the supply PIN blocks VDD and VSS come first, because
+       the ECO's database is read from its DEF (``make eco-abstract``).
+   * - netlist
+     - 16 spare cells connected, 3 register outputs (Q_N) and 10 existing
+       nets tapped, one read-data gate input and one scan input moved.
+   * - parasitics
+     - the 42 nets that the ECO routed again, all on Metal1 to Metal3.
+   * - timing models
+     - written again; the register port's arcs move by the new read path.
+   * - constraints
+     - func and bist byte for byte; in shift the port budgets count from
+       another register at the core clock's mean arrival
+       (``window[126]`` of beam 5's bit window in place of ``window[89]``),
+       because the new clock sink moved that mean.
+   * - spare groups
+     - the list marks no cell; the groups below gave cells to the change.
+
+The new flag is a spare reset flop on the register clock's leaf beside the
+SWEEP_COUNT registers, reset by their reset. It lies on scan chain 1 behind a
+spare multiplexer, between ``sweep_count[15]`` and ``sweep_count[14]``, so
+chain 1 is 468 flops long and the others keep their lengths.
+
+Spare cells taken by the change, and what their groups still hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - taken
+     - left
+   * - spare_10_1
+     - 2 NAND2, 2 NOR2
+     - inverter, multiplexer, 2 flops, clock gate
+   * - spare_10_2
+     - inverter, multiplexer, NOR2
+     - 2 NAND2, NOR2, 2 flops, clock gate
+   * - spare_11_0
+     - 2 NAND2, NOR2
+     - NOR2, inverter, multiplexer, 2 flops, clock gate
+   * - spare_11_1
+     - 2 NAND2
+     - 2 NOR2, inverter, multiplexer, 2 flops, clock gate
+   * - spare_11_2
+     - 2 NAND2, multiplexer, flop
+     - 2 NOR2, inverter, flop, clock gate
+
+The other 213 groups are untouched. ``make eco-layout-checks`` lists the
+cells taken from the final DEF.
+
 Figures that rest on estimates
 ------------------------------
 

@@ -153,7 +153,147 @@
    // stream building
    function automatic logic [63:0] beat_of(input int sweep, input int beam, input int beat);
      int source;
-@@ -963,6 +1102,223 @@
+@@ -626,6 +765,37 @@
+     repeat (300) @(negedge core_clk);
+   endtask
+ 
++  // a second run keeps the first one's results until it completes, and a core reset that
++  // cuts it short leaves them with BIST_DONE clear. The first STATUS read goes out with the
++  // BIST_GO write, so it is carried out in the register cycle after it.
++  task automatic check_bist_cut_short(input logic [31:0] cycles);
++    master.expect_read(STATUS, BIST_DONE | BIST_PASS, BIST_BUSY | BIST_DONE | BIST_PASS);
++    fork
++      master.write(CTRL, 32'h2);
++      master.expect_read(STATUS, BIST_BUSY, BIST_BUSY | BIST_DONE | BIST_PASS);
++    join
++    master.wait_cycles(300);
++    master.expect_read(STATUS, BIST_BUSY, BIST_BUSY | BIST_DONE | BIST_PASS);
++    master.expect_read(BIST_CYCLES, cycles);
++    master.expect_read(BIST_FAIL, 0);
++
++    rst_core_n = 1'b0;
++    master.wait_cycles(5);
++    ports_closed = 1'b1;
++    fork
++      master.expect_read(BIST_CYCLES, cycles);
++      begin
++        master.wait_cycles(30);
++        ports_closed = 1'b0;
++        rst_core_n = 1'b1;
++      end
++    join
++    master.expect_read(STATUS, 0, BIST_BUSY | BIST_DONE | BIST_PASS);
++    master.expect_read(BIST_FAIL, 0);
++    master.expect_read(BIST_CYCLES, cycles);
++    master.expect_read(CTRL, 0);
++  endtask
++
+   task automatic run_bist();
+     logic [31:0] data;
+     realtime go_at;
+@@ -634,6 +804,7 @@
+     logic [15:0] first_pair[] = '{16'hffff, 16'ha5a5};
+     logic [15:0] last_pair[] = '{16'h5a5a, 16'hffff};
+     logic [15:0] zeros[] = '{16'h0, 16'h0};
++    logic [31:0] cycles;
+     load_case("mixed");
+ 
+     // data in the first and last word of each mesh SRAM
+@@ -673,6 +844,7 @@
+       fail($sformatf("STATUS after BIST is 0x%08h, expected BIST_DONE and BIST_PASS", data));
+     master.expect_read(BIST_FAIL, 0);
+     master.read(BIST_CYCLES, data);
++    cycles = data;
+     $display("FIGURE bist_cycles %0d", data);
+     if (data == 0 || data >= 50000)
+       fail($sformatf("BIST_CYCLES %0d", data));
+@@ -702,6 +874,7 @@
+     monitor.plan = '{0};
+     start_printing();
+     stop_after_running_sweep(1);
++    check_bist_cut_short(cycles);
+   endtask
+ 
+   task automatic run_mesh_write();
+@@ -752,11 +925,36 @@
+     master.expect_read(MESH_INDEX, 40 * 33);
+     master.expect_read(MESH_DATA, values[0]);
+ 
++    // writes that arrive while a mesh read is in flight wait for it
++    master.write(MESH_INDEX, 40 * 33 + 8);
++    fork
++      master.expect_read(MESH_DATA, values[8]);
++      begin
++        master.wait_cycles(1);
++        master.write(MESH_INDEX, 40 * 33 + 20);
++      end
++    join
++    master.expect_read(MESH_INDEX, 40 * 33 + 20);
++    values[21] = ~values[21];
++    fork
++      master.expect_read(MESH_DATA, values[20]);
++      begin
++        master.wait_cycles(1);
++        master.write(MESH_DATA, values[21]);
++      end
++    join
++    master.expect_read(MESH_INDEX, 40 * 33 + 22);
++
++    // RUN falls in sweep 2, and BIST_GO while the sweep runs is ignored
+     wait_until_started(2);
+     master.write(CTRL, 32'h0);
++    master.write(CTRL, 32'h2);
++    master.expect_read(STATUS, SWEEP_ACTIVE, SWEEP_ACTIVE | BIST_BUSY | BIST_DONE);
+     check_mesh(40 * 33, 66, values);
+     wait_completed(2);
+     repeat (100) @(negedge core_clk);
++    master.expect_read(STATUS, 0, SWEEP_ACTIVE | BIST_BUSY | BIST_DONE | BIST_PASS);
++    check_mesh(40 * 33, 4, values);
+   endtask
+ 
+   task automatic run_strip_errors();
+@@ -793,6 +991,32 @@
+     master.expect_read(STATUS, 0, STRIP_ERROR);
+   endtask
+ 
++  // with RUN 0 after sweeps only a rising edge of RUN clears the count. The MESH_INDEX write
++  // follows a CTRL write and sends its data first, with bit 0 set before its address is taken.
++  task automatic check_count_kept(input logic [15:0] count);
++    logic [11:0] addresses[] = '{CTRL, STATUS, LINE_START, MESH_INDEX, BIST_FAIL, BIST_CYCLES, ID, 12'h018,
++                                 12'h01c, 12'h028, 12'h02c, 12'h034, 12'h038, 12'h03c, 12'h408, 12'h808};
++    logic [31:0] expected[] = '{32'h0, LINK_READY, 32'(line_start), 32'h0a5, 32'h0, 32'h0, 32'h5350_4f54, 32'h0,
++                                32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0};
++    master.expect_read(CTRL, 0);
++    master.write(MESH_INDEX, 32'h0a5, 4'hf, 3);
++    master.expect_read(SWEEP_COUNT, count);
++    master.write(LINE_START, 32'(line_start) | 32'h1);
++    master.write(LINE_START, line_start);
++    master.expect_read(SWEEP_COUNT, count);
++
++    // no other address reads the count
++    foreach (addresses[i])
++      master.expect_read(addresses[i], expected[i]);
++    master.expect_read(SWEEP_COUNT | 12'h3, count);
++
++    // a second rise of RUN clears it, with no strip data to start a sweep
++    master.write(CTRL, 32'h1);
++    master.expect_read(SWEEP_COUNT, 0);
++    master.write(CTRL, 32'h0);
++    master.expect_read(SWEEP_COUNT, 0);
++  endtask
++
+   task automatic run_late_line();
+     load_case("mixed");
+     write_mesh();
+@@ -823,6 +1047,7 @@
+     queue_line(1, 7);
+     stop_after_running_sweep(2);
+     master.expect_read(SWEEP_COUNT, 2);
++    check_count_kept(2);
+   endtask
+ 
+   task automatic run_idle();
+@@ -963,6 +1188,223 @@
      master.expect_read(BIST_CYCLES, 0);
    endtask
  
@@ -377,7 +517,7 @@
    // watchdog
    initial begin
      #1ms;
-@@ -987,6 +1343,7 @@
+@@ -987,6 +1429,7 @@
        "late_line": run_late_line();
        "idle": run_idle();
        "registers": run_registers();
