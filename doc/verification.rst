@@ -231,3 +231,51 @@ The project's own simulations of netlists:
 
 ``make equiv`` proves the final netlist equal to the RTL, with scan held off
 and the SRAMs compared at their pins (see ``tools/README.rst``).
+
+Release 1.1
+-----------
+
+Release 1.1 adds COUNT_WRAP to STATUS as an ECO. Its RTL and bench changes
+are patches (``eco/count_wrap``) that ``make eco-source`` applies to a copy in
+``build/eco/src``, so release 1.0's files stay as they were.
+
+The run ``count_wrap`` checks the flag from the register port. Reaching a
+wrap takes 65,536 sweeps, so the run loads SWEEP_COUNT near 0xFFFF by forcing
+the count register for one register edge (the RTL register, or the D pins of
+the flops ``u_reg_file.sweep_count[i]`` in a netlist, selected by
+``NETLIST``) and lets real sweeps carry it over the wrap. It checks that the
+flag rises in the register cycle of the wrap and not before, holds through
+later sweeps, ignores a write of 0 to bit 9 and clears on a write of 1,
+stays set when a clearing write meets the wrap in the same register cycle
+(the run checks that the two met, from the write's response and the count's
+change), clears at RUN's rise together with SWEEP_COUNT and at a register
+reset, survives a core reset in mid-traffic, and that an access in the first
+cycle after each reset is answered. STRIP_ERROR and COUNT_WRAP must clear
+independently. The run fails on release 1.0's RTL and on its synthesized and
+routed netlists.
+
+The sign-off command's bench may not reach inside the design, so
+``count_wrap`` is not one of its runs. It compiles only with
+``SWEEP_COUNT_PRELOAD`` or ``NETLIST`` defined, and runs as own checks:
+
+* ``make eco-bench`` runs all twelve runs of the patched bench on the patched
+  RTL in both simulators,
+* ``make eco-bench-routed`` runs ``count_wrap`` on the ECO's routed netlist,
+* ``make eco-flag-mutants`` plants twelve mutants of the flag's logic and
+  read-out in copies of the patched RTL (``eco/count_wrap/flag_mutants.txt``),
+  and requires ``count_wrap`` to pass unmutated and fail on every one.
+
+The release 1.1 configuration draws its mutants in the patched register file
+and the top, and holds the other modules as release 1.0 left them. The
+runs ``late_line``, ``mesh_write`` and ``bist`` gained checks for that draw:
+a write with data bit 0 set to registers other than CTRL and a second RUN
+rise against SWEEP_COUNT, every register and unused addresses read with full
+masks, register writes that arrive while a mesh read is in flight, BIST_GO
+during a sweep, and a BIST run cut short by a core reset. The draw's result
+and its survivors are listed in ``signoff/pending`` and in the run record of
+run r08.
+
+The ECO's routed netlist is proved equal to the patched RTL by ``make
+eco-equiv`` and by sign-off's equiv and rtl checks, and ``make
+eco-scan-shift`` flushes every chain, chain 1 with the new flag behind its
+multiplexer.
