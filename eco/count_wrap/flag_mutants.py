@@ -1,7 +1,9 @@
 """Mutation check of COUNT_WRAP: each mutant of the patched register file must fail the count_wrap run."""
 import argparse
+import os
 import re
 import shutil
+import signal
 import subprocess
 import sys
 import time
@@ -67,9 +69,12 @@ def run(name, text, options, cores):
                'SIM_TESTS=count_wrap', 'SIM_DEFINES=SWEEP_COUNT_PRELOAD', f'SIM_JOBS={cores}']
     start = time.monotonic()
     with open(work / 'make.log', 'w') as log:
+        process = subprocess.Popen(command, stdout=log, stderr=subprocess.STDOUT, start_new_session=True)
         try:
-            subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=options.timeout)
+            process.wait(timeout=options.timeout)
         except subprocess.TimeoutExpired:
+            os.killpg(process.pid, signal.SIGTERM)
+            process.wait()
             return name, 'timeout', f'no end after {options.timeout} s', time.monotonic() - start
     seconds = time.monotonic() - start
 
@@ -92,7 +97,7 @@ def run(name, text, options, cores):
         verdict = 'survived'
     else:
         verdict = 'caught'
-    return name, verdict, failure or (lines[-1].strip() if lines else 'empty log'), seconds
+    return name, verdict, failure or (bench[-1] if bench else lines[-1].strip() if lines else 'empty log'), seconds
 
 
 def main():

@@ -293,7 +293,7 @@
    endtask
  
    task automatic run_idle();
-@@ -963,6 +1188,223 @@
+@@ -963,6 +1188,225 @@
      master.expect_read(BIST_CYCLES, 0);
    endtask
  
@@ -405,8 +405,10 @@
 +    read_at(at, SWEEP_COUNT, counted + 16'd2);
 +    check_count_edge(at);
 +
-+    // writes of 0 and 1
++    // writes of 0, of 1 to another register, then of 1
 +    master.write(STATUS, 0);
++    master.expect_read(STATUS, FLAGS, FLAGS);
++    master.write(SWEEP_COUNT, COUNT_WRAP);
 +    master.expect_read(STATUS, FLAGS, FLAGS);
 +    master.write(STATUS, COUNT_WRAP);
 +    master.expect_read(STATUS, STRIP_ERROR, FLAGS);
@@ -517,7 +519,7 @@
    // watchdog
    initial begin
      #1ms;
-@@ -987,6 +1429,7 @@
+@@ -987,6 +1431,7 @@
        "late_line": run_late_line();
        "idle": run_idle();
        "registers": run_registers();
