@@ -58,7 +58,7 @@ signoff: views eco-source eco-synth eco-layout eco-views
 	$(MAKE) --no-print-directory eco-manifest eco-timing-model-table
 
 ECO_OWN_CHECKS := check-release-1.0 eco-abstract eco-masks eco-masks-bad eco-floorplan check-abstract-bad \
-  eco-layout-checks eco-fill-timing eco-scan-shift eco-four-state eco-bist-netlist eco-equiv eco-bench eco-bench-routed \
+  eco-nets eco-layout-checks eco-fill-timing eco-scan-shift eco-four-state eco-bist-netlist eco-equiv eco-bench eco-bench-routed \
   eco-flag-mutants
 
 eco-own-checks:
@@ -66,17 +66,17 @@ eco-own-checks:
 	    $(MAKE) --no-print-directory $$check || { failed=$$((failed + 1)); echo "own check $$check failed"; }; \
 	done; test $$failed -eq 0
 
-# the ECO's function, frozen and goal checks, with their own output folders
+# the ECO's function and frozen checks, with their own output folders; goals need the figures of a whole run
 eco-signoff-function: eco-source
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out $(ECO_DIR)/signoff_function
 
 eco-signoff-frozen: eco-layout
-	signoff run $(ECO_SIGNOFF_CONFIG) --only frozen,goals --out $(ECO_DIR)/signoff_frozen
+	signoff run $(ECO_SIGNOFF_CONFIG) --only frozen --out $(ECO_DIR)/signoff_frozen
 
 # continuous integration: every step runs, and the last line counts them
 CI_STEPS := signoff-function views release-manifest check-release-1.0 signoff-layout signoff-early check_floorplan \
   check-abstract-bad fill-timing equiv scan-shift four-state bist-netlist \
-  eco-signoff-function eco-layout eco-masks eco-masks-bad eco-signoff-frozen eco-equiv eco-scan-shift eco-bench-routed
+  eco-signoff-function eco-layout eco-masks eco-masks-bad eco-nets eco-signoff-frozen eco-equiv eco-scan-shift eco-bench-routed
 
 ci:
 	@passed=0; failed=0; for step in $(CI_STEPS); do \

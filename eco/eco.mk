@@ -219,3 +219,16 @@ eco-flag-mutants: eco-source
 	$(PYTHON) eco/$(ECO_NAME)/flag_mutants.py eco/$(ECO_NAME)/flag_mutants.txt --source $(ECO_SOURCE) \
 	    --out $(ECO_FLAG_MUTANTS_DIR) --make "$(MAKE)" --rtl-files "$(RTL_FILES)" \
 	    --tb-files "$(SIM_TB_FILES)" --tb-checks "$(SIM_TB_CHECKS)"
+
+# The nets whose DEF entry differs from release 1.0 are exactly those of the
+# ECO's plan; the check must fail on a plan that leaves one out.
+eco-nets: $(ECO_FLOW)/6_final.odb
+	cd eco/$(ECO_NAME) && $(PYTHON) compare_nets.py $(CURDIR)/$(B)/6_final.def $(CURDIR)/$(ECO_FLOW)/6_final.def \
+	    $(CURDIR)/$(ECO_FLOW)/eco_nets.txt
+	@sed 1,2d $(ECO_FLOW)/eco_nets.txt > $(ECO_DIR)/eco_nets_short.txt
+	@if cd eco/$(ECO_NAME) && $(PYTHON) compare_nets.py $(CURDIR)/$(B)/6_final.def $(CURDIR)/$(ECO_FLOW)/6_final.def \
+	    $(CURDIR)/$(ECO_DIR)/eco_nets_short.txt > /dev/null; then \
+	    echo "the net comparison passed a plan with a net left out"; exit 1; fi
+	@echo "the net comparison fails on a plan with a net left out, as it must"
+
+.PHONY: eco-nets

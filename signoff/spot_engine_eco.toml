@@ -142,7 +142,7 @@ max = 0
 # the nets that the ECO's plan routes again (build/eco/flow/eco_nets.txt)
 [[goal]]
 figure = "nets_rerouted"
-max = 42
+max = 41
 
 # The mutants are drawn in the patched register file. The other modules are
 # release 1.0's, whose own run drew over all of them; their submodules go
