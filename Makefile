@@ -59,7 +59,7 @@ signoff: views eco-source eco-synth eco-layout eco-views
 
 ECO_OWN_CHECKS := check-release-1.0 eco-abstract eco-masks eco-masks-bad eco-floorplan check-abstract-bad \
   eco-nets eco-layout-checks eco-fill-timing eco-scan-shift eco-four-state eco-bist-netlist eco-equiv eco-bench eco-bench-routed \
-  eco-flag-mutants
+  eco-idle-power eco-flag-mutants
 
 eco-own-checks:
 	@failed=0; for check in $(ECO_OWN_CHECKS); do \

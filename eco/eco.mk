@@ -232,3 +232,16 @@ eco-nets: $(ECO_FLOW)/6_final.odb
 	@echo "the net comparison fails on a plan with a net left out, as it must"
 
 .PHONY: eco-nets
+
+# picture of the ECO's region for the documents
+doc/eco_count_wrap.png: $(ECO_FLOW)/6_final.odb eco/$(ECO_NAME)/eco_picture.py
+	cd eco/$(ECO_NAME) && $(PYTHON) eco_picture.py $(CURDIR)/$(ECO_FLOW)/6_final.def $(CURDIR)/$(ECO_FLOW)/eco_nets.txt \
+	    $(CURDIR)/$(ECO_FLOW)/eco_cells.txt $(CURDIR)/$@
+
+# idle standard-cell power of the ECO's layout, on the patched RTL's activity
+eco-idle-power: eco-source $(ECO_FLOW)/6_final.odb
+	$(MAKE) --no-print-directory check-idle-power BUILD_DIR=$(ECO_FLOW) POWER_DIR=$(ECO_DIR)/checks/power \
+	    SIM_DIR=$(ECO_DIR)/sim_power SIM_RTL_FILES="$(ECO_RTL_FILES)" \
+	    SIM_TB_FILES="$(addprefix $(ECO_SOURCE)/,$(SIM_TB_FILES))"
+
+.PHONY: eco-idle-power
