@@ -83,3 +83,12 @@ give cause, fix and figures.
      - 0
      - 62.43% at freeze
      - r07_repeat.rst
+   * - r08
+     - release 1.1: the count-wrap ECO on release 1.0's database, whole sign-off of the ECO configuration and ``--release``
+     - 0.449 (sign-off)
+     - 0
+     - 0.098 (every mode, fast)
+     - 0 (ECO route)
+     - 0
+     - 62.43% at freeze, no cell added
+     - r08_release_1_1.rst

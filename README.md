@@ -107,7 +107,7 @@ comparison and its failure with Metal2 held, the net comparison with the
 plan, sign-off's frozen check, the equivalence check of the ECO's netlist
 against the patched RTL, the scan shift through the new flop, and the
 count-wrap run on the ECO's routed netlist. It ends with a line `N passed, N
-failed` (21 steps).
+failed` (22 steps, 18 minutes on a clean clone with an empty HOME).
 
 `make signoff` rebuilds everything from a clean checkout: release 1.0's
 flow to its views, then the ECO and release 1.1's views, the whole sign-off
