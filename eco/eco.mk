@@ -153,14 +153,14 @@ eco-timing-model-table: $(foreach c,$(VIEW_CORNERS),$(ECO_VIEWS)/$(TOP)_$(c).lib
 	    --ports $(ECO_MODEL_TIMING)/ports_over_limit.txt \
 	    $(foreach c,$(VIEW_CORNERS),--corner $(c) $(ECO_VIEWS)/$(TOP)_$(c).lib $(ECO_MODEL_TIMING)/$(c)_func.tsv $(ECO_MODEL_TIMING)/$(c)_shift.tsv)
 
-# timing with the GDS fill of release 1.1
+# timing with the GDS fill of release 1.1; the session reads the fill boxes from the build folder it is given
 ECO_FILL_TIMING_REPORTS := $(foreach m,$(FILL_TIMING_MODES),$(foreach c,$(FILL_TIMING_CORNERS),$(ECO_FLOW)/reports/fill_timing_$(m)_$(c).rpt))
 
-$(ECO_DIR)/fill_boxes.txt: $(ECO_FLOW)/6_final_filled.gds scripts/gds_fill_boxes.py
+$(ECO_FLOW)/fill_boxes.txt: $(ECO_FLOW)/6_final_filled.gds scripts/gds_fill_boxes.py
 	$(PYTHON) scripts/gds_fill_boxes.py $< $@
 
 $(ECO_FLOW)/reports/fill_timing_%.rpt: private THREADS = $(FILL_TIMING_THREADS)
-$(ECO_FLOW)/reports/fill_timing_%.rpt: $(ECO_FLOW)/6_final.odb $(ECO_DIR)/fill_boxes.txt flow/fill_timing.tcl
+$(ECO_FLOW)/reports/fill_timing_%.rpt: $(ECO_FLOW)/6_final.odb $(ECO_FLOW)/fill_boxes.txt flow/fill_timing.tcl
 	BUILD_DIR=$(ECO_FLOW) REPORT_DIR=$(ECO_FLOW)/reports MODE=$(firstword $(subst _, ,$*)) CORNER=$(lastword $(subst _, ,$*)) \
 	    $(LAYOUT) $(LAYOUT_LOG) $(ECO_FLOW)/reports/fill_timing_$*.log flow/fill_timing.tcl || { rm -f $@; exit 1; }
 
