@@ -23,3 +23,27 @@ spot_engine,setup_slack_ns,0.448578
 spot_engine,synth_cells,40402
 spot_engine,timed_endpoints,82660
 spot_engine,wire_length_um,4.19823e+06
+spot_engine_eco,bench_bist_cycles,15422
+spot_engine_eco,bench_idle_from_ns,231
+spot_engine_eco,bench_idle_to_ns,18692
+spot_engine_eco,bench_sweep_cycles,2048
+spot_engine_eco,bench_workload_core_cycles,1269
+spot_engine_eco,bench_workload_from_ns,37539
+spot_engine_eco,bench_workload_full_lane_cycles,1269
+spot_engine_eco,bench_workload_longest_beat_gap,0
+spot_engine_eco,bench_workload_strip_beats,976
+spot_engine_eco,bench_workload_to_ns,47298
+spot_engine_eco,cell_area_um2,1.0077e+06
+spot_engine_eco,core_area_um2,4.93486e+06
+spot_engine_eco,die_area_um2,5.0725e+06
+spot_engine_eco,excepted_endpoints,640
+spot_engine_eco,exceptions,16
+spot_engine_eco,hold_slack_ns,0.09767
+spot_engine_eco,max_delays_ns,12.692
+spot_engine_eco,multicycles,3
+spot_engine_eco,period_ns,7.692
+spot_engine_eco,power_mw,58.5049
+spot_engine_eco,setup_slack_ns,0.448658
+spot_engine_eco,synth_cells,40417
+spot_engine_eco,timed_endpoints,82666
+spot_engine_eco,wire_length_um,4.20193e+06
