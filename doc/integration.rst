@@ -233,7 +233,8 @@ Release 1.1
 Release 1.1 adds STATUS bit 9 COUNT_WRAP (interface document, STATUS) as a
 metal-only change on release 1.0's final database. Its views are written by
 ``make eco-views`` into ``build/eco/flow/views/`` and listed by ``make
-eco-manifest``, with the same names as release 1.0's. For the chip:
+eco-manifest``, with the same names as release 1.0's; the record of run r08
+holds that list. For the chip:
 
 .. list-table::
    :header-rows: 1
@@ -255,14 +256,17 @@ eco-manifest``, with the same names as release 1.0's. For the chip:
    * - parasitics
      - the 42 nets that the ECO routed again, all on Metal1 to Metal3.
    * - timing models
-     - written again; the register port's arcs move by the new read path.
+     - written again from the ECO's database, each corner in a session of its
+       own; ``make eco-timing-model-table`` compares them with the block's own
+       port timing as for release 1.0.
    * - constraints
      - func and bist byte for byte; in shift the port budgets count from
        another register at the core clock's mean arrival
        (``window[126]`` of beam 5's bit window in place of ``window[89]``),
        because the new clock sink moved that mean.
    * - spare groups
-     - the list marks no cell; the groups below gave cells to the change.
+     - equal but for the first line, which names the DEF it was read from;
+       the list does not mark the cells taken, which are given below.
 
 The new flag is a spare reset flop on the register clock's leaf beside the
 SWEEP_COUNT registers, reset by their reset. It lies on scan chain 1 behind a
