@@ -110,8 +110,8 @@ Sign-off
      - 57 minutes (3,406 s; drc alone 1,890 s)
      - SIGNOFF OPEN, 28 passed; open: mutants, drc. make then stopped with exit 2 on the own check ``eco-fill-timing`` (see Own checks)
    * - ``signoff run --release``
-     - RELEASE_TIME
-     - RELEASE_VERDICT
+     - 21 minutes (1,231 s; drc 1,223 s)
+     - SIGNOFF FAIL, 28 passed, record 26 of 26; failed: mutants, drc (TM2.c), goals (nets rerouted), each listed
 
 .. code-block:: text
 
@@ -136,6 +136,34 @@ At 452ed21 the goal on nets rerouted read 42, the length of the plan's file
 with its header line; the frozen check counted 42 and the goal passed. The
 plan routes 41 nets, so the goal was set to 41 afterwards (commit d04473e),
 and the release run below judges it there.
+
+Release run
+-----------
+
+After ``make signoff`` the clone was brought to commit cf07149 (the goal of
+41 nets rerouted, its ``tool:`` row, the fill-timing fix and the checks
+``eco-nets`` and ``eco-idle-power``), the own checks that had failed or not
+run were run on the same build (see Own checks), and ``signoff run
+signoff/spot_engine_eco.toml --release --out build/eco/signoff_release``
+judged it. The release bars allow nothing open, so the three listed items
+fail it; the record check compared the run with the rows that the first run
+wrote:
+
+.. code-block:: text
+
+   FAIL  mutants      16 of 17 items passed, 117 s
+           fail all: 73.333 % (at least 85), 22 of 30 caught (0 others proved equivalent) [open: ...]
+   FAIL  drc          3 of 4 items passed, 1223 s
+           fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (1300.32, 975.24) in spot_engine [open: tool: ...]
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   FAIL  goals        5 of 6 items passed, 0 s
+           fail nets_rerouted: 42 (at most 41) [open: tool: ...]
+   PASS  record       26 of 26 items passed, 0 s
+   SIGNOFF FAIL spot_engine_eco (not signed off): 28 passed; failed: mutants, drc, goals; not applicable: rebuilt, levels, faults
+
+The figures equal those of the README; there is no difference to explain.
+A clean clone of commit 09a45e2 with an empty HOME then passed CI:
+``22 passed, 0 failed`` in 20 minutes (1,209 s).
 
 Before and after
 ----------------

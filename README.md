@@ -15,7 +15,10 @@ SG13G2 at 130 MHz, with 24 SRAM macros.
 Release 1.1 is release 1.0 with STATUS bit 9 COUNT_WRAP added as a
 metal-only ECO on release 1.0's final database (see Release 1.1 below). It
 was judged in run r08: `make signoff` on a fresh clone of commit 452ed21
-with an empty build folder, then `signoff run --release` on the same build
+with an empty build folder, then, with the clone brought to commit cf07149
+(the nets-rerouted goal at the plan's 41, and the fill-timing check's
+folder mended after it failed in that run), the own checks that had not run
+and `signoff run --release` on the same build
 ([runs/r08_release_1_1.rst](runs/r08_release_1_1.rst)).
 
 The block is **not signed off**. The whole sign-off run of release 1.1
@@ -107,7 +110,7 @@ comparison and its failure with Metal2 held, the net comparison with the
 plan, sign-off's frozen check, the equivalence check of the ECO's netlist
 against the patched RTL, the scan shift through the new flop, and the
 count-wrap run on the ECO's routed netlist. It ends with a line `N passed, N
-failed` (22 steps, 18 minutes on a clean clone with an empty HOME).
+failed` (22 steps, 20 minutes on a clean clone with an empty HOME).
 
 `make signoff` rebuilds everything from a clean checkout: release 1.0's
 flow to its views, then the ECO and release 1.1's views, the whole sign-off
