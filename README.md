@@ -254,6 +254,9 @@ Weaknesses that no check flags:
   limit by up to 2 ns on the longer wires of the first choice. The worst slew
   on the ECO's nets is now 0.710 ns at the slow corner, 0.04 ns inside the
   limit.
+* Hold at the slow corner fell by 6 ps in func and BIST (0.331 to 0.325 ns)
+  on a path whose cells and nets the ECO does not touch; the cause was not
+  traced (run r08).
 
 * The Activ and metal fill is added to the GDS alone, so sign-off's
   extraction and the hand-off SPEF do not see its coupling to signal wires.
