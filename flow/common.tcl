@@ -4,6 +4,25 @@ set build $env(BUILD_DIR)
 set extraction_rules $platform/rcx_patterns.rules
 source $env(LAYOUT_HOOKS)
 
+# A speed grade reads its own constraints (SDC_DIR) and may add settings and
+# steps of its own (FLOW_EXTRA): flow/settings/NAME.tcl is read first, then
+# FLOW_EXTRA/settings/NAME.tcl, and a hook runs FLOW_EXTRA/NAME.tcl where a
+# stage calls it. Without either, every stage is the released one.
+set sdc_dir [expr {[info exists env(SDC_DIR)] ? $env(SDC_DIR) : "constraints"}]
+proc flow_settings {args} {
+    foreach name $args {
+        uplevel #0 [list source flow/settings/$name.tcl]
+        if {[info exists ::env(FLOW_EXTRA)] && [file exists $::env(FLOW_EXTRA)/settings/$name.tcl]} {
+            uplevel #0 [list source $::env(FLOW_EXTRA)/settings/$name.tcl]
+        }
+    }
+}
+proc flow_hook {name} {
+    if {[info exists ::env(FLOW_EXTRA)] && [file exists $::env(FLOW_EXTRA)/$name.tcl]} {
+        uplevel #0 [list source $::env(FLOW_EXTRA)/$name.tcl]
+    }
+}
+
 
 # cell and SRAM views of each corner
 set corner_views {
@@ -46,7 +65,7 @@ proc read_stage {stage {corners slow}} {
 # constraints are read again behind the tree.
 proc read_constraints {mode} {
     set ::clock_tree_built 1
-    read_sdc constraints/$mode.sdc
+    read_sdc $::sdc_dir/$mode.sdc
     set_propagated_clock [all_clocks]
 }
 

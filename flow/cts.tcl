@@ -1,13 +1,15 @@
 source flow/common.tcl
-source flow/settings/floorplan.tcl
-source flow/settings/cts.tcl
+flow_settings floorplan
+flow_settings cts
 read_stage 3_4_place {slow fast}
-read_sdc constraints/func.sdc
+flow_hook cts_start
+read_sdc $::sdc_dir/func.sdc
 set_wire_values
 set_routing_layers -signal $signal_bottom_layer-$signal_top_layer
 
 clock_tree_synthesis -sink_clustering_size $cluster_size -buf_list $clock_buffers \
     -root_buf $clock_root_buffer -max_skew $clock_max_skew
+flow_hook cts_tree_built
 estimate_parasitics -placement
 read_constraints func
 estimate_parasitics -placement

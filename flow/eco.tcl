@@ -1,6 +1,6 @@
 source flow/common.tcl
-source flow/settings/cts.tcl
-source flow/settings/route.tcl
+flow_settings cts
+flow_settings route
 read_stage 5_3_repair {slow fast}
 set_wire_values
 read_extracted_wires 6_1_eco_routed

@@ -1,5 +1,5 @@
 source flow/common.tcl
-source flow/settings/route.tcl
+flow_settings route
 read_stage 6_3_bist_hold
 
 # plain fill cells in the gaps that decap left

@@ -1,6 +1,6 @@
 source flow/common.tcl
-source flow/settings/floorplan.tcl
-source flow/settings/scan.tcl
+flow_settings floorplan
+flow_settings scan
 read_libraries
 read_verilog $env(NETLIST)
 link_design $env(TOP)
@@ -204,5 +204,6 @@ set_io_pin_constraint -region bottom:[expr {$south_middle - 500}]-[expr {$south_
 set_io_pin_constraint -region top:[expr {$stack_right + 100}]-[expr {$core_right - 100}] \
     -pin_names [ports test_mode scan_en scan_in* scan_out*]
 place_pins -hor_layers $pin_horizontal_layer -ver_layers $pin_vertical_layer -corner_avoidance 50
+flow_hook floorplan_end
 
 write_stage 1_floorplan

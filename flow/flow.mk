@@ -4,7 +4,8 @@ TOP ?= spot_engine
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 MACROS ?= RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
-RTL_FILES ?= rtl/spot_pkg.sv $(filter-out rtl/spot_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RTL_DIR ?= rtl
+RTL_FILES ?= $(RTL_DIR)/spot_pkg.sv $(filter-out $(RTL_DIR)/spot_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
 SYNTH_PARAMETERS ?=
 SYNTH_SDC ?= constraints/func.sdc
 SDC_HELPER_DIR ?= /opt/signoff
@@ -17,7 +18,17 @@ export BUILD_DIR THREADS TOP PLATFORM_DIR SRAM_DIR MACROS SYNTH_PARAMETERS SDC_H
 export REPORT_DIR = $(B)/reports
 export NETLIST = $(B)/synth.v
 
-CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
+# a speed grade's constraints and its own flow settings and steps (see flow/common.tcl)
+SDC_DIR ?= constraints
+FLOW_EXTRA ?=
+export SDC_DIR
+ifneq ($(FLOW_EXTRA),)
+export FLOW_EXTRA
+endif
+# a stage's key holds its hooks (FLOW_EXTRA/NAME*.tcl), every settings override and the hooks' procs (lib)
+extra = $(if $(FLOW_EXTRA),$(sort $(wildcard $(foreach n,$(1),$(FLOW_EXTRA)/$(n)*.tcl) $(FLOW_EXTRA)/settings/*.tcl $(FLOW_EXTRA)/lib/*.tcl)))
+
+CONSTRAINTS := $(sort $(wildcard constraints/*.sdc $(SDC_DIR)/*.sdc))
 STAGE_COMMON := flow/common.tcl $(LAYOUT_HOOKS)
 
 .PHONY: synth floorplan place cts global_route route final gds lef netlist sdc liberty spef spares views timing picture congestion check_floorplan check-abstract-bad FORCE
@@ -35,35 +46,35 @@ endef
 $(B)/keys/synth.key: FORCE
 	$(call write_key,$(RTL_FILES) tools/synth.tcl $(CONSTRAINTS),$(TOP) $(SYNTH_PARAMETERS) $(RTL_FILES))
 $(B)/keys/floorplan.key: $(B)/keys/synth.key FORCE
-	$(call write_key,$< $(STAGE_COMMON) flow/floorplan.tcl flow/settings/floorplan.tcl,)
+	$(call write_key,$< $(STAGE_COMMON) flow/floorplan.tcl flow/settings/floorplan.tcl $(call extra,floorplan),)
 $(B)/keys/scan.key: $(B)/keys/floorplan.key FORCE
-	$(call write_key,$< $(STAGE_COMMON) flow/scan_swap.tcl flow/settings/scan.tcl,)
+	$(call write_key,$< $(STAGE_COMMON) flow/scan_swap.tcl flow/settings/scan.tcl $(call extra,scan_swap scan),)
 $(B)/keys/grid.key: $(B)/keys/scan.key FORCE
-	$(call write_key,$< $(STAGE_COMMON) flow/grid.tcl flow/settings/grid.tcl,)
+	$(call write_key,$< $(STAGE_COMMON) flow/grid.tcl flow/settings/grid.tcl $(call extra,grid),)
 $(B)/keys/global_place.key: $(B)/keys/grid.key FORCE
-	$(call write_key,$< $(STAGE_COMMON) flow/global_place.tcl flow/settings/place.tcl $(CONSTRAINTS),)
+	$(call write_key,$< $(STAGE_COMMON) flow/global_place.tcl flow/settings/place.tcl $(CONSTRAINTS) $(call extra,global_place place),)
 $(B)/keys/stitch.key: $(B)/keys/global_place.key FORCE
-	$(call write_key,$< $(STAGE_COMMON) flow/scan_stitch.tcl flow/settings/scan.tcl,)
+	$(call write_key,$< $(STAGE_COMMON) flow/scan_stitch.tcl flow/settings/scan.tcl $(call extra,scan_stitch scan),)
 $(B)/keys/spares.key: $(B)/keys/stitch.key FORCE
-	$(call write_key,$< $(STAGE_COMMON) flow/spares.tcl flow/settings/spares.tcl,)
+	$(call write_key,$< $(STAGE_COMMON) flow/spares.tcl flow/settings/spares.tcl $(call extra,spares),)
 $(B)/keys/place.key: $(B)/keys/spares.key FORCE
-	$(call write_key,$< $(STAGE_COMMON) flow/place.tcl flow/settings/place.tcl $(CONSTRAINTS),)
+	$(call write_key,$< $(STAGE_COMMON) flow/place.tcl flow/settings/place.tcl $(CONSTRAINTS) $(call extra,place),)
 $(B)/keys/cts.key: $(B)/keys/place.key FORCE
-	$(call write_key,$< $(STAGE_COMMON) flow/cts.tcl flow/settings/cts.tcl $(CONSTRAINTS),)
+	$(call write_key,$< $(STAGE_COMMON) flow/cts.tcl flow/settings/cts.tcl $(CONSTRAINTS) $(call extra,cts),)
 $(B)/keys/global_route.key: $(B)/keys/cts.key FORCE
-	$(call write_key,$< $(STAGE_COMMON) flow/global_route.tcl flow/settings/route.tcl $(CONSTRAINTS),)
+	$(call write_key,$< $(STAGE_COMMON) flow/global_route.tcl flow/settings/route.tcl $(CONSTRAINTS) $(call extra,global_route route),)
 $(B)/keys/route.key: $(B)/keys/global_route.key FORCE
-	$(call write_key,$< $(STAGE_COMMON) flow/route.tcl flow/settings/route.tcl $(CONSTRAINTS),)
+	$(call write_key,$< $(STAGE_COMMON) flow/route.tcl flow/settings/route.tcl $(CONSTRAINTS) $(call extra,route),)
 $(B)/keys/repair.key: $(B)/keys/route.key FORCE
-	$(call write_key,$< $(STAGE_COMMON) flow/route_repair.tcl flow/settings/cts.tcl $(CONSTRAINTS),)
+	$(call write_key,$< $(STAGE_COMMON) flow/route_repair.tcl flow/settings/cts.tcl $(CONSTRAINTS) $(call extra,route_repair cts),)
 $(B)/keys/eco.key: $(B)/keys/repair.key FORCE
-	$(call write_key,$< $(STAGE_COMMON) flow/eco.tcl flow/settings/cts.tcl $(CONSTRAINTS),)
+	$(call write_key,$< $(STAGE_COMMON) flow/eco.tcl flow/settings/cts.tcl $(CONSTRAINTS) $(call extra,eco cts),)
 $(B)/keys/shift_hold.key: $(B)/keys/eco.key FORCE
-	$(call write_key,$< $(STAGE_COMMON) flow/test_hold.tcl flow/settings/cts.tcl $(CONSTRAINTS),shift)
+	$(call write_key,$< $(STAGE_COMMON) flow/test_hold.tcl flow/settings/cts.tcl $(CONSTRAINTS) $(call extra,test_hold cts),shift)
 $(B)/keys/bist_hold.key: $(B)/keys/shift_hold.key FORCE
-	$(call write_key,$< $(STAGE_COMMON) flow/test_hold.tcl flow/settings/cts.tcl $(CONSTRAINTS),bist)
+	$(call write_key,$< $(STAGE_COMMON) flow/test_hold.tcl flow/settings/cts.tcl $(CONSTRAINTS) $(call extra,test_hold cts),bist)
 $(B)/keys/finish.key: $(B)/keys/bist_hold.key FORCE
-	$(call write_key,$< $(STAGE_COMMON) flow/finish.tcl flow/fill_rules.py flow/settings/route.tcl,)
+	$(call write_key,$< $(STAGE_COMMON) flow/finish.tcl flow/fill_rules.py flow/settings/route.tcl $(call extra,finish fill_rules route),)
 
 $(B)/synth.v: $(B)/keys/synth.key
 	@mkdir -p $(REPORT_DIR)
@@ -182,3 +193,13 @@ $(B)/reports/congestion.log: $(B)/3_4_place.odb
 	$(LAYOUT) $(LAYOUT_LOG) $@ flow/report_congestion.tcl
 
 congestion: $(B)/reports/congestion.log
+
+# every endpoint's worst setup slack of one stage, slow corner, and slack by path class
+CLASS_STAGE ?= 3_4_place
+CLASS_SLACK_MAX ?= 1.5
+$(B)/reports/endpoints_$(CLASS_STAGE)_%.tsv: $(B)/$(CLASS_STAGE).odb flow/endpoint_slack.tcl
+	STAGE=$(CLASS_STAGE) MODE=$* CORNER=slow SLACK_MAX=$(CLASS_SLACK_MAX) ENDPOINT_SLACK=$@ \
+	    $(LAYOUT) $(LAYOUT_LOG) $(REPORT_DIR)/endpoints_$(CLASS_STAGE)_$*.log flow/endpoint_slack.tcl > /dev/null
+endpoint-classes: $(B)/reports/endpoints_$(CLASS_STAGE)_func.tsv $(B)/reports/endpoints_$(CLASS_STAGE)_bist.tsv
+	$(PYTHON) scripts/path_classes.py $^ | tee $(REPORT_DIR)/classes_$(CLASS_STAGE).rpt
+.PHONY: endpoint-classes

@@ -1,7 +1,8 @@
 source flow/common.tcl
-source flow/settings/floorplan.tcl
-source flow/settings/place.tcl
+flow_settings floorplan
+flow_settings place
 read_stage 2_2_grid
+flow_hook global_place_start
 
 # a first placement, by wire length alone, only to order the scan chains
 set_routing_layers -signal $signal_bottom_layer-$signal_top_layer

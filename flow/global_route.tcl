@@ -1,7 +1,7 @@
 source flow/common.tcl
-source flow/settings/floorplan.tcl
-source flow/settings/cts.tcl
-source flow/settings/route.tcl
+flow_settings floorplan
+flow_settings cts
+flow_settings route
 read_stage 4_cts {slow fast}
 set_wire_values
 estimate_parasitics -placement

@@ -1,5 +1,5 @@
 source flow/common.tcl
-source flow/settings/grid.tcl
+flow_settings grid
 read_stage 2_1_scan
 
 set block [ord::get_db_block]

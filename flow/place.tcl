@@ -1,8 +1,9 @@
 source flow/common.tcl
-source flow/settings/floorplan.tcl
-source flow/settings/place.tcl
+flow_settings floorplan
+flow_settings place
 read_stage 3_3_spares
-read_sdc constraints/func.sdc
+flow_hook place_start
+read_sdc $::sdc_dir/func.sdc
 set_wire_values
 set_routing_layers -signal $signal_bottom_layer-$signal_top_layer
 

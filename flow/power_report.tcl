@@ -6,7 +6,7 @@ if {$stage eq "synth"} {
     read_libraries slow
     read_verilog $env(NETLIST)
     link_design $env(TOP)
-    read_sdc constraints/func.sdc
+    read_sdc $::sdc_dir/func.sdc
 } else {
     read_stage $stage slow
     set_wire_values

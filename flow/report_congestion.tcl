@@ -1,5 +1,5 @@
 source flow/common.tcl
-source flow/settings/floorplan.tcl
+flow_settings floorplan
 read_stage 3_4_place
 set_routing_layers -signal $signal_bottom_layer-$signal_top_layer
 global_route -allow_congestion -congestion_report_file $env(REPORT_DIR)/congestion.rpt

@@ -6,7 +6,7 @@ set_wire_values
 
 # before the tree the clocks are ideal, behind it the constraints are read again
 if {[string match {[3]_*} $stage]} {
-    read_sdc constraints/$env(MODE).sdc
+    read_sdc $::sdc_dir/$env(MODE).sdc
     estimate_parasitics -placement
 } elseif {[string match {4_*} $stage]} {
     estimate_parasitics -placement

@@ -1,6 +1,6 @@
 source flow/common.tcl
-source flow/settings/floorplan.tcl
-source flow/settings/route.tcl
+flow_settings floorplan
+flow_settings route
 read_stage 5_1_global_route {slow fast}
 set_wire_values
 read_constraints func

@@ -1,6 +1,6 @@
 source flow/common.tcl
-source flow/settings/cts.tcl
-source flow/settings/route.tcl
+flow_settings cts
+flow_settings route
 read_stage 5_2_route {slow fast}
 set_wire_values
 read_constraints func

@@ -1,5 +1,5 @@
 source flow/common.tcl
-source flow/settings/scan.tcl
+flow_settings scan
 read_stage 3_1_global_place
 
 set block [ord::get_db_block]
@@ -12,7 +12,7 @@ while {[$block findBTerm "scan_in\[$chain_count\]"] ne "NULL"} {
 
 # The strip domain's flops form the last chain alone, so that no chain joins
 # two asynchronous clocks through a scan input in functional mode.
-read_sdc constraints/func.sdc
+read_sdc $::sdc_dir/func.sdc
 set strip_names {}
 foreach cell [all_registers -clock strip_clk -cells] {
     dict set strip_names [get_full_name $cell] 1

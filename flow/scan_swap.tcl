@@ -1,5 +1,5 @@
 source flow/common.tcl
-source flow/settings/scan.tcl
+flow_settings scan
 read_stage 1_floorplan
 
 set block [ord::get_db_block]

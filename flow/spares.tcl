@@ -1,5 +1,5 @@
 source flow/common.tcl
-source flow/settings/spares.tcl
+flow_settings spares
 read_stage 3_2_stitch
 
 set block [ord::get_db_block]
@@ -10,6 +10,14 @@ set square [expr {round($spare_square * $dbu)}]
 set columns [expr {([$core xMax] - [$core xMin] + $square - 1) / $square}]
 set rows_up [expr {([$core yMax] - [$core yMin] + $square - 1) / $square}]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+# standard cells already held in the rows, which spares must not cover
+set held [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isFixed]} continue
+    set box [$inst getBBox]
+    dict lappend held [$box yMin] [$box xMin] [$box xMax]
+}
 
 # Only whole rows of a square are used, and a piece ends at the square's edge,
 # so no spare cell reaches into the next square.
@@ -25,8 +33,24 @@ foreach row [$block getRows] {
         set x0 [expr {max([$box xMin], [$core xMin] + $column * $square)}]
         set x0 [expr {[$box xMin] + ($x0 - [$box xMin] + $site - 1) / $site * $site}]
         set x1 [expr {min([$box xMax], [$core xMin] + ($column + 1) * $square)}]
-        if {$x1 > $x0} {
-            dict lappend pieces [list $column $up] [list [$box yMin] $x0 $x1 [$row getOrient] $site [$box xMin]]
+        set spans [list $x0 $x1]
+        if {[dict exists $held [$box yMin]]} {
+            foreach {from to} [dict get $held [$box yMin]] {
+                set cut {}
+                foreach {left right} $spans {
+                    if {$to <= $left || $from >= $right} {
+                        lappend cut $left $right
+                        continue
+                    }
+                    lappend cut $left $from $to $right
+                }
+                set spans $cut
+            }
+        }
+        foreach {x0 x1} $spans {
+            if {$x1 > $x0} {
+                dict lappend pieces [list $column $up] [list [$box yMin] $x0 $x1 [$row getOrient] $site [$box xMin]]
+            }
         }
     }
 }

@@ -1,6 +1,6 @@
 source flow/common.tcl
-source flow/settings/cts.tcl
-source flow/settings/route.tcl
+flow_settings cts
+flow_settings route
 set mode $env(HOLD_MODE)
 read_stage $env(HOLD_FROM) {slow fast}
 set_wire_values

@@ -1,5 +1,5 @@
 source flow/common.tcl
-source flow/settings/views.tcl
+flow_settings views
 set corner $env(CORNER)
 read_stage 6_final $corner
 
