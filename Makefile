@@ -9,6 +9,7 @@ include tools/checks.mk
 include scripts/checks.mk
 include tools/power.mk
 include eco/eco.mk
+include grade150/grade.mk
 
 SIGNOFF_CONFIG ?= signoff/spot_engine.toml
 SIGNOFF_OUT ?= build/signoff

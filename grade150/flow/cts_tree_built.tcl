@@ -1,0 +1,1 @@
+hold_read_registers 1

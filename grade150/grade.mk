@@ -1,0 +1,47 @@
+# The 150 MHz speed grade (level spot_engine_150): release 1.1's patched
+# design and bench, the grade's RTL changes (grade150/rtl/*.patch), its design
+# file with core_clk at 6.666 ns, its constraints (grade150/constraints) and
+# its own flow settings and steps (grade150/flow), built under build/g150.
+G150_DIR ?= build/g150
+G150_SOURCE := $(G150_DIR)/src
+G150_FLOW := $(G150_DIR)/flow
+G150_PATCHES := $(sort $(wildcard grade150/rtl/*.patch))
+G150_VARS = BUILD_DIR=$(G150_FLOW) RTL_DIR=$(G150_SOURCE)/rtl SYNTH_SDC=grade150/constraints/func.sdc \
+  SDC_DIR=grade150/constraints FLOW_EXTRA=grade150/flow
+
+.PHONY: g150-source
+
+# release 1.1's patched copy, the grade's patches on its RTL, and the grade's design file
+$(G150_SOURCE)/.done: $(ECO_SOURCE)/.done $(G150_PATCHES) grade150/design.json grade150/grade.mk
+	rm -rf $(G150_SOURCE)
+	mkdir -p $(G150_SOURCE)
+	cp -r $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb $(ECO_SOURCE)/model $(ECO_SOURCE)/tests $(G150_SOURCE)/
+	for patch in $(G150_PATCHES); do patch -s -d $(G150_SOURCE) -p1 < $$patch || exit 1; done
+	cp grade150/design.json $(G150_SOURCE)/design.json
+	$(PYTHON) eco/relocate_design.py $(G150_SOURCE)/design.json $(G150_SOURCE)
+	touch $@
+
+g150-source: $(G150_SOURCE)/.done
+
+# any flow target of the grade: make g150-place, g150-views, g150-timing ...
+g150-%: g150-source
+	$(MAKE) --no-print-directory $(G150_VARS) $*
+
+# release 1.1's bench (count_wrap included) on the grade's RTL at 6.666 ns, in both simulators
+G150_SIM_DIR ?= $(G150_DIR)/sim
+G150_PERIOD_NS := 6.666
+G150_RTL_FILES = $(patsubst rtl/%,$(G150_SOURCE)/rtl/%,$(RTL_FILES))
+
+.PHONY: g150-bench
+g150-bench: g150-source
+	$(MAKE) --no-print-directory -k sim-verilator sim-poppy SIM_DIR=$(G150_SIM_DIR) SIM_PERIOD_NS=$(G150_PERIOD_NS) \
+	  SIM_RTL_FILES="$(addprefix $(G150_SOURCE)/,$(RTL_FILES))" \
+	  SIM_TB_FILES="$(addprefix $(G150_SOURCE)/,$(SIM_TB_FILES))" \
+	  SIM_TB_CHECKS="$(addprefix $(G150_SOURCE)/,$(SIM_TB_CHECKS))" \
+	  SIM_TESTS="$(ECO_BENCH_TESTS)" SIM_DEFINES=SWEEP_COUNT_PRELOAD
+
+# setup slack by path class at one stage, slow corner, func and bist
+G150_CLASS_STAGE ?= 3_4_place
+.PHONY: g150-endpoint-classes
+g150-endpoint-classes: g150-source
+	$(MAKE) --no-print-directory $(G150_VARS) endpoint-classes CLASS_STAGE=$(G150_CLASS_STAGE)
