@@ -16,6 +16,7 @@ insert_buffer -net scan_en -buffer_cell sg13g2_buf_4 -buffer_name scan_en_port -
 insert_buffer -net test_mode -buffer_cell sg13g2_buf_4 -buffer_name test_mode_port -net_name test_mode_port
 global_placement -timing_driven -density $place_density -incremental
 estimate_parasitics -placement
+flow_hook place_repair_start
 repair_design -case_ports
 detailed_placement
 check_placement
