@@ -8,7 +8,7 @@ set_wire_values
 set_routing_layers -signal $signal_bottom_layer-$signal_top_layer
 
 clock_tree_synthesis -sink_clustering_size $cluster_size -buf_list $clock_buffers \
-    -root_buf $clock_root_buffer -max_skew $clock_max_skew
+    -root_buf $clock_root_buffer -max_skew $clock_max_skew {*}$clock_tree_options
 flow_hook cts_tree_built
 estimate_parasitics -placement
 read_constraints func

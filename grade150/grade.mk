@@ -5,9 +5,12 @@
 G150_DIR ?= build/g150
 G150_SOURCE := $(G150_DIR)/src
 G150_FLOW := $(G150_DIR)/flow
+G150_FLOW_EXTRA ?= grade150/flow
 G150_PATCHES := $(sort $(wildcard grade150/rtl/*.patch))
 G150_VARS = BUILD_DIR=$(G150_FLOW) RTL_DIR=$(G150_SOURCE)/rtl SYNTH_SDC=grade150/constraints/func.sdc \
-  SDC_DIR=grade150/constraints FLOW_EXTRA=grade150/flow
+  SDC_DIR=grade150/constraints FLOW_EXTRA=$(G150_FLOW_EXTRA) CHECK_DIR=$(G150_DIR)/checks \
+  LAYOUT_CHECK_DIR=$(G150_DIR)/checks/layout POWER_DIR=$(G150_DIR)/checks/power EQUIV_DIR=$(G150_DIR)/equiv \
+  SIM_DIR=$(G150_DIR)/sim_power ABSTRACT_BAD_DIR=$(G150_DIR)/checks/abstract_bad
 
 .PHONY: g150-source
 
@@ -45,3 +48,32 @@ G150_CLASS_STAGE ?= 3_4_place
 .PHONY: g150-endpoint-classes
 g150-endpoint-classes: g150-source
 	$(MAKE) --no-print-directory $(G150_VARS) endpoint-classes CLASS_STAGE=$(G150_CLASS_STAGE)
+
+# sign-off's lock, design and bench of the grade, with their own output folder
+G150_SIGNOFF_CONFIG := signoff/spot_engine_150.toml
+.PHONY: g150-signoff-function g150-workload-period
+g150-signoff-function: g150-source
+	signoff run $(G150_SIGNOFF_CONFIG) --only lock,design,bench --out $(G150_DIR)/signoff_function
+
+# The bench runs at the grade's period: the workload window over its core
+# cycles is 6.666 ns within 1%, from the grade's bench figures. The check must
+# fail on release 1.1's bench figures, taken with the 130 MHz design file.
+G150_WORKLOAD_REPORT ?= $(G150_DIR)/signoff_function/report.json
+G150_WORKLOAD_REPORT_130 ?= $(ECO_DIR)/signoff_function/report.json
+g150-workload-period:
+	$(PYTHON) scripts/check_workload_period.py $(G150_WORKLOAD_REPORT) --period $(G150_PERIOD_NS)
+	@test -f $(G150_WORKLOAD_REPORT_130) || { echo "no bench figures of the 130 MHz design file in $(G150_WORKLOAD_REPORT_130)"; exit 1; }
+	@if $(PYTHON) scripts/check_workload_period.py $(G150_WORKLOAD_REPORT_130) --period $(G150_PERIOD_NS); then \
+	    echo "the period check passed the 130 MHz design file's bench"; exit 1; fi
+	@echo "the period check fails on the 130 MHz design file's bench, as it must"
+
+# The abstract is release 1.1's block for block; the comparison must fail
+# on release 1.1's abstract with one pin moved (check-abstract-bad writes it
+# from release 1.0's, which release 1.1's equals block for block).
+.PHONY: g150-abstract
+g150-abstract: g150-lef $(ECO_VIEWS)/$(TOP).lef
+	$(PYTHON) eco/$(ECO_NAME)/compare_abstracts.py $(ECO_VIEWS)/$(TOP).lef $(G150_FLOW)/views/$(TOP).lef
+	$(MAKE) --no-print-directory check-abstract-bad
+	@if $(PYTHON) eco/$(ECO_NAME)/compare_abstracts.py $(ECO_VIEWS)/$(TOP).lef $(ABSTRACT_BAD_DIR)/$(TOP).lef; then \
+	    echo "the abstract comparison passed an abstract with a moved pin"; exit 1; fi
+	@echo "the abstract comparison fails on an abstract with a moved pin, as it must"
