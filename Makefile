@@ -14,7 +14,7 @@ include grade150/grade.mk
 SIGNOFF_CONFIG ?= signoff/spot_engine.toml
 SIGNOFF_OUT ?= build/signoff
 
-.PHONY: ci signoff signoff-1.0 signoff-function signoff-layout signoff-early own-checks eco-own-checks
+.PHONY: ci signoff signoff-1.0 signoff-1.1 signoff-function signoff-layout signoff-early own-checks eco-own-checks
 .PHONY: eco-signoff-function eco-signoff-frozen
 
 # function checks of the sign-off command, with their own output folder
@@ -53,10 +53,20 @@ signoff-1.0: views
 ECO_SIGNOFF_CONFIG ?= signoff/spot_engine_eco.toml
 ECO_SIGNOFF_OUT ?= build/eco/signoff
 
-signoff: views eco-source eco-synth eco-layout eco-views
+signoff-1.1: views eco-source eco-synth eco-layout eco-views
 	signoff run $(ECO_SIGNOFF_CONFIG) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory eco-own-checks
 	$(MAKE) --no-print-directory eco-manifest eco-timing-model-table
+
+# release 2.0, the 150 MHz grade: releases 1.0 and 1.1 are rebuilt first,
+# since the grade keeps release 1.1's pins and abstract and both releases
+# must still equal their manifests
+G150_SIGNOFF_OUT ?= build/g150/signoff
+
+signoff: views eco-source eco-synth eco-layout eco-views g150-views
+	signoff run $(G150_SIGNOFF_CONFIG) --out $(G150_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory g150-own-checks
+	$(MAKE) --no-print-directory g150-release-manifest g150-timing-model-table
 
 ECO_OWN_CHECKS := check-release-1.0 eco-abstract eco-masks eco-masks-bad eco-floorplan check-abstract-bad \
   eco-nets eco-layout-checks eco-fill-timing eco-scan-shift eco-four-state eco-bist-netlist eco-equiv eco-bench eco-bench-routed \
@@ -74,10 +84,14 @@ eco-signoff-function: eco-source
 eco-signoff-frozen: eco-layout
 	signoff run $(ECO_SIGNOFF_CONFIG) --only frozen --out $(ECO_DIR)/signoff_frozen
 
-# continuous integration: every step runs, and the last line counts them
-CI_STEPS := signoff-function views release-manifest check-release-1.0 signoff-layout signoff-early check_floorplan \
-  check-abstract-bad fill-timing equiv scan-shift four-state bist-netlist \
-  eco-signoff-function eco-layout eco-masks eco-masks-bad eco-nets eco-signoff-frozen eco-equiv eco-scan-shift eco-bench-routed
+# continuous integration: every step runs, and the last line counts them.
+# The placed design's early sign-off is left out, since the layout and
+# timing checks of the routed design judge the same constraints and more,
+# and the abstract's failure on a moved pin runs inside g150-abstract.
+CI_STEPS := signoff-function views release-manifest check-release-1.0 signoff-layout check_floorplan \
+  fill-timing equiv scan-shift four-state bist-netlist \
+  eco-signoff-function eco-layout eco-masks eco-masks-bad eco-nets eco-signoff-frozen eco-equiv eco-scan-shift eco-bench-routed \
+  g150-signoff-function g150-workload-period g150-views g150-signoff-layout g150-equiv g150-abstract
 
 ci:
 	@passed=0; failed=0; for step in $(CI_STEPS); do \

@@ -203,3 +203,14 @@ $(B)/reports/endpoints_$(CLASS_STAGE)_%.tsv: $(B)/$(CLASS_STAGE).odb flow/endpoi
 endpoint-classes: $(B)/reports/endpoints_$(CLASS_STAGE)_func.tsv $(B)/reports/endpoints_$(CLASS_STAGE)_bist.tsv
 	$(PYTHON) scripts/path_classes.py $^ | tee $(REPORT_DIR)/classes_$(CLASS_STAGE).rpt
 .PHONY: endpoint-classes
+
+# a grade's macro clock report on the finished layout (its FLOW_EXTRA step)
+MACRO_CLOCK_MIN_LEAD ?= 0
+macro-clocks-report: $(B)/6_final.odb
+	STAGE=6_final MACRO_CLOCK_REPORT=$(REPORT_DIR)/macro_clocks_final.rpt MACRO_CLOCK_MIN_LEAD=$(MACRO_CLOCK_MIN_LEAD) \
+	    READ_REGISTER_REPORT=$(REPORT_DIR)/read_registers_final.rpt \
+	    $(LAYOUT) $(LAYOUT_LOG) $(REPORT_DIR)/macro_clocks_final.log $(FLOW_EXTRA)/report_macro_clocks.tcl > /dev/null \
+	    || { grep -E 'FAIL|Error' $(REPORT_DIR)/macro_clocks_final.log; exit 1; }
+	cat $(REPORT_DIR)/macro_clocks_final.rpt
+	grep -E '^(macro clocks|read registers):' $(REPORT_DIR)/macro_clocks_final.log
+.PHONY: macro-clocks-report

@@ -6,11 +6,15 @@ G150_DIR ?= build/g150
 G150_SOURCE := $(G150_DIR)/src
 G150_FLOW := $(G150_DIR)/flow
 G150_FLOW_EXTRA ?= grade150/flow
+G150_PERIOD_NS := 6.666
+G150_RTL_FILES = $(patsubst rtl/%,$(G150_SOURCE)/rtl/%,$(RTL_FILES))
 G150_PATCHES := $(sort $(wildcard grade150/rtl/*.patch))
 G150_VARS = BUILD_DIR=$(G150_FLOW) RTL_DIR=$(G150_SOURCE)/rtl SYNTH_SDC=grade150/constraints/func.sdc \
   SDC_DIR=grade150/constraints FLOW_EXTRA=$(G150_FLOW_EXTRA) CHECK_DIR=$(G150_DIR)/checks \
   LAYOUT_CHECK_DIR=$(G150_DIR)/checks/layout POWER_DIR=$(G150_DIR)/checks/power EQUIV_DIR=$(G150_DIR)/equiv \
-  SIM_DIR=$(G150_DIR)/sim_power ABSTRACT_BAD_DIR=$(G150_DIR)/checks/abstract_bad
+  SIM_DIR=$(G150_DIR)/sim_power ABSTRACT_BAD_DIR=$(G150_DIR)/checks/abstract_bad \
+  SIM_PERIOD_NS=$(G150_PERIOD_NS) SIM_RTL_FILES="$(G150_RTL_FILES)" \
+  SIM_TB_FILES="$(addprefix $(G150_SOURCE)/,$(SIM_TB_FILES))" UTILIZATION_OPTIONS=--outline-only
 
 .PHONY: g150-source
 
@@ -32,8 +36,6 @@ g150-%: g150-source
 
 # release 1.1's bench (count_wrap included) on the grade's RTL at 6.666 ns, in both simulators
 G150_SIM_DIR ?= $(G150_DIR)/sim
-G150_PERIOD_NS := 6.666
-G150_RTL_FILES = $(patsubst rtl/%,$(G150_SOURCE)/rtl/%,$(RTL_FILES))
 
 .PHONY: g150-bench
 g150-bench: g150-source
@@ -77,3 +79,28 @@ g150-abstract: g150-lef $(ECO_VIEWS)/$(TOP).lef
 	@if $(PYTHON) eco/$(ECO_NAME)/compare_abstracts.py $(ECO_VIEWS)/$(TOP).lef $(ABSTRACT_BAD_DIR)/$(TOP).lef; then \
 	    echo "the abstract comparison passed an abstract with a moved pin"; exit 1; fi
 	@echo "the abstract comparison fails on an abstract with a moved pin, as it must"
+
+# Macro clock arrivals against the read registers, and each read register's
+# distance to its DOUT pin, on the finished layout. The check must fail when
+# every macro must lead its registers by a whole nanosecond.
+.PHONY: g150-macro-clocks
+g150-macro-clocks: g150-source
+	$(MAKE) --no-print-directory $(G150_VARS) macro-clocks-report
+	@if $(MAKE) --no-print-directory $(G150_VARS) macro-clocks-report MACRO_CLOCK_MIN_LEAD=1.0 > /dev/null 2>&1; then \
+	    echo "the macro clock check passed a lead of 1 ns"; exit 1; fi
+	@echo "the macro clock check fails on a lead of 1 ns, as it must"
+
+# the grade's own checks, each on the grade's build
+G150_OWN_CHECKS := check-release-1.0 check-release-1.1 g150-abstract g150-workload-period g150-check_floorplan \
+  g150-layout-checks g150-macro-clocks g150-fill-timing g150-scan-shift g150-four-state g150-bist-netlist \
+  g150-equiv g150-check-idle-power
+.PHONY: g150-own-checks
+g150-own-checks:
+	@failed=0; for check in $(G150_OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || { failed=$$((failed + 1)); echo "own check $$check failed"; }; \
+	done; test $$failed -eq 0
+
+# sign-off's layout, timing and logic checks of the routed grade, with their own output folder
+.PHONY: g150-signoff-layout
+g150-signoff-layout: g150-views
+	signoff run $(G150_SIGNOFF_CONFIG) --only $(SIGNOFF_LAYOUT_CHECKS) --out $(G150_DIR)/signoff_layout

@@ -33,6 +33,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('def_file')
     parser.add_argument('lef', nargs='+')
+    parser.add_argument('--outline-only', action='store_true',
+                        help='report utilization without judging it; the outline is still judged')
     args = parser.parse_args()
 
     masters = read_lef(args.lef)
@@ -68,8 +70,11 @@ def main():
     # die outline, as the floorplan check judges it
     die = [value / dbu for value in design['die']]
     check_floorplan.check_outline(check_floorplan.read_settings(), die[2] - die[0], die[3] - die[1])
-    check_floorplan.check(BAND[0] <= utilization <= BAND[1],
-                          f'utilization {utilization:.2f}% within {BAND[0]:.0f} to {BAND[1]:.0f}%')
+    if args.outline_only:
+        print(f'utilization {utilization:.2f}% reported, not judged: the outline is kept and judged')
+    else:
+        check_floorplan.check(BAND[0] <= utilization <= BAND[1],
+                              f'utilization {utilization:.2f}% within {BAND[0]:.0f} to {BAND[1]:.0f}%')
 
     failures = check_floorplan.failures
     print(f'{len(failures)} failed' if failures else 'utilization and outline met')

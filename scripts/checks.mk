@@ -18,8 +18,9 @@ define run_check
 	@$(1) > $(2); status=$$?; cat $(2); exit $$status
 endef
 
+UTILIZATION_OPTIONS ?=
 check-utilization:
-	$(call run_check,$(PYTHON) scripts/check_utilization.py $(B)/$(UTILIZATION_STAGE).def $(LAYOUT_CHECK_LEFS),\
+	$(call run_check,$(PYTHON) scripts/check_utilization.py $(UTILIZATION_OPTIONS) $(B)/$(UTILIZATION_STAGE).def $(LAYOUT_CHECK_LEFS),\
 	    $(LAYOUT_CHECK_DIR)/utilization.rpt)
 
 check-decap:

@@ -2,6 +2,7 @@
 # macros' clock-to-output leaves about half a nanosecond at 150 MHz for the
 # wire and the skew, which a register 750 um away (as placement left them in
 # the 130 MHz grade) does not fit.
+source $::env(FLOW_EXTRA)/lib/read_registers.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set site_width [expr {round(0.48 * $dbu)}]
@@ -9,31 +10,6 @@ set row_height [expr {round(3.78 * $dbu)}]
 set core [$block getCoreArea]
 set read_register_gap [expr {round(11.0 * $dbu)}]
 set read_register_rows 6
-
-# read registers by query: flops whose D pin a macro's DOUT drives
-proc dout_registers {macro} {
-    set found {}
-    foreach iterm [$macro getITerms] {
-        set pin [[$iterm getMTerm] getName]
-        if {![regexp {^[AB]_DOUT\[\d+\]$} $pin]} {
-            continue
-        }
-        set net [$iterm getNet]
-        if {$net eq "NULL"} {
-            continue
-        }
-        foreach load [$net getITerms] {
-            set inst [$load getInst]
-            if {[$load isOutputSignal] || $inst eq $macro} {
-                continue
-            }
-            if {[[$load getMTerm] getName] eq "D" && [[$inst getMaster] isSequential]} {
-                lappend found [list $iterm $inst]
-            }
-        }
-    }
-    return $found
-}
 
 # row pieces by height, to place only on sites
 set rows [dict create]
@@ -106,10 +82,8 @@ foreach macro [$block getInsts] {
         if {!$done} {
             error "no place for [$register getName] beside [$macro getName]/[[$iterm getMTerm] getName]"
         }
-        set d_pin [$register findITerm D]
-        set d_box [$d_pin getBBox]
-        set distance [expr {(abs(([$d_box xMin] + [$d_box xMax]) / 2 - $pin_x) + abs(([$d_box yMin] + [$d_box yMax]) / 2 - $pin_y)) / double($dbu)}]
-        puts $report [format "%s\t%s\t%s\t%.1f" [$macro getName] [[$iterm getMTerm] getName] [$register getName] $distance]
+        puts $report [format "%s\t%s\t%s\t%.1f" [$macro getName] [[$iterm getMTerm] getName] [$register getName] \
+            [read_register_distance $iterm $register]]
         incr placed
     }
 }
