@@ -32,7 +32,8 @@ signoff-early: $(B)/3_4_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(B)/3_4_place.def
 
 # the project's own checks of what the sign-off command does not measure
-OWN_CHECKS := check_floorplan check-abstract-bad layout-checks check-idle-power fill-timing scan-shift four-state bist-netlist equiv
+OWN_CHECKS := check_floorplan check-abstract-bad layout-checks check-idle-power fill-timing scan-shift four-state bist-netlist equiv \
+  check-bist-clock-1.0
 
 own-checks:
 	@failed=0; for check in $(OWN_CHECKS); do \
@@ -68,7 +69,7 @@ signoff: views eco-source eco-synth eco-layout eco-views g150-views
 	$(MAKE) --no-print-directory g150-own-checks
 	$(MAKE) --no-print-directory g150-release-manifest g150-timing-model-table
 
-ECO_OWN_CHECKS := check-release-1.0 eco-abstract eco-masks eco-masks-bad eco-floorplan check-abstract-bad \
+ECO_OWN_CHECKS := check-release-1.0 check-release-1.1 check-bist-clock-1.1 eco-abstract eco-masks eco-masks-bad eco-floorplan check-abstract-bad \
   eco-nets eco-layout-checks eco-fill-timing eco-scan-shift eco-four-state eco-bist-netlist eco-equiv eco-bench eco-bench-routed \
   eco-idle-power eco-flag-mutants
 
@@ -90,7 +91,7 @@ eco-signoff-frozen: eco-layout
 # and the abstract's failure on a moved pin runs inside g150-abstract.
 CI_STEPS := signoff-function views release-manifest check-release-1.0 signoff-layout check_floorplan \
   fill-timing equiv scan-shift four-state bist-netlist \
-  eco-signoff-function eco-layout eco-masks eco-masks-bad eco-nets eco-signoff-frozen eco-equiv eco-scan-shift eco-bench-routed \
+  eco-signoff-function eco-layout eco-views check-release-1.1 eco-masks eco-masks-bad eco-nets eco-signoff-frozen eco-equiv eco-scan-shift eco-bench-routed \
   g150-signoff-function g150-workload-period g150-views g150-signoff-layout g150-equiv g150-abstract
 
 ci:

@@ -191,6 +191,13 @@ eco-bench-routed: $(ECO_FLOW)/6_final.odb
 check-release-1.0: release-manifest
 	cmp eco/release_1_0_manifest.txt $(V)/$(TOP)_manifest.txt && echo "release 1.0 views equal those of run r06"
 
+# Release 1.1 still builds byte for byte: its views equal the manifest of
+# run r08 (eco/release_1_1_manifest.txt, written by scripts/release_manifest.py).
+RELEASE_1_1_MANIFEST ?= eco/release_1_1_manifest.txt
+
+check-release-1.1: eco-manifest
+	cmp $(RELEASE_1_1_MANIFEST) $(ECO_VIEWS)/$(TOP)_manifest.txt && echo "release 1.1 views equal those of run r08"
+
 # The mask comparison must fail when Metal2, which the ECO changed, is not
 # among the layers that may differ.
 eco-masks-bad: $(ECO_FLOW)/6_final_filled.gds $(B)/6_final_filled.gds
@@ -206,7 +213,7 @@ eco-layout-checks: $(ECO_FLOW)/6_final.odb
 	$(MAKE) --no-print-directory check-decap check-spares check-clocks BUILD_DIR=$(ECO_FLOW) \
 	    LAYOUT_CHECK_DIR=$(ECO_DIR)/checks/layout
 
-.PHONY: check-release-1.0 eco-masks-bad eco-layout-checks
+.PHONY: check-release-1.0 check-release-1.1 eco-masks-bad eco-layout-checks
 
 # mutants of the COUNT_WRAP flag against the count_wrap run. Sign-off's
 # mutants are drawn in the flattened design, where the run's preload of
@@ -245,3 +252,28 @@ eco-idle-power: eco-source $(ECO_FLOW)/6_final.odb
 	    SIM_TB_FILES="$(addprefix $(ECO_SOURCE)/,$(SIM_TB_FILES))"
 
 .PHONY: eco-idle-power
+
+# Bist read timing of the strip SRAMs of each release. In bist mode B_DOUT is
+# launched by B_BIST_CLK from the BIST tree, while the kit's Liberty times it
+# from B_CLK on the beam tree, so the check takes sign-off's slack less the
+# later arrival at B_BIST_CLK and the common path credit that the BIST tree
+# gives up. BIST_CLOCK_GATE_NS puts a delay behind the BIST clock gate, to see
+# the check fail on a late BIST tree.
+BIST_CLOCK_DIR ?= build/checks/bist_clock
+BIST_CLOCK_GATE_NS ?= 0
+
+$(BIST_CLOCK_DIR)/1.0/signoff/report.json: $(B)/6_final.odb
+	signoff run $(SIGNOFF_CONFIG) --only parasitics,slack --out $(@D) || { rm -f $@; exit 1; }
+
+$(BIST_CLOCK_DIR)/1.1/signoff/report.json: $(ECO_FLOW)/6_final.odb
+	signoff run $(ECO_SIGNOFF_CONFIG) --only parasitics,slack --out $(@D) || { rm -f $@; exit 1; }
+
+check-bist-clock-1.0: $(BIST_CLOCK_DIR)/1.0/signoff/report.json
+	$(PYTHON) scripts/bist_clock.py --release 1.0 --def $(B)/6_final.def --signoff $(<D) \
+	    --layout "$(LAYOUT) $(LAYOUT_LOG)" --out $(BIST_CLOCK_DIR)/1.0 --gate-delay $(BIST_CLOCK_GATE_NS)
+
+check-bist-clock-1.1: $(BIST_CLOCK_DIR)/1.1/signoff/report.json
+	$(PYTHON) scripts/bist_clock.py --release 1.1 --def $(ECO_FLOW)/6_final.def --signoff $(<D) \
+	    --layout "$(LAYOUT) $(LAYOUT_LOG)" --out $(BIST_CLOCK_DIR)/1.1 --gate-delay $(BIST_CLOCK_GATE_NS)
+
+.PHONY: check-bist-clock-1.0 check-bist-clock-1.1
