@@ -25,6 +25,13 @@ foreach parameter $env(SYNTH_PARAMETERS) {
     read_rtl -parameter $parameter
 }
 read_rtl -top $env(TOP) {*}$env(SYNTH_FILES)
+# a speed grade's constraints also source the shared files in constraints/,
+# which the synthesizer reads only from folders that were opened to it first
+if {[info exists env(SYNTH_SDC_READ_DIRS)]} {
+    foreach folder $env(SYNTH_SDC_READ_DIRS) {
+        read_sdc -read_dir [file normalize $folder] tools/open_folder.sdc
+    }
+}
 read_sdc -read_dir $env(SDC_HELPER_DIR) $env(SYNTH_SDC)
 
 synthesize -stages $env(BUILD_DIR)/synth_stages

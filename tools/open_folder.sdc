@@ -1,0 +1,1 @@
+# read only to open a folder to the synthesizer (tools/synth.tcl)
