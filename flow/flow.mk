@@ -8,6 +8,7 @@ RTL_DIR ?= rtl
 RTL_FILES ?= $(RTL_DIR)/spot_pkg.sv $(filter-out $(RTL_DIR)/spot_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
 SYNTH_PARAMETERS ?=
 SYNTH_SDC ?= constraints/func.sdc
+SYNTH_SDC_READ_DIRS ?=
 SDC_HELPER_DIR ?= /opt/signoff
 TIMING_MODES ?= func bist
 PYTHON ?= python3
@@ -44,7 +45,7 @@ define write_key
 endef
 
 $(B)/keys/synth.key: FORCE
-	$(call write_key,$(RTL_FILES) tools/synth.tcl $(CONSTRAINTS),$(TOP) $(SYNTH_PARAMETERS) $(RTL_FILES))
+	$(call write_key,$(RTL_FILES) tools/synth.tcl $(CONSTRAINTS),$(TOP) $(SYNTH_PARAMETERS) $(RTL_FILES) $(SYNTH_SDC_READ_DIRS))
 $(B)/keys/floorplan.key: $(B)/keys/synth.key FORCE
 	$(call write_key,$< $(STAGE_COMMON) flow/floorplan.tcl flow/settings/floorplan.tcl $(call extra,floorplan),)
 $(B)/keys/scan.key: $(B)/keys/floorplan.key FORCE
@@ -78,7 +79,7 @@ $(B)/keys/finish.key: $(B)/keys/bist_hold.key FORCE
 
 $(B)/synth.v: $(B)/keys/synth.key
 	@mkdir -p $(REPORT_DIR)
-	SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=$(SYNTH_SDC) SYNTH_NETLIST=$@ \
+	SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=$(SYNTH_SDC) SYNTH_SDC_READ_DIRS="$(SYNTH_SDC_READ_DIRS)" SYNTH_NETLIST=$@ \
 	    $(SYNTHESIZE) > $(REPORT_DIR)/synth.log 2>&1 || { tail -20 $(REPORT_DIR)/synth.log; exit 1; }
 	$(PYTHON) scripts/cell_area.py $@ $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	    $(foreach m,$(MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib) | tee $(REPORT_DIR)/synth_area.rpt

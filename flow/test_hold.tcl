@@ -13,6 +13,7 @@ read_constraints $mode
 # unloaded for the next.
 global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin
+flow_hook test_hold_repaired
 detailed_placement
 check_placement
 global_route -end_incremental

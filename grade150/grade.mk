@@ -9,12 +9,12 @@ G150_FLOW_EXTRA ?= grade150/flow
 G150_PERIOD_NS := 6.666
 G150_RTL_FILES = $(patsubst rtl/%,$(G150_SOURCE)/rtl/%,$(RTL_FILES))
 G150_PATCHES := $(sort $(wildcard grade150/rtl/*.patch))
-G150_VARS = BUILD_DIR=$(G150_FLOW) RTL_DIR=$(G150_SOURCE)/rtl SYNTH_SDC=grade150/constraints/func.sdc \
+G150_VARS = BUILD_DIR=$(G150_FLOW) RTL_DIR=$(G150_SOURCE)/rtl SYNTH_SDC=grade150/constraints/func.sdc SYNTH_SDC_READ_DIRS=constraints \
   SDC_DIR=grade150/constraints FLOW_EXTRA=$(G150_FLOW_EXTRA) CHECK_DIR=$(G150_DIR)/checks \
   LAYOUT_CHECK_DIR=$(G150_DIR)/checks/layout POWER_DIR=$(G150_DIR)/checks/power EQUIV_DIR=$(G150_DIR)/equiv \
   SIM_DIR=$(G150_DIR)/sim_power ABSTRACT_BAD_DIR=$(G150_DIR)/checks/abstract_bad \
   SIM_PERIOD_NS=$(G150_PERIOD_NS) SIM_RTL_FILES="$(G150_RTL_FILES)" \
-  SIM_TB_FILES="$(addprefix $(G150_SOURCE)/,$(SIM_TB_FILES))" UTILIZATION_OPTIONS=--outline-only
+  SIM_TB_FILES="$(addprefix $(G150_SOURCE)/,$(SIM_TB_FILES))" UTILIZATION_OPTIONS=--outline-only CLOCK_CORNERS="slow typ fast"
 
 .PHONY: g150-source
 
@@ -91,7 +91,7 @@ g150-macro-clocks: g150-source
 	@echo "the macro clock check fails on a lead of 1 ns, as it must"
 
 # the grade's own checks, each on the grade's build
-G150_OWN_CHECKS := check-release-1.0 check-release-1.1 g150-abstract g150-workload-period g150-check_floorplan \
+G150_OWN_CHECKS := check-release-1.0 check-release-1.1 check-bist-clock-1.1 g150-abstract g150-workload-period g150-check_floorplan \
   g150-layout-checks g150-macro-clocks g150-fill-timing g150-scan-shift g150-four-state g150-bist-netlist \
   g150-equiv g150-check-idle-power
 .PHONY: g150-own-checks

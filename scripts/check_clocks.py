@@ -45,14 +45,18 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--slow', required=True)
     parser.add_argument('--fast', required=True)
+    parser.add_argument('--typ', help='arrivals at the typical corner, reported too')
     parser.add_argument('def_file')
     parser.add_argument('lef', nargs='+')
     args = parser.parse_args()
 
     masters = read_lef(args.lef)
     design = read_def(args.def_file, ('COMPONENTS', 'NETS'))
-    corners = {'slow': read_arrivals(args.slow), 'fast': read_arrivals(args.fast)}
-    if set(corners['slow']) != set(corners['fast']):
+    corners = {'slow': read_arrivals(args.slow)}
+    if args.typ:
+        corners['typ'] = read_arrivals(args.typ)
+    corners['fast'] = read_arrivals(args.fast)
+    if any(set(arrivals) != set(corners['slow']) for arrivals in corners.values()):
         raise LayoutError('the corners list different clock pins')
 
     net_of = {}

@@ -39,8 +39,9 @@ $(LAYOUT_CHECK_DIR)/clocks_%.tsv: FORCE
 	    $(LAYOUT) $(LAYOUT_LOG) $(LAYOUT_CHECK_DIR)/clocks_$*.log flow/clock_report.tcl > /dev/null \
 	    && mv $@.new $@ || { tail -5 $(LAYOUT_CHECK_DIR)/clocks_$*.log; exit 1; }
 
-check-clocks: $(LAYOUT_CHECK_DIR)/clocks_slow.tsv $(LAYOUT_CHECK_DIR)/clocks_fast.tsv
-	$(call run_check,$(PYTHON) scripts/check_clocks.py --slow $(word 1,$^) --fast $(word 2,$^) \
+CLOCK_CORNERS ?= slow fast
+check-clocks: $(foreach c,$(CLOCK_CORNERS),$(LAYOUT_CHECK_DIR)/clocks_$(c).tsv)
+	$(call run_check,$(PYTHON) scripts/check_clocks.py $(foreach c,$(CLOCK_CORNERS),--$(c) $(LAYOUT_CHECK_DIR)/clocks_$(c).tsv) \
 	    $(B)/$(CLOCK_STAGE).def $(LAYOUT_CHECK_LEFS),$(LAYOUT_CHECK_DIR)/clocks.rpt)
 
 layout-checks: check-utilization check-decap check-spares check-clocks
