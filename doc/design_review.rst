@@ -201,3 +201,75 @@ Their figures before and after are in the record of run r06.
      - costs margin
      - Both moved behind two procs in the tool folder's hooks.
      - whole flow rebuild (repair results unchanged)
+
+The 150 MHz speed grade
+-----------------------
+
+The plan of the 150 MHz grade and the draft of its limits were read against
+the requirements, release 1.1 and its sign-off timing, at limits and mode
+changes and against the budgets. The findings below carry the ids S1 to S5
+of that reading; they are not the plan's S rows above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 12 28 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - In BIST a strip SRAM's B_DOUT is launched by B_BIST_CLK from the
+       mbist clock tree, but the kit's Liberty has a B_DOUT arc from B_CLK
+       alone, so the bist mode times the beam tree's launch. A mbist clock a
+       few hundred ps later than the beam clock fails March reads at
+       150 MHz unseen. The 130 MHz releases have the same gap.
+     - likely breaks a requirement, unseen
+     - In the 150 MHz grade the strip SRAMs' A_BIST_CLK and B_BIST_CLK take
+       ``beam_clk[b]``, as the residue and mesh SRAMs take their own clocks,
+       and the macro clock step moves them with B_CLK. For releases 1.0 and
+       1.1 the gap is measured and stays a listed weakness.
+     - 150 MHz: ``make g150-macro-clocks`` (the three pins on one net in the
+       final netlist) and sign-off slack in bist. 130 MHz:
+       ``check-bist-clock-1.0`` and ``check-bist-clock-1.1`` (run r09)
+   * - S2
+     - The core reset's release reached about 6,800 reset pins through 35
+       buffers in series. Its recovery slack of 1.02 ns at 130 MHz would be
+       0.03 ns at 6.666 ns before any flop is added or moved.
+     - likely breaks a limit
+     - The release is built in layout as a placed buffer tree, eight loads a
+       buffer at the two lowest levels and four above, which repair leaves
+       alone.
+     - recovery and removal slack per mode and corner in the grade's
+       sign-off; bench runs ``reset_core`` and ``reset_core_quiet``
+   * - S3
+     - The SRAM read registers lay up to 750 um from their DOUT pins, and the
+       plan counted 0.1 ns of setup where the scan flop needs 0.32 to
+       0.35 ns.
+     - likely breaks a limit on 242 endpoints
+     - The read registers are placed beside their DOUT pins by query and held
+       before global placement, and each SRAM's clock pins lead the read
+       registers' by about 0.25 ns.
+     - read-register distances and macro clock leads (``make
+       g150-macro-clocks``); the read path class at placement and in
+       sign-off (run r10)
+   * - S4
+     - The bench's period comes from the design file. With the 130 MHz file
+       the workload, BIST and reset runs and the activity for power would all
+       run at 130 MHz and pass.
+     - likely breaks a requirement, unseen
+     - The grade has its own design file with core_clk at 6.666 ns.
+     - ``make g150-workload-period``: the workload window over its core
+       cycles is 6.666 ns within 1%, and the check fails on release 1.1's
+       bench figures (7.690 ns)
+   * - S5
+     - The crossings were bounded at 7.692 ns, longer than the new period,
+       and the hand-off list left out the SDC views, which carry the clocks.
+     - costs margin inside the block; breaks the chip's timing at
+       integration
+     - The grade's limits bound crossings at 6.666 ns, its constraints take
+       the bound from the clock's period, and its views include the SDC of
+       each mode. The integration notes list the chip's clock changes.
+     - sign-off sdc and exceptions; the grade's manifest and integration
+       notes (Release 2.0)

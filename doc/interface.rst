@@ -59,6 +59,13 @@ being discarded by the line rule). A beat for a beam whose line count is not
 yet at its resume point is taken and discarded. Beats of different beams may
 interleave. ``strip_beam`` values at or above BEAMS are taken and discarded.
 
+Every sweep consumes one line of 128 beats for each of the eight beams, and
+``strip_ready`` is low for the cycle after each ``strip_last``, so the stream
+must deliver 1,032 strip cycles' worth, 10.32 us, in every sweep of 2,048
+core cycles. That is 65% of a sweep in the 130 MHz grade (15.75 us) and 76%
+in the 150 MHz grade (13.65 us). A source that falls behind stalls the next
+sweep, which starts only when every beam's next half is full.
+
 Pixel bus (east, core_clk)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 

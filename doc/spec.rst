@@ -542,3 +542,85 @@ the first sweep uses zero residues. March C- leaves every word of every SRAM
 at 0, so the mesh reads back as 0 after a run and must be written again before
 printing. A pass or fail bit per SRAM and a done bit are
 readable. The run takes about 16,000 core cycles, against 50,000 allowed.
+
+Speed grades
+------------
+
+The block comes in two speed grades with the same function (release 1.1's,
+with STATUS bit 9 COUNT_WRAP), ports, pin shapes and order, outline
+(2,600.64 x 1,950.48 um), supply taps and layer use, so a chip takes either
+grade in the same place. The 150 MHz grade is judged at the sign-off level
+``spot_engine_150``; the top module stays ``spot_engine``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 130 MHz grade (releases 1.0, 1.1)
+     - 150 MHz grade (release 2.0)
+   * - core_clk
+     - 7.692 ns, setup uncertainty 0.231 ns
+     - 6.666 ns, setup uncertainty 0.2 ns
+   * - reg_clk and reg_clk_out
+     - 15.384 ns (65 MHz), 0.462 ns
+     - 13.332 ns (75 MHz), 0.4 ns
+   * - strip_clk
+     - 10.0 ns, asynchronous, 0.3 ns
+     - as the 130 MHz grade
+   * - scan shift
+     - 40.0 ns on core_clk, 1.2 ns
+     - as the 130 MHz grade
+   * - sweep of 2,048 core cycles
+     - 15.75 us
+     - 13.65 us
+   * - strip stream load
+     - 65% of a sweep
+     - 76% of a sweep
+   * - bound on crossings and asynchronous inputs
+     - 7.692 ns
+     - 6.666 ns
+   * - port budgets
+     - strip 4.5 ns, pixel 3.1 ns, AXI 8.5 ns, test pins half the shift period
+     - the same nanoseconds
+
+The stream load counts the 1,024 beats of a sweep and the strip cycle with
+``strip_ready`` low after each of the eight ``strip_last`` beats, 1,032 strip
+cycles or 10.32 us. Port budgets stay in nanoseconds because they are the
+chip's wires and its neighbours' setup times, which a faster block does not
+shorten. Hold uncertainty is 50 ps and derates are 5% early and late in both
+grades. Every crossing bound in the 150 MHz grade's constraints is taken from
+the core clock's period.
+
+The 150 MHz grade differs from release 1.1 in these points.
+
+* The strip SRAMs' A_BIST_CLK and B_BIST_CLK take the beam's clock
+  ``beam_clk[b]``, which is open during BIST, as the residue and mesh SRAMs
+  already take their own clocks. The kit's Liberty gives B_DOUT an arc from
+  B_CLK alone, so the BIST read is timed from the clock that really launches
+  it.
+* The March compare takes two cycles. Each read word is reduced in a
+  register to two bits, all ones and all zeros, which is exact because March
+  C- writes only all-0 and all-1 words, and the fail flags are set a cycle
+  later. The extra cycle falls inside the pause that ends each group, so a
+  run still takes 15,422 core cycles.
+* mbist drives each SRAM's BIST write data from a register of its own (16
+  strip SRAMs, the residue and the mesh stores), in place of one register for
+  all 1,408 data pins.
+* mesh_interp keeps three times the step in a register that loads with the
+  step, so each of the four pixel positions of a cycle is a sum of two words.
+  The positions and their timing are unchanged.
+* The core reset's release is built in layout as a placed buffer tree of at
+  most eight loads a buffer, in place of the buffer chain that repair left in
+  the 130 MHz grade.
+* The SRAM read registers are placed beside their DOUT pins and held there,
+  and each SRAM's clock pins are hung higher in the clock tree than its read
+  registers, so that the macro's clock leads them by about 0.25 ns.
+
+The 150 MHz grade's targets are those of the 130 MHz grade with the clocks
+above: setup slack at least 0 in func and bist at every corner, hold at least
+0 in every mode, static drop under 1.6% per rail at its own peak workload's
+power, idle standard-cell power at most 15% of full load, BIST of all 24
+SRAMs within 50,000 cycles in netlist simulation, scan chains of at most
+1,000 flops (850 by design), and the 130 MHz grade's checklist. Its abstract
+equals release 1.1's block for block, the die never grows, and utilization
+is reported rather than held at 62%.

@@ -69,14 +69,15 @@ g150-workload-period:
 	    echo "the period check passed the 130 MHz design file's bench"; exit 1; fi
 	@echo "the period check fails on the 130 MHz design file's bench, as it must"
 
-# The abstract is release 1.1's block for block; the comparison must fail
-# on release 1.1's abstract with one pin moved (check-abstract-bad writes it
-# from release 1.0's, which release 1.1's equals block for block).
+# The abstract is release 1.1's block for block but for the pins' antenna
+# data, which follow the wiring behind each pin; the comparison must fail on
+# an abstract with one pin moved (check-abstract-bad writes it from release
+# 1.0's, which release 1.1's equals block for block).
 .PHONY: g150-abstract
 g150-abstract: g150-lef $(ECO_VIEWS)/$(TOP).lef
-	$(PYTHON) eco/$(ECO_NAME)/compare_abstracts.py $(ECO_VIEWS)/$(TOP).lef $(G150_FLOW)/views/$(TOP).lef
+	$(PYTHON) scripts/compare_abstract_geometry.py $(ECO_VIEWS)/$(TOP).lef $(G150_FLOW)/views/$(TOP).lef
 	$(MAKE) --no-print-directory check-abstract-bad
-	@if $(PYTHON) eco/$(ECO_NAME)/compare_abstracts.py $(ECO_VIEWS)/$(TOP).lef $(ABSTRACT_BAD_DIR)/$(TOP).lef; then \
+	@if $(PYTHON) scripts/compare_abstract_geometry.py $(ECO_VIEWS)/$(TOP).lef $(ABSTRACT_BAD_DIR)/$(TOP).lef; then \
 	    echo "the abstract comparison passed an abstract with a moved pin"; exit 1; fi
 	@echo "the abstract comparison fails on an abstract with a moved pin, as it must"
 
