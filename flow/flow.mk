@@ -172,8 +172,9 @@ spares: $(V)/$(TOP)_spares.csv
 views: gds lef netlist sdc liberty spef spares
 timing: $(foreach m,$(TIMING_MODES),$(foreach c,$(TIMING_CORNERS),$(B)/reports/$(TIMING_STAGE)_$(m)_$(c).rpt))
 picture: $(B)/reports/3_4_place.png $(B)/reports/6_final.png $(B)/reports/5_1_global_route_congestion.png
+FLOORPLAN_OPTIONS ?=
 check_floorplan: $(B)/3_4_place.odb $(V)/$(TOP).lef
-	$(PYTHON) scripts/check_floorplan.py $(B)/3_4_place.def $(NETLIST) $(V)/$(TOP).lef
+	$(PYTHON) scripts/check_floorplan.py $(FLOORPLAN_OPTIONS) $(B)/3_4_place.def $(NETLIST) $(V)/$(TOP).lef
 
 # The floorplan check must fail on a copy of the abstract with one pixel
 # pin moved to the west edge, and fail on that pin.

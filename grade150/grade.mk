@@ -14,7 +14,7 @@ G150_VARS = BUILD_DIR=$(G150_FLOW) RTL_DIR=$(G150_SOURCE)/rtl SYNTH_SDC=grade150
   LAYOUT_CHECK_DIR=$(G150_DIR)/checks/layout POWER_DIR=$(G150_DIR)/checks/power EQUIV_DIR=$(G150_DIR)/equiv \
   SIM_DIR=$(G150_DIR)/sim_power ABSTRACT_BAD_DIR=$(G150_DIR)/checks/abstract_bad \
   SIM_PERIOD_NS=$(G150_PERIOD_NS) SIM_RTL_FILES="$(G150_RTL_FILES)" \
-  SIM_TB_FILES="$(addprefix $(G150_SOURCE)/,$(SIM_TB_FILES))" UTILIZATION_OPTIONS=--outline-only CLOCK_CORNERS="slow typ fast"
+  SIM_TB_FILES="$(addprefix $(G150_SOURCE)/,$(SIM_TB_FILES))" UTILIZATION_OPTIONS=--outline-only FLOORPLAN_OPTIONS=--utilization-reported CLOCK_CORNERS="slow typ fast"
 
 .PHONY: g150-source
 

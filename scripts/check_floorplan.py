@@ -156,8 +156,13 @@ def parse_statement(design, section, words):
 
 
 def main():
+    # a speed grade keeps the frozen outline, so its utilization is reported and not held at the freeze's
+    global utilization_judged
+    if len(sys.argv) > 1 and sys.argv[1] == '--utilization-reported':
+        utilization_judged = False
+        del sys.argv[1]
     if len(sys.argv) != 4:
-        raise SystemExit('usage: check_floorplan.py PLACED.def SYNTHESIZED.v ABSTRACT.lef')
+        raise SystemExit('usage: check_floorplan.py [--utilization-reported] PLACED.def SYNTHESIZED.v ABSTRACT.lef')
     missing = [path for path in sys.argv[1:] if not os.path.isfile(path)]
     for path in missing:
         check(False, f'{path} exists')
@@ -236,6 +241,9 @@ def netlist_masters(path):
     return masters
 
 
+utilization_judged = True
+
+
 def check_utilization(settings, design, masters, core_area, synthesized):
     """Utilization at RTL freeze counts the synthesized cells, each flop as its
     scan twin, and the macros. The placed figure adds what layout put in."""
@@ -252,6 +260,10 @@ def check_utilization(settings, design, masters, core_area, synthesized):
     print(f'      placed cells and macros {placed_area / 1e6:.3f} mm2, {100 * placed_area / core_area:.1f}% of the core')
     utilization = 100 * netlist_area / core_area
     print(f'      synthesized cells and macros {netlist_area / 1e6:.3f} mm2 in a core of {core_area / 1e6:.3f} mm2')
+    if not utilization_judged:
+        print(f'      utilization {utilization:.1f}% reported, not judged against the freeze\'s '
+              f'{settings["target_utilization"]:.0f}%')
+        return
     check(utilization <= settings['target_utilization'] + 0.05,
           f'utilization at RTL freeze {utilization:.1f}% at most {settings["target_utilization"]:.0f}%')
 
