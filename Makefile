@@ -66,7 +66,7 @@ G150_SIGNOFF_OUT ?= build/g150/signoff
 
 signoff: views eco-source eco-synth eco-layout eco-views g150-views
 	signoff run $(G150_SIGNOFF_CONFIG) --out $(G150_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory g150-own-checks
+	$(MAKE) --no-print-directory g150-own-checks G150_WORKLOAD_REPORT=$(G150_SIGNOFF_OUT)/report.json
 	$(MAKE) --no-print-directory g150-release-manifest g150-timing-model-table
 
 ECO_OWN_CHECKS := check-release-1.0 check-release-1.1 check-bist-clock-1.1 eco-abstract eco-masks eco-masks-bad eco-floorplan check-abstract-bad \

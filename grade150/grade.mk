@@ -62,7 +62,10 @@ g150-signoff-function: g150-source
 # fail on release 1.1's bench figures, taken with the 130 MHz design file.
 G150_WORKLOAD_REPORT ?= $(G150_DIR)/signoff_function/report.json
 G150_WORKLOAD_REPORT_130 ?= $(ECO_DIR)/signoff_function/report.json
-g150-workload-period:
+$(G150_WORKLOAD_REPORT_130):
+	$(MAKE) --no-print-directory eco-signoff-function
+
+g150-workload-period: $(G150_WORKLOAD_REPORT_130)
 	$(PYTHON) scripts/check_workload_period.py $(G150_WORKLOAD_REPORT) --period $(G150_PERIOD_NS)
 	@test -f $(G150_WORKLOAD_REPORT_130) || { echo "no bench figures of the 130 MHz design file in $(G150_WORKLOAD_REPORT_130)"; exit 1; }
 	@if $(PYTHON) scripts/check_workload_period.py $(G150_WORKLOAD_REPORT_130) --period $(G150_PERIOD_NS); then \
