@@ -2,8 +2,9 @@ Integration notes
 =================
 
 ``spot_engine`` is handed to chip integration as one hardened block. Every
-view is written by ``make views`` from the final database that ``make
-signoff`` judges, into ``build/flow/views/``, and ``make release-manifest``
+view of release 1.0 is written by ``make views`` from the final database
+that ``make signoff-1.0`` judges, into ``build/flow/views/``, and ``make
+release-manifest``
 lists each file with its size and SHA-256 in ``spot_engine_manifest.txt``
 beside them. The release record (run r06) holds that list.
 
@@ -528,3 +529,51 @@ clock at the chip, OpenSTA takes that latency off the model's arcs. In a run
 of the typical model of run r05 at 15 fF, ``pix_data[159]`` leaves 2.003 ns
 after a propagated ``core_clk`` edge and -0.410 ns after an ideal one. The
 block must therefore be timed with propagated clocks.
+
+Release 2.0, the 150 MHz grade
+------------------------------
+
+Release 2.0 is the 150 MHz grade of the block (specification, Speed grades):
+release 1.1's function in a new layout of the same outline, pins and supply
+taps. Its views are written by ``make g150-views`` into
+``build/g150/flow/views/`` with the same names as release 1.1's, and listed
+by ``make g150-release-manifest``; the record of run r11 holds that list.
+The chip takes the grade in release 1.1's place and changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - change from release 1.1
+   * - netlist, layout, timing models, parasitics
+     - new, from the grade's own layout; the chip swaps all four
+   * - constraints
+     - new, one SDC per mode, with core_clk at 6.666 ns and reg_clk and
+       reg_clk_out at 13.332 ns; the chip's own constraints move with them
+   * - ``core_clk``
+     - 150 MHz (6.666 ns) in place of 130 MHz
+   * - ``reg_clk_out``
+     - 75 MHz (13.332 ns) in place of 65 MHz; the AXI4-Lite master on it
+       must run at that rate
+   * - strip stream
+     - 76% of a sweep in place of 65% (interface document, Strip stream),
+       since a sweep takes 13.65 us; strip_clk stays at 100 MHz
+   * - port budgets
+     - unchanged in nanoseconds: strip 4.5 ns, pixel 3.1 ns, AXI 8.5 ns,
+       test pins half the shift period
+   * - abstract
+     - the same outline, pin shapes, layers, order and obstructions, and
+       the same supply taps, block for block (``make g150-abstract``). Only
+       the pins' antenna data differ, because they describe the grade's own
+       wiring behind each pin, so a chip that checks antennas from the
+       abstract must take the grade's LEF.
+   * - spare groups
+     - a new list; the groups lie in the same squares
+
+At the peak workload the grade draws 67.55 mW at the slow corner, with a
+static drop of 0.397% on VDD and 0.426% on VSS at the sign-off sources
+(run r11). Its core clock reaches the registers at 2.42 to 2.78 ns at the
+slow corner and 1.54 to 1.79 ns at the typical corner, which its Liberty
+views give as clock tree path arcs as in release 1.1. The SRAMs' clock pins
+arrive 0.17 to 0.59 ns ahead of their read registers at the slow corner, by
+design (specification, Speed grades).

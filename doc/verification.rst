@@ -279,3 +279,36 @@ The ECO's routed netlist is proved equal to the patched RTL by ``make
 eco-equiv`` and by sign-off's equiv and rtl checks, and ``make
 eco-scan-shift`` flushes every chain, chain 1 with the new flag behind its
 multiplexer.
+
+Release 2.0, the 150 MHz grade
+------------------------------
+
+The grade's function is release 1.1's, and it must pass release 1.1's bench
+unchanged. ``make g150-source`` copies release 1.1's patched RTL, bench and
+model to ``build/g150/src``, applies the grade's RTL patches
+(``grade150/rtl``) and writes the grade's design file, whose core clock runs
+at 6.666 ns, so that the bench, the workload's activity and power all run at
+150 MHz.
+
+* Sign-off's bench runs the eleven runs of the design file at 6.666 ns.
+  ``make g150-bench`` runs the twelve runs of release 1.1's bench, count_wrap
+  included, on the grade's RTL in both simulators at the same period.
+* ``make g150-workload-period`` divides the workload window's length by its
+  core cycles, from the bench figures of the grade's sign-off run, and
+  requires 6.666 ns within 1%. It fails on release 1.1's bench figures, made
+  with the 130 MHz design file (7.690 ns a cycle).
+* The grade's mutants are drawn over all modules of its RTL, with the bars of
+  the 130 MHz grade.
+* ``bist-netlist`` runs the March test on the grade's synthesized and routed
+  netlists with every one of the 24 injected faults found by its own SRAM,
+  and the two-cycle compare keeps a run at 15,422 core cycles. The compare
+  reduces each read word to all-ones and all-zeros bits, which is exact only
+  because March C- writes all-0 and all-1 words.
+* ``scan-shift``, ``four-state`` and ``equiv`` run on the grade's netlists as
+  on release 1.0's.
+
+The core reset's release is the same logic as in release 1.1; the grade
+builds it in layout as a placed tree. Sign-off's slack check times its
+recovery and removal in every mode and corner, and the bench runs
+``reset_core`` and ``reset_core_quiet`` (a core reset alone in mid-traffic,
+and an access in the first cycle after it) pass at 6.666 ns.

@@ -108,3 +108,9 @@ g150-own-checks:
 .PHONY: g150-signoff-layout
 g150-signoff-layout: g150-views
 	signoff run $(G150_SIGNOFF_CONFIG) --only $(SIGNOFF_LAYOUT_CHECKS) --out $(G150_DIR)/signoff_layout
+
+# the README's pictures of the grade, from its final layout and global route
+doc/layout_150.png doc/congestion_150.png &: g150-source
+	$(MAKE) --no-print-directory $(G150_VARS) $(G150_FLOW)/reports/6_final.png $(G150_FLOW)/reports/5_1_global_route_congestion.png
+	convert $(G150_FLOW)/reports/6_final.png -resize 640x -colors 256 doc/layout_150.png
+	convert $(G150_FLOW)/reports/5_1_global_route_congestion.png -resize 640x -colors 256 doc/congestion_150.png

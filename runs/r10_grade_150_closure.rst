@@ -181,9 +181,11 @@ Clock insertion
 ---------------
 
 At the slow corner the core clock's trees reach their registers at 2.7 to
-2.9 ns, against about 2.4 ns in the 130 MHz grade, because the held read
-registers spread each beam's tree along its 700 um SRAM row. A tree built
-with ``-no_insertion_delay``, which does not balance the branches behind the
+2.9 ns after the tree's own stage in this run's builds, and at 2.42 to
+2.78 ns in the finished layout of run r11, against 2.36 to 2.63 ns in release
+1.1. The held read registers widen each beam's tree along its 700 um SRAM
+row, the likeliest cause of the difference, which was not measured apart.
+A tree built with ``-no_insertion_delay``, which does not balance the branches behind the
 clock gates against the rest, brought the beams to 1.9 to 2.1 ns but left
 the ungated core registers at 0.8 ns and mbist at 1.6 ns, 1.2 ns of skew
 between trees that exchange data, so it was not taken. What limits the

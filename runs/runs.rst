@@ -92,3 +92,21 @@ give cause, fix and figures.
      - 0
      - 62.43% at freeze, no cell added
      - r08_release_1_1.rst
+   * - r09
+     - releases 1.0 and 1.1 rebuilt with the stage hooks; BIST read launch, mutants with a longer proof time, the 6 ps hold trace
+     - 0.449 (sign-off)
+     - 0
+     - 0.098 (every mode, fast)
+     - 
+     - 
+     - unchanged
+     - r09_release_review.rst
+   * - r10
+     - 150 MHz grade: trial on release 1.1's RTL, then closure by path class, sign-off slack and electrical at each step
+     - 0.007 (trial) to 0.483 (sign-off)
+     - 0
+     - 0.098 to 0.119
+     - 0
+     - 0
+     - 62.2% at freeze (reported)
+     - r10_grade_150_closure.rst
