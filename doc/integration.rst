@@ -4,9 +4,8 @@ Integration notes
 ``spot_engine`` is handed to chip integration as one hardened block. Every
 view of release 1.0 is written by ``make views`` from the final database
 that ``make signoff-1.0`` judges, into ``build/flow/views/``, and ``make
-release-manifest``
-lists each file with its size and SHA-256 in ``spot_engine_manifest.txt``
-beside them. The release record (run r06) holds that list.
+release-manifest`` lists each file with its size and SHA-256 in
+``spot_engine_manifest.txt`` beside them. The release record (run r06) holds that list.
 
 .. list-table::
    :header-rows: 1
