@@ -110,3 +110,12 @@ give cause, fix and figures.
      - 0
      - 62.2% at freeze (reported)
      - r10_grade_150_closure.rst
+   * - r11
+     - release 2.0, the 150 MHz grade: ``make signoff`` from a fresh clone and ``--release``
+     - 0.483 (sign-off)
+     - 0
+     - 0.119 (every mode, fast)
+     - 0
+     - 0
+     - 62.2% at freeze (reported), 66.42% placed
+     - r11_release_2_0.rst

@@ -23,6 +23,30 @@ spot_engine,setup_slack_ns,0.448578
 spot_engine,synth_cells,40402
 spot_engine,timed_endpoints,82660
 spot_engine,wire_length_um,4.19823e+06
+spot_engine_150,bench_bist_cycles,15422
+spot_engine_150,bench_idle_from_ns,200
+spot_engine_150,bench_idle_to_ns,16198
+spot_engine_150,bench_sweep_cycles,2048
+spot_engine_150,bench_workload_core_cycles,1473
+spot_engine_150,bench_workload_from_ns,33919
+spot_engine_150,bench_workload_full_lane_cycles,1473
+spot_engine_150,bench_workload_longest_beat_gap,0
+spot_engine_150,bench_workload_strip_beats,982
+spot_engine_150,bench_workload_to_ns,43738
+spot_engine_150,cell_area_um2,1.03364e+06
+spot_engine_150,core_area_um2,4.93486e+06
+spot_engine_150,die_area_um2,5.0725e+06
+spot_engine_150,excepted_endpoints,640
+spot_engine_150,exceptions,16
+spot_engine_150,hold_slack_ns,0.118507
+spot_engine_150,max_delays_ns,11.666
+spot_engine_150,multicycles,3
+spot_engine_150,period_ns,6.666
+spot_engine_150,power_mw,67.5534
+spot_engine_150,setup_slack_ns,0.482845
+spot_engine_150,synth_cells,41223
+spot_engine_150,timed_endpoints,84970
+spot_engine_150,wire_length_um,4.32603e+06
 spot_engine_eco,bench_bist_cycles,15422
 spot_engine_eco,bench_idle_from_ns,231
 spot_engine_eco,bench_idle_to_ns,18692

@@ -6,61 +6,67 @@ cycle each: for every pixel it adds an along-scan offset interpolated from a
 distortion mesh, takes the bitmap bit at the moved position, and turns the
 position's fraction into a 4-bit edge-delay code with error diffusion to the
 next pixel and the next line. It is one flat block, `spot_engine`, in IHP
-SG13G2 at 130 MHz, with 24 SRAM macros.
+SG13G2, with 24 SRAM macros, in two speed grades with the same function,
+pins and outline: 130 MHz (releases 1.0 and 1.1) and 150 MHz (release 2.0,
+sign-off level `spot_engine_150`).
 
-![layout of spot_engine](doc/layout.png)
+![layout of the 150 MHz grade](doc/layout_150.png)
 
 ## Targets and results
 
-Release 1.1 is release 1.0 with STATUS bit 9 COUNT_WRAP added as a
-metal-only ECO on release 1.0's final database (see Release 1.1 below). It
-was judged in run r08: `make signoff` on a fresh clone of commit 452ed21
-with an empty build folder, then, with the clone brought to commit cf07149
-(the nets-rerouted goal at the plan's 41, and the fill-timing check's
-folder mended after it failed in that run), the own checks that had not run
-and `signoff run --release` on the same build
-([runs/r08_release_1_1.rst](runs/r08_release_1_1.rst)).
+Release 2.0 is the 150 MHz grade: release 1.1's function, with four RTL
+changes for the shorter period, in a new layout of release 1.1's outline,
+pins and supply taps (see Release 2.0 below). It was judged in run r11:
+`make signoff SIGNOFF_FLAGS=--record` on a fresh clone of commit 41645d3
+with an empty build folder, then `signoff run signoff/spot_engine_150.toml
+--release` on the same build
+([runs/r11_release_2_0.rst](runs/r11_release_2_0.rst)). Release 1.1's
+figures are those of run r08, and release 1.0's, where they differ, are in
+the record of run r06.
 
-The block is **not signed off**. The whole sign-off run of release 1.1
-ended SIGNOFF OPEN: every check passed but two listed items, DRC rule
-TM2.c, which asks for TopMetal2 density that only the chip can provide, and
-the mutant draw in the patched register file, 22 of 30 caught against a bar
-of 26. The release run ended SIGNOFF FAIL on those items and on the count of
-nets rerouted, where sign-off counts one more net than the ECO changed (see
-Open items). Every other target is met.
+The block is **not signed off**. The whole sign-off run of release 2.0 ended
+SIGNOFF OPEN with 28 checks passed and one open item, DRC rule TM2.c, which
+asks for TopMetal2 density that only the chip can provide. It is a `tool:`
+item of every release (see Open items). The release run ended SIGNOFF FAIL
+on that item alone, with 29 checks passed and the record check 26 of 26,
+since a release admits nothing open. Every other target of the grade is
+met.
 
 Slack is the worst over the corners and modes that sign-off times (slow
 1.08 V 125 C, typical, fast 1.32 V -40 C; func, bist, shift), with 5%
-derates, 3% setup uncertainty and 50 ps hold uncertainty in. Every figure of
-release 1.1 is from run r08 and every figure of release 1.0 from run r06, by
-the check in the last column.
+derates, 3% setup uncertainty and 50 ps hold uncertainty in. Every figure
+names the check that made it.
 
-| target | limit | release 1.0 (r06) | release 1.1 (r08) | check |
-|---|---|---|---|---|
-| core clock | 130 MHz (7.692 ns) | setup slack +0.449 ns | +0.449 ns; the ECO's own endpoints +3.167 ns | sign-off slack |
-| hold | at least 0 | +0.098 ns (every mode, fast) | +0.098 ns; the ECO's own endpoints +0.248 ns | sign-off slack |
-| timing with the GDS fill in place | slack at least 0 | setup at least +0.68 ns, hold at least +0.128 ns | setup at least +0.68 ns, hold at least +0.128 ns | own check `fill-timing`, `eco-fill-timing` |
-| throughput | 2,048 cycles per sweep | 2,048 | 2,048 | sign-off bench |
-| port budgets (strip 4.5, pixel 3.1, AXI 8.5 ns, test half period) | met at every corner | met | met | sign-off slack, clocks |
-| slew, capacitance, fanout | kit and SDC limits | 28 of 28 | 28 of 28 | sign-off electrical |
-| static drop per rail at 1.25 x peak power | 2% (1.6% at peak) | 0.342% VDD, 0.353% VSS at 58.50 mW | 0.342% VDD, 0.353% VSS at 58.50 mW | sign-off power, ir |
-| idle standard-cell power | at most 15% of full load | 4.9% | 4.9% | own check `check-idle-power`, `eco-idle-power` |
-| utilization at RTL freeze | 62% | 62.43% | unchanged (no cell added) | own check `check-utilization` |
-| die | 4:3, under 7 mm2, at most 5,072,500 um2 | 5,072,496 um2 | unchanged | sign-off goals, frozen |
-| decap | at least 5% of row area | 5.50% | 5.50% | own check `check-decap` |
-| spare groups | one per 150 um square of logic | 218 groups, 182 of 182 squares | 218 groups, 16 cells taken from 5 of them | own check `check-spares` |
-| antennas, router DRC | none | 0, 0 | 0, 0 | sign-off antenna, routing |
-| DRC (kit decks, with density) | clean | clean but TM2.c (open) | clean but TM2.c (open) | sign-off drc |
-| LVS | clean | clean | clean | sign-off lvs |
-| equivalence | final netlist equal to the RTL | equivalent | equivalent to the patched RTL | sign-off equiv, rtl; own check `equiv`, `eco-equiv` |
-| BIST in netlist simulation | all 24 SRAMs within 50,000 cycles | 15,422 cycles | 15,422 cycles | sign-off gatesim; own check `bist-netlist`, `eco-bist-netlist` |
-| scan | chains of at most 1,000 flops (850 by design) | 16 chains, longest 467 | 16 chains, longest 468 (the flag) | own checks `check_floorplan`, `scan-shift`, `eco-floorplan`, `eco-scan-shift` |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 (all modules) | 22 of 30 (open), 17 of 20 (register file) | sign-off mutants |
-| count-wrap logic | every planted fault caught | | 12 of 12 | own check `eco-flag-mutants` |
-| coverage | 90% of lines and branches | 98.9%, 97.9% | 98.6%, 97.7% | sign-off coverage |
-| metal-only change | no cell added, removed or moved; masks from Via3 up unchanged | | 0, 0, 0; Metal1 to Metal3, Via1 and Via2 changed, all else equal | sign-off frozen; own check `eco-masks` |
-| nets rerouted | at most the plan's 41 | | 41 by the DEFs (own check `eco-nets`), 42 by sign-off (open) | sign-off goals |
-| cells | about 105,000 planned | 38,872 logic cells at synthesis | 38,849 (the patched RTL's synthesis) | sign-off size |
+| target | release 1.1 (130 MHz), r08 | release 2.0 (150 MHz), r11 | check |
+|---|---|---|---|
+| core clock | 7.692 ns: setup slack +0.449 ns | 6.666 ns: setup slack +0.483 ns | sign-off slack |
+| hold, at least 0 in every mode | +0.098 ns | +0.119 ns (fast), +0.302 ns (slow) | sign-off slack |
+| recovery and removal of the core reset | +1.022 ns, +0.223 ns | +2.460 ns, +0.220 ns | sign-off slack (`scripts/async_slack.py` reads its reports) |
+| register clock, forwarded on `reg_clk_out` | 15.384 ns (65 MHz) | 13.332 ns (75 MHz) | sign-off slack, clocks |
+| strip clock, asynchronous | 100 MHz, stream load 65% of a sweep | 100 MHz, stream load 76% of a sweep | interface document |
+| timing with the GDS fill in place | setup at least +0.68 ns, hold at least +0.128 ns | setup at least +0.665 ns, hold at least +0.107 ns | own check `eco-fill-timing`, `g150-fill-timing` |
+| throughput, 2,048 cycles per sweep | 2,048 (15.75 us) | 2,048 (13.65 us) | sign-off bench and goals |
+| the bench at the grade's period | 7.690 ns a cycle | 6.666 ns a cycle | own check `g150-workload-period` |
+| port budgets (strip 4.5, pixel 3.1, AXI 8.5 ns, test half period) | met | met, the same nanoseconds | sign-off slack, clocks |
+| slew, capacitance, fanout | 28 of 28 | 28 of 28 | sign-off electrical |
+| static drop per rail, 1.6% at peak power | 0.342% VDD, 0.353% VSS at 58.50 mW | 0.397% VDD, 0.426% VSS at 67.55 mW | sign-off power, ir |
+| idle standard-cell power, at most 15% | 4.9% | 4.7% | own check `eco-idle-power`, `g150-check-idle-power` |
+| outline, pins and taps as release 1.1 | | equal: ports, pins, pin order, outline; LEF block for block but the pins' antenna data | sign-off frozen; own check `g150-abstract` |
+| die, at most 5,072,500 um2 | 5,072,496 um2 | 5,072,496 um2 | sign-off goals |
+| utilization | 62.43% at freeze, 65.90% placed | 62.2% at freeze (reported), 66.42% placed | own check `g150-check_floorplan`; sign-off placement |
+| decap, at least 5% | 5.50% | 10.2% of the free row area | own check `check-decap` |
+| spare groups, one per 150 um square of logic | 218 groups, 16 cells taken | 218 groups over 179 squares of logic | own check `check-spares` |
+| antennas, router DRC | 0, 0 | 0, 0 | sign-off antenna, routing |
+| DRC (kit decks, with density) | clean but TM2.c (open) | clean but TM2.c (open) | sign-off drc |
+| LVS | clean | clean | sign-off lvs |
+| equivalence | equivalent to the patched RTL | equivalent to the grade's RTL | sign-off equiv, rtl; own check `eco-equiv`, `g150-equiv` |
+| BIST in netlist simulation, 50,000 cycles | 15,422 cycles | 15,422 cycles, 24 injected faults found | sign-off gatesim; own check `g150-bist-netlist` |
+| BIST reads timed from their real launch | +0.610 ns net of the BIST clock's lateness (weakness) | BIST clocks on B_CLK's net | own check `check-bist-clock-1.1`, `g150-macro-clocks` |
+| scan, chains of at most 1,000 (850 by design) | 16 chains, longest 468 | 16 chains, longest 482 | own check `scan-shift` on each |
+| mutants, 26 of 30 and 14 of 20 | 22 of 30 (open), 17 of 20, register-file draw | 28 of 30, 19 of 20, all modules | sign-off mutants |
+| coverage, 90% of lines and branches | 98.6%, 97.7% | 98.7%, 97.7% | sign-off coverage |
+| core clock insertion at the slow corner | 2.36 to 2.63 ns | 2.42 to 2.78 ns (typical 1.54 to 1.79 ns) | own check `check-clocks` |
+| cells | 38,849 logic cells at synthesis | 39,706 (41,223 with buffers and ties) | sign-off size |
 
 The beam count is 8, the most the specification accepts and the nearest
 to the planned size. The block came out at about 39,000 logic cells against
@@ -83,6 +89,15 @@ the specification's limits now hold as a goal. From here on an RTL change
 needs a reason from a report, a review or a failing test; none was made
 after r05.
 
+The 150 MHz grade's RTL is frozen at its four patches (`grade150/rtl/`, run
+r10): 41,223 standard cells (39,706 without buffers and ties) with 0.676 mm2
+of cell area at synthesis, 7,457 flops and the same 24 SRAMs, 62.2% of the
+frozen core. Placed timing at the slow corner, with scan flops, clock gates,
+derates and uncertainty in, is at least +0.470 ns (7% of the period) after
+the clock tree's repair in every path class; before any timing repair the
+bit window's select is at -0.706 ns, which sizing closes. Its targets are
+those of the 150 MHz grade in the specification (Speed grades).
+
 ## Documents
 
 | document | contents |
@@ -100,26 +115,42 @@ The test command is `make ci` (what `.ci/run` calls). For release 1.0 it
 runs the sign-off command's function checks (lock, design, bench, coverage,
 mutants), the whole flow at full size from synthesis to the GDS and hand-off
 views, the views' manifest and its equality with run r06's, sign-off's
-layout, timing and logic checks of the routed design, `signoff run --early`
-on the placed design, the floorplan and abstract check and its failure on a
-moved pin, timing with the GDS fill, the equivalence check of the final
+layout, timing and logic checks of the routed design, the floorplan and
+abstract check, timing with the GDS fill, the equivalence check of the final
 netlist against the RTL, and the scan shift, four-state and netlist BIST
-simulations. For release 1.1 it then runs the ECO configuration's lock,
-design and bench checks, the ECO on the database that CI built, the mask
-comparison and its failure with Metal2 held, the net comparison with the
-plan, sign-off's frozen check, the equivalence check of the ECO's netlist
-against the patched RTL, the scan shift through the new flop, and the
-count-wrap run on the ECO's routed netlist. It ends with a line `N passed, N
-failed` (22 steps, 20 minutes on a clean clone with an empty HOME).
+simulations. For release 1.1 it runs the ECO configuration's lock, design
+and bench checks, the ECO on the database that CI built, release 1.1's views
+and their equality with run r08's manifest, the mask comparison and its
+failure with Metal2 held, the net comparison with the plan, sign-off's frozen
+check, the equivalence check of the ECO's netlist, the scan shift through
+the new flop, and the count-wrap run on the ECO's routed netlist. For
+release 2.0 it runs the grade's lock, design and bench checks, the
+workload-period check and its failure on release 1.1's bench, the grade's
+flow to its views, sign-off's layout, timing and logic checks of the routed
+grade, the equivalence check of its netlist, and the abstract comparison
+with release 1.1 and its failure on a moved pin. Two steps were dropped as
+repeats: `signoff run --early` on release 1.0's placed design, whose
+constraints and taps the routed design's checks judge again, and the
+abstract's failure on a moved pin as a step of its own, which now runs
+inside the abstract comparison. It ends with a line `N passed, N failed`
+(28 steps, 26 minutes on a clean clone with an empty HOME, beside the
+release run of r11).
 
-`make signoff` rebuilds everything from a clean checkout: release 1.0's
-flow to its views, then the ECO and release 1.1's views, the whole sign-off
-of release 1.1 (`signoff/spot_engine_eco.toml`), the project's own checks of
-release 1.1, its views' manifest (`make eco-manifest`) and the timing-model
-table. `make signoff-1.0` runs release 1.0's configuration and checks as
-before. `make views` builds release 1.0's views under `build/flow/views/`,
-and `make eco-views` release 1.1's under `build/eco/flow/views/` (filled GDS,
-LEF, Liberty and SPEF per corner, netlist, SDC per mode, spare groups).
+`make signoff` rebuilds everything from a clean checkout and judges release
+2.0: release 1.0's flow to its views, the ECO and release 1.1's views, the
+grade's flow to its views, the whole sign-off of
+`signoff/spot_engine_150.toml`, the grade's own checks (release 1.0 and 1.1
+still equal to their manifests, the abstract, the workload period, floorplan,
+layout, macro clock, fill timing, scan, four-state, BIST, equivalence and
+idle power checks), its views' manifest (`make g150-release-manifest`) and
+its timing-model table. `make signoff-1.1` runs release 1.1's configuration
+and own checks as before (three open items: mutants, drc TM2.c, goals nets
+rerouted), and `make signoff-1.0` release 1.0's. `make views` builds release
+1.0's views under `build/flow/views/`, `make eco-views` release 1.1's under
+`build/eco/flow/views/`, and `make g150-views` release 2.0's under
+`build/g150/flow/views/` (filled GDS, LEF, Liberty and SPEF per corner,
+netlist, SDC per mode, spare groups). Any flow target of the grade runs as
+`make g150-TARGET`.
 
 The project needs these installed tools:
 
@@ -140,9 +171,41 @@ before building if the checkout lies on a small disk.
 |---|---|---|---|
 | 1.0 | d462452 | run r06 (repeated as r07 on 41371f8) | the frozen block, its flow and views |
 | 1.1 | 452ed21 | run r08 | release 1.0 with STATUS bit 9 COUNT_WRAP as a metal-only ECO |
+| 2.0 | 41645d3 | run r11 | the 150 MHz grade, pin for pin with release 1.1 |
 
-Tags `v1.0` and `v1.1` mark the two commits, but a clone may hold no tags,
-so this table is the record and nothing depends on a tag.
+Tags `v1.0`, `v1.1` and `v2.0` mark the three commits, but a clone may hold
+no tags, so this table is the record and nothing depends on a tag.
+
+### Release 2.0
+
+Heads with a faster polygon need the engine at 150 MHz, where a sweep of
+2,048 cycles takes 13.65 us. Release 2.0 is that grade, sign-off level
+`spot_engine_150` with its own locked limits, as a drop-in for release 1.1:
+
+* releases 1.0 and 1.1 stay as released; `make views` and `make eco-views`
+  still equal the manifests of runs r06 and r08 (own checks
+  `check-release-1.0` and `check-release-1.1`);
+* the grade's source is release 1.1's patched RTL, bench and model with four
+  RTL patches in `grade150/rtl/` (the strip SRAMs' BIST clocks on the beam
+  clock, the March compare over two cycles, a BIST data register per SRAM,
+  and three times the step held in mesh_interp), and its own design file
+  with core_clk at 6.666 ns (`make g150-source`, into `build/g150/src/`);
+* its constraints (`grade150/constraints/`) take every crossing bound from
+  the core clock's period, and its configuration
+  `signoff/spot_engine_150.toml` holds release 1.1's ports, pins, pin order
+  and outline as frozen;
+* the released flow runs with the grade's steps in `grade150/flow/`: pins
+  placed as released, the 768 SRAM read registers placed beside their DOUT
+  pins and held before global placement, the core reset's release as a
+  placed buffer tree, each SRAM's clock pins scheduled ahead of its read
+  registers after the clock tree, and the electrical repair after hold in
+  the test modes;
+* the integration notes (Release 2.0) say what the chip changes: netlist,
+  GDS, Liberty, SPEF and SDC, core_clk at 150 MHz and the register port's
+  master at 75 MHz.
+
+![wire demand of the 150 MHz grade at global routing](doc/congestion_150.png)
+
 
 ### Release 1.1
 
@@ -205,6 +268,15 @@ byte for byte equal to those of r06.
 
 ## Open items
 
+A new user who clones main and runs `make signoff` gets release 2.0's whole
+run: SIGNOFF OPEN on one listed item, TM2.c, as in run r11. `make
+signoff-1.1` gives release 1.1's, which ends SIGNOFF OPEN on three listed
+items: mutants, drc (TM2.c) and goals (nets rerouted). Run r08's whole run,
+made at commit 452ed21, named only the first two, because its goal then
+allowed 42 nets, the length of the plan's file with its header line; since
+commit d04473e it allows the plan's 41 nets, which sign-off's frozen check
+counts as 42. The release run of r08 failed on the same three.
+
 `signoff/pending` lists what is not met, each with its figure and reason:
 
 * `spot_engine:drc:rule/TM2.c`, a `tool:` item. The sign-off command runs
@@ -218,15 +290,19 @@ byte for byte equal to those of r06.
   (`make check_floorplan`, in CI) fails if the placed design or the abstract
   draws anything on TopMetal2, so the layer is left whole to the chip. The
   density itself can only be judged with the chip's TopMetal2 in place.
-  Release 1.1 has the same item (`spot_engine_eco:drc:rule/TM2.c`), with
-  every other density rule passing.
+  Release 1.1 (`spot_engine_eco:drc:rule/TM2.c`) and release 2.0
+  (`spot_engine_150:drc:rule/TM2.c`) have the same item, with every other
+  density rule passing. It was tried again with version 1.6d on release 2.0
+  in runs r10 and r11, with the same result.
 * `spot_engine_eco:mutants:all`: release 1.1's draw, which holds every
   module but the patched register file and the top as release 1.0 left them,
   caught 22 of 30 mutants, under the bar of 26 (control 17 of 20, over its
   bar). The bench gained checks that took it from 18 to 22. Each of the
   eight survivors was shown to change nothing that the ports can show within
   the bench's limits (reasons in `signoff/pending` and in the record of run
-  r08). The count-wrap logic itself has its own mutant check,
+  r08). Run r09 drew the same mutants with four times the proof time and got
+  the same verdicts: no proof had ended undecided. The bench is locked, so
+  no test can be added. Release 2.0's draw over all modules caught 28 of 30. The count-wrap logic itself has its own mutant check,
   `make eco-flag-mutants`, which catches 12 of 12, because sign-off's mutants
   run a flattened design in which the bench cannot preload SWEEP_COUNT.
 * `spot_engine_eco:goals:nets_rerouted`, a `tool:` item. The goal allows the
@@ -255,8 +331,34 @@ Weaknesses that no check flags:
   on the ECO's nets is now 0.710 ns at the slow corner, 0.04 ns inside the
   limit.
 * Hold at the slow corner fell by 6 ps in func and BIST (0.331 to 0.325 ns)
-  on a path whose cells and nets the ECO does not touch; the cause was not
-  traced (run r08).
+  on `s_axi_rdata[0]`, a path whose cells and nets the ECO does not touch.
+  Run r09 traced it to the capture clock, 6.2 ps later through coupling of
+  its clock nets to the nets that the ECO routed again; the data path moved
+  by 0.1 ps.
+* In the BIST mode of releases 1.0 and 1.1 the strip SRAMs' reads are
+  launched by B_BIST_CLK from the mbist tree, which sign-off does not time
+  (review finding S1 of the 150 MHz grade). Measured from sign-off's
+  parasitics, that clock arrives 0.086 ns before to 0.183 ns after B_CLK at
+  the slow corner, and the worst BIST read keeps +0.610 ns net of the
+  difference, +0.489 ns with the common-path credit that the launch on
+  another tree loses (own checks `check-bist-clock-1.0` and `-1.1`, run r09).
+  Release 2.0 puts the BIST clocks on B_CLK's net.
+
+Weaknesses of release 2.0:
+
+* The abstract equals release 1.1's block for block except for the pins'
+  antenna data, which describe the grade's own wiring behind 355 of the 387
+  pins. A chip that checks antennas from the abstract must take the grade's
+  LEF, which the architecture's list of swapped views leaves out.
+* Placement before timing repair leaves the bit window's select 0.706 ns
+  short (25 endpoints), closed by sizing and buffering at the clock tree; the
+  routed setup margin is +0.483 ns at the slow corner.
+* The core clock's insertion at the slow corner is 2.42 to 2.78 ns, up to
+  0.15 ns more than release 1.1's. A tree without balancing of the gated
+  branches was 0.9 ns shorter on the beams but left 1.2 ns of skew between
+  trees (run r10).
+* The placement-stage path classes come from the flow's own timer; only the
+  routed figures are sign-off's.
 
 * The Activ and metal fill is added to the GDS alone, so sign-off's
   extraction and the hand-off SPEF do not see its coupling to signal wires.
