@@ -430,7 +430,9 @@ Views
 What was not run
 ----------------
 
-The grade's bench at the RTL in both simulators (``make g150-bench``) ran
-during its RTL changes and is not part of ``make signoff``; sign-off's bench
-covers the eleven design-file runs at 6.666 ns. Static timing across the
+The grade's bench at the RTL in both simulators (``make g150-bench``, the
+twelve runs of release 1.1's bench, count_wrap included) is not part of
+``make signoff``; sign-off's bench covers the eleven design-file runs at
+6.666 ns. It was run once on the same RTL in the working checkout after the
+release run: 24 of 24 passed, in 97 s. Static timing across the
 chip with the grade's views was not run, as for the earlier releases.
