@@ -10,6 +10,7 @@ include scripts/checks.mk
 include tools/power.mk
 include eco/eco.mk
 include grade150/grade.mk
+include b4/b4.mk
 
 SIGNOFF_CONFIG ?= signoff/spot_engine.toml
 SIGNOFF_OUT ?= build/signoff

@@ -4,22 +4,28 @@ set build $env(BUILD_DIR)
 set extraction_rules $platform/rcx_patterns.rules
 source $env(LAYOUT_HOOKS)
 
-# A speed grade reads its own constraints (SDC_DIR) and may add settings and
-# steps of its own (FLOW_EXTRA): flow/settings/NAME.tcl is read first, then
-# FLOW_EXTRA/settings/NAME.tcl, and a hook runs FLOW_EXTRA/NAME.tcl where a
-# stage calls it. Without either, every stage is the released one.
+# A speed grade or derivative reads its own constraints (SDC_DIR) and may add
+# settings and steps of its own (FLOW_EXTRA, one folder or several in order):
+# flow/settings/NAME.tcl is read first, then each folder's settings/NAME.tcl,
+# and a hook runs each folder's NAME.tcl where a stage calls it. Without
+# either, every stage is the released one.
 set sdc_dir [expr {[info exists env(SDC_DIR)] ? $env(SDC_DIR) : "constraints"}]
+set flow_extra [expr {[info exists env(FLOW_EXTRA)] ? $env(FLOW_EXTRA) : {}}]
 proc flow_settings {args} {
     foreach name $args {
         uplevel #0 [list source flow/settings/$name.tcl]
-        if {[info exists ::env(FLOW_EXTRA)] && [file exists $::env(FLOW_EXTRA)/settings/$name.tcl]} {
-            uplevel #0 [list source $::env(FLOW_EXTRA)/settings/$name.tcl]
+        foreach folder $::flow_extra {
+            if {[file exists $folder/settings/$name.tcl]} {
+                uplevel #0 [list source $folder/settings/$name.tcl]
+            }
         }
     }
 }
 proc flow_hook {name} {
-    if {[info exists ::env(FLOW_EXTRA)] && [file exists $::env(FLOW_EXTRA)/$name.tcl]} {
-        uplevel #0 [list source $::env(FLOW_EXTRA)/$name.tcl]
+    foreach folder $::flow_extra {
+        if {[file exists $folder/$name.tcl]} {
+            uplevel #0 [list source $folder/$name.tcl]
+        }
     }
 }
 

@@ -45,10 +45,13 @@ puts [format "outline: %.0f um2 of cells and %.0f um2 of macros at %.0f%% need %
 
 # The outline was frozen with the RTL and is kept whatever a later netlist
 # needs, so a change of utilization is reported and the die never grows.
+# Before a part's RTL freeze its outline is left open and follows the netlist.
 set derived_width $die_width
 set derived_height $die_height
-set die_width $frozen_die_width
-set die_height $frozen_die_height
+if {$frozen_die_width ne {}} {
+    set die_width $frozen_die_width
+    set die_height $frozen_die_height
+}
 set core_used [expr {($die_width - 2 * $margin_x) * ($die_height - 2 * $margin_y)}]
 puts [format "outline: frozen at %.2f x %.2f um, utilization %.1f%%" \
     $die_width $die_height [expr {100 * ($cell_area + $macro_area) / $core_used}]]
@@ -102,13 +105,20 @@ set strip_height 136.97
 set mesh_width 416.64
 set mesh_height 191.34
 
+# the beam count is the netlist's
+set beams 0
+while {![catch {macro $strip_master "gen_beam\[$beams\].u_strip_even.u_macro"}]} {
+    incr beams
+}
+puts "floorplan: $beams beams, mesh as a $mesh_arrangement"
+
 # west zone: beam rows with pins down, then the residue rows facing each other
 set west_x [snap_x [expr {$core_left + $west_channel}]]
 set east_x [snap_x [expr {$west_x + $strip_width + $pair_gap}]]
 set stack_right [expr {$east_x + $strip_width}]
 set row_top [expr {$core_top - $stack_top_margin}]
 set rows {}
-for {set beam 0} {$beam < 8} {incr beam} {
+for {set beam 0} {$beam < $beams} {incr beam} {
     set y [snap_y [expr {$row_top - $strip_height}]]
     lappend rows [list "gen_beam\[$beam\].u_strip_even.u_macro" "gen_beam\[$beam\].u_strip_odd.u_macro" $y R0]
     set row_top [expr {$y - $beam_channel}]
@@ -127,16 +137,33 @@ foreach row $rows {
     place_macro -macro_name [macro $strip_master $east] -location [list $east_x $y] -orientation $orientation -exact
 }
 
-# mesh block in the south-east corner, lower pair facing up and upper pair facing down
-set mesh_east_x [expr {$core_left + floor(($core_right - $mesh_width - $core_left) / $site_width) * $site_width}]
-set mesh_west_x [expr {$core_left + floor(($mesh_east_x - $mesh_gap - $mesh_width - $core_left) / $site_width) * $site_width}]
-set mesh_lower_y $core_bottom
-set mesh_upper_y [expr {$core_bottom + ceil(($mesh_height + $mesh_channel) / $row_height) * $row_height}]
-set mesh_places [list \
-    0 $mesh_west_x $mesh_lower_y MX \
-    1 $mesh_east_x $mesh_lower_y MX \
-    2 $mesh_west_x $mesh_upper_y R0 \
-    3 $mesh_east_x $mesh_upper_y R0]
+if {$mesh_arrangement eq "block"} {
+    # mesh block in the south-east corner, lower pair facing up and upper pair facing down
+    set mesh_east_x [expr {$core_left + floor(($core_right - $mesh_width - $core_left) / $site_width) * $site_width}]
+    set mesh_west_x [expr {$core_left + floor(($mesh_east_x - $mesh_gap - $mesh_width - $core_left) / $site_width) * $site_width}]
+    set mesh_lower_y $core_bottom
+    set mesh_upper_y [expr {$core_bottom + ceil(($mesh_height + $mesh_channel) / $row_height) * $row_height}]
+    set mesh_places [list \
+        0 $mesh_west_x $mesh_lower_y MX \
+        1 $mesh_east_x $mesh_lower_y MX \
+        2 $mesh_west_x $mesh_upper_y R0 \
+        3 $mesh_east_x $mesh_upper_y R0]
+} elseif {$mesh_arrangement eq "row"} {
+    # mesh row along the south edge from the west, pins facing up into the mesh store's channel
+    set mesh_places {}
+    set x $core_left
+    for {set index 0} {$index < 4} {incr index} {
+        lappend mesh_places $index $x $core_bottom MX
+        set x [snap_x [expr {$x + $mesh_width + $mesh_gap}]]
+    }
+    set mesh_row_right [expr {$x - $mesh_gap}]
+    if {$core_bottom + $mesh_height + $mesh_channel > $lower_y - $macro_halo} {
+        error [format "the mesh row and its channel overlap the lowest residue row by %.1f um" \
+            [expr {$core_bottom + $mesh_height + $mesh_channel - $lower_y + $macro_halo}]]
+    }
+} else {
+    error "unknown mesh arrangement $mesh_arrangement"
+}
 foreach {index x y orientation} $mesh_places {
     place_macro -macro_name [macro $mesh_master "u_mesh_store.gen_sram\[$index\].u_sram.u_macro"] \
         -location [list $x $y] -orientation $orientation -exact
@@ -161,7 +188,7 @@ proc soft_blockage {x1 y1 x2 y2} {
     $blockage setSoft
 }
 set channels {}
-foreach row [lrange $rows 0 8] {
+foreach row [lrange $rows 0 $beams] {
     set y [lindex $row 2]
     lappend channels [expr {$y - $beam_channel}] $y
 }
@@ -170,8 +197,10 @@ foreach {bottom top} $channels {
     soft_blockage $core_left $bottom [expr {$west_x + $mouth_depth}] $top
     soft_blockage [expr {$stack_right - $mouth_depth}] $bottom [expr {$stack_right + $mouth_depth}] $top
 }
-soft_blockage [expr {$mesh_west_x - $mouth_depth}] [expr {$mesh_lower_y + $mesh_height}] \
-    [expr {$mesh_west_x + $mouth_depth}] $mesh_upper_y
+if {$mesh_arrangement eq "block"} {
+    soft_blockage [expr {$mesh_west_x - $mouth_depth}] [expr {$mesh_lower_y + $mesh_height}] \
+        [expr {$mesh_west_x + $mouth_depth}] $mesh_upper_y
+}
 
 # pins
 proc ports {args} {
@@ -186,7 +215,8 @@ proc ports {args} {
 set middle [expr {($core_bottom + $core_top) / 2}]
 set_io_pin_constraint -region left:[expr {$middle - 300}]-[expr {$middle + 300}] \
     -pin_names [ports strip_* rst_strip_n]
-for {set beam 0} {$beam < 8} {incr beam} {
+set band_height [expr {($core_top - $core_bottom) / $beams}]
+for {set beam 0} {$beam < $beams} {incr beam} {
     set y [lindex $rows $beam 2]
     set lane {}
     for {set bit [expr {20 * $beam}]} {$bit < 20 * $beam + 20} {incr bit} {
@@ -196,11 +226,25 @@ for {set beam 0} {$beam < 8} {incr beam} {
     if {$beam == 0} {
         lappend lane pix_sweep_start
     }
-    set_io_pin_constraint -region right:[expr {$y - $beam_channel}]-[expr {$y + $strip_height}] -pin_names $lane
+    if {$lane_pins eq "rows"} {
+        set_io_pin_constraint -region right:[expr {$y - $beam_channel}]-[expr {$y + $strip_height}] -pin_names $lane
+    } else {
+        set band_top [expr {$core_top - $beam * $band_height}]
+        set_io_pin_constraint -region right:[expr {$band_top - $band_height + $lane_margin}]-[expr {$band_top - $lane_margin}] \
+            -pin_names $lane
+    }
 }
-set south_middle [expr {($core_left + $core_right) / 2}]
-set_io_pin_constraint -region bottom:[expr {$south_middle - 500}]-[expr {$south_middle + 500}] \
-    -pin_names [ports s_axi_* core_clk rst_core_n rst_reg_n reg_clk_out]
+if {$mesh_arrangement eq "block"} {
+    set south_middle [expr {($core_left + $core_right) / 2}]
+    set_io_pin_constraint -region bottom:[expr {$south_middle - 500}]-[expr {$south_middle + 500}] \
+        -pin_names [ports s_axi_* core_clk rst_core_n rst_reg_n reg_clk_out]
+} else {
+    # register port east of the mesh row, and the core clock midway up the east edge, where its tree is shortest
+    set_io_pin_constraint -region bottom:[expr {$mesh_row_right + $macro_halo}]-[expr {$core_right - 50}] \
+        -pin_names [ports s_axi_* rst_core_n rst_reg_n reg_clk_out]
+    set middle_east [expr {$core_top - ($beams / 2) * $band_height}]
+    set_io_pin_constraint -region right:[expr {$middle_east - 5}]-[expr {$middle_east + 5}] -pin_names core_clk
+}
 set_io_pin_constraint -region top:[expr {$stack_right + 100}]-[expr {$core_right - 100}] \
     -pin_names [ports test_mode scan_en scan_in* scan_out*]
 place_pins -hor_layers $pin_horizontal_layer -ver_layers $pin_vertical_layer -corner_avoidance 50

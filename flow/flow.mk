@@ -26,10 +26,12 @@ export SDC_DIR
 ifneq ($(FLOW_EXTRA),)
 export FLOW_EXTRA
 endif
-# a stage's key holds its hooks (FLOW_EXTRA/NAME*.tcl), every settings override and the hooks' procs (lib)
-extra = $(if $(FLOW_EXTRA),$(sort $(wildcard $(foreach n,$(1),$(FLOW_EXTRA)/$(n)*.tcl) $(FLOW_EXTRA)/settings/*.tcl $(FLOW_EXTRA)/lib/*.tcl)))
+# a stage's key holds its hooks (NAME*.tcl of each FLOW_EXTRA folder), every settings override and the hooks' procs (lib)
+extra = $(if $(FLOW_EXTRA),$(sort $(wildcard $(foreach f,$(FLOW_EXTRA),$(foreach n,$(1),$(f)/$(n)*.tcl) $(f)/settings/*.tcl $(f)/lib/*.tcl))))
 
-CONSTRAINTS := $(sort $(wildcard constraints/*.sdc $(SDC_DIR)/*.sdc))
+# SDC_DEPENDS: files of another folder that SDC_DIR's files read
+SDC_DEPENDS ?=
+CONSTRAINTS := $(sort $(wildcard constraints/*.sdc $(SDC_DIR)/*.sdc $(SDC_DEPENDS)))
 STAGE_COMMON := flow/common.tcl $(LAYOUT_HOOKS)
 
 .PHONY: synth floorplan place cts global_route route final gds lef netlist sdc liberty spef spares views timing picture congestion check_floorplan check-abstract-bad FORCE
@@ -211,8 +213,17 @@ MACRO_CLOCK_MIN_LEAD ?= 0
 macro-clocks-report: $(B)/6_final.odb
 	STAGE=6_final MACRO_CLOCK_REPORT=$(REPORT_DIR)/macro_clocks_final.rpt MACRO_CLOCK_MIN_LEAD=$(MACRO_CLOCK_MIN_LEAD) \
 	    READ_REGISTER_REPORT=$(REPORT_DIR)/read_registers_final.rpt \
-	    $(LAYOUT) $(LAYOUT_LOG) $(REPORT_DIR)/macro_clocks_final.log $(FLOW_EXTRA)/report_macro_clocks.tcl > /dev/null \
+	    $(LAYOUT) $(LAYOUT_LOG) $(REPORT_DIR)/macro_clocks_final.log $(firstword $(wildcard $(addsuffix /report_macro_clocks.tcl,$(FLOW_EXTRA)))) > /dev/null \
 	    || { grep -E 'FAIL|Error' $(REPORT_DIR)/macro_clocks_final.log; exit 1; }
 	cat $(REPORT_DIR)/macro_clocks_final.rpt
 	grep -E '^(macro clocks|read registers):' $(REPORT_DIR)/macro_clocks_final.log
 .PHONY: macro-clocks-report
+
+# each beam band's placed density, strip read and residue link slack (slow, func)
+BAND_STAGE ?= 3_4_place
+$(B)/reports/bands_$(BAND_STAGE).rpt: $(B)/$(BAND_STAGE).odb flow/band_report.tcl
+	STAGE=$(BAND_STAGE) BAND_REPORT=$@ $(LAYOUT) $(LAYOUT_LOG) $(REPORT_DIR)/bands_$(BAND_STAGE).log flow/band_report.tcl > /dev/null \
+	    || { grep -E 'Error' $(REPORT_DIR)/bands_$(BAND_STAGE).log; exit 1; }
+band-report: $(B)/reports/bands_$(BAND_STAGE).rpt
+	@cat $<
+.PHONY: band-report

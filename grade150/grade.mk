@@ -114,3 +114,10 @@ doc/layout_150.png doc/congestion_150.png &: g150-source
 	$(MAKE) --no-print-directory $(G150_VARS) $(G150_FLOW)/reports/6_final.png $(G150_FLOW)/reports/5_1_global_route_congestion.png
 	convert $(G150_FLOW)/reports/6_final.png -resize 640x -colors 256 doc/layout_150.png
 	convert $(G150_FLOW)/reports/5_1_global_route_congestion.png -resize 640x -colors 256 doc/congestion_150.png
+
+# Release 2.0 still builds byte for byte: its views equal the manifest of
+# run r11 (grade150/release_2_0_manifest.txt, written by scripts/release_manifest.py).
+RELEASE_2_0_MANIFEST ?= grade150/release_2_0_manifest.txt
+.PHONY: check-release-2.0
+check-release-2.0: g150-release-manifest
+	cmp $(RELEASE_2_0_MANIFEST) $(G150_FLOW)/views/$(TOP)_manifest.txt && echo "release 2.0 views equal those of run r11"

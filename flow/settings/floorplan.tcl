@@ -18,6 +18,8 @@ set beam_channel 55.00
 set residue_channel 55.00
 set mesh_channel 50.00
 set mesh_gap 20.00
+# the mesh SRAMs as a 2 x 2 block in the south-east corner, or a row along the south edge
+set mesh_arrangement block
 set mouth_depth 40.00
 set least_row_width 40.00
 
@@ -26,3 +28,7 @@ set signal_bottom_layer Metal2
 set signal_top_layer Metal5
 set pin_horizontal_layer Metal3
 set pin_vertical_layer Metal2
+
+# pixel lanes beside their beam's SRAM row (rows), or over equal bands of the east edge (bands)
+set lane_pins rows
+set lane_margin 20.00

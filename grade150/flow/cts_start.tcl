@@ -1,2 +1,2 @@
-source $::env(FLOW_EXTRA)/lib/read_registers.tcl
+source [file dirname [info script]]/lib/read_registers.tcl
 hold_read_registers 0

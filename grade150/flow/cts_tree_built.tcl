@@ -1,4 +1,4 @@
-source $::env(FLOW_EXTRA)/lib/macro_clocks.tcl
+source [file dirname [info script]]/lib/macro_clocks.tcl
 estimate_parasitics -placement
 read_constraints func
 estimate_parasitics -placement

@@ -1,10 +1,12 @@
 # The grade is a drop-in for release 1.1: every signal pin goes back to the
 # place, layer and size that release 1.1 has (the table is made from release
 # 1.0's final DEF, whose pins release 1.1 keeps).
-source $::env(FLOW_EXTRA)/lib/release_pins.tcl
-set moved 0
-foreach {name layer x y width height} [concat {*}$release_pins] {
-    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height] -placed_status
-    incr moved
+if {$keep_release_pins} {
+    source [file dirname [info script]]/lib/release_pins.tcl
+    set moved 0
+    foreach {name layer x y width height} [concat {*}$release_pins] {
+        place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height] -placed_status
+        incr moved
+    }
+    puts "pins: $moved signal pins placed as in release 1.1"
 }
-puts "pins: $moved signal pins placed as in release 1.1"

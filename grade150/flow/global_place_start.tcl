@@ -2,7 +2,7 @@
 # macros' clock-to-output leaves about half a nanosecond at 150 MHz for the
 # wire and the skew, which a register 750 um away (as placement left them in
 # the 130 MHz grade) does not fit.
-source $::env(FLOW_EXTRA)/lib/read_registers.tcl
+source [file dirname [info script]]/lib/read_registers.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set site_width [expr {round(0.48 * $dbu)}]

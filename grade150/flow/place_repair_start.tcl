@@ -149,5 +149,5 @@ foreach object $tree {
 puts "reset tree: [llength $sinks] loads, [llength $old_buffers] buffers removed, [expr {$made + 1}] buffers in [expr {$level + 1}] levels under [$root getName]"
 global_connect
 
-source $::env(FLOW_EXTRA)/lib/read_registers.tcl
+source [file dirname [info script]]/lib/read_registers.tcl
 hold_read_registers 1

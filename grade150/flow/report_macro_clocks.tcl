@@ -2,13 +2,13 @@
 # slow corner, extracted wires; every strip SRAM's BIST clock pins must share
 # the net of its read clock pin B_CLK.
 source flow/common.tcl
-source $::env(FLOW_EXTRA)/lib/macro_clocks.tcl
+source [file dirname [info script]]/lib/macro_clocks.tcl
 read_stage $env(STAGE) slow
 set_wire_values
 read_extracted_wires $env(STAGE)_macro_clocks
 read_constraints func
 
-source $::env(FLOW_EXTRA)/lib/read_registers.tcl
+source [file dirname [info script]]/lib/read_registers.tcl
 
 # read registers, each at its DOUT pin
 set out [open $env(READ_REGISTER_REPORT) w]
