@@ -6,6 +6,9 @@ CHECK_RTL_FILES ?= $(RTL_FILES)
 CHECK_SYNTH_NETLIST ?= $(BUILD_DIR)/synth.v
 BIST_FAULT ?=
 POPPY ?= poppy
+# a part's own copy of the netlist benches, and the defines they take
+CHECK_TB_DIR ?= tb
+CHECK_DEFINES ?=
 
 CHECK_CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 CHECK_SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -18,7 +21,7 @@ CHECK_KIT_LIBRARIES := -v $(CHECK_CELL_MODELS)/sg13g2_stdcell.v -v $(CHECK_CELL_
 CHECK_LEFS := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach m,$(MACROS),$(SRAM_DIR)/lef/$(m).lef)
 
 # the macro models need FUNCTIONAL, and netlists run without the cells' specify blocks
-CHECK_POPPY_FLAGS := +define+FUNCTIONAL --timescale 1ns/1ps --threads $(CHECK_THREADS) --cache $(CHECK_DIR)/cache
+CHECK_POPPY_FLAGS := +define+FUNCTIONAL $(addprefix +define+,$(CHECK_DEFINES)) --timescale 1ns/1ps --threads $(CHECK_THREADS) --cache $(CHECK_DIR)/cache
 CHECK_NETLIST_FLAGS := -nospecify
 
 # The layout checks take the furthest stage of the flow that was written after
@@ -75,15 +78,15 @@ $(CHECK_DIR)/scan/%.lengths: $(CHECK_DIR)/netlist/%.v scripts/scan_chains.py
 	$(PYTHON) scripts/scan_chains.py $< --lef $(CHECK_LEFS) --lengths $@.new --report $(CHECK_DIR)/scan/$*.rpt \
 	  && mv $@.new $@
 
-$(CHECK_DIR)/scan/%.log: $(CHECK_DIR)/scan/%.lengths $(CHECK_DIR)/netlist/%.v tb/scan_shift_tb.sv FORCE
+$(CHECK_DIR)/scan/%.log: $(CHECK_DIR)/scan/%.lengths $(CHECK_DIR)/netlist/%.v $(CHECK_TB_DIR)/scan_shift_tb.sv FORCE
 	$(call check_sim,scan_shift_tb,$(CHECK_NETLIST_FLAGS) $(CHECK_KIT_FILES) $(CHECK_DIR)/netlist/$*.v \
-	  tb/scan_shift_tb.sv,+lengths=$<)
+	  $(CHECK_TB_DIR)/scan_shift_tb.sv,+lengths=$<)
 
 scan-shift: check-stage $(CHECK_DIR)/scan/$(CHECK_STAGE).log
 	$(call check_verdict,$(CHECK_DIR)/scan/$(CHECK_STAGE).log)
 
 # four-state power-up
-FOUR_STATE_BENCH := tb/axi_lite_master.sv tb/four_state_tb.sv
+FOUR_STATE_BENCH := $(CHECK_TB_DIR)/axi_lite_master.sv $(CHECK_TB_DIR)/four_state_tb.sv
 
 $(CHECK_DIR)/four_state/rtl.log: $(CHECK_RTL_FILES) $(FOUR_STATE_BENCH) FORCE
 	$(call check_sim,four_state_tb,$(CHECK_KIT_FILES) $(CHECK_RTL_FILES) $(FOUR_STATE_BENCH))
@@ -99,7 +102,7 @@ four-state: $(FOUR_STATE_LOGS)
 
 # BIST from the register port; the flops start from a random state, as the
 # four-state run covers the power-up from X
-BIST_BENCH := tb/axi_lite_master.sv tb/bist_tb.sv
+BIST_BENCH := $(CHECK_TB_DIR)/axi_lite_master.sv $(CHECK_TB_DIR)/bist_tb.sv
 BIST_SUFFIX := $(if $(BIST_FAULT),_fault$(BIST_FAULT))
 BIST_OPTIONS := -initreg random:$(CHECK_SEED) $(if $(BIST_FAULT),+fault=$(BIST_FAULT))
 
