@@ -11,6 +11,7 @@ include tools/power.mk
 include eco/eco.mk
 include grade150/grade.mk
 include b4/b4.mk
+include b4/bench.mk
 
 SIGNOFF_CONFIG ?= signoff/spot_engine.toml
 SIGNOFF_OUT ?= build/signoff

@@ -10,12 +10,13 @@ B4_PERIOD_NS := 7.692
 B4_RTL_FILES = $(B4_SOURCE)/rtl/spot_pkg.sv $(filter-out $(B4_SOURCE)/rtl/spot_pkg.sv,$(sort $(wildcard $(B4_SOURCE)/rtl/*.sv)))
 B4_RTL_PATCHES := $(sort $(wildcard b4/rtl/*.patch))
 B4_BENCH_PATCHES := $(sort $(wildcard b4/bench/*.patch))
-B4_VARS = TOP=$(B4_TOP) BUILD_DIR=$(B4_FLOW) RTL_DIR=$(B4_SOURCE)/rtl SYNTH_SDC=b4/constraints/func.sdc \
+B4_VARS = TOP=$(B4_TOP) BUILD_DIR=$(B4_FLOW) RTL_DIR=$(B4_SOURCE)/rtl SYNTH_SDC=b4/constraints/func.sdc ELECTRICAL_ECO=1 \
   SYNTH_SDC_READ_DIRS="constraints grade150/constraints" SDC_DIR=b4/constraints SDC_DEPENDS=grade150/constraints/crossings.sdc \
   FLOW_EXTRA="grade150/flow b4/flow" CHECK_DIR=$(B4_DIR)/checks \
   LAYOUT_CHECK_DIR=$(B4_DIR)/checks/layout POWER_DIR=$(B4_DIR)/checks/power EQUIV_DIR=$(B4_DIR)/equiv \
   SIM_DIR=$(B4_DIR)/sim_power ABSTRACT_BAD_DIR=$(B4_DIR)/checks/abstract_bad \
-  SIM_PERIOD_NS=$(B4_PERIOD_NS) SIM_RTL_FILES="$(B4_RTL_FILES)" SIM_DEFINES=BENCH_BEAMS=4 \
+  SIM_PERIOD_NS=$(B4_PERIOD_NS) SIM_RTL_FILES="$(B4_RTL_FILES)" \
+  SIM_DEFINES='BENCH_BEAMS=4 BENCH_CASES=\"$(B4_SOURCE)/tests/cases\"' CHECK_TB_DIR=$(B4_SOURCE)/tb CHECK_DEFINES=BENCH_BEAMS=4 \
   SIM_TB_FILES="$(addprefix $(B4_SOURCE)/,$(SIM_TB_FILES))" UTILIZATION_OPTIONS=--outline-only CLOCK_CORNERS="slow typ fast"
 
 .PHONY: b4-source

@@ -80,10 +80,12 @@
       "+test=strip_errors",
       "+test=late_line",
       "+test=idle",
-      "+test=registers"
+      "+test=registers",
+      "+test=lines"
     ],
     "defines": [
-      "BENCH_BEAMS=4"
+      "BENCH_BEAMS=4",
+      "BENCH_CASES=\"build/b4/src/tests/cases\""
     ]
   },
   "spec": "doc/spec.rst",

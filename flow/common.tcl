@@ -102,3 +102,46 @@ proc set_wire_values {} {
     global platform
     source $platform/setRC.tcl
 }
+
+# Wires as sign-off extracts them: the layout stages' wire settings lower the
+# via resistances, so the technology LEF's values are set again, the kit's
+# extraction rules are used (flow/settings/views.tcl), and the corner's
+# capacitance scale goes into the SPEF's capacitance unit.
+proc write_signoff_wires {spef corner} {
+    global platform view_rules view_capacitance_scale
+    set tech [ord::get_db_tech]
+    set lef [open $platform/lef/sg13g2_tech.lef]
+    set layer {}
+    set cuts 0
+    while {[gets $lef line] >= 0} {
+        if {[regexp {^LAYER (\S+)} $line -> name]} {
+            set layer $name
+        } elseif {$layer ne {} && [regexp {^\s+RESISTANCE ([0-9.]+) ;} $line -> ohms]} {
+            set cut [$tech findLayer $layer]
+            if {[$cut getType] eq "CUT"} {
+                $cut setResistance $ohms
+                incr cuts
+            }
+            set layer {}
+        }
+    }
+    close $lef
+    if {$cuts < 7} {
+        error "only $cuts via resistances read from the technology LEF"
+    }
+
+    extract_parasitics -ext_model_file $view_rules
+    write_spef $spef.nominal
+    set scale [dict get $view_capacitance_scale $corner]
+    set nominal [open $spef.nominal]
+    set scaled [open $spef w]
+    while {[gets $nominal line] >= 0} {
+        if {[regexp {^\*C_UNIT 1 PF$} $line]} {
+            set line "*C_UNIT $scale PF"
+        }
+        puts $scaled $line
+    }
+    close $nominal
+    close $scaled
+    file delete $spef.nominal
+}

@@ -1,6 +1,6 @@
 source flow/common.tcl
 flow_settings route
-read_stage 6_3_bist_hold
+read_stage $env(FINISH_FROM)
 
 # plain fill cells in the gaps that decap left
 filler_placement $filler_cells
