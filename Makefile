@@ -55,21 +55,69 @@ signoff-1.0: views
 # the ECO's own configuration judges the result
 ECO_SIGNOFF_CONFIG ?= signoff/spot_engine_eco.toml
 ECO_SIGNOFF_OUT ?= build/eco/signoff
+G150_SIGNOFF_OUT ?= build/g150/signoff
+B4_SIGNOFF_OUT ?= build/b4/signoff
 
-signoff-1.1: views eco-source eco-synth eco-layout eco-views
-	signoff run $(ECO_SIGNOFF_CONFIG) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+# cores for each sign-off run; make signoff runs three side by side
+SIGNOFF_CORES ?= 5
+
+.PHONY: signoff-2.0 signoff-3.0 build-1.1 build-2.0 build-3.0 judge-1.1 judge-2.0 judge-3.0 build-releases
+
+build-1.1:
+	$(MAKE) --no-print-directory -j1 views eco-source eco-synth eco-layout eco-views
+
+judge-1.1:
+	signoff run $(ECO_SIGNOFF_CONFIG) --out $(ECO_SIGNOFF_OUT) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory eco-own-checks
 	$(MAKE) --no-print-directory eco-manifest eco-timing-model-table
 
-# release 2.0, the 150 MHz grade: releases 1.0 and 1.1 are rebuilt first,
-# since the grade keeps release 1.1's pins and abstract and both releases
-# must still equal their manifests
-G150_SIGNOFF_OUT ?= build/g150/signoff
+signoff-1.1: build-1.1
+	$(MAKE) --no-print-directory judge-1.1
 
-signoff: views eco-source eco-synth eco-layout eco-views g150-views
-	signoff run $(G150_SIGNOFF_CONFIG) --out $(G150_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+# release 2.0, the 150 MHz grade, with release 1.1's pins and abstract
+build-2.0:
+	$(MAKE) --no-print-directory -j1 g150-views
+
+judge-2.0:
+	signoff run $(G150_SIGNOFF_CONFIG) --out $(G150_SIGNOFF_OUT) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory g150-own-checks G150_WORKLOAD_REPORT=$(G150_SIGNOFF_OUT)/report.json
 	$(MAKE) --no-print-directory g150-release-manifest g150-timing-model-table
+
+signoff-2.0: build-1.1 build-2.0
+	$(MAKE) --no-print-directory judge-2.0
+
+# release 3.0, the four-beam derivative
+build-3.0:
+	$(MAKE) --no-print-directory -j1 b4-views
+
+judge-3.0:
+	signoff run $(B4_SIGNOFF_CONFIG) --out $(B4_SIGNOFF_OUT) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory b4-own-checks
+	$(MAKE) --no-print-directory b4-release-manifest b4-timing-model-table
+
+signoff-3.0: build-1.1 build-2.0 build-3.0
+	$(MAKE) --no-print-directory judge-3.0
+
+# Every release is rebuilt, two flows at a time with the thread count that
+# made their manifests (THREADS), and each current part is then judged with
+# its own checks, three sign-off runs side by side, each in its own log.
+build-releases:
+	$(MAKE) --no-print-directory -j1 eco-source g150-source b4-source
+	$(MAKE) --no-print-directory -j2 build-1.1 build-2.0
+	$(MAKE) --no-print-directory build-3.0
+
+signoff: build-releases
+	@mkdir -p build/logs
+	@echo "sign-off of releases 1.1, 2.0 and 3.0, side by side: build/logs/signoff-1.1.log, signoff-2.0.log, signoff-3.0.log"
+	@status=0; \
+	for part in 1.1 2.0 3.0; do \
+	    ( $(MAKE) --no-print-directory judge-$$part > build/logs/signoff-$$part.log 2>&1; echo $$? > build/logs/signoff-$$part.status ) & \
+	done; wait; \
+	for part in 1.1 2.0 3.0; do \
+	    echo "release $$part: $$(grep -E '^SIGNOFF ' build/logs/signoff-$$part.log | tail -1)"; \
+	    grep -E '^own check .* failed|^make.*Error' build/logs/signoff-$$part.log || true; \
+	    test "$$(cat build/logs/signoff-$$part.status)" = 0 || { echo "release $$part: make exit $$(cat build/logs/signoff-$$part.status)"; status=1; }; \
+	done; exit $$status
 
 ECO_OWN_CHECKS := check-release-1.0 check-release-1.1 check-bist-clock-1.1 eco-abstract eco-masks eco-masks-bad eco-floorplan check-abstract-bad \
   eco-nets eco-layout-checks eco-fill-timing eco-scan-shift eco-four-state eco-bist-netlist eco-equiv eco-bench eco-bench-routed \

@@ -17,7 +17,8 @@ B4_VARS = TOP=$(B4_TOP) BUILD_DIR=$(B4_FLOW) RTL_DIR=$(B4_SOURCE)/rtl SYNTH_SDC=
   SIM_DIR=$(B4_DIR)/sim_power ABSTRACT_BAD_DIR=$(B4_DIR)/checks/abstract_bad \
   SIM_PERIOD_NS=$(B4_PERIOD_NS) SIM_RTL_FILES="$(B4_RTL_FILES)" \
   SIM_DEFINES='BENCH_BEAMS=4 BENCH_CASES=\"$(B4_SOURCE)/tests/cases\"' CHECK_TB_DIR=$(B4_SOURCE)/tb CHECK_DEFINES=BENCH_BEAMS=4 \
-  SIM_TB_FILES="$(addprefix $(B4_SOURCE)/,$(SIM_TB_FILES))" UTILIZATION_OPTIONS=--outline-only CLOCK_CORNERS="slow typ fast"
+  SIM_TB_FILES="$(addprefix $(B4_SOURCE)/,$(SIM_TB_FILES))" UTILIZATION_OPTIONS=--outline-only CLOCK_CORNERS="slow typ fast" \
+  FLOORPLAN_OPTIONS="--signoff-config signoff/spot_engine_b4.toml"
 
 .PHONY: b4-source
 
@@ -38,3 +39,48 @@ b4-source: $(B4_SOURCE)/.done
 # any flow target of the derivative: make b4-synth, b4-place, b4-views ...
 b4-%: b4-source
 	$(MAKE) --no-print-directory $(B4_VARS) $*
+
+# Review D1: each band's placed density and the strip read and residue link
+# slack at the trial placement's stage. The check must fail when a band may
+# hold no more than 10% of its area.
+.PHONY: b4-bands
+b4-bands: b4-source
+	$(MAKE) --no-print-directory $(B4_VARS) band-report BAND_STAGE=3_4_place
+	@if $(MAKE) --no-print-directory $(B4_VARS) band-report BAND_STAGE=3_4_place BAND_MAX_DENSITY=10 > /dev/null 2>&1; then \
+	    echo "the band check passed a density limit of 10%"; exit 1; fi
+	@echo "the band check fails on a density limit of 10%, as it must"
+
+# Macro clock arrivals against the read registers, and each read register's
+# distance to its DOUT pin, as the grade's check; it must fail on a lead of 1 ns.
+.PHONY: b4-macro-clocks
+b4-macro-clocks: b4-source
+	$(MAKE) --no-print-directory $(B4_VARS) macro-clocks-report
+	@if $(MAKE) --no-print-directory $(B4_VARS) macro-clocks-report MACRO_CLOCK_MIN_LEAD=1.0 > /dev/null 2>&1; then \
+	    echo "the macro clock check passed a lead of 1 ns"; exit 1; fi
+	@echo "the macro clock check fails on a lead of 1 ns, as it must"
+
+# sign-off's lock, design and bench of the derivative, and its layout and
+# timing checks of the routed layout, each with its own output folder
+B4_SIGNOFF_CONFIG ?= signoff/spot_engine_b4.toml
+.PHONY: b4-signoff-function b4-signoff-layout
+b4-signoff-function: b4-source
+	signoff run $(B4_SIGNOFF_CONFIG) --only lock,design,bench --out $(B4_DIR)/signoff_function
+
+b4-signoff-layout: b4-views
+	signoff run $(B4_SIGNOFF_CONFIG) --only $(SIGNOFF_LAYOUT_CHECKS) --out $(B4_DIR)/signoff_layout
+
+# the derivative's own checks; the releases before it must still build byte for byte
+B4_OWN_CHECKS := check-release-1.0 check-release-1.1 check-release-2.0 b4-cases8 b4-bench8 b4-bench \
+  b4-check_floorplan b4-bands b4-layout-checks b4-macro-clocks b4-fill-timing b4-scan-shift b4-four-state \
+  b4-bist-netlist b4-equiv b4-check-idle-power
+.PHONY: b4-own-checks
+b4-own-checks:
+	@failed=0; for check in $(B4_OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || { failed=$$((failed + 1)); echo "own check $$check failed"; }; \
+	done; test $$failed -eq 0
+
+# the README's pictures of the derivative, from its final layout and global route
+doc/layout_b4.png doc/congestion_b4.png &: b4-source
+	$(MAKE) --no-print-directory $(B4_VARS) $(B4_FLOW)/reports/6_final.png $(B4_FLOW)/reports/5_1_global_route_congestion.png
+	convert $(B4_FLOW)/reports/6_final.png -resize 640x -colors 256 doc/layout_b4.png
+	convert $(B4_FLOW)/reports/5_1_global_route_congestion.png -resize 640x -colors 256 doc/congestion_b4.png

@@ -1,7 +1,8 @@
 # Placed density of each beam band of the east zone, and the setup slack of
 # the paths that cross a band (strip read registers to the beam, residue link
 # from the beam before), at one stage, the slow corner and the func mode.
-# STAGE, BAND_REPORT (output)
+# STAGE, BAND_REPORT (output), BAND_MAX_DENSITY (percent); a band over the
+# density or a negative slack fails the report.
 source flow/common.tcl
 set stage $env(STAGE)
 read_stage $stage slow
@@ -70,6 +71,7 @@ puts $out [format "%-5s %-17s %-10s %-14s %-14s %-12s %-14s %-14s" band y_um den
     read_slack read_register residue_slack]
 set zone_area 0.0
 set zone_cells 0.0
+set failed {}
 for {set band 0} {$band < $beams} {incr band} {
     set top [expr {$core_top - $band * $band_height}]
     set free [expr {($core_right - $zone_left) * $band_height}]
@@ -100,10 +102,24 @@ for {set band 0} {$band < $beams} {incr band} {
         set residue_slack [format %+.3f [get_property [lindex $path 0] slack]]
     }
     set centre [expr {$beam_area($band) > 0 ? $beam_y($band) / $beam_area($band) : 0}]
+    set density [expr {100.0 * $area($band) / $free}]
+    if {$density > $env(BAND_MAX_DENSITY)} {
+        lappend failed [format "band %d at %.1f%% placed density" $band $density]
+    }
+    foreach {what slack} [list "strip read" $read_slack "residue link" $residue_slack] {
+        if {$slack eq "-" || $slack < 0} {
+            lappend failed "band $band $what slack $slack"
+        }
+    }
     puts $out [format "%-5d %-17s %-10s %-14.4f %-14.1f %-12s %-14d %-14s" $band \
         [format "%.0f-%.0f" [expr {$top - $band_height}] $top] [format %.1f%% [expr {100.0 * $area($band) / $free}]] \
         [expr {$beam_area($band) / 1e6}] $centre $read_slack $read_count $residue_slack]
 }
 puts $out [format "east zone: %.1f%% placed density" [expr {100.0 * $zone_cells / $zone_area}]]
+if {[llength $failed] > 0} {
+    puts $out "FAIL  [join $failed {, }] (density at most $env(BAND_MAX_DENSITY)%, slack at least 0)"
+} else {
+    puts $out "ok    every band at most $env(BAND_MAX_DENSITY)% placed density, strip read and residue link slack at least 0"
+}
 close $out
 puts "bands: $beams written"

@@ -228,9 +228,13 @@ macro-clocks-report: $(B)/6_final.odb
 
 # each beam band's placed density, strip read and residue link slack (slow, func)
 BAND_STAGE ?= 3_4_place
-$(B)/reports/bands_$(BAND_STAGE).rpt: $(B)/$(BAND_STAGE).odb flow/band_report.tcl
-	STAGE=$(BAND_STAGE) BAND_REPORT=$@ $(LAYOUT) $(LAYOUT_LOG) $(REPORT_DIR)/bands_$(BAND_STAGE).log flow/band_report.tcl > /dev/null \
+BAND_MAX_DENSITY ?= 75
+BAND_REPORT := $(B)/reports/bands_$(BAND_STAGE)_$(BAND_MAX_DENSITY).rpt
+$(BAND_REPORT): $(B)/$(BAND_STAGE).odb flow/band_report.tcl
+	STAGE=$(BAND_STAGE) BAND_REPORT=$@ BAND_MAX_DENSITY=$(BAND_MAX_DENSITY) \
+	    $(LAYOUT) $(LAYOUT_LOG) $(REPORT_DIR)/bands_$(BAND_STAGE).log flow/band_report.tcl > /dev/null \
 	    || { grep -E 'Error' $(REPORT_DIR)/bands_$(BAND_STAGE).log; exit 1; }
-band-report: $(B)/reports/bands_$(BAND_STAGE).rpt
+band-report: $(BAND_REPORT)
 	@cat $<
+	@! grep -q '^FAIL' $<
 .PHONY: band-report

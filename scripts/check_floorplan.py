@@ -10,7 +10,7 @@ import tomllib
 
 SETTINGS = 'flow/settings'
 SIGNOFF_CONFIG = 'signoff/spot_engine.toml'
-TOP = 'spot_engine'
+TOP = os.environ.get('TOP', 'spot_engine')
 WEST_ZONE = 1500.0
 SITE_WIDTH = 0.48
 ROW_HEIGHT = 3.78
@@ -25,13 +25,19 @@ SIDES = [
 
 # instance pattern, orientation: pins face the channel below the beam rows,
 # and the residue and mesh pairs face each other
-MACROS = [
-    (re.compile(r'gen_beam\[\d\]\.u_strip_(even|odd)\.u_macro$'), 'N', 16),
-    (re.compile(r'u_residue_store\.gen_sram\[[01]\]\.u_sram\.u_macro$'), 'N', 2),
-    (re.compile(r'u_residue_store\.gen_sram\[[23]\]\.u_sram\.u_macro$'), 'FS', 2),
-    (re.compile(r'u_mesh_store\.gen_sram\[[01]\]\.u_sram\.u_macro$'), 'FS', 2),
-    (re.compile(r'u_mesh_store\.gen_sram\[[23]\]\.u_sram\.u_macro$'), 'N', 2),
-]
+STRIP_MACRO = re.compile(r'gen_beam\[\d\]\.u_strip_(even|odd)\.u_macro$')
+
+
+def expected_macros(settings, beams):
+    # a mesh row faces up along the south edge, a mesh block's pairs face each other
+    upper_mesh = 'FS' if settings.get('mesh_arrangement') == 'row' else 'N'
+    return [
+        (STRIP_MACRO, 'N', 2 * beams),
+        (re.compile(r'u_residue_store\.gen_sram\[[01]\]\.u_sram\.u_macro$'), 'N', 2),
+        (re.compile(r'u_residue_store\.gen_sram\[[23]\]\.u_sram\.u_macro$'), 'FS', 2),
+        (re.compile(r'u_mesh_store\.gen_sram\[[01]\]\.u_sram\.u_macro$'), 'FS', 2),
+        (re.compile(r'u_mesh_store\.gen_sram\[[23]\]\.u_sram\.u_macro$'), upper_mesh, 2),
+    ]
 
 failures = []
 
@@ -43,8 +49,11 @@ def check(condition, message):
 
 
 def read_settings():
+    # the released settings, then each FLOW_EXTRA folder's, as the flow reads them
     values = {}
-    for path in sorted(glob.glob(os.path.join(SETTINGS, '*.tcl'))):
+    folders = [SETTINGS] + [os.path.join(folder, 'settings') for folder in os.environ.get('FLOW_EXTRA', '').split()]
+    paths = [path for folder in folders for path in sorted(glob.glob(os.path.join(folder, '*.tcl')))]
+    for path in paths:
         for line in open(path):
             found = re.match(r'set (\w+) (.+)$', line.strip())
             if found:
@@ -157,12 +166,17 @@ def parse_statement(design, section, words):
 
 def main():
     # a speed grade keeps the frozen outline, so its utilization is reported and not held at the freeze's
-    global utilization_judged
+    global utilization_judged, SIGNOFF_CONFIG
     if len(sys.argv) > 1 and sys.argv[1] == '--utilization-reported':
         utilization_judged = False
         del sys.argv[1]
+    # a part with its own taps names its own sign-off configuration
+    if len(sys.argv) > 2 and sys.argv[1] == '--signoff-config':
+        SIGNOFF_CONFIG = sys.argv[2]
+        del sys.argv[1:3]
     if len(sys.argv) != 4:
-        raise SystemExit('usage: check_floorplan.py [--utilization-reported] PLACED.def SYNTHESIZED.v ABSTRACT.lef')
+        raise SystemExit('usage: check_floorplan.py [--utilization-reported] [--signoff-config TOML] '
+                         'PLACED.def SYNTHESIZED.v ABSTRACT.lef')
     missing = [path for path in sys.argv[1:] if not os.path.isfile(path)]
     for path in missing:
         check(False, f'{path} exists')
@@ -210,8 +224,10 @@ def check_macros(settings, design, masters, dbu, die):
     for name, (master, place) in design['components'].items():
         if masters.get(master, {}).get('class') == 'BLOCK':
             macros[name] = (master, place)
-    check(len(macros) == 24, f'{len(macros)} SRAM macros placed (24)')
-    for pattern, orientation, count in MACROS:
+    beams = len([name for name in macros if STRIP_MACRO.match(name)]) // 2
+    settings['beams'] = beams
+    check(len(macros) == 2 * beams + 8, f'{len(macros)} SRAM macros placed ({2 * beams + 8}, {beams} beams)')
+    for pattern, orientation, count in expected_macros(settings, beams):
         found = [name for name in macros if pattern.match(name)]
         right = [name for name in found if macros[name][1] and macros[name][1][2] == orientation]
         check(len(found) == count and len(right) == count,
@@ -228,7 +244,9 @@ def check_macros(settings, design, masters, dbu, die):
     west = [name for name in macros if 'u_mesh_store' not in name]
     west_right = max(macros[name][1][0] / dbu + masters[macros[name][0]]['size'][0] for name in west)
     check(west_right - die[0] < WEST_ZONE + 50, f'two-port SRAMs in the west zone (east edge {west_right:.1f} um)')
-    check(design['blockages'] >= 21, f"{design['blockages']} soft blockages in channel mouths (21)")
+    # both mouths of each beam channel and of the residue channel, and the mesh block's gap
+    mouths = 2 * (beams + 2) + (1 if settings.get('mesh_arrangement') != 'row' else 0)
+    check(design['blockages'] >= mouths, f"{design['blockages']} soft blockages in channel mouths ({mouths})")
     return core_area, macros
 
 
@@ -294,6 +312,13 @@ def side_of(place, die):
     return min(gaps, key=gaps.get)
 
 
+def wanted_side(settings, name):
+    # with the lanes over equal bands, the core clock enters midway up the east edge
+    if name == 'core_clk' and settings.get('lane_pins') == 'bands':
+        return 'east'
+    return next((want for pattern, want in SIDES if pattern.match(name)), None)
+
+
 def check_pins(settings, design, dbu, die, macros):
     layers = ['Metal1', 'Metal2', 'Metal3', 'Metal4', 'Metal5']
     top = layers.index(settings['signal_top_layer'])
@@ -303,7 +328,7 @@ def check_pins(settings, design, dbu, die, macros):
             if pin.get('use') in ('POWER', 'GROUND'):
                 continue
             side = side_of((pin['place'][0] / dbu, pin['place'][1] / dbu), die)
-            wanted = next((want for pattern, want in SIDES if pattern.match(name)), None)
+            wanted = wanted_side(settings, name)
             if wanted != side:
                 wrong_side.append(f'{name} {side}')
             if pin['layer'] not in layers[:top + 1]:
@@ -317,12 +342,21 @@ def check_pins(settings, design, dbu, die, macros):
         if not found:
             continue
         beam = int(found.group(2)) // 20 if found.group(2) else int(found.group(3))
-        row = macros.get(f'gen_beam[{beam}].u_strip_even.u_macro')
-        bottom = row[1][1] / dbu - settings['beam_channel']
         y = pins[0]['place'][1] / dbu
-        if not bottom <= y <= bottom + settings['beam_channel'] + strip_height:
+        if settings.get('lane_pins') == 'bands':
+            # each lane on its band, an equal share of the core height from the north
+            margin_y = core_margins(settings)[1]
+            band = (die[3] - die[1] - 2 * margin_y) / settings['beams']
+            top = die[3] - margin_y - beam * band
+            bottom = top - band
+        else:
+            row = macros.get(f'gen_beam[{beam}].u_strip_even.u_macro')
+            bottom = row[1][1] / dbu - settings['beam_channel']
+            top = bottom + settings['beam_channel'] + strip_height
+        if not bottom <= y <= top:
             outside.append(name)
-    check(not outside, f'pixel lanes level with their beam rows {outside[:4]}')
+    where = 'on their beam bands' if settings.get('lane_pins') == 'bands' else 'level with their beam rows'
+    check(not outside, f'pixel lanes {where} {outside[:4]}')
     check(settings['signal_top_layer'] == 'Metal5', 'signals routed on Metal5 at most')
     check(not (design['wire_layers'] - set(layers)), f"signal wires on {sorted(design['wire_layers']) or 'no layer yet'}")
 
@@ -594,7 +628,7 @@ def check_abstract(settings, design, path):
     allowed = layers[:layers.index(settings['signal_top_layer']) + 1]
     wrong_side, wrong_layer = [], []
     for name, pin in sorted(signals.items()):
-        wanted = next((want for pattern, want in SIDES if pattern.match(name)), None)
+        wanted = wanted_side(settings, name)
         sides = [edges_touched(box, width, height) for layer, box in pin['shapes']]
         if not sides or any(touched != {wanted} for touched in sides):
             wrong_side.append(f"{name} {'/'.join(sorted(set().union(*sides))) or 'inside'}")

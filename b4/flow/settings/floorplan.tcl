@@ -18,3 +18,10 @@ set frozen_die_height 1561.14
 # buffers hundreds of microns away, so the channel takes 30 um of the free
 # height below the stack.
 set residue_channel 85.00
+
+# Spare groups take whole rows of each 150 um square, and the read registers
+# fill the rows beside each DOUT pin. Where a square's edge cuts a channel
+# just below an SRAM row, the square holds only read registers and a row that
+# straddles its edge, with no room for a group. At a 20 um margin four such
+# squares were left without a group; one row higher, none is.
+set stack_top_margin 16.22
