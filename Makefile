@@ -61,18 +61,22 @@ B4_SIGNOFF_OUT ?= build/b4/signoff
 # cores for each sign-off run; make signoff runs three side by side
 SIGNOFF_CORES ?= 5
 
-.PHONY: signoff-2.0 signoff-3.0 build-1.1 build-2.0 build-3.0 judge-1.1 judge-2.0 judge-3.0 build-releases
+.PHONY: signoff-2.0 signoff-3.0 build-1.1 build-2.0 build-3.0 build-releases
+.PHONY: judge-1.1 judge-2.0 judge-3.0 checks-1.1 checks-2.0 checks-3.0
 
 build-1.1:
 	$(MAKE) --no-print-directory -j1 views eco-source eco-synth eco-layout eco-views
 
 judge-1.1:
 	signoff run $(ECO_SIGNOFF_CONFIG) --out $(ECO_SIGNOFF_OUT) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+checks-1.1:
 	$(MAKE) --no-print-directory eco-own-checks
 	$(MAKE) --no-print-directory eco-manifest eco-timing-model-table
 
 signoff-1.1: build-1.1
 	$(MAKE) --no-print-directory judge-1.1
+	$(MAKE) --no-print-directory checks-1.1
 
 # release 2.0, the 150 MHz grade, with release 1.1's pins and abstract
 build-2.0:
@@ -80,11 +84,14 @@ build-2.0:
 
 judge-2.0:
 	signoff run $(G150_SIGNOFF_CONFIG) --out $(G150_SIGNOFF_OUT) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+checks-2.0:
 	$(MAKE) --no-print-directory g150-own-checks G150_WORKLOAD_REPORT=$(G150_SIGNOFF_OUT)/report.json
 	$(MAKE) --no-print-directory g150-release-manifest g150-timing-model-table
 
 signoff-2.0: build-1.1 build-2.0
 	$(MAKE) --no-print-directory judge-2.0
+	$(MAKE) --no-print-directory checks-2.0
 
 # release 3.0, the four-beam derivative
 build-3.0:
@@ -92,15 +99,20 @@ build-3.0:
 
 judge-3.0:
 	signoff run $(B4_SIGNOFF_CONFIG) --out $(B4_SIGNOFF_OUT) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+checks-3.0:
 	$(MAKE) --no-print-directory b4-own-checks
 	$(MAKE) --no-print-directory b4-release-manifest b4-timing-model-table
 
 signoff-3.0: build-1.1 build-2.0 build-3.0
 	$(MAKE) --no-print-directory judge-3.0
+	$(MAKE) --no-print-directory checks-3.0
 
 # Every release is rebuilt, two flows at a time with the thread count that
-# made their manifests (THREADS), and each current part is then judged with
-# its own checks, three sign-off runs side by side, each in its own log.
+# made their manifests (THREADS). The three current parts' sign-off runs then
+# go side by side, each in its own log, and their own checks, manifests and
+# timing-model tables follow one part at a time, since they share release
+# 1.0's and 1.1's views.
 build-releases:
 	$(MAKE) --no-print-directory -j1 eco-source g150-source b4-source
 	$(MAKE) --no-print-directory -j2 build-1.1 build-2.0
@@ -108,15 +120,16 @@ build-releases:
 
 signoff: build-releases
 	@mkdir -p build/logs
-	@echo "sign-off of releases 1.1, 2.0 and 3.0, side by side: build/logs/signoff-1.1.log, signoff-2.0.log, signoff-3.0.log"
-	@status=0; \
+	@echo "sign-off runs of releases 1.1, 2.0 and 3.0 side by side: build/logs/judge-1.1.log, judge-2.0.log, judge-3.0.log"
+	@for part in 1.1 2.0 3.0; do \
+	    ( $(MAKE) --no-print-directory judge-$$part > build/logs/judge-$$part.log 2>&1; echo $$? > build/logs/judge-$$part.status ) & \
+	done; wait
+	@status=0; for part in 1.1 2.0 3.0; do \
+	    $(MAKE) --no-print-directory checks-$$part || { echo "release $$part: own checks, manifest or table failed"; status=1; }; \
+	done; \
 	for part in 1.1 2.0 3.0; do \
-	    ( $(MAKE) --no-print-directory judge-$$part > build/logs/signoff-$$part.log 2>&1; echo $$? > build/logs/signoff-$$part.status ) & \
-	done; wait; \
-	for part in 1.1 2.0 3.0; do \
-	    echo "release $$part: $$(grep -E '^SIGNOFF ' build/logs/signoff-$$part.log | tail -1)"; \
-	    grep -E '^own check .* failed|^make.*Error' build/logs/signoff-$$part.log || true; \
-	    test "$$(cat build/logs/signoff-$$part.status)" = 0 || { echo "release $$part: make exit $$(cat build/logs/signoff-$$part.status)"; status=1; }; \
+	    echo "release $$part: $$(grep -E '^SIGNOFF ' build/logs/judge-$$part.log | tail -1)"; \
+	    test "$$(cat build/logs/judge-$$part.status)" = 0 || { echo "release $$part: sign-off exit $$(cat build/logs/judge-$$part.status)"; status=1; }; \
 	done; exit $$status
 
 ECO_OWN_CHECKS := check-release-1.0 check-release-1.1 check-bist-clock-1.1 eco-abstract eco-masks eco-masks-bad eco-floorplan check-abstract-bad \
@@ -136,16 +149,46 @@ eco-signoff-frozen: eco-layout
 	signoff run $(ECO_SIGNOFF_CONFIG) --only frozen --out $(ECO_DIR)/signoff_frozen
 
 # continuous integration: every step runs, and the last line counts them.
-# The placed design's early sign-off is left out, since the layout and
-# timing checks of the routed design judge the same constraints and more,
-# and the abstract's failure on a moved pin runs inside g150-abstract.
-CI_STEPS := signoff-function views release-manifest check-release-1.0 signoff-layout check_floorplan \
+# The three parts' chains run side by side, each in its own log under
+# build/logs, once the patched sources are made; the steps that read another
+# chain's results run after all three. The placed design's early sign-off is
+# left out, since the layout and timing checks of the routed design judge the
+# same constraints and more; release-manifest runs inside check-release-1.0,
+# and the abstract's failure on a moved pin inside g150-abstract.
+CI_SOURCES := eco-source g150-source b4-source
+CI_CHAIN_1 := signoff-function views check-release-1.0 signoff-layout check_floorplan \
   fill-timing equiv scan-shift four-state bist-netlist \
-  eco-signoff-function eco-layout eco-views check-release-1.1 eco-masks eco-masks-bad eco-nets eco-signoff-frozen eco-equiv eco-scan-shift eco-bench-routed \
-  g150-signoff-function g150-workload-period g150-views g150-signoff-layout g150-equiv g150-abstract
+  eco-signoff-function eco-layout eco-views check-release-1.1 eco-masks eco-masks-bad eco-nets eco-signoff-frozen eco-equiv eco-scan-shift eco-bench-routed
+CI_CHAIN_2 := g150-signoff-function g150-views check-release-2.0 g150-signoff-layout g150-equiv
+CI_CHAIN_3 := b4-signoff-function b4-bench8 b4-views b4-signoff-layout b4-equiv
+CI_AFTER := g150-workload-period g150-abstract
+
+# one chain: each step's result line goes to the chain's tally file
+ci_chain = tally=build/logs/ci_$(1).tally; : > $$tally; for step in $(2); do \
+	    if $(MAKE) --no-print-directory $$step; then echo "pass $$step" >> $$tally; \
+	    else echo "fail $$step" >> $$tally; fi; done
+
+.PHONY: ci ci-chain-1 ci-chain-2 ci-chain-3 ci-after
+ci-chain-1:
+	@$(call ci_chain,1,$(CI_CHAIN_1))
+ci-chain-2:
+	@$(call ci_chain,2,$(CI_CHAIN_2))
+ci-chain-3:
+	@$(call ci_chain,3,$(CI_CHAIN_3))
+ci-after:
+	@$(call ci_chain,after,$(CI_AFTER))
 
 ci:
-	@passed=0; failed=0; for step in $(CI_STEPS); do \
-	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	    else failed=$$((failed + 1)); echo "ci step $$step failed"; fi; \
-	done; echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+	@mkdir -p build/logs
+	$(MAKE) --no-print-directory -j1 $(CI_SOURCES)
+	@for chain in 1 2 3; do \
+	    ( $(MAKE) --no-print-directory ci-chain-$$chain > build/logs/ci_$$chain.log 2>&1 ) & \
+	done; wait
+	@$(MAKE) --no-print-directory ci-after > build/logs/ci_after.log 2>&1 || true
+	@for chain in 1 2 3 after; do \
+	    cat build/logs/ci_$$chain.tally; \
+	    if grep -q '^fail' build/logs/ci_$$chain.tally; then echo "== end of build/logs/ci_$$chain.log"; tail -40 build/logs/ci_$$chain.log; fi; \
+	done
+	@passed=$$(cat build/logs/ci_*.tally | grep -c '^pass'); failed=$$(cat build/logs/ci_*.tally | grep -c '^fail'); \
+	expected=$(words $(CI_CHAIN_1) $(CI_CHAIN_2) $(CI_CHAIN_3) $(CI_AFTER)); \
+	echo "$$passed passed, $$failed failed, of $$expected steps"; test $$failed -eq 0 && test $$passed -eq $$expected

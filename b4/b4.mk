@@ -72,7 +72,7 @@ b4-signoff-layout: b4-views
 # the derivative's own checks; the releases before it must still build byte for byte
 B4_OWN_CHECKS := check-release-1.0 check-release-1.1 check-release-2.0 b4-cases8 b4-bench8 b4-bench \
   b4-check_floorplan b4-bands b4-layout-checks b4-macro-clocks b4-fill-timing b4-scan-shift b4-four-state \
-  b4-bist-netlist b4-equiv b4-check-idle-power
+  b4-bist-netlist b4-bist-faults b4-equiv b4-check-idle-power
 .PHONY: b4-own-checks
 b4-own-checks:
 	@failed=0; for check in $(B4_OWN_CHECKS); do \
@@ -84,3 +84,18 @@ doc/layout_b4.png doc/congestion_b4.png &: b4-source
 	$(MAKE) --no-print-directory $(B4_VARS) $(B4_FLOW)/reports/6_final.png $(B4_FLOW)/reports/5_1_global_route_congestion.png
 	convert $(B4_FLOW)/reports/6_final.png -resize 640x -colors 256 doc/layout_b4.png
 	convert $(B4_FLOW)/reports/5_1_global_route_congestion.png -resize 640x -colors 256 doc/congestion_b4.png
+
+# BIST on the synthesized netlist with one read data bit of each SRAM stuck in
+# turn: every run must fail and name that SRAM's BIST_FAIL bit alone.
+B4_SRAMS := 0 1 2 3 4 5 6 7 16 17 18 19 20 21 22 23
+.PHONY: b4-bist-faults
+b4-bist-faults: b4-source
+	@failed=0; for sram in $(B4_SRAMS); do \
+	    log=$(B4_DIR)/checks/bist/synth_fault$$sram.log; \
+	    if $(MAKE) --no-print-directory $(B4_VARS) $$log BIST_FAULT=$$sram CHECK_STAGE= > /dev/null 2>&1 \
+	        && tail -1 $$log | grep -qx 'exit 0' && grep -qx 'BENCH PASS' $$log; then \
+	        echo "SRAM $$sram: the faulty run passed"; failed=1; continue; fi; \
+	    named=$$(grep -oE '^SRAM [0-9]+ failed' $$log | sort -u | tr '\n' ' '); \
+	    if [ "$$named" = "SRAM $$sram failed " ]; then echo "SRAM $$sram: found"; \
+	    else echo "SRAM $$sram: BIST named '$$named'"; failed=1; fi; \
+	done; test $$failed -eq 0

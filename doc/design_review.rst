@@ -273,3 +273,58 @@ of that reading; they are not the plan's S rows above.
        each mode. The integration notes list the chip's clock changes.
      - sign-off sdc and exceptions; the grade's manifest and integration
        notes (Release 2.0)
+
+The four-beam derivative
+------------------------
+
+The plan of the four-beam derivative and the draft of its limits were read
+against the requirements, the released documents, RTL and floorplan scripts
+and the kit's macro sizes, at the derivative's hazards in ordinary operation
+and at mode changes. The findings carry the ids D1 to D3 of that reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 12 28 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - The west stack is 60 + 702.83 + 40 + 702.83 = 1,506 um wide, so the
+       east zone is about 540 um. A beam band level with its SRAM row would
+       be 540 x 192 um and about 90% full once the tree, repair and spares
+       are in, while every north-south wire of the block crosses the same
+       zone.
+     - likely breaks placement and routing
+     - Zone widths from the real stack. The four bands share the full core
+       height beside the stack, each lane's pins on a quarter of the east
+       edge, and the shared units sit between the residue rows and the mesh
+       row and beside the register port's pins.
+     - ``make b4-bands`` at the trial placement's stage: placed density of
+       each band and of the east zone, strip read (read registers to the
+       beam) and residue link slack per band, the check seen to fail at a
+       10% density limit; global route without overflow (runs r12, r13)
+   * - D2
+     - ``sweep_seq`` added 9 - BEAMS after a sweep's last beam, so four beams
+       stepped 8 lines a sweep and the second sweep read the mesh at line 8
+       for a head on line 4.
+     - breaks the function
+     - L = LINE_START + BEAMS n + b in the specification, the RTL (patch
+       10_line_step) and the patched model; unchanged for eight beams.
+     - bench run ``lines`` of the derivative (lines 4 to 7 in sweep 1 from
+       LINE_START 0, and from LINE_START 250 across a mesh row), every pixel
+       against the model; without the patch it fails at lane 0, sweep 1
+   * - D3
+     - The floorplan script looped over beams 0 to 7 and pixel bits up to
+       159 and placed the mesh as a 2 x 2 block in the south-east corner,
+       which with four beams would stop the flow or overlap the lower residue
+       row.
+     - stops the flow, or an illegal macro placement
+     - The floorplan takes the beam count from the netlist, and the mesh
+       arrangement (block or row) and the lane pins (rows or bands) from
+       settings. The floorplan check reads the same settings.
+     - the derivative's macro placement legal (sign-off macros and
+       placement, ``make b4-check_floorplan``); releases 1.0, 1.1 and 2.0
+       equal to their manifests (``check-release-1.0``, ``-1.1``, ``-2.0``)

@@ -2,7 +2,8 @@ Spot engine interface
 =====================
 
 This document gives what is seen at the ports and registers of
-``spot_engine``. Function, number formats and internal timing are in the
+``spot_engine``, and of the four-beam derivative ``spot_engine_b4`` where it
+differs (Four-beam derivative). Function, number formats and internal timing are in the
 specification (Spot engine specification).
 
 Ports
@@ -312,6 +313,7 @@ MESH_INDEX and MESH_DATA
 BIST_FAIL
   SRAMs are numbered 2 b for beam b's even strip SRAM, 2 b + 1 for its odd
   one, 16 to 19 for residue SRAMs 0 to 3 and 20 to 23 for mesh SRAMs 0 to 3.
+  In the four-beam derivative bits 8 to 15 name no SRAM and read 0.
 
 Requests that meet
 ------------------
@@ -353,3 +355,62 @@ Requests that meet
    * - a sweep completing at SWEEP_COUNT 0xFFFF and a rising RUN in the same
        reg_clk cycle (release 1.1)
      - RUN wins: SWEEP_COUNT and COUNT_WRAP are cleared
+
+Four-beam derivative
+--------------------
+
+``spot_engine_b4`` has the ports, registers and behaviour given above, with
+the differences below. Software tells the two parts apart by BEAM_COUNT,
+which the eight-beam releases do not have: there the address is unused and
+reads 0, which software takes as eight beams.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - eight-beam block
+     - four-beam derivative
+   * - ``strip_beam``
+     - 3 bits
+     - 2 bits, beams 0 to 3
+   * - ``pix_data``
+     - 160 bits, lane b on bits 20 b + 19 to 20 b
+     - 80 bits, lanes 0 to 3
+   * - ``pix_valid``
+     - 8 bits
+     - 4 bits
+   * - ``scan_in``, ``scan_out``
+     - 16 chains
+     - 8 chains
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x034
+     - BEAM_COUNT
+     - RO
+     - 4
+     - bits 3 to 0: the beam count; writes are ignored
+
+BIST tests the 16 SRAMs that exist and keeps the eight-beam bit positions of
+BIST_FAIL: bits 0 to 7 for the strip SRAMs of beams 0 to 3, 16 to 19 for the
+residue SRAMs and 20 to 23 for the mesh SRAMs. Bits 8 to 15 read 0. A run
+takes 15,422 core cycles, as in the eight-beam block.
+
+A sweep consumes one line of 128 beats for each of the four beams, and
+``strip_ready`` is low for the cycle after each ``strip_last``, so the stream
+must deliver 516 strip cycles' worth, 5.16 us, in every sweep of 2,048 core
+cycles (15.75 us at 130 MHz), 33% of a sweep.
+
+The derivative's pins lie on the same edges as the eight-beam block's, with
+these placements on its own outline (2,081.76 x 1,561.14 um): the four lanes
+on the east edge, each on its own quarter of the core height from the north;
+``core_clk`` on the east edge at y = 775.7 um, between lanes 1 and 2; the
+register port, ``rst_core_n``, ``rst_reg_n`` and ``reg_clk_out`` on the
+south edge from x = 1,753 to 2,016 um; the strip stream on the west edge;
+the test pins on the north edge above the lanes.

@@ -21,8 +21,9 @@ Function
 Lines and sweeps
 ~~~~~~~~~~~~~~~~
 
-Beam b of sweep n prints line L = LINE_START + 8 n + b, where n counts the
-sweeps since RUN rose (the first is n = 0) and LINE_START is a register. L is
+Beam b of sweep n prints line L = LINE_START + B n + b, where B is the beam
+count (8, or 4 in the four-beam derivative), n counts the sweeps since RUN
+rose (the first is n = 0) and LINE_START is a register. L is
 15 bits wide and wraps modulo 32,768. A line holds 8,192 pixels, x = 0 to
 8,191, and 8,192 bitmap bits, delivered by the strip stream.
 
@@ -150,8 +151,10 @@ Units and pipeline
      -
      - the only modules that name kit cells or macros
 
-``BEAMS`` (4 to 8, default 8) is the top-level sizing parameter. Ports keep
-eight lanes, and lanes of missing beams are tied low.
+``BEAMS`` (4 to 8, default 8) is the top-level sizing parameter. In the
+eight-beam releases the ports keep eight lanes, and lanes of missing beams
+are tied low. In the four-beam derivative the lanes, the strip beam tag and
+the scan chains follow the beam count (Four-beam derivative).
 
 Beam pipeline
 ~~~~~~~~~~~~~
@@ -624,3 +627,111 @@ SRAMs within 50,000 cycles in netlist simulation, scan chains of at most
 1,000 flops (850 by design), and the 130 MHz grade's checklist. Its abstract
 equals release 1.1's block for block, the die never grows, and utilization
 is reported rather than held at 62%.
+
+Four-beam derivative
+--------------------
+
+The four-beam derivative serves heads with four laser diodes. It is the
+block with ``BEAMS = 4``, judged at the sign-off level ``spot_engine_b4``,
+whose top module has the same name. Its function is that of the 150 MHz grade
+(release 1.1's, with the grade's four RTL changes) with four beams: a sweep
+prints four adjacent lines, beam 3's residues go to the residue store and
+beam 0 reads them one sweep later. It runs at the 130 MHz grade's clocks. It
+is a new part for the chip, in its own smaller outline, not a drop-in for the
+eight-beam block.
+
+The derivative differs from the eight-beam block in these points.
+
+* The line count advances by the beam count at each sweep, so beam b of
+  sweep n prints L = LINE_START + 4 n + b (Lines and sweeps). The eight-beam
+  RTL added 9 - BEAMS after a sweep's last beam, which is 1 at eight beams
+  and would have stepped four beams by eight lines a sweep.
+* The ports carry only the beams that exist: ``pix_data[79:0]``,
+  ``pix_valid[3:0]`` and ``strip_beam[1:0]``. There are eight scan chains.
+* A read-only register, BEAM_COUNT, reads the beam count (interface
+  document, Four-beam derivative).
+* BIST tests the 16 SRAMs that exist. BIST_FAIL keeps the eight-beam bit
+  positions, and bits 8 to 15 read 0.
+* The mesh store keeps its eight request slots, four of which are never
+  used. BIST keeps its three groups, the second of which holds no SRAM in the
+  derivative, so a run still takes 15,422 core cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - four-beam derivative (release 3.0)
+   * - memories
+     - 16 SRAMs: 8 strip (two per beam), 4 residue, 4 mesh, at the sizes of
+       the eight-beam block
+   * - core_clk
+     - 7.692 ns (130 MHz), setup uncertainty 0.231 ns; setup slack at least
+       0 in func and bist at every corner, with 5% early and late derates
+   * - reg_clk and reg_clk_out
+     - 15.384 ns (65 MHz), divided from core_clk, 0.462 ns
+   * - strip_clk
+     - 10.0 ns, asynchronous, 0.3 ns
+   * - scan shift
+     - 40.0 ns on core_clk, 1.2 ns; chains of at most 1,000 flops (850 by
+       design)
+   * - hold
+     - at least 0 in every mode with 50 ps uncertainty; about 0.1 ns of
+       margin is kept, as in the released parts
+   * - throughput
+     - 2,048 core cycles per sweep
+   * - port budgets
+     - strip 4.5 ns, pixel 3.1 ns, AXI 8.5 ns, test pins half the shift
+       period
+   * - strip stream load
+     - 33% of a sweep (516 strip cycles in 15.75 us)
+   * - utilization and outline
+     - 62% at the derivative's RTL freeze, in a 4:3 rectangle under 7 mm2
+       that never grows after
+   * - static drop
+     - at most 1.6% per rail at its own peak workload's power
+   * - idle standard-cell power
+     - at most 15% of full load
+   * - BIST
+     - all 16 SRAMs within 50,000 cycles in netlist simulation, with
+       injected faults found
+   * - equivalence
+     - final netlist equal to the derivative's RTL
+   * - verification
+     - 26 of 30 mutants over all modules and 14 of 20 in control logic; 90%
+       of lines and branches; scan shift, four-state and BIST netlist
+       simulations
+   * - cells
+     - counted at the first synthesis, against an estimate of 25,000; at
+       most 50,000
+   * - checklist
+     - antennas, fill to density, decap of at least 5%, a spare group per
+       150 um square of logic, DRC and LVS, timing and drop with fill and
+       decap
+
+The stream load counts 512 beats a sweep and the strip cycle after each of
+the four ``strip_last`` beats.
+
+Floorplan of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At the RTL freeze the derivative's netlist held 0.465 mm2 of standard cells,
+each flop counted as its scan twin, and 1.474 mm2 of macros, so 62% gives a
+core of 3.14 mm2 and a die of 2,081.76 x 1,561.14 um (3.25 mm2), which is
+kept from then on.
+
+* West zone, 1,506 um wide: a 60 um channel at the west edge, then two
+  columns of 702.83 um SRAMs 40 um apart. The strip SRAMs of beams 0 to 3
+  stand in four rows from the north, each facing down into a 55 um channel.
+  Below them the two residue rows face each other across an 85 um channel,
+  which holds both rows' read registers and the residue store's read mux.
+* The four mesh SRAMs stand in one row along the south edge from the west,
+  1,727 um long, facing up into a 50 um channel that holds ``mesh_store``.
+* East zone, 535 um wide and the full core height: the four beam bands share
+  it, about 383 um each from the north, and each lane's pins lie on its
+  band.
+* Register port pins on the south edge east of the mesh row (109 pins in
+  about 260 um); strip pins on the west edge; test pins on the north edge
+  above the east zone; ``core_clk`` midway up the east edge, between bands 1
+  and 2, where its tree to the beams and to the stack is shortest.
+* Five TopMetal1 taps a rail on the north edge and five on the south edge,
+  400 um apart.
