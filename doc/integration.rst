@@ -544,8 +544,9 @@ The chip takes the grade in release 1.1's place and changes:
 
    * - item
      - change from release 1.1
-   * - netlist, layout, timing models, parasitics
-     - new, from the grade's own layout; the chip swaps all four
+   * - netlist, layout, abstract, timing models, parasitics
+     - new, from the grade's own layout; the chip swaps all five, the LEF
+       included (see abstract)
    * - constraints
      - new, one SDC per mode, with core_clk at 6.666 ns and reg_clk and
        reg_clk_out at 13.332 ns; the chip's own constraints move with them
@@ -564,8 +565,9 @@ The chip takes the grade in release 1.1's place and changes:
      - the same outline, pin shapes, layers, order and obstructions, and
        the same supply taps, block for block (``make g150-abstract``). Only
        the pins' antenna data differ, because they describe the grade's own
-       wiring behind each pin, so a chip that checks antennas from the
-       abstract must take the grade's LEF.
+       wiring behind each pin (355 of 387 pins), so the chip takes the
+       grade's LEF with the grade, or its antenna checks read release 1.1's
+       wiring.
    * - spare groups
      - a new list; the groups lie in the same squares
 
@@ -576,3 +578,54 @@ slow corner and 1.54 to 1.79 ns at the typical corner, which its Liberty
 views give as clock tree path arcs as in release 1.1. The SRAMs' clock pins
 arrive 0.17 to 0.59 ns ahead of their read registers at the slow corner, by
 design (specification, Speed grades).
+
+Release 3.0, the four-beam derivative
+-------------------------------------
+
+Release 3.0 is the four-beam derivative ``spot_engine_b4`` (specification,
+Four-beam derivative), a new part with its own outline, pins and abstract,
+for heads with four laser diodes. Its views are written by ``make b4-views``
+into ``build/b4/flow/views/``, named after the part
+(``spot_engine_b4.gds``, ``spot_engine_b4.lef``, ``spot_engine_b4_slow.lib``
+and so on, the same thirteen views as release 1.0's), and listed by ``make
+b4-release-manifest``; the record of run r13 holds that list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 3.0
+   * - outline
+     - 2,081.76 x 1,561.14 um (3.25 mm2); core 15 um inside the die
+   * - pins
+     - strip stream west, four pixel lanes east (each on its quarter of the
+       core height), ``core_clk`` east at y = 775.7 um, register port,
+       resets and ``reg_clk_out`` south from x = 1,753 to 2,016 um, test
+       pins north above the lanes; Metal2 and Metal3
+   * - layers
+     - signals on Metal1 to Metal5; the abstract obstructs Metal1 to Metal5
+       and TopMetal1 over the outline and draws nothing on TopMetal2
+   * - supply
+     - five 20 x 20 um TopMetal1 pins a rail on the north edge and five on
+       the south edge, at x = 225.88 to 1,825.88 um (VDD) and 255.88 to
+       1,855.88 um (VSS), 400 um apart; the chip straps them from TopMetal2
+       and brings TopMetal2 to 25% to 70% density over the block
+   * - clocks
+     - core_clk 7.692 ns (130 MHz); reg_clk_out 15.384 ns (65 MHz);
+       strip_clk 10 ns asynchronous; scan shift 40 ns on core_clk
+   * - port budgets
+     - strip 4.5 ns, pixel 3.1 ns, AXI 8.5 ns, test pins half the shift
+       period, as the eight-beam block's
+   * - test and BIST
+     - eight scan chains of at most 593 flops; BIST of 16 SRAMs in 15,422
+       core cycles, BIST_FAIL bits 8 to 15 read 0; BEAM_COUNT at 0x034 reads 4
+   * - strip stream
+     - 33% of a sweep (interface document, Four-beam derivative)
+   * - spare groups
+     - ``spot_engine_b4_spares.csv``, one group in each 150 um square of
+       logic
+
+The timing-model table of release 3.0 is written by ``make
+b4-timing-model-table`` beside its views, as release 1.0's table above, and
+its figures are in run r13. The derivative's power, drop, clock insertion and
+timing figures at release are in run r13 and the README.

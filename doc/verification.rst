@@ -312,3 +312,46 @@ builds it in layout as a placed tree. Sign-off's slack check times its
 recovery and removal in every mode and corner, and the bench runs
 ``reset_core`` and ``reset_core_quiet`` (a core reset alone in mid-traffic,
 and an access in the first cycle after it) pass at 6.666 ns.
+
+Release 3.0, the four-beam derivative
+-------------------------------------
+
+The derivative's bench, model and case generator are the locked ones with a
+patch set (``b4/bench``), which ``make b4-source`` applies to a copy in
+``build/b4/src`` beside the derivative's patched RTL. The patches make the
+beam count a define of the bench (``BENCH_BEAMS``, default 8, which also
+picks the module and port widths) and an argument of the model and the
+generator (``--beams``, default 8). The model and the bench take the line
+rule L = LINE_START + BEAMS n + b. The derivative's cases are generated into
+the copy with ``--beams 4``; they are not committed.
+
+* ``make b4-cases8``: the patched generator at eight beams writes the locked
+  cases byte for byte. The comparison was seen to fail on a copy with one
+  expected pixel changed.
+* ``make b4-bench8``: the patched bench at eight beams runs release 1.1's
+  twelve runs on release 2.0's RTL in both simulators, so the patches change
+  nothing for eight beams. It is a step of CI.
+* ``make b4-bench``: the derivative's thirteen runs in both simulators: the
+  design file's twelve and count_wrap. Sign-off's bench runs the twelve of
+  the design file: workload (three sweeps of the peak case), the resets of
+  each domain in mid-traffic, BIST over 16 SRAMs with BEAM_COUNT, mesh
+  write, strip errors, late line, idle, registers with BEAM_COUNT, and
+  ``lines``.
+* ``lines`` (review D2) prints three sweeps from LINE_START 0, whose second
+  sweep holds lines 4 to 7, then raises RUN again with LINE_START 250, across
+  a mesh row, and checks every pixel against the model, so beam 0's line
+  above comes from the residue store. Without the line-step patch it fails
+  at lane 0, sweep 1.
+* ``make b4-bist-faults`` runs BIST on the synthesized netlist with one read
+  data bit of each of the 16 SRAMs stuck in turn, and requires each run to
+  fail with that SRAM's BIST_FAIL bit alone. It was seen to fail when asked
+  for SRAM 8, which the derivative does not have.
+* ``make b4-bands`` (review D1) reports each band's placed density and the
+  strip read and residue link slack at the placement stage; it fails at a
+  10% density limit, as it must.
+* ``b4-scan-shift``, ``b4-four-state``, ``b4-bist-netlist``, ``b4-equiv``
+  and ``b4-check-idle-power`` run as on the released parts, with the
+  derivative's patched netlist benches (``CHECK_TB_DIR``, ``CHECK_DEFINES``).
+
+The derivative's mutants are drawn over all modules of its RTL, with the
+bars of the released parts.

@@ -436,3 +436,18 @@ twelve runs of release 1.1's bench, count_wrap included) is not part of
 6.666 ns. It was run once on the same RTL in the working checkout after the
 release run: 24 of 24 passed, in 97 s. Static timing across the
 chip with the grade's views was not run, as for the earlier releases.
+
+Shift figures (added with run r13)
+----------------------------------
+
+The shift rows of the table above are sign-off's setup items of this run,
+for example ``setup/shift/slow_1p08V_125C 11.568 ns``, whose worst path runs
+from ``scan_en`` to a scan flop's SCE pin. The worst-path excerpt above took
+the first path of sign-off's shift setup report, which is the recovery check
+of ``rst_strip_n`` at ``u_strip_fill.count[14]`` (path group asynchronous),
++11.544 ns at the slow corner, +15.898 ns fast and +14.341 ns typical. Both
+come from this run's sign-off of one database. Sign-off's slack check was run
+twice more on the same database (views equal to this run's manifest), with
+the same 63 items to the last digit and the same reports, so its shift
+timing repeats. ``scripts/worst_paths.py`` now names such a path recovery or
+removal and gives the worst setup and hold path apart from it.

@@ -4,7 +4,10 @@ Runs
 Each row is one run of the flow or of the sign-off command that decided
 something. Slack is at the slow corner in the functional mode unless stated,
 hold is the worst over the corners timed, overflow is global routing's and
-DRC the router's violations. Utilization is the specification's (cells and
+DRC the router's violations. Global routing runs without
+``-allow_congestion``, which accepts no route that ends with overflow, so a
+run that reached detailed routing had none; that is the 0 in the overflow
+column from run r02 on. Utilization is the specification's (cells and
 macros over the core, without fill and decap). The records beside this table
 give cause, fix and figures.
 

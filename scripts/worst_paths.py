@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
-"""Worst setup and hold path of each mode, from a sign-off run's timing reports, as text for a run record."""
+"""Worst setup and hold path of each mode, and the worst recovery and removal
+path where the reports hold one, from a sign-off run's timing reports, as
+text for a run record."""
 import argparse
 import glob
 import os
@@ -98,10 +100,19 @@ def main():
             corners = glob.glob(os.path.join(args.timing, mode, prefix + '_*'))
             if len(corners) != 1:
                 raise ReportError(f'{mode}: {len(corners)} {prefix} corners')
+            # the report holds the asynchronous checks too, which are named as such
             paths = read_paths(os.path.join(corners[0], kind + '.rpt'))
-            worst = min(paths, key=lambda path: path[0])
-            print(summary(mode, os.path.basename(corners[0]), kind, worst))
-            print()
+            asynchronous = 'recovery' if kind == 'setup' else 'removal'
+            checks = {kind: [], asynchronous: []}
+            for path in paths:
+                endpoint = field(path[1], 'Endpoint')
+                checks[asynchronous if f'({asynchronous} check' in endpoint else kind].append(path)
+            if not checks[kind]:
+                raise ReportError(f'{mode}: no {kind} path in {corners[0]}')
+            for name, found in checks.items():
+                if found:
+                    print(summary(mode, os.path.basename(corners[0]), name, min(found, key=lambda path: path[0])))
+                    print()
     return 0
 
 
