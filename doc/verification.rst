@@ -337,11 +337,13 @@ the copy with ``--beams 4``; they are not committed.
   each domain in mid-traffic, BIST over 16 SRAMs with BEAM_COUNT, mesh
   write, strip errors, late line, idle, registers with BEAM_COUNT, and
   ``lines``.
-* ``lines`` (review D2) prints three sweeps from LINE_START 0, whose second
-  sweep holds lines 4 to 7, then raises RUN again with LINE_START 250, across
-  a mesh row, and checks every pixel against the model, so beam 0's line
-  above comes from the residue store. Without the line-step patch it fails
-  at lane 0, sweep 1.
+* ``lines`` (review D2) prints 20 sweeps from LINE_START 0, whose second
+  sweep holds lines 4 to 7, then raises RUN again and prints three sweeps
+  from LINE_START 250, across a mesh row. The first three sweeps of each part
+  are checked pixel for pixel against the model, so beam 0's line above comes
+  from the residue store. SWEEP_COUNT is read early in every sweep, so the
+  count is read back from 1 to 20, with bit 4 set from 16 on. Without the
+  line-step patch the run fails at lane 0, sweep 1.
 * ``make b4-bist-faults`` runs BIST on the synthesized netlist with one read
   data bit of each of the 16 SRAMs stuck in turn, and requires each run to
   fail with that SRAM's BIST_FAIL bit alone. It was seen to fail when asked
@@ -354,4 +356,34 @@ the copy with ``--beams 4``; they are not committed.
   derivative's patched netlist benches (``CHECK_TB_DIR``, ``CHECK_DEFINES``).
 
 The derivative's mutants are drawn over all modules of its RTL, with the
-bars of the released parts.
+bars of the released parts. The check passes with 86.7% of the general draw
+(26 of 30) and 90% of the control draw (18 of 20) caught. The long count of
+``lines`` catches mutant 22, an address bit stuck in the SWEEP_COUNT decode,
+under which the count reads back without bit 4 from 16 on. Four mutants of
+the general draw survive. Each was run in the sign-off command's mutated
+model, and digests of every port in every cycle of the twelve runs, from two
+random starts, were compared with the unmutated model's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - mutant
+     - why no port shows it
+   * - 16, mesh SRAM 2 capture bit 20 stuck at 0 on its hold path
+     - as in release 1.0, every reader samples the capture register on the
+       edge after it loads, so the held value is never read. All ports are
+       unchanged.
+   * - 21, beam 3's residue link register loading 0x0100 instead of 0 while
+       beam 2's residues are not valid
+     - beam 3's precompute loads only in cycles in which its input register
+       holds one of beam 2's valid residues, because the beams start exactly
+       4 cycles apart. All ports are unchanged.
+   * - 26, ``strip_ready`` ignoring ``stopped``
+     - as in release 1.0, ``strip_ready`` rises one strip cycle earlier after
+       a resynchronisation, with the same beats taken. The runs with a
+       resynchronisation shift by that cycle, and the specification sets no
+       latency from resume to ready.
+   * - 30, beam 3's ``column_new`` without reset
+     - every line loads column 0 into it in the cycle before its first use,
+       so its reset value is never read. All ports are unchanged.

@@ -98,6 +98,18 @@ the clock tree's repair in every path class; before any timing repair the
 bit window's select is at -0.706 ns, which sizing closes. Its targets are
 those of the 150 MHz grade in the specification (Speed grades).
 
+The four-beam derivative's RTL is frozen at its four patches on release
+2.0's source (`b4/rtl/`, run r12): 22,516 standard cells (21,702 without
+buffers and ties, against the plan's 25,000) with 0.378 mm2 of cell area at
+synthesis, 4,309 flops and 16 SRAMs of 1.474 mm2. Counted with each flop as
+its scan twin, the cells take 0.465 mm2, so 62% gives a core of 3.14 mm2 in
+a 4:3 die of 2,081.76 x 1,561.14 um (3.25 mm2, 61.7% at the freeze), which
+`b4/flow/settings/floorplan.tcl` holds and the derivative's configuration
+holds as a goal on die_area_um2. At the trial placement, before any timing
+repair, the slowest classes were the mesh column terms (-0.351 ns) and the
+bit window (-0.164 ns); after the clock tree's repair every class is at least
++0.449 ns. Its targets are in the specification (Four-beam derivative).
+
 ## Documents
 
 | document | contents |
