@@ -149,18 +149,19 @@ eco-signoff-frozen: eco-layout
 	signoff run $(ECO_SIGNOFF_CONFIG) --only frozen --out $(ECO_DIR)/signoff_frozen
 
 # continuous integration: every step runs, and the last line counts them.
-# The three parts' chains run side by side, each in its own log under
-# build/logs, once the patched sources are made; the steps that read another
-# chain's results run after all three. The placed design's early sign-off is
+# The three parts' chains and the released parts' function checks run side
+# by side, each in its own log under build/logs, once the patched sources are
+# made; the steps that read another chain's results run after them. The placed design's early sign-off is
 # left out, since the layout and timing checks of the routed design judge the
 # same constraints and more; release-manifest runs inside check-release-1.0,
 # and the abstract's failure on a moved pin inside g150-abstract.
 CI_SOURCES := eco-source g150-source b4-source
-CI_CHAIN_1 := signoff-function views check-release-1.0 signoff-layout check_floorplan \
+CI_CHAIN_1 := views check-release-1.0 signoff-layout check_floorplan \
   fill-timing equiv scan-shift four-state bist-netlist \
-  eco-signoff-function eco-layout eco-views check-release-1.1 eco-masks eco-masks-bad eco-nets eco-signoff-frozen eco-equiv eco-scan-shift eco-bench-routed
+  eco-layout eco-views check-release-1.1 eco-masks eco-masks-bad eco-nets eco-signoff-frozen eco-equiv eco-scan-shift eco-bench-routed
 CI_CHAIN_2 := g150-signoff-function g150-views check-release-2.0 g150-signoff-layout g150-equiv
 CI_CHAIN_3 := b4-signoff-function b4-bench8 b4-views b4-signoff-layout b4-equiv
+CI_CHAIN_4 := signoff-function eco-signoff-function
 CI_AFTER := g150-workload-period g150-abstract
 
 # one chain: each step's result line goes to the chain's tally file
@@ -168,27 +169,29 @@ ci_chain = tally=build/logs/ci_$(1).tally; : > $$tally; for step in $(2); do \
 	    if $(MAKE) --no-print-directory $$step; then echo "pass $$step" >> $$tally; \
 	    else echo "fail $$step" >> $$tally; fi; done
 
-.PHONY: ci ci-chain-1 ci-chain-2 ci-chain-3 ci-after
+.PHONY: ci ci-chain-1 ci-chain-2 ci-chain-3 ci-chain-4 ci-after
 ci-chain-1:
 	@$(call ci_chain,1,$(CI_CHAIN_1))
 ci-chain-2:
 	@$(call ci_chain,2,$(CI_CHAIN_2))
 ci-chain-3:
 	@$(call ci_chain,3,$(CI_CHAIN_3))
+ci-chain-4:
+	@$(call ci_chain,4,$(CI_CHAIN_4))
 ci-after:
 	@$(call ci_chain,after,$(CI_AFTER))
 
 ci:
 	@mkdir -p build/logs
 	$(MAKE) --no-print-directory -j1 $(CI_SOURCES)
-	@for chain in 1 2 3; do \
+	@for chain in 1 2 3 4; do \
 	    ( $(MAKE) --no-print-directory ci-chain-$$chain > build/logs/ci_$$chain.log 2>&1 ) & \
 	done; wait
 	@$(MAKE) --no-print-directory ci-after > build/logs/ci_after.log 2>&1 || true
-	@for chain in 1 2 3 after; do \
+	@for chain in 1 2 3 4 after; do \
 	    cat build/logs/ci_$$chain.tally; \
 	    if grep -q '^fail' build/logs/ci_$$chain.tally; then echo "== end of build/logs/ci_$$chain.log"; tail -40 build/logs/ci_$$chain.log; fi; \
 	done
 	@passed=$$(cat build/logs/ci_*.tally | grep -c '^pass'); failed=$$(cat build/logs/ci_*.tally | grep -c '^fail'); \
-	expected=$(words $(CI_CHAIN_1) $(CI_CHAIN_2) $(CI_CHAIN_3) $(CI_AFTER)); \
+	expected=$(words $(CI_CHAIN_1) $(CI_CHAIN_2) $(CI_CHAIN_3) $(CI_CHAIN_4) $(CI_AFTER)); \
 	echo "$$passed passed, $$failed failed, of $$expected steps"; test $$failed -eq 0 && test $$passed -eq $$expected
