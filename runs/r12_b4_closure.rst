@@ -22,6 +22,47 @@ frozen in ``b4/flow/settings/floorplan.tcl``. The scan stitch made seven core
 chains of at most 593 flops and the strip domain's chain of 164, eight in
 all, under the 850 of the design.
 
+Reading the RTL at four beams
+-----------------------------
+
+Each place of release 2.0's RTL that could assume eight beams was read at
+BEAMS = 4, apart from the bench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - place
+     - at four beams
+   * - ``out_format``: lanes
+     - eight lanes, four tied low: the ports now follow the beam count
+       (patch 20_beam_ports)
+   * - ``strip_fill`` and the top: beam tag
+     - compared as 3 bits: now as wide as the beam count needs (patch
+       20_beam_ports)
+   * - ``sweep_seq``: line step
+     - 9 - BEAMS after the last beam, 5 at four beams: now 1 at every start
+       (patch 10_line_step, review D2)
+   * - ``sweep_seq``: stagger and sweep end
+     - starts at 4 b + 2 in a 5-bit count (14 at most), and the sweep ends on
+       the last beam's busy (``busy[BEAMS - 1]``): correct as written
+   * - residue hand-off
+     - the residue store takes ``res_out[BEAMS - 1]`` and beam 0 reads it;
+       links join beams 1 to 3: correct as written
+   * - ``mbist``: groups and fail bits
+     - group 0 holds the strips of beams 0 to 3, group 1 (beams 4 to 7) is
+       empty, group 2 the residue and mesh stores; fail bits 8 to 15 are set
+       only with their beam's enable, so they stay 0: correct as written,
+       15,422 cycles a run
+   * - ``mesh_store``: request slots
+     - eight slots, four tied off in the top: correct as written
+   * - ``beam``: index
+     - used by an assertion alone (index below 8): correct as written
+   * - ``reg_file``: fields
+     - BIST_FAIL 24 bits, STATUS and SWEEP_COUNT unchanged; a BEAM_COUNT
+       register added (patch 30_beam_count)
+   * - top: scan chains and name
+     - 8 chains and the module ``spot_engine_b4`` (patch 40_top)
+
 Trial placement
 ---------------
 
