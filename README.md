@@ -8,65 +8,68 @@ position's fraction into a 4-bit edge-delay code with error diffusion to the
 next pixel and the next line. It is one flat block, `spot_engine`, in IHP
 SG13G2, with 24 SRAM macros, in two speed grades with the same function,
 pins and outline: 130 MHz (releases 1.0 and 1.1) and 150 MHz (release 2.0,
-sign-off level `spot_engine_150`).
+sign-off level `spot_engine_150`). Release 3.0 is the four-beam derivative
+`spot_engine_b4`, for heads with four laser diodes: the same engine with
+four beams and 16 SRAMs at 130 MHz, in its own smaller outline.
 
-![layout of the 150 MHz grade](doc/layout_150.png)
+![layout of the four-beam derivative](doc/layout_b4.png)
 
 ## Targets and results
 
-Release 2.0 is the 150 MHz grade: release 1.1's function, with four RTL
-changes for the shorter period, in a new layout of release 1.1's outline,
-pins and supply taps (see Release 2.0 below). It was judged in run r11:
-`make signoff SIGNOFF_FLAGS=--record` on a fresh clone of commit 41645d3
-with an empty build folder, then `signoff run signoff/spot_engine_150.toml
---release` on the same build
-([runs/r11_release_2_0.rst](runs/r11_release_2_0.rst)). Release 1.1's
-figures are those of run r08, and release 1.0's, where they differ, are in
-the record of run r06.
+Release 3.0 is the four-beam derivative: release 2.0's RTL with four beams,
+the line count advancing by the beam count, ports for four lanes and a
+BEAM_COUNT register, in an outline of 2,081.76 x 1,561.14 um (see Release
+3.0 below). It was judged in run r13: `make signoff SIGNOFF_FLAGS=--record`
+on a fresh clone with an empty build folder, which rebuilt every release
+and judged releases 1.1, 2.0 and 3.0 side by side, then `signoff run
+signoff/spot_engine_b4.toml --release` on the same build
+([runs/r13_release_3_0.rst](runs/r13_release_3_0.rst)). Release 1.1's and
+2.0's figures are those of runs r08 and r11, which run r13 repeated on
+byte-equal databases; release 1.0's, where they differ, are in the record
+of run r06.
 
-The block is **not signed off**. The whole sign-off run of release 2.0 ended
-SIGNOFF OPEN with 28 checks passed and one open item, DRC rule TM2.c, which
-asks for TopMetal2 density that only the chip can provide. It is a `tool:`
-item of every release (see Open items). The release run ended SIGNOFF FAIL
-on that item alone, with 29 checks passed and the record check 26 of 26,
-since a release admits nothing open. Every other target of the grade is
-met.
+No part is **signed off**. The whole sign-off runs of releases 2.0 and 3.0
+ended SIGNOFF OPEN with one open item each, DRC rule TM2.c, which asks for
+TopMetal2 density that only the chip can provide. It is a `tool:` item of
+every release (see Open items). Release 1.1 ends SIGNOFF OPEN on three
+listed items. A release admits nothing open, so each release run ends
+SIGNOFF FAIL on its open items alone. Every other target of the three parts
+is met.
 
 Slack is the worst over the corners and modes that sign-off times (slow
 1.08 V 125 C, typical, fast 1.32 V -40 C; func, bist, shift), with 5%
 derates, 3% setup uncertainty and 50 ps hold uncertainty in. Every figure
 names the check that made it.
 
-| target | release 1.1 (130 MHz), r08 | release 2.0 (150 MHz), r11 | check |
-|---|---|---|---|
-| core clock | 7.692 ns: setup slack +0.449 ns | 6.666 ns: setup slack +0.483 ns | sign-off slack |
-| hold, at least 0 in every mode | +0.098 ns | +0.119 ns (fast), +0.302 ns (slow) | sign-off slack |
-| recovery and removal of the core reset | +1.022 ns, +0.223 ns | +2.460 ns, +0.220 ns | sign-off slack (`scripts/async_slack.py` reads its reports) |
-| register clock, forwarded on `reg_clk_out` | 15.384 ns (65 MHz) | 13.332 ns (75 MHz) | sign-off slack, clocks |
-| strip clock, asynchronous | 100 MHz, stream load 65% of a sweep | 100 MHz, stream load 76% of a sweep | interface document |
-| timing with the GDS fill in place | setup at least +0.68 ns, hold at least +0.128 ns | setup at least +0.665 ns, hold at least +0.107 ns | own check `eco-fill-timing`, `g150-fill-timing` |
-| throughput, 2,048 cycles per sweep | 2,048 (15.75 us) | 2,048 (13.65 us) | sign-off bench and goals |
-| the bench at the grade's period | 7.690 ns a cycle | 6.666 ns a cycle | own check `g150-workload-period` |
-| port budgets (strip 4.5, pixel 3.1, AXI 8.5 ns, test half period) | met | met, the same nanoseconds | sign-off slack, clocks |
-| slew, capacitance, fanout | 28 of 28 | 28 of 28 | sign-off electrical |
-| static drop per rail, 1.6% at peak power | 0.342% VDD, 0.353% VSS at 58.50 mW | 0.397% VDD, 0.426% VSS at 67.55 mW | sign-off power, ir |
-| idle standard-cell power, at most 15% | 4.9% | 4.7% | own check `eco-idle-power`, `g150-check-idle-power` |
-| outline, pins and taps as release 1.1 | | equal: ports, pins, pin order, outline; LEF block for block but the pins' antenna data | sign-off frozen; own check `g150-abstract` |
-| die, at most 5,072,500 um2 | 5,072,496 um2 | 5,072,496 um2 | sign-off goals |
-| utilization | 62.43% at freeze, 65.90% placed | 62.2% at freeze (reported), 66.42% placed | own check `g150-check_floorplan`; sign-off placement |
-| decap, at least 5% | 5.50% | 10.2% of the free row area | own check `check-decap` |
-| spare groups, one per 150 um square of logic | 218 groups, 16 cells taken | 218 groups over 179 squares of logic | own check `check-spares` |
-| antennas, router DRC | 0, 0 | 0, 0 | sign-off antenna, routing |
-| DRC (kit decks, with density) | clean but TM2.c (open) | clean but TM2.c (open) | sign-off drc |
-| LVS | clean | clean | sign-off lvs |
-| equivalence | equivalent to the patched RTL | equivalent to the grade's RTL | sign-off equiv, rtl; own check `eco-equiv`, `g150-equiv` |
-| BIST in netlist simulation, 50,000 cycles | 15,422 cycles | 15,422 cycles, 24 injected faults found | sign-off gatesim; own check `g150-bist-netlist` |
-| BIST reads timed from their real launch | +0.610 ns net of the BIST clock's lateness (weakness) | BIST clocks on B_CLK's net | own check `check-bist-clock-1.1`, `g150-macro-clocks` |
-| scan, chains of at most 1,000 (850 by design) | 16 chains, longest 468 | 16 chains, longest 482 | own check `scan-shift` on each |
-| mutants, 26 of 30 and 14 of 20 | 22 of 30 (open), 17 of 20, register-file draw | 28 of 30, 19 of 20, all modules | sign-off mutants |
-| coverage, 90% of lines and branches | 98.6%, 97.7% | 98.7%, 97.7% | sign-off coverage |
-| core clock insertion at the slow corner | 2.36 to 2.63 ns | 2.42 to 2.78 ns (typical 1.54 to 1.79 ns) | own check `check-clocks` |
-| cells | 38,849 logic cells at synthesis | 39,706 (41,223 with buffers and ties) | sign-off size |
+| target | release 1.1 (130 MHz), r08 | release 2.0 (150 MHz), r11 | release 3.0 (four beams, 130 MHz), r13 | check |
+|---|---|---|---|---|
+| core clock | 7.692 ns: setup slack +0.449 ns | 6.666 ns: setup slack +0.483 ns | 7.692 ns: setup slack +0.731 ns | sign-off slack |
+| hold, at least 0 in every mode | +0.098 ns | +0.119 ns (fast), +0.302 ns (slow) | +0.124 ns (shift, fast), +0.132 ns func and bist | sign-off slack |
+| recovery and removal | +1.022 ns, +0.223 ns | +2.460 ns, +0.220 ns | +2.739 ns, +0.178 ns (shift) | sign-off slack (own `scripts/worst_paths.py` reads its reports) |
+| register clock, forwarded on `reg_clk_out` | 15.384 ns (65 MHz) | 13.332 ns (75 MHz) | 15.384 ns (65 MHz) | sign-off slack, clocks |
+| strip clock, asynchronous | 100 MHz, stream load 65% of a sweep | 100 MHz, stream load 76% of a sweep | 100 MHz, stream load 33% of a sweep | interface document |
+| timing with the GDS fill in place | setup at least +0.68 ns, hold at least +0.128 ns | setup at least +0.665 ns, hold at least +0.107 ns | setup at least +0.757 ns, hold at least +0.133 ns | own check `eco-fill-timing`, `g150-fill-timing`, `b4-fill-timing` |
+| throughput, 2,048 cycles per sweep | 2,048 (15.75 us) | 2,048 (13.65 us) | 2,048 (15.75 us) | sign-off bench and goals |
+| port budgets (strip 4.5, pixel 3.1, AXI 8.5 ns, test half period) | met | met, the same nanoseconds | met | sign-off slack, clocks |
+| slew, capacitance, fanout | 28 of 28 | 28 of 28 | 28 of 28 | sign-off electrical |
+| static drop per rail, 1.6% at peak power | 0.342% VDD, 0.353% VSS at 58.50 mW | 0.397% VDD, 0.426% VSS at 67.55 mW | 0.269% VDD, 0.303% VSS at 35.70 mW | sign-off power, ir |
+| idle standard-cell power, at most 15% | 4.9% | 4.7% | 6.3% | own check `eco-idle-power`, `g150-check-idle-power`, `b4-check-idle-power` |
+| outline | 2,600.64 x 1,950.48 um | release 1.1's: ports, pins, pin order, outline equal | 2,081.76 x 1,561.14 um, 4:3, its own | sign-off frozen (2.0), goals; own check `b4-check_floorplan` |
+| die | 5,072,496 um2 (at most 5,072,500) | 5,072,496 um2 | 3,249,919 um2 (at most 3,249,919, under 7 mm2) | sign-off goals |
+| utilization | 62.43% at freeze, 65.90% placed | 62.2% at freeze (reported), 66.42% placed | 61.7% at freeze, 64.9% placed | own check `check_floorplan` on each |
+| decap, at least 5% | 5.50% | 10.2% of the free row area | 5.50% of the rows, 9.8% of the free row area | own check `check-decap` |
+| spare groups, one per 150 um square of logic | 218 groups, 16 cells taken | 218 groups over 179 squares of logic | 125 groups over 103 squares of logic | own check `check-spares` |
+| antennas, router DRC | 0, 0 | 0, 0 | 0, 0 | sign-off antenna, routing |
+| DRC (kit decks, with density) | clean but TM2.c (open) | clean but TM2.c (open) | clean but TM2.c (open) | sign-off drc |
+| LVS | clean | clean | clean | sign-off lvs |
+| equivalence | equivalent to the patched RTL | equivalent to the grade's RTL | equivalent to the derivative's RTL | sign-off equiv, rtl; own check `eco-equiv`, `g150-equiv`, `b4-equiv` |
+| BIST in netlist simulation, 50,000 cycles | 15,422 cycles, 24 SRAMs | 15,422 cycles, 24 injected faults found | 15,422 cycles, 16 SRAMs, 16 injected faults found | sign-off gatesim; own check `g150-bist-netlist`, `b4-bist-faults` |
+| scan, chains of at most 1,000 (850 by design) | 16 chains, longest 468 | 16 chains, longest 482 | 8 chains, longest 593 | own check `scan-shift` on each, `b4-check_floorplan` |
+| mutants, 26 of 30 and 14 of 20 | 22 of 30 (open), 17 of 20, register-file draw | 28 of 30, 19 of 20, all modules | 26 of 30, 18 of 20, all modules | sign-off mutants |
+| coverage, 90% of lines and branches | 98.6%, 97.7% | 98.7%, 97.7% | 98.7%, 97.7% | sign-off coverage |
+| core clock insertion at the slow corner | 2.36 to 2.63 ns | 2.42 to 2.78 ns (typical 1.54 to 1.79 ns) | 2.13 to 2.35 ns (typical 1.37 to 1.53 ns) | own check `check-clocks` |
+| cells | 38,849 logic cells at synthesis | 39,706 (41,223 with buffers and ties) | 21,702 (22,516 with buffers and ties, estimate 25,000, at most 50,000) | sign-off size |
+| flops | 7,227 (7,226 and the ECO's flag) | 7,457 | 4,309 | synthesis report |
 
 The beam count is 8, the most the specification accepts and the nearest
 to the planned size. The block came out at about 39,000 logic cells against
@@ -123,46 +126,54 @@ bit window (-0.164 ns); after the clock tree's repair every class is at least
 
 ## Building and testing
 
-The test command is `make ci` (what `.ci/run` calls). For release 1.0 it
-runs the sign-off command's function checks (lock, design, bench, coverage,
-mutants), the whole flow at full size from synthesis to the GDS and hand-off
-views, the views' manifest and its equality with run r06's, sign-off's
-layout, timing and logic checks of the routed design, the floorplan and
-abstract check, timing with the GDS fill, the equivalence check of the final
-netlist against the RTL, and the scan shift, four-state and netlist BIST
-simulations. For release 1.1 it runs the ECO configuration's lock, design
-and bench checks, the ECO on the database that CI built, release 1.1's views
-and their equality with run r08's manifest, the mask comparison and its
-failure with Metal2 held, the net comparison with the plan, sign-off's frozen
-check, the equivalence check of the ECO's netlist, the scan shift through
-the new flop, and the count-wrap run on the ECO's routed netlist. For
-release 2.0 it runs the grade's lock, design and bench checks, the
-workload-period check and its failure on release 1.1's bench, the grade's
-flow to its views, sign-off's layout, timing and logic checks of the routed
-grade, the equivalence check of its netlist, and the abstract comparison
-with release 1.1 and its failure on a moved pin. Two steps were dropped as
-repeats: `signoff run --early` on release 1.0's placed design, whose
-constraints and taps the routed design's checks judge again, and the
-abstract's failure on a moved pin as a step of its own, which now runs
-inside the abstract comparison. It ends with a line `N passed, N failed`
-(28 steps, 26 minutes on a clean clone with an empty HOME, beside the
-release run of r11).
+The test command is `make ci` (what `.ci/run` calls). It makes the patched
+sources of releases 1.1, 2.0 and 3.0, then runs four chains side by side,
+each in its own log under `build/logs/`, and two steps after them:
 
-`make signoff` rebuilds everything from a clean checkout and judges release
-2.0: release 1.0's flow to its views, the ECO and release 1.1's views, the
-grade's flow to its views, the whole sign-off of
-`signoff/spot_engine_150.toml`, the grade's own checks (release 1.0 and 1.1
-still equal to their manifests, the abstract, the workload period, floorplan,
-layout, macro clock, fill timing, scan, four-state, BIST, equivalence and
-idle power checks), its views' manifest (`make g150-release-manifest`) and
-its timing-model table. `make signoff-1.1` runs release 1.1's configuration
-and own checks as before (three open items: mutants, drc TM2.c, goals nets
-rerouted), and `make signoff-1.0` release 1.0's. `make views` builds release
-1.0's views under `build/flow/views/`, `make eco-views` release 1.1's under
-`build/eco/flow/views/`, and `make g150-views` release 2.0's under
-`build/g150/flow/views/` (filled GDS, LEF, Liberty and SPEF per corner,
-netlist, SDC per mode, spare groups). Any flow target of the grade runs as
-`make g150-TARGET`.
+* release 1.0 and 1.1: the whole flow from synthesis to the GDS and views,
+  their equality with run r06's manifest, sign-off's layout, timing and logic
+  checks of the routed design, the floorplan and abstract check, timing with
+  the GDS fill, the equivalence check, the scan shift, four-state and netlist
+  BIST simulations; the ECO on that database, release 1.1's views and their
+  equality with run r08's manifest, the mask comparison and its failure with
+  Metal2 held, the net comparison with the plan, sign-off's frozen check, the
+  ECO's equivalence check, the scan shift through the new flop and the
+  count-wrap run on the ECO's routed netlist;
+* release 2.0: the grade's lock, design and bench checks, its flow to the
+  views and their equality with run r11's manifest, sign-off's layout,
+  timing and logic checks of the routed grade, and its equivalence check;
+* release 3.0: the derivative's lock, design and bench checks, the patched
+  bench at eight beams on release 2.0's RTL in both simulators, its flow to
+  the views, sign-off's layout, timing and logic checks of the routed
+  derivative, and its equivalence check;
+* the function checks of releases 1.0 and 1.1 (lock, design, bench,
+  coverage, mutants), which need no layout;
+* after the chains: the workload-period check and its failure on release
+  1.1's bench, and the abstract comparison of release 2.0 with release 1.1
+  and its failure on a moved pin, since both read the first chain's results.
+
+Three steps were dropped as repeats: `signoff run --early` on release 1.0's
+placed design, whose constraints and taps the routed design's checks judge
+again; the abstract's failure on a moved pin as a step of its own, which
+runs inside the abstract comparison; and `release-manifest`, which runs
+inside `check-release-1.0`. It ends with a line `N passed, N failed, of 33
+steps` (see Releases for its time).
+
+`make signoff` rebuilds every release from a clean checkout and judges the
+three current parts: release 1.0's flow, the ECO and release 1.1's views,
+release 2.0's and release 3.0's flows to their views (two flows at a time,
+`THREADS=8`), then the whole sign-off runs of release 1.1
+(`signoff/spot_engine_eco.toml`), 2.0 (`signoff/spot_engine_150.toml`) and
+3.0 (`signoff/spot_engine_b4.toml`) side by side with five cores each
+(`SIGNOFF_CORES`), each with its log in `build/logs/`, and then each part's
+own checks, views' manifest and timing-model table, one part at a time.
+`make signoff-1.1`, `make signoff-2.0` and `make signoff-3.0` run one part
+alone, and `make signoff-1.0` release 1.0's. Views: `make views` (release
+1.0, `build/flow/views/`), `make eco-views` (1.1, `build/eco/flow/views/`),
+`make g150-views` (2.0, `build/g150/flow/views/`) and `make b4-views` (3.0,
+`build/b4/flow/views/`), each with the filled GDS, LEF, Liberty and SPEF per
+corner, netlist, SDC per mode and spare groups. Any flow target of the grade
+or the derivative runs as `make g150-TARGET` or `make b4-TARGET`.
 
 The project needs these installed tools:
 
@@ -184,9 +195,45 @@ before building if the checkout lies on a small disk.
 | 1.0 | d462452 | run r06 (repeated as r07 on 41371f8) | the frozen block, its flow and views |
 | 1.1 | 452ed21 | run r08 | release 1.0 with STATUS bit 9 COUNT_WRAP as a metal-only ECO |
 | 2.0 | 41645d3 | run r11 | the 150 MHz grade, pin for pin with release 1.1 |
+| 3.0 | e9c2ade | run r13 | the four-beam derivative `spot_engine_b4`, in its own outline |
 
-Tags `v1.0`, `v1.1` and `v2.0` mark the three commits, but a clone may hold
-no tags, so this table is the record and nothing depends on a tag.
+Tags `v1.0`, `v1.1`, `v2.0` and `v3.0` mark the four commits, but a clone
+may hold no tags, so this table is the record and nothing depends on a tag.
+Every later commit keeps the releases' builds: `check-release-1.0`, `-1.1`
+and `-2.0` compare each rebuilt release's views with its manifest, and run
+r13's `make signoff` on commit e9c2ade found all three equal.
+
+### Release 3.0
+
+Heads with four laser diodes need the engine with four beams. Release 3.0 is
+that derivative, sign-off level and top module `spot_engine_b4`, with its own
+locked limits (the 130 MHz grade's clocks, budgets and checklist, and at
+most 50,000 cells):
+
+* releases 1.0, 1.1 and 2.0 stay as released and still equal their
+  manifests;
+* the derivative's source is release 2.0's RTL and release 1.1's bench with
+  patches in `b4/rtl/` (the line count advancing by the beam count, ports and
+  the strip beam tag by the beam count, the BEAM_COUNT register, and the top
+  `spot_engine_b4` with four beams and eight scan chains) and `b4/bench/`
+  (the beam count as a define of the bench and an argument of the model and
+  the case generator), and its own design file (`make b4-source`, into
+  `build/b4/src/`);
+* its constraints (`b4/constraints/`) read the 130 MHz clock and interface
+  files, with the crossing bound from the clock's period; its configuration
+  `signoff/spot_engine_b4.toml` holds the outline as a goal;
+* the released flow runs with the grade's steps and the derivative's
+  settings (`b4/flow/`): the floorplan takes the beam count from the netlist,
+  the mesh SRAMs stand in one row along the south edge, the four beam bands
+  share the full height beside the stack with each lane's pins on its band,
+  the residue channel is 85 um, each tie load gets its own tie, and an
+  electrical repair on the routed layout's wires, extracted as sign-off
+  extracts them, ends the flow (`ELECTRICAL_ECO = 1`);
+* the integration notes (Release 3.0) give the abstract and pins, supply
+  taps and the TopMetal2 density the chip must bring, clocks, port budgets,
+  test and BIST, and its timing-model table.
+
+![wire demand of the four-beam derivative at global routing](doc/congestion_b4.png)
 
 ### Release 2.0
 
@@ -280,14 +327,16 @@ byte for byte equal to those of r06.
 
 ## Open items
 
-A new user who clones main and runs `make signoff` gets release 2.0's whole
-run: SIGNOFF OPEN on one listed item, TM2.c, as in run r11. `make
-signoff-1.1` gives release 1.1's, which ends SIGNOFF OPEN on three listed
-items: mutants, drc (TM2.c) and goals (nets rerouted). Run r08's whole run,
-made at commit 452ed21, named only the first two, because its goal then
-allowed 42 nets, the length of the plan's file with its header line; since
-commit d04473e it allows the plan's 41 nets, which sign-off's frozen check
-counts as 42. The release run of r08 failed on the same three.
+A new user who clones main and runs `make signoff` gets run r13's
+`make signoff`: every release rebuilt, releases 1.0, 1.1 and 2.0 equal to
+their manifests, and three whole sign-off runs side by side: release 3.0
+SIGNOFF OPEN on TM2.c, release 2.0 SIGNOFF OPEN on TM2.c, and release 1.1
+SIGNOFF OPEN on three listed items (mutants, drc TM2.c, goals nets
+rerouted), then every part's own checks. Run r08's whole run, made at commit
+452ed21, named only the first two of release 1.1's items, because its goal
+then allowed 42 nets, the length of the plan's file with its header line;
+since commit d04473e it allows the plan's 41 nets, which sign-off's frozen
+check counts as 42. The release run of r08 failed on the same three.
 
 `signoff/pending` lists what is not met, each with its figure and reason:
 
@@ -303,9 +352,11 @@ counts as 42. The release run of r08 failed on the same three.
   draws anything on TopMetal2, so the layer is left whole to the chip. The
   density itself can only be judged with the chip's TopMetal2 in place.
   Release 1.1 (`spot_engine_eco:drc:rule/TM2.c`) and release 2.0
-  (`spot_engine_150:drc:rule/TM2.c`) have the same item, with every other
+  (`spot_engine_150:drc:rule/TM2.c`) and release 3.0
+  (`spot_engine_b4:drc:rule/TM2.c`) have the same item, with every other
   density rule passing. It was tried again with version 1.6d on release 2.0
-  in runs r10 and r11, with the same result.
+  in runs r10 and r11 and on release 3.0 in runs r12 and r13, with the same
+  result.
 * `spot_engine_eco:mutants:all`: release 1.1's draw, which holds every
   module but the patched register file and the top as release 1.0 left them,
   caught 22 of 30 mutants, under the bar of 26 (control 17 of 20, over its
@@ -356,15 +407,45 @@ Weaknesses that no check flags:
   another tree loses (own checks `check-bist-clock-1.0` and `-1.1`, run r09).
   Release 2.0 puts the BIST clocks on B_CLK's net.
 
+Weaknesses of release 3.0:
+
+* Four mutants of the derivative's draw survive (26 of 30 caught, the bar).
+  Three change no port in any cycle of the twelve runs, and the fourth moves
+  `strip_ready` by a strip cycle after a resynchronisation, a latency the
+  specification does not fix (doc/verification.rst, Release 3.0).
+* The flow's repair stages read wires on the platform's extraction rules,
+  which put the far end of a long net at about half the slew that sign-off
+  reads (0.44 against 0.83 ns on a 1 mm test-mode net). The derivative's
+  last stage repairs on sign-off's extraction in up to three passes, but the
+  passes do not converge step by step (0, 2 and 2 pins over a limit in run
+  r13's build, none at sign-off), so a later change can leave a pin over,
+  which sign-off's electrical check would show. The released parts' repair
+  stages read the same rules and passed with their margins.
+* The worst setup path runs from `u_mesh_store.din_high` to the data pins of
+  mesh SRAM 0, through 21 buffers, the hold delay cells that the SRAM's hold
+  margin needs among them (+0.731 ns, run r13).
+* BIST keeps the eight-beam block's three groups, so the second group, the
+  strips of beams 4 to 7, tests no SRAM and a third of the run's 15,422
+  cycles tests nothing. The mesh store keeps eight request slots, four of
+  them unused.
+* The core clock enters midway up the east edge, between the lanes of beams
+  1 and 2, where its tree is shortest, so the chip brings its clock to the
+  east side rather than to the register port's south edge.
+
 Weaknesses of release 2.0:
 
 * The abstract equals release 1.1's block for block except for the pins'
   antenna data, which describe the grade's own wiring behind 355 of the 387
-  pins. A chip that checks antennas from the abstract must take the grade's
-  LEF, which the architecture's list of swapped views leaves out.
+  pins. The chip therefore takes the grade's LEF with the rest of its views,
+  as the integration notes (Release 2.0) now list it.
 * Placement before timing repair leaves the bit window's select 0.706 ns
   short (25 endpoints), closed by sizing and buffering at the clock tree; the
   routed setup margin is +0.483 ns at the slow corner.
+* The worst setup path of release 2.0 is beam 4's bit-window select: one
+  `read_pending` register fans out to the 128 window bits through 14 buffers
+  (+0.483 ns, run r11). It is the first path that a faster grade must
+  restructure, for example with a copy of the register for each group of
+  window bits; nothing was changed for release 2.0.
 * The core clock's insertion at the slow corner is 2.42 to 2.78 ns, up to
   0.15 ns more than release 1.1's. A tree without balancing of the gated
   branches was 0.9 ns shorter on the beams but left 1.2 ns of skew between
