@@ -122,3 +122,21 @@ give cause, fix and figures.
      - 0
      - 62.2% at freeze (reported), 66.42% placed
      - r11_release_2_0.rst
+   * - r12
+     - four-beam derivative: first synthesis, trial placement, closure cause by cause, sign-off's layout and timing checks at each step, first whole sign-off
+     - -7.702 (first route) to 0.731 (sign-off)
+     - 0
+     - 0.107 to 0.124
+     - 0
+     - 0
+     - 61.7% at freeze, 64.9% placed
+     - r12_b4_closure.rst
+   * - r13
+     - release 3.0, the four-beam derivative: ``make signoff`` from a fresh clone (releases 1.1, 2.0 and 3.0 judged side by side) and ``--release``
+     - 0.731 (sign-off)
+     - 0
+     - 0.124 (shift, fast)
+     - 0
+     - 0
+     - 61.7% at freeze, 64.9% placed
+     - r13_release_3_0.rst

@@ -47,6 +47,30 @@ spot_engine_150,setup_slack_ns,0.482845
 spot_engine_150,synth_cells,41223
 spot_engine_150,timed_endpoints,84970
 spot_engine_150,wire_length_um,4.32603e+06
+spot_engine_b4,bench_bist_cycles,15422
+spot_engine_b4,bench_idle_from_ns,231
+spot_engine_b4,bench_idle_to_ns,18692
+spot_engine_b4,bench_sweep_cycles,2048
+spot_engine_b4,bench_workload_core_cycles,625
+spot_engine_b4,bench_workload_from_ns,32039
+spot_engine_b4,bench_workload_full_lane_cycles,625
+spot_engine_b4,bench_workload_longest_beat_gap,0
+spot_engine_b4,bench_workload_strip_beats,481
+spot_engine_b4,bench_workload_to_ns,36848
+spot_engine_b4,cell_area_um2,605656
+spot_engine_b4,core_area_um2,3.13994e+06
+spot_engine_b4,die_area_um2,3.24992e+06
+spot_engine_b4,excepted_endpoints,608
+spot_engine_b4,exceptions,16
+spot_engine_b4,hold_slack_ns,0.123626
+spot_engine_b4,max_delays_ns,12.692
+spot_engine_b4,multicycles,3
+spot_engine_b4,period_ns,7.692
+spot_engine_b4,power_mw,35.6975
+spot_engine_b4,setup_slack_ns,0.730679
+spot_engine_b4,synth_cells,22516
+spot_engine_b4,timed_endpoints,49839
+spot_engine_b4,wire_length_um,2.68678e+06
 spot_engine_eco,bench_bist_cycles,15422
 spot_engine_eco,bench_idle_from_ns,231
 spot_engine_eco,bench_idle_to_ns,18692
