@@ -170,7 +170,7 @@ shorter than 1,000 core cycles.
      - 4.9% of the window's (2.103 against 42.922 mW)
      - r06, own check ``check-idle-power``
 
-Run r06 is the whole sign-off run of release 1.0 (``make signoff``), whose
+Run r06 is the whole sign-off run of release 1.0 (now ``make signoff-1.0``), whose
 record lists the commands.
 
 Static drop is linear in the current drawn, so at 1.25 times the peak power

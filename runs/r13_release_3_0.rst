@@ -18,22 +18,22 @@ then judged the same build.
      - result
    * - ``make signoff SIGNOFF_FLAGS=--record``
      - 85 minutes (5,088 s): builds 13 minutes, the three sign-off runs side
-       by side 47 minutes (release 2.0's drc alone 2,558 s, release 3.0's
-       run 1,635 s), own checks, manifests and tables 25 minutes
+       by side 43 minutes (release 2.0's, the last, ended with its drc check
+       at 2,558 s), own checks, manifests and tables 29 minutes
      - make exit 0; every own check of the three parts passed; releases 1.0,
        1.1 and 2.0 equal to the manifests of runs r06, r08 and r11
    * - release 3.0's whole sign-off
-     - 27 minutes (drc 1,635 s), beside the other two
+     - 27 minutes (its drc check ended at 1,635 s), beside the other two
      - SIGNOFF OPEN, 27 passed; open: drc (TM2.c)
    * - release 2.0's whole sign-off
-     - 47 minutes (drc 2,558 s)
+     - 43 minutes (its drc check ended at 2,558 s)
      - SIGNOFF OPEN, 28 passed; open: drc (TM2.c)
    * - release 1.1's whole sign-off
-     - 41 minutes (drc 2,472 s)
+     - 41 minutes (its drc check ended at 2,472 s)
      - SIGNOFF OPEN, 26 passed; open: mutants, drc (TM2.c), goals (nets
        rerouted)
    * - ``signoff run signoff/spot_engine_b4.toml --release``
-     - 12 minutes (730 s; drc 726 s)
+     - 12 minutes (730 s; its drc check ended at 726 s)
      - SIGNOFF FAIL, 28 passed, record 26 of 26; failed: drc (TM2.c), the
        listed item, since a release admits nothing open
 

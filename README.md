@@ -167,7 +167,12 @@ release 2.0's and release 3.0's flows to their views (two flows at a time,
 3.0 (`signoff/spot_engine_b4.toml`) side by side with five cores each
 (`SIGNOFF_CORES`), each with its log in `build/logs/`, and then each part's
 own checks, views' manifest and timing-model table, one part at a time.
-`make signoff-1.1`, `make signoff-2.0` and `make signoff-3.0` run one part
+In run r13 that took 85 minutes on this machine (15 cores, 48 GB): 13 for
+the builds, 43 for the three sign-off runs side by side (the eight-beam
+parts' runs reached the end of their drc check at 41 and 43 minutes, the
+derivative's at 27), and 29 for the own checks; the three runs together
+used up to 43 GB of memory. `make
+signoff-1.1`, `make signoff-2.0` and `make signoff-3.0` run one part
 alone, and `make signoff-1.0` release 1.0's. Views: `make views` (release
 1.0, `build/flow/views/`), `make eco-views` (1.1, `build/eco/flow/views/`),
 `make g150-views` (2.0, `build/g150/flow/views/`) and `make b4-views` (3.0,
