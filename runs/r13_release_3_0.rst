@@ -37,6 +37,10 @@ then judged the same build.
      - SIGNOFF FAIL, 28 passed, record 26 of 26; failed: drc (TM2.c), the
        listed item, since a release admits nothing open
 
+CI on a clean clone of commit c1688c2 (this record's commit, whose build
+files are e9c2ade's), with an empty HOME and nothing else running, passed
+33 of 33 steps in 17 minutes (1,008 s).
+
 Release 3.0's whole run:
 
 .. code-block:: text

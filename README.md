@@ -157,7 +157,9 @@ placed design, whose constraints and taps the routed design's checks judge
 again; the abstract's failure on a moved pin as a step of its own, which
 runs inside the abstract comparison; and `release-manifest`, which runs
 inside `check-release-1.0`. It ends with a line `N passed, N failed, of 33
-steps` (see Releases for its time).
+steps`: 33 passed, 0 failed in 17 minutes on a clean clone of commit
+c1688c2 with an empty HOME (26 minutes for the 28 steps of release 2.0's
+CI, one after another).
 
 `make signoff` rebuilds every release from a clean checkout and judges the
 three current parts: release 1.0's flow, the ECO and release 1.1's views,
@@ -171,7 +173,8 @@ In run r13 that took 85 minutes on this machine (15 cores, 48 GB): 13 for
 the builds, 43 for the three sign-off runs side by side (the eight-beam
 parts' runs reached the end of their drc check at 41 and 43 minutes, the
 derivative's at 27), and 29 for the own checks; the three runs together
-used up to 43 GB of memory. `make
+used up to 43 GB of memory, so a machine with less runs `make signoff-1.1`,
+`-2.0` and `-3.0` one after another. `make
 signoff-1.1`, `make signoff-2.0` and `make signoff-3.0` run one part
 alone, and `make signoff-1.0` release 1.0's. Views: `make views` (release
 1.0, `build/flow/views/`), `make eco-views` (1.1, `build/eco/flow/views/`),
