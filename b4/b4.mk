@@ -99,3 +99,10 @@ b4-bist-faults: b4-source
 	    if [ "$$named" = "SRAM $$sram failed " ]; then echo "SRAM $$sram: found"; \
 	    else echo "SRAM $$sram: BIST named '$$named'"; failed=1; fi; \
 	done; test $$failed -eq 0
+
+# Release 3.0 still builds byte for byte: its views equal the manifest of
+# run r13 (b4/release_3_0_manifest.txt, written by scripts/release_manifest.py).
+RELEASE_3_0_MANIFEST ?= b4/release_3_0_manifest.txt
+.PHONY: check-release-3.0
+check-release-3.0: b4-release-manifest
+	cmp $(RELEASE_3_0_MANIFEST) $(B4_FLOW)/views/$(B4_TOP)_manifest.txt && echo "release 3.0 views equal those of run r13"

@@ -1,6 +1,9 @@
 include = "signoff/spot_engine.limits.toml"
 design = "design.json"
 
+# the mutant proofs of a design this size take up to a minute on a loaded machine
+patience = 3
+
 # the flow's build folder; a trial layout is judged with -D flow=FOLDER
 [vars]
 flow = "build/flow"

@@ -1,6 +1,9 @@
 include = "signoff/spot_engine_150.limits.toml"
 design = "build/g150/src/design.json"
 
+# the mutant proofs of a design this size take up to a minute on a loaded machine
+patience = 3
+
 # the 150 MHz grade: release 1.1's design and bench with the grade's RTL
 # changes, as make g150-source copies them into the build folder; a trial
 # layout is judged with -D flow=FOLDER

@@ -90,3 +90,9 @@ output_pct = [0.0, 50.0]
 [[goal]]
 figure = "bench_sweep_cycles"
 max = 2048
+
+# outline frozen at the derivative's RTL freeze: 62% utilization in a 4:3
+# die of 2,081.76 x 1,561.14 um; the die never grows
+[[goal]]
+figure = "die_area_um2"
+max = 3249919

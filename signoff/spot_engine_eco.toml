@@ -1,6 +1,9 @@
 include = "signoff/spot_engine.limits.toml"
 design = "build/eco/src/design.json"
 
+# the mutant proofs of a design this size take up to a minute on a loaded machine
+patience = 3
+
 # release 1.1: the count-wrap ECO on release 1.0's final database, with the
 # patched RTL and bench that make eco-source copies into the build folder
 [vars]
