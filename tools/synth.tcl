@@ -11,8 +11,14 @@ foreach macro $env(MACROS) {
     read_lef -library $sram/lef/$macro.lef
 }
 
-# scan flops are swapped in after the floorplan, and clock gates come only from the RTL
-set_dont_use {sg13g2_sdf* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+# scan flops are swapped in after the floorplan; clock gates come from the RTL,
+# and from synthesis where CLOCK_GATE_CELL names the gate (the flow ties its
+# test enable to test_mode)
+if {[info exists env(CLOCK_GATE_CELL)] && $env(CLOCK_GATE_CELL) ne {}} {
+    set_dont_use {sg13g2_sdf* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+} else {
+    set_dont_use {sg13g2_sdf* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+}
 set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
 set_thread_count $env(THREADS)
 
@@ -34,7 +40,18 @@ if {[info exists env(SYNTH_SDC_READ_DIRS)]} {
 }
 read_sdc -read_dir $env(SDC_HELPER_DIR) $env(SYNTH_SDC)
 
+if {[info exists env(CLOCK_GATE_CELL)] && $env(CLOCK_GATE_CELL) ne {}} {
+    set gating_options [list -cells $env(CLOCK_GATE_CELL) -min_bits $env(CLOCK_GATE_MIN_BITS)]
+    if {[info exists env(CLOCK_GATE_EXCEPT)] && $env(CLOCK_GATE_EXCEPT) ne {}} {
+        lappend gating_options -except $env(CLOCK_GATE_EXCEPT)
+    }
+    set_clock_gating {*}$gating_options
+}
+
 synthesize -stages $env(BUILD_DIR)/synth_stages
+if {[info exists gating_options]} {
+    write_hints $env(BUILD_DIR)/synth_hints
+}
 report_results
 report_checks -path_count 5 > $env(REPORT_DIR)/synth_paths.rpt
 report_cell_usage -flat > $env(REPORT_DIR)/synth_cells.rpt
