@@ -85,6 +85,19 @@ proc write_stage {stage} {
 # for each corner. Without it timing sees no wires at all.
 proc read_extracted_wires {name} {
     global extraction_rules build
+    if {[info exists ::signoff_wires] && $::signoff_wires} {
+        foreach corner $::loaded_corners {
+            set spef $build/${name}_$corner.spef
+            write_signoff_wires $spef $corner
+            if {[llength $::loaded_corners] > 1} {
+                read_spef -corner $corner $spef
+            } else {
+                read_spef $spef
+            }
+            file delete $spef
+        }
+        return
+    }
     set spef $build/$name.spef
     extract_parasitics -ext_model_file $extraction_rules
     write_spef $spef
@@ -145,3 +158,6 @@ proc write_signoff_wires {spef corner} {
     close $scaled
     file delete $spef.nominal
 }
+
+# which extraction the layout stages time on (flow/settings/wires.tcl)
+flow_settings wires views

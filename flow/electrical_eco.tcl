@@ -14,6 +14,24 @@ proc read_signoff_corners {name} {
     }
 }
 
+# Release 2.1 spends its setup slack on power: late paths are repaired and
+# cells with slack to spare are made smaller, both on sign-off's wires and
+# within a margin over the setup goal, before the electrical passes below.
+if {[info exists timing_setup_margin]} {
+    read_signoff_corners 6_4_timing
+    read_constraints func
+    report_worst_slack -max
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $timing_setup_margin
+    if {$recover_power_percent > 0} {
+        repair_timing -recover_power $recover_power_percent -setup_margin $timing_setup_margin
+    }
+    detailed_placement
+    check_placement
+    global_route -end_incremental
+    detailed_route -output_drc $env(REPORT_DIR)/6_4_timing_drc.rpt -verbose 1
+}
+
 # The stages before repair on the platform's extraction rules, which put a
 # long net's far end at about half the slew that sign-off reads on the kit's
 # rules. Here the routed nets are judged as sign-off extracts them, with the

@@ -16,6 +16,12 @@ OPENROAD ?= openroad
 
 B := $(BUILD_DIR)
 export BUILD_DIR THREADS TOP PLATFORM_DIR SRAM_DIR MACROS SYNTH_PARAMETERS SDC_HELPER_DIR
+
+# clock gates from synthesis (release 2.1): the gate, the fewest bits behind one, and registers left ungated
+CLOCK_GATE_CELL ?=
+CLOCK_GATE_MIN_BITS ?= 8
+CLOCK_GATE_EXCEPT ?=
+export CLOCK_GATE_CELL CLOCK_GATE_MIN_BITS CLOCK_GATE_EXCEPT
 export REPORT_DIR = $(B)/reports
 export NETLIST = $(B)/synth.v
 
@@ -32,7 +38,7 @@ extra = $(if $(FLOW_EXTRA),$(sort $(wildcard $(foreach f,$(FLOW_EXTRA),$(foreach
 # SDC_DEPENDS: files of another folder that SDC_DIR's files read
 SDC_DEPENDS ?=
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc $(SDC_DIR)/*.sdc $(SDC_DEPENDS)))
-STAGE_COMMON := flow/common.tcl $(LAYOUT_HOOKS)
+STAGE_COMMON := flow/common.tcl flow/settings/wires.tcl flow/settings/views.tcl $(LAYOUT_HOOKS)
 
 .PHONY: synth floorplan place cts global_route route final gds lef netlist sdc liberty spef spares views timing picture congestion check_floorplan check-abstract-bad FORCE
 FORCE:
@@ -47,7 +53,7 @@ define write_key
 endef
 
 $(B)/keys/synth.key: FORCE
-	$(call write_key,$(RTL_FILES) tools/synth.tcl $(CONSTRAINTS),$(TOP) $(SYNTH_PARAMETERS) $(RTL_FILES) $(SYNTH_SDC_READ_DIRS))
+	$(call write_key,$(RTL_FILES) tools/synth.tcl $(CONSTRAINTS) $(SYNTH_SDC),$(TOP) $(SYNTH_PARAMETERS) $(RTL_FILES) $(SYNTH_SDC_READ_DIRS) $(CLOCK_GATE_CELL) $(CLOCK_GATE_MIN_BITS) $(CLOCK_GATE_EXCEPT))
 $(B)/keys/floorplan.key: $(B)/keys/synth.key FORCE
 	$(call write_key,$< $(STAGE_COMMON) flow/floorplan.tcl flow/settings/floorplan.tcl $(call extra,floorplan),)
 $(B)/keys/scan.key: $(B)/keys/floorplan.key FORCE
@@ -238,3 +244,28 @@ band-report: $(BAND_REPORT)
 	@cat $<
 	@! grep -q '^FAIL' $<
 .PHONY: band-report
+
+# Flow and sign-off extraction on one routed database (WIRE_RUN, a sign-off
+# run of it with timing and parasitics): slack, slew and wire capacitance of
+# the platform's rules and of the flow's copy of sign-off's, each against
+# sign-off. The comparison must fail on a flow report cut short.
+WIRE_RUN ?=
+WIRE_STAGE ?= 6_final
+WIRE_CORNER := slow_1p08V_125C
+WIRE_KINDS := platform signoff file
+.PHONY: wire-agreement
+wire-agreement: $(B)/$(WIRE_STAGE).odb
+	@test -n "$(WIRE_RUN)" || { echo "WIRE_RUN names no sign-off run"; exit 1; }
+	$(PYTHON) scripts/wire_agreement.py pins $(WIRE_RUN) --corner $(WIRE_CORNER) > $(REPORT_DIR)/wire_pins.txt
+	for kind in $(WIRE_KINDS); do \
+	    STAGE=$(WIRE_STAGE) CORNER=slow MODE=func WIRES=$$kind SPEF_IN=$(WIRE_RUN)/parasitics/$(WIRE_CORNER).spef \
+	    PINS=$(REPORT_DIR)/wire_pins.txt WIRE_REPORT=$(REPORT_DIR)/wires_$$kind.tsv \
+	    $(LAYOUT) $(LAYOUT_LOG) $(REPORT_DIR)/wires_$$kind.log flow/wire_report.tcl > /dev/null || exit 1; \
+	done
+	$(PYTHON) scripts/wire_agreement.py table $(WIRE_RUN) --corner $(WIRE_CORNER) \
+	    $(foreach k,$(WIRE_KINDS),--flow $(k)=$(REPORT_DIR)/wires_$(k).tsv) | tee $(REPORT_DIR)/wire_agreement.rpt
+	head -3 $(REPORT_DIR)/wires_signoff.tsv > $(REPORT_DIR)/wires_short.tsv
+	@if $(PYTHON) scripts/wire_agreement.py table $(WIRE_RUN) --corner $(WIRE_CORNER) \
+	    --flow short=$(REPORT_DIR)/wires_short.tsv file=$(REPORT_DIR)/wires_file.tsv > /dev/null 2>&1; then \
+	    echo "the comparison passed a flow report cut short"; exit 1; fi
+	@echo "the comparison fails on a flow report cut short, as it must"

@@ -11,6 +11,7 @@ import re
 import sys
 
 CLASSES = [
+    ('clock gate enable', r'.', r'(clockgate\S*|u_cell)/GATE$'),
     ('core reset release', r'u_core_reset_ctrl\.reset_q_n', r'.'),
     ('mbist expected word to fail flag', r'u_mbist\.(expected|read_q|compare)', r'u_mbist\.(fail|compare|diff)'),
     ('residue_store position to res_in', r'u_residue_store\.(position|zero)', r'.'),
