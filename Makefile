@@ -12,6 +12,8 @@ include eco/eco.mk
 include grade150/grade.mk
 include b4/b4.mk
 include b4/bench.mk
+include grade150lp/grade.mk
+include scripts/power_table.mk
 
 SIGNOFF_CONFIG ?= signoff/spot_engine.toml
 SIGNOFF_OUT ?= build/signoff
@@ -56,13 +58,14 @@ signoff-1.0: views
 ECO_SIGNOFF_CONFIG ?= signoff/spot_engine_eco.toml
 ECO_SIGNOFF_OUT ?= build/eco/signoff
 G150_SIGNOFF_OUT ?= build/g150/signoff
+G150LP_SIGNOFF_OUT ?= build/g150lp/signoff
 B4_SIGNOFF_OUT ?= build/b4/signoff
 
 # cores for each sign-off run; make signoff runs three side by side
 SIGNOFF_CORES ?= 5
 
-.PHONY: signoff-2.0 signoff-3.0 build-1.1 build-2.0 build-3.0 build-releases
-.PHONY: judge-1.1 judge-2.0 judge-3.0 checks-1.1 checks-2.0 checks-3.0
+.PHONY: signoff-2.0 signoff-2.1 signoff-3.0 build-1.1 build-2.0 build-2.1 build-3.0 build-releases
+.PHONY: judge-1.1 judge-2.0 judge-2.1 judge-3.0 checks-1.1 checks-2.0 checks-2.1 checks-3.0
 
 build-1.1:
 	$(MAKE) --no-print-directory -j1 views eco-source eco-synth eco-layout eco-views
@@ -93,6 +96,23 @@ signoff-2.0: build-1.1 build-2.0
 	$(MAKE) --no-print-directory judge-2.0
 	$(MAKE) --no-print-directory checks-2.0
 
+# release 2.1, the 150 MHz grade with clock gates from synthesis, a drop-in for release 2.0
+build-2.1:
+	$(MAKE) --no-print-directory -j1 g150lp-views
+
+judge-2.1:
+	signoff run $(G150LP_SIGNOFF_CONFIG) --out $(G150LP_SIGNOFF_OUT) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+checks-2.1:
+	$(MAKE) --no-print-directory g150lp-own-checks G150LP_POWER_RUN=$(G150LP_SIGNOFF_OUT)
+	$(MAKE) --no-print-directory g150lp-release-manifest g150lp-timing-model-table
+	$(MAKE) --no-print-directory g150lp-power-table G150LP_POWER_RUN=$(G150LP_SIGNOFF_OUT)
+	$(MAKE) --no-print-directory g150lp-wire-agreement WIRE_RUN=$(G150LP_SIGNOFF_OUT)
+
+signoff-2.1: build-1.1 build-2.0 build-3.0 build-2.1
+	$(MAKE) --no-print-directory judge-2.1
+	$(MAKE) --no-print-directory checks-2.1
+
 # release 3.0, the four-beam derivative
 build-3.0:
 	$(MAKE) --no-print-directory -j1 b4-views
@@ -109,25 +129,27 @@ signoff-3.0: build-1.1 build-2.0 build-3.0
 	$(MAKE) --no-print-directory checks-3.0
 
 # Every release is rebuilt, two flows at a time with the thread count that
-# made their manifests (THREADS). The three current parts' sign-off runs then
-# go side by side, each in its own log, and their own checks, manifests and
-# timing-model tables follow one part at a time, since they share release
-# 1.0's and 1.1's views.
+# made their manifests (THREADS). The three current parts' sign-off runs
+# (releases 1.1, 2.1 and 3.0) then go side by side, each in its own log, and
+# their own checks, manifests and timing-model tables follow one part at a
+# time, since they share the earlier releases' views. Release 2.0 is rebuilt
+# and compared with its manifest (make signoff-2.0 judges it alone).
+CURRENT_PARTS := 1.1 2.1 3.0
 build-releases:
 	$(MAKE) --no-print-directory -j1 eco-source g150-source b4-source
 	$(MAKE) --no-print-directory -j2 build-1.1 build-2.0
-	$(MAKE) --no-print-directory build-3.0
+	$(MAKE) --no-print-directory -j2 build-3.0 build-2.1
 
 signoff: build-releases
 	@mkdir -p build/logs
-	@echo "sign-off runs of releases 1.1, 2.0 and 3.0 side by side: build/logs/judge-1.1.log, judge-2.0.log, judge-3.0.log"
-	@for part in 1.1 2.0 3.0; do \
+	@echo "sign-off runs of releases $(CURRENT_PARTS) side by side: $(foreach p,$(CURRENT_PARTS),build/logs/judge-$(p).log)"
+	@for part in $(CURRENT_PARTS); do \
 	    ( $(MAKE) --no-print-directory judge-$$part > build/logs/judge-$$part.log 2>&1; echo $$? > build/logs/judge-$$part.status ) & \
 	done; wait
-	@status=0; for part in 1.1 2.0 3.0; do \
+	@status=0; for part in $(CURRENT_PARTS); do \
 	    $(MAKE) --no-print-directory checks-$$part || { echo "release $$part: own checks, manifest or table failed"; status=1; }; \
 	done; \
-	for part in 1.1 2.0 3.0; do \
+	for part in $(CURRENT_PARTS); do \
 	    echo "release $$part: $$(grep -E '^SIGNOFF ' build/logs/judge-$$part.log | tail -1)"; \
 	    test "$$(cat build/logs/judge-$$part.status)" = 0 || { echo "release $$part: sign-off exit $$(cat build/logs/judge-$$part.status)"; status=1; }; \
 	done; exit $$status
@@ -160,16 +182,17 @@ CI_CHAIN_1 := views check-release-1.0 signoff-layout check_floorplan \
   fill-timing equiv scan-shift four-state bist-netlist \
   eco-layout eco-views check-release-1.1 eco-masks eco-masks-bad eco-nets eco-signoff-frozen eco-equiv eco-scan-shift eco-bench-routed
 CI_CHAIN_2 := g150-signoff-function g150-views check-release-2.0 g150-signoff-layout g150-equiv
-CI_CHAIN_3 := b4-signoff-function b4-bench8 b4-views b4-signoff-layout b4-equiv
+CI_CHAIN_3 := b4-signoff-function b4-bench8 b4-views check-release-3.0 b4-signoff-layout b4-equiv
 CI_CHAIN_4 := signoff-function eco-signoff-function
-CI_AFTER := g150-workload-period g150-abstract
+CI_CHAIN_5 := g150lp-signoff-function g150lp-views g150lp-gate-test-enable g150lp-signoff-layout g150lp-equiv
+CI_AFTER := g150-workload-period g150-abstract g150lp-abstract
 
 # one chain: each step's result line goes to the chain's tally file
 ci_chain = tally=build/logs/ci_$(1).tally; : > $$tally; for step in $(2); do \
 	    if $(MAKE) --no-print-directory $$step; then echo "pass $$step" >> $$tally; \
 	    else echo "fail $$step" >> $$tally; fi; done
 
-.PHONY: ci ci-chain-1 ci-chain-2 ci-chain-3 ci-chain-4 ci-after
+.PHONY: ci ci-chain-1 ci-chain-2 ci-chain-3 ci-chain-4 ci-chain-5 ci-after
 ci-chain-1:
 	@$(call ci_chain,1,$(CI_CHAIN_1))
 ci-chain-2:
@@ -178,20 +201,22 @@ ci-chain-3:
 	@$(call ci_chain,3,$(CI_CHAIN_3))
 ci-chain-4:
 	@$(call ci_chain,4,$(CI_CHAIN_4))
+ci-chain-5:
+	@$(call ci_chain,5,$(CI_CHAIN_5))
 ci-after:
 	@$(call ci_chain,after,$(CI_AFTER))
 
 ci:
 	@mkdir -p build/logs
 	$(MAKE) --no-print-directory -j1 $(CI_SOURCES)
-	@for chain in 1 2 3 4; do \
+	@for chain in 1 2 3 4 5; do \
 	    ( $(MAKE) --no-print-directory ci-chain-$$chain > build/logs/ci_$$chain.log 2>&1 ) & \
 	done; wait
 	@$(MAKE) --no-print-directory ci-after > build/logs/ci_after.log 2>&1 || true
-	@for chain in 1 2 3 4 after; do \
+	@for chain in 1 2 3 4 5 after; do \
 	    cat build/logs/ci_$$chain.tally; \
 	    if grep -q '^fail' build/logs/ci_$$chain.tally; then echo "== end of build/logs/ci_$$chain.log"; tail -40 build/logs/ci_$$chain.log; fi; \
 	done
 	@passed=$$(cat build/logs/ci_*.tally | grep -c '^pass'); failed=$$(cat build/logs/ci_*.tally | grep -c '^fail'); \
-	expected=$(words $(CI_CHAIN_1) $(CI_CHAIN_2) $(CI_CHAIN_3) $(CI_CHAIN_4) $(CI_AFTER)); \
+	expected=$(words $(CI_CHAIN_1) $(CI_CHAIN_2) $(CI_CHAIN_3) $(CI_CHAIN_4) $(CI_CHAIN_5) $(CI_AFTER)); \
 	echo "$$passed passed, $$failed failed, of $$expected steps"; test $$failed -eq 0 && test $$passed -eq $$expected

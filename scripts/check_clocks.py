@@ -70,6 +70,7 @@ def main():
                 driver_of.setdefault(name, []).append((inst, pin))
 
     roots = {}
+    gated_pins = set()
 
     def root_of(net):
         seen = []
@@ -87,6 +88,11 @@ def main():
                 net = net_of[(inst, inputs[0])]
                 if net in seen:
                     raise LayoutError(f'clock loop through {inst}')
+                continue
+            # a gate of synthesis belongs to the tree that clocks it
+            if inst.startswith('clockgate') and pin == 'GCLK' and (inst, 'CLK') in net_of:
+                net = net_of[(inst, 'CLK')]
+                gated_pins.add(net)
                 continue
             root = f'{inst} {pin}'
             roots[net] = next((label.format(*found.groups()) for pattern, label in TREES
