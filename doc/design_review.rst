@@ -328,3 +328,63 @@ and at mode changes. The findings carry the ids D1 to D3 of that reading.
      - the derivative's macro placement legal (sign-off macros and
        placement, ``make b4-check_floorplan``); releases 1.0, 1.1 and 2.0
        equal to their manifests (``check-release-1.0``, ``-1.1``, ``-2.0``)
+
+Power recovery of the 150 MHz grade
+-----------------------------------
+
+The plan of release 2.1 was read against release 2.0's RTL, its netlist and
+sign-off's power of each instance on the peak workload. The findings carry
+the ids P1 to P3 of that reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 12 28 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The plan counted the 768 SRAM read registers beside the DOUT pins
+       (3.94 mW) among the registers that load only when their SRAM is read,
+       but they have no enable (``b_dout`` and ``a_dout`` load every cycle),
+       so synthesis cannot gate them. An enable added by a patch would put a
+       gate's 0.23 to 0.26 ns on the B_DOUT path, which limits the grade.
+     - makes the plan's figure untrue, costs margin on the limiting path
+     - The read registers stay ungated, and the estimate is made without
+       them.
+     - the power table by register group of releases 2.0 and 2.1 (read
+       registers' power unchanged); the read path classes' sign-off slack
+       against release 2.0's (run r14)
+   * - P2
+     - BIST compares the same ``b_dout`` and ``a_dout`` registers, reading
+       through the BIST ports while the functional read enables stay low
+       and test_mode is 0. A gate opened by the functional read would keep
+       the last functional word, and every strip SRAM and every residue port
+       A read would fail.
+     - breaks a requirement
+     - No register that BIST reads is gated on a functional enable alone.
+       The mesh capture registers, which BIST also reads, load on a capture
+       that both kinds of read raise.
+     - ``make g150lp-bist-faults``: BIST on the gated netlist with one read
+       data bit of each of the 24 SRAMs stuck in turn, each found by its own
+       BIST_FAIL bit alone; ``g150lp-bist-netlist`` and the bench's ``bist``
+       run in sign-off
+   * - P3
+     - The power goal was a round 85% rather than a figure derived from the
+       levers. What synthesis can gate, with each group's duty read from the
+       RTL and the workload, is 11.6 mW of flops, about 11.0 mW saved after
+       about 90 gates, plus up to about 4 mW of leaf clock buffers, so about
+       52.5 to 56.5 mW. The plan also said that the mesh column terms already
+       save power behind the beam gates, but every beam gate is open
+       throughout the peak window.
+     - makes the plan's figures untrue
+     - A table by register group (flops, power, duty, gates, gate power)
+       gives the estimate, and the goal of 57.4 mW leaves about 0.9 mW for
+       the gates' cost and the estimate's error. The project's documents
+       make no claim of savings behind the beam gates.
+     - ``scripts/power_table.py`` on sign-off's power of each instance and
+       the workload's activity, before and after, at the trial (placed,
+       with the clock tree) and at sign-off (run r14); the table refuses bad
+       inputs (``g150lp-power-table-bad``)

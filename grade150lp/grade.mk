@@ -115,3 +115,28 @@ doc/layout_150lp.png doc/congestion_150lp.png &: g150-source
 	$(MAKE) --no-print-directory $(G150LP_VARS) $(G150LP_FLOW)/reports/6_final.png $(G150LP_FLOW)/reports/5_1_global_route_congestion.png
 	convert $(G150LP_FLOW)/reports/6_final.png -resize 640x -colors 256 doc/layout_150lp.png
 	convert $(G150LP_FLOW)/reports/5_1_global_route_congestion.png -resize 640x -colors 256 doc/congestion_150lp.png
+
+# Review C2: the steepest mesh is not the mesh of highest power. A copy of
+# release 2.0's source whose peak case changes the nodes' sign from row r to
+# row r + 1 (grade150lp/less_steep_mesh.patch), with the bench reading the
+# copy's cases, gives the same workload run on less steep lines; sign-off's
+# power and drop of releases 2.0 and 2.1 on it.
+G150_STEEP_SOURCE := $(G150_DIR)/src_less_steep
+$(G150_STEEP_SOURCE)/.done: $(G150_SOURCE)/.done grade150lp/less_steep_mesh.patch grade150/design.json eco/relocate_design.py
+	rm -rf $(G150_STEEP_SOURCE)
+	mkdir -p $(G150_STEEP_SOURCE)
+	cp -r $(G150_SOURCE)/rtl $(G150_SOURCE)/tb $(G150_SOURCE)/model $(G150_SOURCE)/tests $(G150_STEEP_SOURCE)/
+	patch -s -d $(G150_STEEP_SOURCE) -p1 < grade150lp/less_steep_mesh.patch
+	cd $(G150_STEEP_SOURCE) && $(PYTHON) tests/gen_cases.py > gen_cases.log
+	sed -i 's|"tests/cases/"|"$(G150_STEEP_SOURCE)/tests/cases/"|' $(G150_STEEP_SOURCE)/tb/spot_engine_tb.sv
+	test $$(grep -c '"$(G150_STEEP_SOURCE)/tests/cases/"' $(G150_STEEP_SOURCE)/tb/spot_engine_tb.sv) -eq 4
+	cp grade150/design.json $(G150_STEEP_SOURCE)/design.json
+	$(PYTHON) eco/relocate_design.py $(G150_STEEP_SOURCE)/design.json $(G150_STEEP_SOURCE) --data
+	touch $@
+
+.PHONY: less-steep-2.0 less-steep-2.1
+less-steep-2.0: $(G150_STEEP_SOURCE)/.done
+	signoff run $(G150_SIGNOFF_CONFIG) -D src=$(G150_STEEP_SOURCE) --only power,ir --out $(G150_DIR)/signoff_less_steep -j 4
+
+less-steep-2.1: $(G150_STEEP_SOURCE)/.done
+	signoff run $(G150LP_SIGNOFF_CONFIG) -D src=$(G150_STEEP_SOURCE) --only power,ir --out $(G150LP_DIR)/signoff_less_steep -j 4

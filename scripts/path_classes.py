@@ -4,7 +4,7 @@
 The classes are those of the speed grade's plan (the architecture's section
 on the 150 MHz grade, Timing at 150 MHz); an endpoint that no class takes is
 counted under 'other'. Every line must parse, or the script fails.
-Usage: path_classes.py [--under NS ...] [--rst] TSV...
+Usage: path_classes.py [--under NS ...] [--rst] [--signoff] TSV...
 """
 import argparse
 import re
@@ -30,12 +30,22 @@ def main():
     parser.add_argument('tsv', nargs='+')
     parser.add_argument('--under', type=float, nargs='*', default=[0.0, 0.333, 1.3])
     parser.add_argument('--rst', action='store_true', help='write an RST table')
+    parser.add_argument('--signoff', action='store_true',
+                        help="the files are sign-off's timing tables (timing/MODE/CORNER/sta.tsv), setup lines only")
     args = parser.parse_args()
     for path in args.tsv:
         stats = {name: [] for name, _, _ in CLASSES}
         stats['other'] = []
         header = None
         for number, line in enumerate(open(path), 1):
+            if args.signoff:
+                fields = line.rstrip('\n').split('\t')
+                if fields[0] != 'slack' or fields[1:3] != ['max', 'setup']:
+                    continue
+                if len(fields) != 7:
+                    sys.exit(f'{path}:{number}: unread line')
+                header = f'sign-off setup slack'
+                line = '\t'.join([fields[6], fields[5], fields[4]])
             if line.startswith('#'):
                 header = line[1:].strip()
                 continue

@@ -1,5 +1,5 @@
 include = "signoff/spot_engine_150.limits.toml"
-design = "build/g150/src/design.json"
+design = "$src/design.json"
 
 # the mutant proofs of a design this size take up to a minute on a loaded machine
 patience = 3
@@ -8,6 +8,7 @@ patience = 3
 # changes, as make g150-source copies them into the build folder; a trial
 # layout is judged with -D flow=FOLDER
 [vars]
+src = "build/g150/src"
 flow = "build/g150/flow"
 
 [files]

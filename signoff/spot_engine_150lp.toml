@@ -1,5 +1,5 @@
 include = "signoff/spot_engine_150lp.limits.toml"
-design = "build/g150/src/design.json"
+design = "$src/design.json"
 
 # the mutant proofs of a design this size take up to a minute on a loaded machine
 patience = 3
@@ -7,6 +7,7 @@ patience = 3
 # release 2.1: release 2.0's design and bench, unchanged (make g150-source),
 # with clock gates from synthesis; a trial layout is judged with -D flow=FOLDER
 [vars]
+src = "build/g150/src"
 flow = "build/g150lp/flow"
 
 [files]
