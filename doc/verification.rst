@@ -387,3 +387,57 @@ random starts, were compared with the unmutated model's.
    * - 30, beam 3's ``column_new`` without reset
      - every line loads column 0 into it in the cycle before its first use,
        so its reset value is never read. All ports are unchanged.
+
+Release 2.1, the 150 MHz grade with clock gates
+-----------------------------------------------
+
+Release 2.1 has release 2.0's RTL, bench, model and cases unchanged, so
+sign-off's bench, coverage and mutants judge the same text; the draw caught
+28 of 30 and 19 of 20 in run r14, as on release 2.0. What changes is the
+netlist: synthesis turns 78 register enables into clock gates
+(``sg13g2_slgcp_1``) behind the RTL's twelve, and the checks below judge
+that netlist.
+
+* ``make g150lp-gate-test-enable`` reads the final netlist and requires the
+  test enable of each of the 90 gates to come from test_mode through buffers
+  and pairs of inverters only, so that scan shift and capture clock every
+  flop. It fails on the synthesized netlist, whose inserted gates have the
+  test enable tied low, as it must.
+* ``g150lp-scan-shift`` shifts all 16 chains (longest 482) on the final
+  netlist, every gated flop among them.
+* ``make g150lp-bist-faults`` (review P2) runs BIST on the gated synthesized
+  netlist with one read data bit of each of the 24 SRAMs stuck in turn, and
+  requires each run to fail with that SRAM's BIST_FAIL bit alone. It was seen
+  to fail when asked for SRAM 24, which the block does not have.
+  ``g150lp-bist-netlist`` runs BIST without a fault on the synthesized and the
+  final netlists (15,422 cycles), and sign-off's bench and gate-level runs
+  include ``bist``.
+* ``g150lp-equiv`` proves the final netlist equal to the RTL with scan_en and
+  test_mode held at 0, on the hints that synthesis writes for its gates.
+  Sign-off's equiv and rtl checks prove the gates unaided.
+* ``scripts/power_table.py`` (``make g150lp-power-table``, review P3) divides
+  sign-off's power of each instance by class and register group and gives
+  each group's enable duty from the workload's activity: the probability
+  that a flop loads, from the GATE pin of its gate, or from the select that
+  its hold path needs, found by evaluating the cells in front of its D pin.
+  On release 2.0 it finds that path for all but 24 of 7,457 flops. It fails on
+  a row with text for power, a dropped column, a wrong header, an activity
+  line it cannot read and a missing netlist (``g150lp-power-table-bad``).
+* ``make g150lp-wire-agreement WIRE_RUN=RUN`` compares the flow's extraction
+  with sign-off's on the final database (run r14) and fails on a flow report
+  cut short.
+* ``make less-steep-2.0 less-steep-2.1`` (review C2) run sign-off's power
+  and drop on a copy of the cases whose peak mesh changes sign between rows.
+
+The 768 SRAM read registers have no enable and stay ungated (review P1);
+their power is 3.94 mW in both releases. Release 2.0's SRAM enables were
+read from the RTL, from sign-off's activity of the peak window and from one
+workload run of the RTL with a monitor on the macros' pins, which is not
+part of the project. No SRAM is enabled at the peak workload in a cycle
+whose data goes unused: every enable of the 24 macros is
+a pulse of one cycle for each access, every strip and residue read is
+captured and used, and BIST reads through the BIST ports alone. Outside the
+peak window three small cases leave enabled data unused (strip word 0 is
+written for every line and never read, the even half of a line's first read
+is dropped, and mesh line 0's second-row reads are multiplied by a zero
+fraction); together they are under 1% of strip accesses and under 0.04 mW.
