@@ -140,3 +140,10 @@ less-steep-2.0: $(G150_STEEP_SOURCE)/.done
 
 less-steep-2.1: $(G150_STEEP_SOURCE)/.done
 	signoff run $(G150LP_SIGNOFF_CONFIG) -D src=$(G150_STEEP_SOURCE) --only power,ir --out $(G150LP_DIR)/signoff_less_steep -j 4
+
+# Release 2.1 still builds byte for byte: its views equal the manifest of
+# run r15 (grade150lp/release_2_1_manifest.txt, written by scripts/release_manifest.py).
+RELEASE_2_1_MANIFEST ?= grade150lp/release_2_1_manifest.txt
+.PHONY: check-release-2.1
+check-release-2.1: g150lp-release-manifest
+	cmp $(RELEASE_2_1_MANIFEST) $(G150LP_FLOW)/views/$(TOP)_manifest.txt && echo "release 2.1 views equal those of run r15"

@@ -140,3 +140,21 @@ give cause, fix and figures.
      - 0
      - 61.7% at freeze, 64.9% placed
      - r13_release_3_0.rst
+   * - r14
+     - release 2.1: clock gates by synthesis, trials judged by sign-off's power and slack, flow and sign-off extraction compared, first whole sign-off
+     - 0.117 (trial) to 0.344 (sign-off)
+     - 0
+     - 0.100 to 0.108
+     - 0
+     - 0
+     - 62.1% at freeze (reported), 65.84% placed
+     - r14_150lp_closure.rst
+   * - r15
+     - release 2.1: ``make signoff`` from a fresh clone (releases 1.1, 2.1 and 3.0 judged side by side) and ``--release``
+     - 0.344 (sign-off)
+     - 0
+     - 0.101 (every mode, fast)
+     - 0
+     - 0
+     - 62.1% at freeze (reported), 65.84% placed
+     - r15_release_2_1.rst

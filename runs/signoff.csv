@@ -47,6 +47,30 @@ spot_engine_150,setup_slack_ns,0.482845
 spot_engine_150,synth_cells,41223
 spot_engine_150,timed_endpoints,84970
 spot_engine_150,wire_length_um,4.32603e+06
+spot_engine_150lp,bench_bist_cycles,15422
+spot_engine_150lp,bench_idle_from_ns,200
+spot_engine_150lp,bench_idle_to_ns,16198
+spot_engine_150lp,bench_sweep_cycles,2048
+spot_engine_150lp,bench_workload_core_cycles,1473
+spot_engine_150lp,bench_workload_from_ns,33919
+spot_engine_150lp,bench_workload_full_lane_cycles,1473
+spot_engine_150lp,bench_workload_longest_beat_gap,0
+spot_engine_150lp,bench_workload_strip_beats,982
+spot_engine_150lp,bench_workload_to_ns,43738
+spot_engine_150lp,cell_area_um2,1.00501e+06
+spot_engine_150lp,core_area_um2,4.93486e+06
+spot_engine_150lp,die_area_um2,5.0725e+06
+spot_engine_150lp,excepted_endpoints,640
+spot_engine_150lp,exceptions,16
+spot_engine_150lp,hold_slack_ns,0.101395
+spot_engine_150lp,max_delays_ns,11.666
+spot_engine_150lp,multicycles,3
+spot_engine_150lp,period_ns,6.666
+spot_engine_150lp,power_mw,53.1965
+spot_engine_150lp,setup_slack_ns,0.344157
+spot_engine_150lp,synth_cells,37005
+spot_engine_150lp,timed_endpoints,85204
+spot_engine_150lp,wire_length_um,4.24853e+06
 spot_engine_b4,bench_bist_cycles,15422
 spot_engine_b4,bench_idle_from_ns,231
 spot_engine_b4,bench_idle_to_ns,18692
