@@ -594,6 +594,15 @@ shorten. Hold uncertainty is 50 ps and derates are 5% early and late in both
 grades. Every crossing bound in the 150 MHz grade's constraints is taken from
 the core clock's period.
 
+Release 2.1 is the 150 MHz grade with clock gates inserted by synthesis on
+the same RTL, judged at the sign-off level ``spot_engine_150lp``. Its
+function, ports, pins, outline, supply taps, clocks and budgets are release
+2.0's. Its limits add peak power of at most 57.4 mW at the peak workload at
+the slow corner (85% of release 2.0's 67.55 mW) and setup slack of at least
++0.2 ns at sign-off. Every clock gate takes its test enable from test_mode,
+so scan shift and capture clock every flop, and no register that BIST reads
+is gated on a functional enable alone.
+
 The 150 MHz grade differs from release 1.1 in these points.
 
 * The strip SRAMs' A_BIST_CLK and B_BIST_CLK take the beam's clock
