@@ -230,7 +230,7 @@ before building if the checkout lies on a small disk.
 | 3.0 | e9c2ade | run r13 | the four-beam derivative `spot_engine_b4`, in its own outline |
 | 2.1 | a3d743d | run r15 | the 150 MHz grade with clock gates from synthesis, `spot_engine_150lp`, pin for pin with release 2.0 |
 
-Tags `v1.0`, `v1.1`, `v2.0` and `v3.0` mark the four commits, but a clone
+Tags `v1.0`, `v1.1`, `v2.0`, `v3.0` and `v2.1` mark the five commits, but a clone
 may hold no tags, so this table is the record and nothing depends on a tag.
 Every later commit keeps the releases' builds: `check-release-1.0`, `-1.1`,
 `-2.0` and `-3.0` compare each rebuilt release's views with its manifest,
