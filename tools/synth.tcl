@@ -27,6 +27,11 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
+# modules of a patch by difference keep the ports of their text
+if {[info exists env(KEEP_MODULES)] && $env(KEEP_MODULES) ne {}} {
+    set_keep_hierarchy -in_place {*}$env(KEEP_MODULES)
+}
+
 foreach parameter $env(SYNTH_PARAMETERS) {
     read_rtl -parameter $parameter
 }
@@ -56,3 +61,6 @@ report_results
 report_checks -path_count 5 > $env(REPORT_DIR)/synth_paths.rpt
 report_cell_usage -flat > $env(REPORT_DIR)/synth_cells.rpt
 write_netlist -flat $env(SYNTH_NETLIST)
+if {[info exists env(KEPT_NETLIST)] && $env(KEPT_NETLIST) ne {}} {
+    write_netlist $env(KEPT_NETLIST)
+}
