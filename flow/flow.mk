@@ -53,7 +53,7 @@ define write_key
 endef
 
 $(B)/keys/synth.key: FORCE
-	$(call write_key,$(RTL_FILES) tools/synth.tcl $(CONSTRAINTS) $(SYNTH_SDC),$(TOP) $(SYNTH_PARAMETERS) $(RTL_FILES) $(SYNTH_SDC_READ_DIRS) $(CLOCK_GATE_CELL) $(CLOCK_GATE_MIN_BITS) $(CLOCK_GATE_EXCEPT))
+	$(call write_key,$(RTL_FILES) tools/synth.tcl $(CONSTRAINTS) $(SYNTH_SDC),$(TOP) $(SYNTH_PARAMETERS) $(RTL_FILES) $(SYNTH_SDC_READ_DIRS) $(CLOCK_GATE_CELL) $(CLOCK_GATE_MIN_BITS) $(CLOCK_GATE_EXCEPT)$(if $(KEEP_MODULES), $(KEEP_MODULES)))
 $(B)/keys/floorplan.key: $(B)/keys/synth.key FORCE
 	$(call write_key,$< $(STAGE_COMMON) flow/floorplan.tcl flow/settings/floorplan.tcl $(call extra,floorplan),)
 $(B)/keys/scan.key: $(B)/keys/floorplan.key FORCE
@@ -94,6 +94,7 @@ $(B)/keys/finish.key: $(B)/keys/$(if $(filter 1,$(ELECTRICAL_ECO)),electrical,bi
 $(B)/synth.v: $(B)/keys/synth.key
 	@mkdir -p $(REPORT_DIR)
 	SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=$(SYNTH_SDC) SYNTH_SDC_READ_DIRS="$(SYNTH_SDC_READ_DIRS)" SYNTH_NETLIST=$@ \
+	    KEEP_MODULES="$(KEEP_MODULES)" KEPT_NETLIST=$(KEPT_NETLIST) \
 	    $(SYNTHESIZE) > $(REPORT_DIR)/synth.log 2>&1 || { tail -20 $(REPORT_DIR)/synth.log; exit 1; }
 	$(PYTHON) scripts/cell_area.py $@ $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	    $(foreach m,$(MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib) | tee $(REPORT_DIR)/synth_area.rpt
