@@ -174,8 +174,8 @@ Placement and RTL freeze
 With all four patches, placement before timing repair leaves bit_window's
 cycle-to-window paths at -0.706 ns (25 endpoints) and the residue position
 at -0.180 ns; after the tree and its repair (stage ``4_cts``) every class is
-at least +0.470 ns, 7% of the period. The RTL is frozen there (README, RTL
-freeze of the 150 MHz grade).
+at least +0.470 ns, 7% of the period. The RTL is frozen there (Releases,
+Release 2.0, RTL freeze).
 
 Clock insertion
 ---------------

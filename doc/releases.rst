@@ -1,0 +1,617 @@
+Releases
+========
+
+The spot engine is released as one flat block in several parts with the
+function of the specification. Each part has its own sign-off level,
+configuration and build folder, and each is made from an earlier part's
+source or final database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - sign-off level
+     - made from
+     - configuration
+     - build folder
+   * - 1.0
+     - ``spot_engine``
+     - the frozen RTL of run r05
+     - ``signoff/spot_engine.toml``
+     - ``build/flow``
+   * - 1.1
+     - ``spot_engine_eco``
+     - release 1.0's final database, metal-only ECO
+     - ``signoff/spot_engine_eco.toml``
+     - ``build/eco``
+   * - 2.0
+     - ``spot_engine_150``
+     - release 1.1's patched source
+     - ``signoff/spot_engine_150.toml``
+     - ``build/g150``
+   * - 3.0
+     - ``spot_engine_b4``
+     - release 2.0's RTL and release 1.1's bench
+     - ``signoff/spot_engine_b4.toml``
+     - ``build/b4``
+   * - 2.1
+     - ``spot_engine_150lp``
+     - release 2.0's RTL, synthesis with clock gates
+     - ``signoff/spot_engine_150lp.toml``
+     - ``build/g150lp``
+   * - 2.2
+     - ``spot_engine_trim``
+     - release 2.1's final routed database, functional ECO
+     - not yet written
+     - ``build/trim``
+
+No release is signed off. The whole runs of releases 2.1 and 3.0 end
+SIGNOFF OPEN with one open item each, DRC rule TM2.c (Release 1.0, Open
+item TM2.c), and release 1.1 ends SIGNOFF OPEN on three listed items. A
+release admits nothing open, so each release run ends SIGNOFF FAIL on its
+open items alone.
+
+Tags ``v1.0``, ``v1.1``, ``v2.0``, ``v3.0`` and ``v2.1`` mark the commits of
+the releases table (Spot engine, Releases), but a clone may hold no tags, so
+that table is the record and nothing depends on a tag. Every later commit
+keeps the releases' builds: ``check-release-1.0``, ``-1.1``, ``-2.0``,
+``-2.1`` and ``-3.0`` compare each rebuilt release's views with the manifest
+of the run that judged it, and run r15's ``make signoff`` on commit a3d743d
+found releases 1.0, 1.1, 2.0 and 3.0 equal to theirs. Building, the make
+targets and the sign-off runs are described in Build and test.
+
+Release 1.0
+-----------
+
+Release 1.0 is the block at 130 MHz with eight beams and 24 SRAM macros.
+Tag ``v1.0`` (annotated) marks commit d462452, the build that run r06
+judged. It contains:
+
+* the frozen RTL of run r05 (BEAMS = 8, 24 SRAMs), its bench and model,
+  constraints for the func, bist and shift modes, and the flow from
+  synthesis to the filled GDS;
+* the hand-off views that ``make views`` writes from the database that
+  sign-off judges: filled GDS, LEF abstract, Liberty and SPEF for the slow,
+  typical and fast corners (each Liberty written in a session of its own,
+  without a driving cell), the final netlist, an SDC per mode and the spare
+  groups, listed with size and SHA-256 by ``make release-manifest``;
+* the integration notes (Integration notes) with supply taps, TopMetal2
+  density for the chip, clocks and resets, port budgets, test and BIST,
+  spares and the timing-model table;
+* the sign-off record of run r06 (its run record and ``runs/signoff.csv``).
+
+Run r07 rebuilt main from a fresh clone with the sign-off command's version
+1.6d and tried the open TM2.c item again: the same verdicts, the same
+figures, and all 13 views byte for byte equal to those of r06.
+
+Size and hierarchy
+~~~~~~~~~~~~~~~~~~
+
+The beam count is 8, the most the specification accepts and the nearest to
+the planned size. The block came out at about 39,000 logic cells against the
+105,000 that the plan estimated, because the beam datapath needs about 4,000
+cells where the plan allowed 9,000. The dither precompute shares one carry
+mask for its eight outcomes, and the bit window is two 64-bit slots with a
+128-to-1 selection per pixel. No logic was added to reach a size.
+
+The block is one flat level, so flat timing across a hierarchy has nothing
+to join. Sign-off's timing of the flat layout is the block's timing.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at the netlist of run r05: 40,402 standard cells (38,872
+without buffers and ties) with 0.658 mm2 of cell area at synthesis, 7,226
+flops, and 24 SRAM macros of 2.244 mm2. At 62% utilization that gives a core
+of 2,569.92 x 1,920.24 um inside a 4:3 die of 2,600.64 x 1,950.48 um
+(5.07 mm2), which the flow holds fixed (``flow/settings/floorplan.tcl``) and
+the specification's limits hold as a goal. From there on an RTL change needs
+a reason from a report, a review or a failing test. None was made after r05.
+
+Sign-off and own checks
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/spot_engine.toml`` includes the locked limits
+``signoff/spot_engine.limits.toml``. ``make signoff-1.0`` runs the whole
+sign-off, then the own checks below, ``release-manifest`` and
+``timing-model-table``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - own check
+     - what it judges
+   * - ``check_floorplan``, ``check-abstract-bad``
+     - outline, pins and abstract of the placed design, nothing drawn on
+       TopMetal2, and the check's failure on an abstract with one pixel pin
+       moved to the west edge
+   * - ``layout-checks``
+     - utilization at freeze, decap, spare groups, clock insertion and skew
+   * - ``check-idle-power``
+     - idle standard-cell power against peak
+   * - ``fill-timing``
+     - timing with the GDS fill added to the database
+   * - ``scan-shift``, ``four-state``, ``bist-netlist``
+     - netlist simulations of the scan chains, the power-up and BIST
+   * - ``equiv``
+     - the final netlist against the RTL
+   * - ``check-bist-clock-1.0``
+     - the BIST read launched by B_BIST_CLK, from sign-off's parasitics
+
+Open item TM2.c
+~~~~~~~~~~~~~~~
+
+``spot_engine:drc:rule/TM2.c`` is a ``tool:`` item of ``signoff/pending``.
+The sign-off command runs the kit's global TopMetal2 density rule (at least
+25% over the die) on a block whose locked limits stop its supply at
+TopMetal1 and leave TopMetal2 to the chip, and it has no means to leave a
+layer to the chip. The block's TopMetal2 density is 0%, and every other
+density rule of the same run passes on every layer the block draws. The
+integration notes (Integration notes, Supply) give the TopMetal2 density
+that the chip must bring over the block. The own check that stands in is
+the block's part of the rule: the floorplan check (``make
+check_floorplan``, in CI) fails if the placed design or the abstract draws
+anything on TopMetal2, so the layer is left whole to the chip. The density
+itself can only be judged with the chip's TopMetal2 in place.
+
+Release 1.1 (``spot_engine_eco:drc:rule/TM2.c``), release 2.0
+(``spot_engine_150:drc:rule/TM2.c``), release 2.1
+(``spot_engine_150lp:drc:rule/TM2.c``) and release 3.0
+(``spot_engine_b4:drc:rule/TM2.c``) have the same item, with every other
+density rule passing. It was tried again with version 1.6d on release 2.0
+in runs r10 and r11, on release 3.0 in runs r12, r13 and r15 and on release
+2.1 in runs r14 and r15, with the same result.
+
+Weaknesses
+~~~~~~~~~~
+
+No check flags these.
+
+* The Activ and metal fill is added to the GDS alone, so sign-off's
+  extraction and the hand-off SPEF do not see its coupling to signal wires.
+  The project's ``fill-timing`` check adds the GDS fill to the database and
+  times it again: wire capacitance rises 2.34%, setup slack falls by at most
+  0.057 ns in func and BIST (0.141 ns in shift, of 10.45 ns) and hold by at
+  most 0.033 ns, and every mode and corner still meets. Its extraction reads
+  less than sign-off's, so it gives the change that fill makes, not
+  sign-off's absolute slack. Sign-off's hold margin (0.098 ns) covers the
+  largest change.
+* The requirements define the peak load with the steepest mesh, but that is
+  not the mesh of highest power. A less steep mesh drew 30% more in the same
+  window (75.63 against 58.37 mW on the layout of run r05), with a drop of
+  0.670% at 1.25 times that power, still within the limit (Verification,
+  Peak workload).
+* The Liberty views' clock-to-output arcs leave out the 5% derates that
+  their setup and hold arcs include, so the chip must apply its own derates
+  to the block (Integration notes, Timing models).
+* Four mutants survive the bench. Each was shown to change nothing that the
+  specification fixes at the ports (Verification, Mutants).
+* Sign-off's RTL check rests 181 of 28,654 compare points on random runs
+  (the mesh interpolator's multiply-add). The project's equivalence check
+  proves the final netlist in full.
+* In the BIST mode of releases 1.0 and 1.1 the strip SRAMs' reads are
+  launched by B_BIST_CLK from the mbist tree, which sign-off does not time
+  (review finding S1 of the 150 MHz grade). Measured from sign-off's
+  parasitics, that clock arrives 0.086 ns before to 0.183 ns after B_CLK at
+  the slow corner, and the worst BIST read keeps +0.610 ns net of the
+  difference, +0.489 ns with the common-path credit that the launch on
+  another tree loses (own checks ``check-bist-clock-1.0`` and ``-1.1``, run
+  r09). Release 2.0 puts the BIST clocks on B_CLK's net.
+
+Release 1.1
+-----------
+
+SWEEP_COUNT wraps after 65,536 sweeps, at least 1.03 s of printing, so
+software that polls it less often cannot tell that it wrapped. Release 1.1
+adds the sticky status bit COUNT_WRAP (STATUS bit 9, Spot engine interface,
+Registers) as a metal-only ECO, judged in run r08 (commit 452ed21). The base
+layers are release 1.0's, so the change is made with the spare cells that
+the floorplan placed for it.
+
+.. image:: eco_count_wrap.png
+   :alt: the ECO's routes (Metal1 blue, Metal2 red, Metal3 green), the
+         SWEEP_COUNT registers (orange) and the spare cells taken (black)
+
+Build
+~~~~~
+
+* ``rtl/``, the constraints and the flow scripts are as in release 1.0, and
+  ``make views`` still builds release 1.0's views byte for byte (own check
+  ``check-release-1.0``, against the manifest of run r06 in
+  ``eco/release_1_0_manifest.txt``).
+* The RTL change and the bench's new checks are patches in
+  ``eco/count_wrap/``, which ``make eco-source`` applies to a copy in
+  ``build/eco/src/``.
+* The ECO (``make eco-layout``, scripts in ``eco/count_wrap/``) runs on
+  release 1.0's final database. It finds the nets to tap by their simulated
+  function, takes 16 spare cells (8 NAND2, 4 NOR2, an inverter, two
+  multiplexers and a flop) nearest to the cells that drive their inputs,
+  unties them, routes the 41 changed nets on Metal1 to Metal3 with every
+  other net held as fixed special wiring, and fills Metal1 to Metal3 again.
+* The flag flop sits on the register clock's leaf and reset beside the
+  SWEEP_COUNT registers and joins scan chain 1 through a spare multiplexer
+  (468 flops).
+* ``make eco-views`` writes the views of release 1.1 under
+  ``build/eco/flow/views/``, and the integration notes (Integration notes,
+  Release 1.1) say what changed for the chip. The abstract is release 1.0's
+  but for the order of the supply pin blocks.
+
+``make build-1.1`` runs release 1.0's flow, the patched source, its
+synthesis (the reference for equivalence), the ECO and the views, one step
+at a time.
+
+Configuration
+~~~~~~~~~~~~~
+
+``signoff/spot_engine_eco.toml`` includes the same locked limits and judges
+the ECO's database against release 1.0's with a ``[frozen]`` table (ports,
+pins, pin order, outline, placement, base layers, clock tree but the new
+flop, and every layer from Via3 up) and goals of no cell added, removed or
+moved. Its goal on rerouted nets allows the plan's 41 nets. Run r08's whole
+run, made at commit 452ed21, named only two open items, because the goal
+then allowed 42 nets, the length of the plan's file with its header line.
+Since commit d04473e it allows 41, which sign-off's frozen check counts as
+42, and ``spot_engine_eco:goals:nets_rerouted`` is a ``tool:`` item of
+``signoff/pending``. The two releases' DEFs differ in exactly the plan's 41
+nets, and so do the frozen check's own start and final netlists. The own
+check that stands in is ``make eco-nets``, which compares the two DEFs with
+the plan and fails on a plan with a net left out. The release run of r08
+failed on the same three items as the whole runs since (mutants, drc
+TM2.c, goals nets rerouted).
+
+Own checks
+~~~~~~~~~~
+
+``make eco-own-checks`` runs ``check-release-1.0``, ``check-release-1.1``,
+``check-bist-clock-1.1``, ``eco-abstract``, ``eco-masks`` and
+``eco-masks-bad`` (the mask comparison and its failure with Metal2 held),
+``eco-floorplan``, ``check-abstract-bad``, ``eco-nets`` (the changed nets
+against the plan), ``eco-layout-checks``, ``eco-fill-timing``,
+``eco-scan-shift``, ``eco-four-state``, ``eco-bist-netlist``, ``eco-equiv``,
+``eco-bench`` and ``eco-bench-routed`` (the patched bench in both simulators
+and the count-wrap run on the routed netlist), ``eco-idle-power`` and
+``eco-flag-mutants``.
+
+The mutant draw of sign-off holds every module but the patched register file
+and the top as release 1.0 left them, and caught 22 of 30, under the bar of
+26 (control 17 of 20, over its bar), which is the open item
+``spot_engine_eco:mutants:all``. Release 2.0's draw over all modules caught
+28 of 30. The bench gained checks that took it
+from 18 to 22. Each of the eight survivors was shown to change nothing that
+the ports can show within the bench's limits (reasons in ``signoff/pending``
+and in the record of run r08). Run r09 drew the same mutants with four times
+the proof time and got the same verdicts, so no proof had ended undecided.
+The bench is locked, so no test can be added. The count-wrap logic has its
+own mutant check, ``make eco-flag-mutants``, which catches 12 of 12, because
+sign-off's mutants run a flattened design in which the bench cannot preload
+SWEEP_COUNT.
+
+Checks not run again for release 1.1, with the reason:
+
+* Utilization at RTL freeze is release 1.0's, because the ECO adds no cell.
+* Sign-off's ``record`` check compares release 1.1's figures with the rows
+  that run r08 wrote for it. Release 1.0's rows are unchanged.
+
+Weaknesses
+~~~~~~~~~~
+
+* The count-wrap run preloads SWEEP_COUNT by forcing the counter's register
+  (or its flops' D pins in a netlist) for one register edge, so the run does
+  not cover a wrap reached by 65,536 real sweeps. Every increment on either
+  side of the wrap is real.
+* The ECO took each spare nearest to the cells that drive its inputs, not
+  the spares nearest to the SWEEP_COUNT registers as first planned, because
+  the taps are weak gates (a nor4_1, a nor2_1) whose slew broke the 0.75 ns
+  limit by up to 2 ns on the longer wires of the first choice. The worst
+  slew on the ECO's nets is now 0.710 ns at the slow corner, 0.04 ns inside
+  the limit.
+* Hold at the slow corner fell by 6 ps in func and BIST (0.331 to 0.325 ns)
+  on ``s_axi_rdata[0]``, a path whose cells and nets the ECO does not touch.
+  Run r09 traced it to the capture clock, 6.2 ps later through coupling of
+  its clock nets to the nets that the ECO routed again. The data path moved
+  by 0.1 ps.
+* The BIST read launch of release 1.0 (Release 1.0, Weaknesses) holds here
+  as well, checked by ``check-bist-clock-1.1``.
+
+Release 2.0
+-----------
+
+Heads with a faster polygon need the engine at 150 MHz, where a sweep of
+2,048 cycles takes 13.65 us. Release 2.0 is that grade, sign-off level
+``spot_engine_150`` with its own locked limits, as a drop-in for release
+1.1, judged in run r11 (commit 41645d3).
+
+.. image:: congestion_150.png
+   :alt: wire demand of the 150 MHz grade at global routing
+
+Build
+~~~~~
+
+* Releases 1.0 and 1.1 stay as released. ``make views`` and ``make
+  eco-views`` still equal the manifests of runs r06 and r08 (own checks
+  ``check-release-1.0`` and ``check-release-1.1``).
+* The grade's source is release 1.1's patched RTL, bench and model with four
+  RTL patches in ``grade150/rtl/`` (the strip SRAMs' BIST clocks on the beam
+  clock, the March compare over two cycles, a BIST data register per SRAM,
+  and three times the step held in mesh_interp), and its own design file
+  with core_clk at 6.666 ns (``make g150-source``, into
+  ``build/g150/src/``).
+* The released flow runs with the grade's steps in ``grade150/flow/``: pins
+  placed as released, the 768 SRAM read registers placed beside their DOUT
+  pins and held before global placement, the core reset's release as a
+  placed buffer tree, each SRAM's clock pins scheduled ahead of its read
+  registers after the clock tree, and the electrical repair after hold in
+  the test modes. ``make build-2.0`` (``g150-views``) builds it, and any
+  flow target of the grade runs as ``make g150-TARGET``.
+* The integration notes (Integration notes, Release 2.0, the 150 MHz grade)
+  say what the chip changes: netlist, GDS, Liberty, SPEF and SDC, core_clk
+  at 150 MHz and the register port's master at 75 MHz.
+
+RTL freeze
+~~~~~~~~~~
+
+The grade's RTL is frozen at its four patches (``grade150/rtl/``, run r10):
+41,223 standard cells (39,706 without buffers and ties) with 0.676 mm2 of
+cell area at synthesis, 7,457 flops and the same 24 SRAMs, 62.2% of the
+frozen core. Placed timing at the slow corner, with scan flops, clock gates,
+derates and uncertainty in, is at least +0.470 ns (7% of the period) after
+the clock tree's repair in every path class. Before any timing repair the
+bit window's select is at -0.706 ns, which sizing closes. Its targets are
+those of the 150 MHz grade in the specification (Spot engine specification,
+Speed grades).
+
+Configuration and own checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's constraints (``grade150/constraints/``) take every crossing
+bound from the core clock's period, and ``signoff/spot_engine_150.toml``
+holds release 1.1's ports, pins, pin order and outline as frozen. ``make
+signoff-2.0`` judges it alone. ``make g150-own-checks`` runs
+``check-release-1.0``, ``check-release-1.1``, ``check-bist-clock-1.1``,
+``g150-abstract``, ``g150-workload-period``, ``g150-check_floorplan``,
+``g150-layout-checks``, ``g150-macro-clocks``, ``g150-fill-timing``,
+``g150-scan-shift``, ``g150-four-state``, ``g150-bist-netlist``,
+``g150-equiv`` and ``g150-check-idle-power``. ``make less-steep-2.0`` runs
+sign-off's power and drop on the less steep mesh of review C2 (83.94 mW,
+drop 0.558% VDD).
+
+Weaknesses
+~~~~~~~~~~
+
+* The abstract equals release 1.1's block for block except for the pins'
+  antenna data, which describe the grade's own wiring behind 355 of the 387
+  pins. The chip therefore takes the grade's LEF with the rest of its views,
+  as the integration notes (Release 2.0, the 150 MHz grade) list it.
+* Placement before timing repair leaves the bit window's select 0.706 ns
+  short (25 endpoints), closed by sizing and buffering at the clock tree.
+  The routed setup margin is +0.483 ns at the slow corner.
+* The worst setup path of release 2.0 is beam 4's bit-window select. One
+  ``read_pending`` register fans out to the 128 window bits through 14
+  buffers (+0.483 ns, run r11). It is the first path that a faster grade
+  must restructure, for example with a copy of the register for each group
+  of window bits. Nothing was changed for release 2.0.
+* The core clock's insertion at the slow corner is 2.42 to 2.78 ns, up to
+  0.15 ns more than release 1.1's. A tree without balancing of the gated
+  branches was 0.9 ns shorter on the beams but left 1.2 ns of skew between
+  trees (run r10).
+* The placement-stage path classes come from the flow's own timer. Only the
+  routed figures are sign-off's.
+
+Release 3.0
+-----------
+
+Heads with four laser diodes need the engine with four beams. Release 3.0 is
+that derivative, sign-off level and top module ``spot_engine_b4``, judged in
+run r13 (commit e9c2ade), with its own locked limits (the 130 MHz grade's
+clocks, budgets and checklist, and at most 50,000 cells) and its own smaller
+outline.
+
+.. image:: congestion_b4.png
+   :alt: wire demand of the four-beam derivative at global routing
+
+Build
+~~~~~
+
+* Releases 1.0, 1.1 and 2.0 stay as released and still equal their
+  manifests.
+* The derivative's source is release 2.0's RTL and release 1.1's bench with
+  patches in ``b4/rtl/`` (the line count advancing by the beam count, ports
+  and the strip beam tag by the beam count, the BEAM_COUNT register, and the
+  top ``spot_engine_b4`` with four beams and eight scan chains) and
+  ``b4/bench/`` (the beam count as a define of the bench and an argument of
+  the model and the case generator), and its own design file (``make
+  b4-source``, into ``build/b4/src/``).
+* The released flow runs with the grade's steps and the derivative's
+  settings (``b4/flow/``). The floorplan takes the beam count from the
+  netlist, the mesh SRAMs stand in one row along the south edge, the four
+  beam bands share the full height beside the stack with each lane's pins on
+  its band, the residue channel is 85 um, each tie load gets its own tie,
+  and an electrical repair on the routed layout's wires, extracted as
+  sign-off extracts them, ends the flow (``ELECTRICAL_ECO = 1``). ``make
+  build-3.0`` (``b4-views``) builds it, and any flow target runs as ``make
+  b4-TARGET``.
+* The integration notes (Integration notes, Release 3.0, the four-beam
+  derivative) give the abstract and pins, supply taps and the TopMetal2
+  density the chip must bring, clocks, port budgets, test and BIST, and its
+  timing-model table.
+
+RTL freeze
+~~~~~~~~~~
+
+The derivative's RTL is frozen at its four patches on release 2.0's source
+(``b4/rtl/``, run r12): 22,516 standard cells (21,702 without buffers and
+ties, against the plan's 25,000) with 0.378 mm2 of cell area at synthesis,
+4,309 flops and 16 SRAMs of 1.474 mm2. Counted with each flop as its scan
+twin, the cells take 0.465 mm2, so 62% gives a core of 3.14 mm2 in a 4:3 die
+of 2,081.76 x 1,561.14 um (3.25 mm2, 61.7% at the freeze), which
+``b4/flow/settings/floorplan.tcl`` holds and the derivative's configuration
+holds as a goal on die_area_um2. At the trial placement, before any timing
+repair, the slowest classes were the mesh column terms (-0.351 ns) and the
+bit window (-0.164 ns). After the clock tree's repair every class is at
+least +0.449 ns. Its targets are in the specification (Spot engine
+specification, Four-beam derivative).
+
+Configuration and own checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's constraints (``b4/constraints/``) read the 130 MHz clock
+and interface files, with the crossing bound from the clock's period.
+``signoff/spot_engine_b4.toml`` holds the outline as a goal. ``make
+signoff-3.0`` judges it alone. ``make b4-own-checks`` runs
+``check-release-1.0``, ``check-release-1.1``, ``check-release-2.0``,
+``b4-cases8`` and ``b4-bench8`` (the patched bench at eight beams on release
+2.0's RTL), ``b4-bench``, ``b4-check_floorplan``, ``b4-bands``,
+``b4-layout-checks``, ``b4-macro-clocks``, ``b4-fill-timing``,
+``b4-scan-shift``, ``b4-four-state``, ``b4-bist-netlist``,
+``b4-bist-faults``, ``b4-equiv`` and ``b4-check-idle-power``.
+
+Weaknesses
+~~~~~~~~~~
+
+* Four mutants of the derivative's draw survive (26 of 30 caught, the bar).
+  Three change no port in any cycle of the twelve runs, and the fourth moves
+  ``strip_ready`` by a strip cycle after a resynchronisation, a latency the
+  specification does not fix (Verification, Release 3.0, the four-beam
+  derivative). The equivalent mutant 3 must be proved for the draw to stay
+  at the bar (Release 2.1, Weaknesses).
+* The flow's repair stages read wires on the platform's extraction rules,
+  which put the far end of a long net at about half the slew that sign-off
+  reads (0.44 against 0.83 ns on a 1 mm test-mode net). The derivative's
+  last stage repairs on sign-off's extraction in up to three passes, but the
+  passes do not converge step by step (0, 2 and 2 pins over a limit in run
+  r13's build, none at sign-off), so a later change can leave a pin over,
+  which sign-off's electrical check would show. The released parts' repair
+  stages read the same rules and passed with their margins.
+* The worst setup path runs from ``u_mesh_store.din_high`` to the data pins
+  of mesh SRAM 0, through 21 buffers, the hold delay cells that the SRAM's
+  hold margin needs among them (+0.731 ns, run r13).
+* BIST keeps the eight-beam block's three groups, so the second group, the
+  strips of beams 4 to 7, tests no SRAM and a third of the run's 15,422
+  cycles tests nothing. The mesh store keeps eight request slots, four of
+  them unused.
+* The core clock enters midway up the east edge, between the lanes of beams
+  1 and 2, where its tree is shortest, so the chip brings its clock to the
+  east side rather than to the register port's south edge.
+
+Release 2.1
+-----------
+
+Release 2.0 draws 67.55 mW at the peak workload, 81% of it in flops and the
+clock tree, because every register enable was a multiplexer in front of a
+flop that the clock reaches every cycle. Release 2.1, sign-off level
+``spot_engine_150lp``, recovers that power as a drop-in for release 2.0. It
+has release 2.0's RTL with 78 register enables turned into clock gates by
+synthesis, its clock tree built again and its cells sized down where slack
+allowed, in release 2.0's outline and pins. Its own locked limits are the
+grade's, plus goals of at most 57.4 mW and at least +0.2 ns of setup slack.
+The closure is recorded in run r14, and run r15 judged it (commit a3d743d).
+
+.. image:: congestion_150lp.png
+   :alt: wire demand of release 2.1 at global routing
+
+Build
+~~~~~
+
+* Release 2.0's RTL, bench, model and cases, unchanged, and its layout
+  constraints. Its configuration ``signoff/spot_engine_150lp.toml`` holds
+  release 2.0's ports, pins, pin order and outline as frozen.
+* Synthesis gates every enable of eight bits or more with
+  ``sg13g2_slgcp_1``, except the registers that the peak workload loads in
+  every cycle (the dither terms, the interpolated position and the beam's
+  cycle count), which the power table by register group showed at a duty of
+  1.000. Its constraints (``grade150lp/constraints/synth.sdc``) time the
+  reset pins as plain inputs, without which it gates nothing.
+* The flow's first hook (``grade150lp/flow/floorplan_end.tcl``) ties each
+  new gate's test enable to test_mode and joins the gates of one enable, 78
+  in all, and the tree builder puts a tree behind each.
+* After routing the flow times on sign-off's extraction rules
+  (``signoff_wires``), and its last stage repairs setup to a margin of
+  0.3 ns and makes cells with spare slack smaller on those wires
+  (``grade150lp/flow/settings/``).
+* The SRAM read registers stay ungated (review P1), no register that BIST
+  reads is gated on a functional enable (P2), and the goal follows from the
+  table by register group (P3).
+* ``make build-2.1`` (``g150lp-views``) builds it, and any flow target runs
+  as ``make g150lp-TARGET``. The integration notes (Integration notes,
+  Release 2.1, the 150 MHz grade with clock gates) say what the chip swaps:
+  netlist, GDS, LEF, Liberty, SPEF and SDC.
+
+Release 2.1 has release 2.0's RTL, unchanged, and only its synthesis
+differs. It has 37,005 standard cells (36,148 without buffers and ties) with
+7,457 flops and 90 clock gates, 62.1% of release 2.0's frozen core
+(reported), in release 2.0's outline.
+
+Results
+~~~~~~~
+
+Its release run (``signoff run signoff/spot_engine_150lp.toml --release``,
+run r15) ended SIGNOFF FAIL on TM2.c alone, with 29 passed and the record 26
+of 26. Against release 2.0 it draws 53.20 mW (79%): flops 26.23 against
+36.24 mW and the clock tree 14.76 against 19.35 mW, for 90 gates of 0.25 mW
+(``make g150lp-power-table``, run r14). Setup slack fell from +0.483 to
++0.344 ns, and the core clock's insertion grew by about 0.5 ns. On the less
+steep mesh of review C2 (``make less-steep-2.1``) it draws 69.29 mW with a
+drop of 0.473% VDD.
+
+Own checks
+~~~~~~~~~~
+
+``make signoff-2.1`` judges it alone, then runs ``g150lp-own-checks``, its
+manifest and timing-model table, ``g150lp-power-table`` and
+``g150lp-wire-agreement`` (flow and sign-off extraction on one database).
+The own checks are ``check-release-1.0``, ``check-release-1.1``,
+``check-release-2.0``, ``check-release-3.0``, ``g150lp-gate-test-enable``
+(every clock gate's test enable on test_mode, and its failure on the
+synthesized netlist), ``g150lp-abstract``, ``g150lp-check_floorplan``,
+``g150lp-layout-checks``, ``g150lp-macro-clocks``, ``g150lp-fill-timing``,
+``g150lp-scan-shift``, ``g150lp-four-state``, ``g150lp-bist-netlist``,
+``g150lp-bist-faults``, ``g150lp-equiv``, ``g150lp-check-idle-power`` and
+``g150lp-power-table-bad``. ``check-release-2.1`` compares its views with
+the manifest of run r15 (``grade150lp/release_2_1_manifest.txt``).
+
+Weaknesses
+~~~~~~~~~~
+
+* Mutant proofs run under a CPU limit of 15 to 21 s each that the sign-off
+  command sets, and ``patience`` does not raise it (a run of release 3.0's
+  mutant check with patience 10 drew the same limits). Run r14, with one
+  other sign-off run beside it, proved release 2.1's equivalent mutant 5
+  (the residue store's compare with 2,048, bit 6 inverted) in 0.99 s of the
+  prover. In run r15, with three whole runs side by side, every proof of the
+  sequential prover ended at that limit with an empty log, mutant 5 counted
+  as a survivor, and the draw caught 27 of 30 instead of 28. The check
+  passed both times. Release 3.0's same mutant (3) was proved in run r15,
+  but that draw stands at the bar (26 of 30), so its verdict rests on that
+  proof. ``make signoff-3.0`` runs it alone, and ``make signoff`` now runs
+  the whole runs one after another (Build and test, Sign-off runs). The
+  configurations carry ``patience = 3``, which
+  covers the tools' wall-clock time-outs.
+* The core clock's insertion delay grew by about 0.5 ns (2.93 to 3.35 ns at
+  the slow corner) and the skew within one tree to 0.421 ns (own limit 0.5),
+  because each joined gate has a tree behind it and the free branches are
+  balanced to the gated ones. The depth was not cut.
+* Sign-off's RTL check rests 136 of 29,346 compare points on random runs
+  (the mesh interpolator's multiply-add, as in release 2.0). The project's
+  equivalence check proves the final netlist in full.
+* The flow's copy of sign-off's extraction reads 5% more wire capacitance
+  than sign-off's own extractor on the same rules, so after routing it is
+  pessimistic by 0.07 ns on average (run r14). The stages before routing
+  still estimate wires with the platform's values.
+* Synthesis gave the mesh capture registers (0.66 mW) and the register
+  file's fields (0.50 mW) no gates, and no RTL patch was made for them.
+* The enable duties, and the registers left ungated because they load in
+  every cycle, come from the one peak window of the steepest mesh. On the
+  less steep mesh release 2.1 draws 69.29 mW (release 2.0: 83.94 mW).
+* The power of the trial was judged on the routed database before repair
+  (53.05 mW), because sign-off's power needs routed wires. The placement
+  stages were judged by the flow's timing alone.
+
+Release 2.2
+-----------
+
+Release 2.2, sign-off level ``spot_engine_trim``, is the beam trim, a
+functional ECO on release 2.1's final routed database. Its source is
+release 2.1's copy with the patches of ``eco/beam_trim/``
+(``eco/beam_trim/trim.mk``, ``make trim-source``, into ``build/trim/src/``).
+It has not been built or judged yet, and every figure of its column in the
+targets table reads "not yet run".
