@@ -14,6 +14,7 @@ include b4/b4.mk
 include b4/bench.mk
 include grade150lp/grade.mk
 include scripts/power_table.mk
+include eco/beam_trim/trim.mk
 
 SIGNOFF_CONFIG ?= signoff/spot_engine.toml
 SIGNOFF_OUT ?= build/signoff
@@ -61,8 +62,8 @@ G150_SIGNOFF_OUT ?= build/g150/signoff
 G150LP_SIGNOFF_OUT ?= build/g150lp/signoff
 B4_SIGNOFF_OUT ?= build/b4/signoff
 
-# cores for each sign-off run; make signoff runs three side by side
-SIGNOFF_CORES ?= 5
+# cores for each sign-off run; make signoff runs them one after another
+SIGNOFF_CORES ?= 12
 
 .PHONY: signoff-2.0 signoff-2.1 signoff-3.0 build-1.1 build-2.0 build-2.1 build-3.0 build-releases
 .PHONY: judge-1.1 judge-2.0 judge-2.1 judge-3.0 checks-1.1 checks-2.0 checks-2.1 checks-3.0
@@ -129,28 +130,42 @@ signoff-3.0: build-1.1 build-2.0 build-3.0
 	$(MAKE) --no-print-directory checks-3.0
 
 # Every release is rebuilt, two flows at a time with the thread count that
-# made their manifests (THREADS). The three current parts' sign-off runs
-# (releases 1.1, 2.1 and 3.0) then go side by side, each in its own log, and
-# their own checks, manifests and timing-model tables follow one part at a
-# time, since they share the earlier releases' views. Release 2.0 is rebuilt
-# and compared with its manifest (make signoff-2.0 judges it alone).
-CURRENT_PARTS := 1.1 2.1 3.0
+# made their manifests (THREADS). The current parts' whole sign-off runs then
+# go one after another, each under the memory sampler, because side by side
+# they need more than the machine's 47 GB and starve the mutant proofs of
+# CPU. Their own checks, manifests and timing-model tables follow one part
+# at a time, since they share the earlier releases' views. Releases 2.0 and
+# 2.1 are rebuilt and compared with their manifests (make signoff-2.0 and
+# signoff-2.1 judge them alone).
+CURRENT_PARTS := 1.1 2.2 3.0
+SIGNOFF_MANIFEST_CHECKS := check-release-2.1
 build-releases:
-	$(MAKE) --no-print-directory -j1 eco-source g150-source b4-source
+	$(MAKE) --no-print-directory -j1 eco-source g150-source b4-source trim-source
 	$(MAKE) --no-print-directory -j2 build-1.1 build-2.0
 	$(MAKE) --no-print-directory -j2 build-3.0 build-2.1
+	$(MAKE) --no-print-directory -j1 build-2.2
 
 signoff: build-releases
 	@mkdir -p build/logs
-	@echo "sign-off runs of releases $(CURRENT_PARTS) side by side: $(foreach p,$(CURRENT_PARTS),build/logs/judge-$(p).log)"
 	@for part in $(CURRENT_PARTS); do \
-	    ( $(MAKE) --no-print-directory judge-$$part > build/logs/judge-$$part.log 2>&1; echo $$? > build/logs/judge-$$part.status ) & \
-	done; wait
+	    echo "sign-off run of release $$part on $(SIGNOFF_CORES) cores: build/logs/judge-$$part.log"; \
+	    rm -f build/logs/judge-$$part.status; \
+	    $(PYTHON) scripts/peak_memory.py --out build/logs/judge-$$part.peak -- \
+	        $(MAKE) --no-print-directory judge-$$part > build/logs/judge-$$part.log 2>&1; \
+	    echo $$? > build/logs/judge-$$part.status; \
+	done
 	@status=0; for part in $(CURRENT_PARTS); do \
 	    $(MAKE) --no-print-directory checks-$$part || { echo "release $$part: own checks, manifest or table failed"; status=1; }; \
 	done; \
+	for check in $(SIGNOFF_MANIFEST_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || { echo "$$check failed"; status=1; }; \
+	done; \
 	for part in $(CURRENT_PARTS); do \
-	    echo "release $$part: $$(grep -E '^SIGNOFF ' build/logs/judge-$$part.log | tail -1)"; \
+	    verdict=$$(grep -E '^SIGNOFF ' build/logs/judge-$$part.log | tail -1); \
+	    echo "release $$part: $${verdict:-no verdict}"; \
+	    peak=$$(awk '/^peak_gb:/ { printf "peak %s GB", $$2 } /^elapsed_min:/ { printf ", %s min", $$2 }' build/logs/judge-$$part.peak 2>/dev/null); \
+	    echo "    $${peak:-no peak measured}"; \
+	    test -n "$$verdict" || status=1; \
 	    test "$$(cat build/logs/judge-$$part.status)" = 0 || { echo "release $$part: sign-off exit $$(cat build/logs/judge-$$part.status)"; status=1; }; \
 	done; exit $$status
 
@@ -177,14 +192,15 @@ eco-signoff-frozen: eco-layout
 # left out, since the layout and timing checks of the routed design judge the
 # same constraints and more; release-manifest runs inside check-release-1.0,
 # and the abstract's failure on a moved pin inside g150-abstract.
-CI_SOURCES := eco-source g150-source b4-source
+CI_SOURCES := eco-source g150-source b4-source trim-source
 CI_CHAIN_1 := views check-release-1.0 signoff-layout check_floorplan \
   fill-timing equiv scan-shift four-state bist-netlist \
   eco-layout eco-views check-release-1.1 eco-masks eco-masks-bad eco-nets eco-signoff-frozen eco-equiv eco-scan-shift eco-bench-routed
 CI_CHAIN_2 := g150-signoff-function g150-views check-release-2.0 g150-signoff-layout g150-equiv
 CI_CHAIN_3 := b4-signoff-function b4-bench8 b4-views check-release-3.0 b4-signoff-layout b4-equiv
-CI_CHAIN_4 := signoff-function eco-signoff-function
-CI_CHAIN_5 := g150lp-signoff-function g150lp-views g150lp-gate-test-enable g150lp-signoff-layout g150lp-equiv
+CI_CHAIN_4 := signoff-function eco-signoff-function trim-signoff-function trim-mutants
+CI_CHAIN_5 := g150lp-signoff-function g150lp-views g150lp-gate-test-enable g150lp-signoff-layout g150lp-equiv \
+  trim-views trim-signoff-layout trim-signoff-frozen trim-equiv
 CI_AFTER := g150-workload-period g150-abstract g150lp-abstract
 
 # one chain: each step's result line goes to the chain's tally file

@@ -388,3 +388,90 @@ the ids P1 to P3 of that reading.
        the workload's activity, before and after, at the trial (placed,
        with the clock tree) and at sign-off (run r14); the table refuses bad
        inputs (``g150lp-power-table-bad``)
+
+The beam trim (release 2.2)
+---------------------------
+
+The plan of release 2.2 was read against the requirements and the rest of
+the plan, with cases worked through in ordinary operation, at limits,
+resets and mode changes, and against the budgets. The findings carry the
+ids T1 to T5 of that reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 12 28 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - The first draft added t_b to each output code and clamped the sum to
+       0 to 15. With t_3 = +6 a pixel of code 13 left with 15, so its edge
+       moved 2/16 instead of 6/16 pixel, and the untrimmed residue never
+       carried the rest. At t = 7 seven of the 16 codes clamp, at t = -8
+       eight, and on a flat mesh the error repeats along the line.
+     - breaks a requirement
+     - The trim moves the beam's source position, P_b = 256 x + (D >>> 8) +
+       16 t_b, before the bit, fraction, code and residue are formed, so it
+       is diffused like any offset and nothing clamps it. Since the trim
+       adds the same amount to every column, the slopes keep their values
+       and only the first window word and the accumulator's start take it.
+     - bench runs ``trim_lines`` (every beam at -8, -1, 1 and 7, positions
+       moved past both line ends, a residue chain across beams with
+       different trims) and ``workload_trim`` against the model
+   * - T2
+     - New flops hung on the nearest register clock leaf: the trim's loads
+       lie up to about 1,800 um from the register file's leaves, a leaf of
+       about 7 sinks taking 32 more fails its slew, a leaf behind another
+       field's gate loads BEAM_TRIM only when that field is written, and any
+       gate or leaf buffer added to mend it failed the frozen table.
+     - breaks a requirement
+     - BEAM_TRIM's flops sit behind their own byte gates (test enable on
+       test_mode), whose clocks come from ungated register clock leaves with
+       room or a new leaf buffer; each beam's copy flops take leaves of that
+       beam's clock that no synthesis gate sits before, with room, or a new
+       leaf buffer; every added clock cell is listed as the tree's only
+       addition.
+     - sign-off's frozen, electrical and timing checks; the leaf report
+       (``make trim-clock-leaves``); the bench's write of each byte alone
+       (``trim_registers``, ``trim_bound``)
+   * - T3
+     - With the trim read straight from the register-domain field, a
+       register reset alone while beam 0 prints at t_0 = +5 clears the field
+       through its asynchronous clears, a path that no check times, and a
+       group can leave with a trim that is neither +5 nor 0.
+     - breaks a requirement, unseen by RTL simulation
+     - Each beam takes a core-domain copy at the start of each sweep,
+       loaded through its data input. No reset changes a trim in the middle
+       of a sweep.
+     - bench runs ``trim_reset_reg`` and ``trim_reset_core`` (each reset
+       alone in mid-traffic, an access in the first cycle after it); sign-off
+       timing of the copy's load path
+   * - T4
+     - Copying the read data register's whole fan-in cone re-made every
+       register's read multiplexer, removing every gate that drives nothing
+       would have swept all spare groups, the adders alone took the cells
+       estimated, and a chain of 850 flops taking 32 more would reach 882.
+     - costs area and breaks the spare rule and the plan's scan target
+     - The patch goes in by difference (kept modules of the patched
+       synthesis, each port tied to the net it means in release 2.1's
+       database), the cells that it replaces are taken over by name, spare
+       groups stay, the cell goal comes from a trial, and new flops join the
+       chain of their neighbours within 850.
+     - sign-off's frozen table and goals on cells added and moved; own
+       checks of spare groups per square and of chain lengths after the ECO
+       (``trim-layout-checks``, ``trim-chains``)
+   * - T5
+     - Freezing every unchanged cell's placement while new cells take
+       filler sites fails on filler, the goal on moved cells is then zero by
+       construction, and the LEF could stay release 2.1's only if no port
+       net were routed again, which nothing held.
+     - makes the frozen check fail or the hand-off untrue
+     - Filler is left out of the frozen placement; no logic, clock, spare
+       or decap cell moves (a goal of none moved); the LEF is written again,
+       compared with release 2.1's and swapped by the chip.
+     - sign-off's frozen check and goals; the abstract comparison with
+       release 2.1's (``trim-abstract``, pins, shapes, antenna data) and its
+       failure on a moved pin

@@ -1,0 +1,2 @@
+source grade150/constraints/func.sdc
+source eco/beam_trim/constraints/trim.sdc
