@@ -272,6 +272,12 @@ Registers
      - RO
      - 0x53504F54
      - block identifier
+   * - 0x038
+     - BEAM_TRIM
+     - RW
+     - 0
+     - bits 4 b + 3 to 4 b: signed trim t_b of beam b, -8 to 7 in 1/16 pixel
+       (release 2.2 only)
 
 Register details
 ~~~~~~~~~~~~~~~~
@@ -282,7 +288,7 @@ CTRL
   falling edge the running sweep completes and no further sweep starts.
   BIST_GO is taken only with RUN 0 (in the register as written or in the same
   write), with no sweep running and no BIST run busy; otherwise it is ignored.
-  Byte strobes apply to CTRL, LINE_START and MESH_INDEX.
+  Byte strobes apply to CTRL, LINE_START, MESH_INDEX and BEAM_TRIM.
 
 STATUS
   SWEEP_ACTIVE is 1 from a sweep's start until its last lane has sent its last
@@ -309,6 +315,14 @@ MESH_INDEX and MESH_DATA
   to 0 (bits 31 to 16 read 0) and advances MESH_INDEX. MESH_INDEX advances
   from 4,091 to 0. Mesh access is allowed during sweeps; see the specification
   (Memory access rules) for what a beam sees. BIST overwrites the mesh.
+
+BEAM_TRIM
+  Exists in release 2.2 only. In releases 1.0 to 2.1 and in the four-beam
+  derivative the address is unused and reads 0. Byte k (strobe k, bits 8 k + 7
+  to 8 k) holds the trims of beams 2 k and 2 k + 1, and the register reads
+  back as written. Each beam takes a copy of its trim at the start of each of
+  its sweeps and keeps it for the whole line (specification, Beam trim). A
+  register reset clears BEAM_TRIM, and a core reset keeps it.
 
 BIST_FAIL
   SRAMs are numbered 2 b for beam b's even strip SRAM, 2 b + 1 for its odd
@@ -355,6 +369,33 @@ Requests that meet
    * - a sweep completing at SWEEP_COUNT 0xFFFF and a rising RUN in the same
        reg_clk cycle (release 1.1)
      - RUN wins: SWEEP_COUNT and COUNT_WRAP are cleared
+   * - register reset alone during a sweep at nonzero trims (release 2.2)
+     - the sweep completes with the trims it took at its start, and BEAM_TRIM
+       reads 0 after the reset
+   * - core reset alone during a sweep (release 2.2)
+     - the sweep is abandoned, BEAM_TRIM is kept, and the sweeps after the
+       release take it
+
+A write of BEAM_TRIM (release 2.2) meets the start of a sweep of beam b at
+the beam's start edge, the core edge 18 cycles before ``pix_valid[b]`` rises
+for the sweep. The write takes effect at the register edge at which its
+BVALID rises.
+
+.. list-table::
+   :header-rows: 1
+
+   * - BVALID's edge against beam b's start edge
+     - ``pix_valid[b]`` rises for the sweep
+     - the sweep of beam b prints with
+   * - before, by 1 core cycle or more
+     - 19 or more core cycles after BVALID
+     - the new trim
+   * - the same edge
+     - 18 core cycles after BVALID
+     - the old trim, and its next sweep with the new one
+   * - after
+     - 17 core cycles or fewer after BVALID, or before it
+     - the old trim, and its next sweep with the new one
 
 Four-beam derivative
 --------------------

@@ -637,6 +637,75 @@ SRAMs within 50,000 cycles in netlist simulation, scan chains of at most
 equals release 1.1's block for block, the die never grows, and utilization
 is reported rather than held at 62%.
 
+Beam trim
+---------
+
+Release 2.2 is release 2.1 with a trim for each beam, which moves the beam's
+spots along the scan by a fixed fraction of a pixel, so that the differing
+turn-on delays of the laser diodes can be made up. With every trim 0 the
+pixel bus is exactly release 2.1's. The register BEAM_TRIM holds a signed
+4-bit trim t_b (-8 to 7, in 1/16 pixel) for each beam b (interface document,
+Registers). In releases 1.0 to 2.1 and in the four-beam derivative its
+address is unused and reads 0.
+
+Function
+~~~~~~~~
+
+The trim moves beam b's source positions, in units of 1/256 pixel::
+
+    P_b(x) = 256 x + (D(x) >>> 8) + 16 t_b
+
+The bit, the fraction, the code and the residue are formed from P_b exactly
+as from P (Source position, Dither), so the trim is diffused like any mesh
+offset and no code is clamped by it. A position moved outside 0 to 8,191
+reads a 0 bit. The result is the same as that of adding 16 t_b to every
+column value C[c] of the beam's line, because the slopes do not change.
+
+The node range bounds the sum. C[c] lies between two nodes, -32,768 to
+32,767, and C[c] + 16 t_b lies in -32,896 to 32,879, which the 17 signed
+bits of C hold without wrapping. The integer part s of P_b lies in -129 to
+8,319, one more at each end than without the trim.
+
+Copy at the sweep start
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each beam copies its trim into a core-domain register at the start of each
+of its sweeps and prints the whole line with that copy, so a line is never
+printed with two trims. The copy loads at the core edge that samples the
+beam's start pulse (the start edge). The beam's own pixel output carries
+group 0 PIX_LAT (18) cycles after the start edge, and the output register
+of ``out_format`` adds one, so beam b's start edge is 18 core cycles before
+the edge at which ``pix_valid[b]`` rises for the sweep. Beam 0's start edge
+is 18 core cycles before the edge that raises ``pix_sweep_start``, and beam
+b's is 4 b core cycles after beam 0's.
+
+BEAM_TRIM changes on the register-clock edge at which the write's BVALID
+rises, which is also a core edge because reg_clk is core_clk divided by two.
+The bound on a write is:
+
+* a sweep of beam b whose start edge comes 1 or more core cycles after that
+  edge takes the new value,
+* a sweep whose start edge is that edge or an earlier one takes the old
+  value.
+
+At the ports, a sweep takes the new value when ``pix_valid[b]`` rises for it
+19 or more core cycles after BVALID rises, and the old value when it rises
+18 cycles or fewer after BVALID, or before it. A write that lands within the
+28 cycles between the start edges of beams 0 and 7 gives the new value to
+the beams that start after it and the old value to the others, in the same
+sweep.
+
+Resets
+~~~~~~
+
+BEAM_TRIM is register state. A register reset clears it, and a core reset
+alone keeps it, as it keeps LINE_START. The copies are core-domain registers
+that load only at a start edge and only through their data input. A core
+reset clears them. A sweep that is running at a register reset finishes with
+its copies, and a sweep that a core reset abandons prints nothing more, so
+no reset changes a beam's trim within a sweep. The first sweep after either
+reset takes BEAM_TRIM as it stands at its start edges.
+
 Four-beam derivative
 --------------------
 
