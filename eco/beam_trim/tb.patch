@@ -828,7 +828,7 @@
      mesh = [0] * model.MESH_NODES
      for row in (0, 1, 122, 123):
          for c in range(model.MESH_COLUMNS):
-@@ -63,31 +63,274 @@
+@@ -63,31 +63,276 @@
              mesh[row * model.MESH_COLUMNS + c] = 0x7FFF if c % 2 == 0 else 0x8000
      toggle = [[0x5555555555555555 if b % 2 == 0 else 0xAAAAAAAAAAAAAAAA] * model.BEATS
                for b in range(model.BEAMS)]
@@ -982,11 +982,13 @@
 +# its start is predicted only to a core cycle. Each sweep has a table for
 +# either outcome at the aimed beam (first the planned one for A, the old
 +# value for B), and B has its pair after each outcome of A; the run tells
-+# from the lanes which one each beam took.
++# from the lanes which one each beam took. Byte 0's beams start too soon
++# after RUN for a write placed before them, so byte 0 is aimed at its start
++# and written as the second sweep's byte.
 +AIM_BEFORE = 0
 +AIM_AT = 1
 +AIM_PREDICTED = 2
-+BOUND_PLAN = ((0, AIM_BEFORE, 1), (1, AIM_BEFORE, 2), (2, AIM_AT, 4), (3, AIM_AT, 6),
++BOUND_PLAN = ((2, AIM_BEFORE, 4), (1, AIM_BEFORE, 2), (2, AIM_AT, 4), (3, AIM_AT, 6),
 +              (0, AIM_AT, 1), (1, AIM_AT, 3), (2, AIM_BEFORE, 5), (3, AIM_BEFORE, 7))
 +
 +
