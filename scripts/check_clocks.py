@@ -21,6 +21,7 @@ TREES = [
     (re.compile(r'u_strip_clock_mux\.'), 'strip_clk'),
     (re.compile(r'PIN core_clk$'), 'core_clk'),
 ]
+BYTE_GATE = re.compile(r'u_beam_trim\.gen_byte\\?\[\d+\\?\]\.u_clock_gate\.')
 EXPECTED = ['beam 0', 'mesh_store', 'residue_store', 'mbist', 'strip_fill', 'reg_clk', 'strip_clk', 'core_clk']
 
 
@@ -89,8 +90,9 @@ def main():
                 if net in seen:
                     raise LayoutError(f'clock loop through {inst}')
                 continue
-            # a gate of synthesis belongs to the tree that clocks it
-            if inst.startswith('clockgate') and pin == 'GCLK' and (inst, 'CLK') in net_of:
+            # a gate of synthesis, or a byte gate of release 2.2's BEAM_TRIM,
+            # belongs to the tree that clocks it
+            if (inst.startswith('clockgate') or BYTE_GATE.search(inst)) and pin == 'GCLK' and (inst, 'CLK') in net_of:
                 net = net_of[(inst, 'CLK')]
                 gated_pins.add(net)
                 continue

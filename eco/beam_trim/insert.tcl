@@ -76,7 +76,7 @@ foreach group [dict keys $anchors] {
     dict set anchor $group [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
 }
 foreach group [dict keys $anchors] {
-    if {[regsub {u_trim_add$} $group u_trim_copy copy]} {
+    if {[regsub {u_trim_load$} $group u_trim_copy copy]} {
         dict set anchor $copy [dict get $anchor $group]
     }
 }
@@ -254,7 +254,9 @@ proc designed_net {kind group} {
         test_mode {
             set best {}
             foreach inst [$block getInsts] {
-                if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+                if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || [string match spare* [$inst getName]]} continue
+                set source [[$inst findITerm SCE] getNet]
+                if {$source eq "NULL" || [string match *tie* [$source getName]]} continue
                 set d [distance [center $inst] $point]
                 if {$best eq {} || $d < [lindex $best 1]} {
                     set best [list [[$inst findITerm SCE] getNet] $d]
@@ -518,6 +520,8 @@ proc split_loads {net new target} {
     foreach load [$net getITerms] {
         # the patch's own cells read the old net
         if {![$load isInputSignal] || [lsearch -exact $::created [$load getInst]] >= 0} continue
+        # scan inputs stay on their chain
+        if {[[$load getMTerm] getName] in {SCD SCE}} continue
         set registers [forward_registers $load]
         set inside 0
         set outside 0
@@ -674,7 +678,11 @@ foreach inst $created {
 
 # New cells go where the fill cells stood, next to their loads, with every
 # other cell held in place. The metal fill goes too and is drawn again.
-remove_fillers
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $filler_cells} {
+        odb::dbInst_destroy $inst
+    }
+}
 foreach fill [$block getFills] {
     odb::dbFill_destroy $fill
 }

@@ -48,9 +48,14 @@ foreach net [$block getNets] {
 }
 set_dont_touch [get_cells $held_cells]
 set_dont_touch [get_nets $held_nets]
+# every cell but the patch's is locked in place before any repair, decap and
+# fill too, which the timer does not see
 set status {}
 foreach inst [$block getInsts] {
     dict set status $inst [$inst getPlacementStatus]
+    if {![dict exists $free [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+    }
 }
 
 foreach corner $loaded_corners {
@@ -73,11 +78,6 @@ if {$mode eq "func"} {
     read_constraints func
 }
 repair_timing -hold -hold_margin $hold_margin
-foreach inst [$block getInsts] {
-    if {[dict exists $status $inst] && ![dict exists $free [$inst getName]]} {
-        $inst setPlacementStatus LOCKED
-    }
-}
 detailed_placement
 check_placement
 foreach inst [$block getInsts] {

@@ -97,12 +97,21 @@ TRIM_RUN = $(MAKE) --no-print-directory $(TRIM_VARS) -o $(TRIM_FLOW)/6_final.odb
   SIM_DIR=$(TRIM_DIR)/sim_power ABSTRACT_BAD_DIR=$(TRIM_DIR)/checks/abstract_bad \
   SIM_RTL_FILES="$(TRIM_RTL_FILES)" SIM_TB_FILES="$(addprefix $(TRIM_SOURCE)/,$(SIM_TB_FILES))"
 
+# The flow's rules see the ECO's database as old (-o), so whatever was made
+# from an earlier database is removed when the database changes.
+$(TRIM_FLOW)/derived.stamp: $(TRIM_FLOW)/6_final.odb
+	rm -rf $(TRIM_FLOW)/6_final.gds $(TRIM_FLOW)/6_final_filled.gds $(TRIM_FLOW)/views $(TRIM_FLOW)/model_timing \
+	    $(TRIM_DIR)/checks $(TRIM_DIR)/equiv $(TRIM_DIR)/sim_power
+	touch $@
+
 .PHONY: trim-views
 trim-views: trim-final
+	$(MAKE) --no-print-directory $(TRIM_FLOW)/derived.stamp
 	$(TRIM_RUN) views
 
 # any flow target on the ECO's database: make trim-flow-fill, trim-flow-scan-shift ...
 trim-flow-%: trim-final
+	$(MAKE) --no-print-directory $(TRIM_FLOW)/derived.stamp
 	$(TRIM_RUN) $*
 
 # The patched model's self-test, and the copy's generator writing release
