@@ -441,3 +441,51 @@ peak window three small cases leave enabled data unused (strip word 0 is
 written for every line and never read, the even half of a line's first read
 is dropped, and mesh line 0's second-row reads are multiplied by a zero
 fraction); together they are under 1% of strip accesses and under 0.04 mW.
+
+Release 2.2, the beam trim
+--------------------------
+
+Release 2.2 is release 2.1 with BEAM_TRIM and the per-beam trim
+(Specification, Beam trim), made as a functional ECO on release 2.1's routed
+database. Its RTL, bench, model and case generator are release 2.1's with the
+patches of ``eco/beam_trim`` (``make trim-source``). The model gains the
+trim, the register and the copies, and the generator writes the trim's
+cases; release 2.1's peak and mixed cases stay byte for byte (``make
+trim-cases``).
+
+The bench patch adds six runs and a seventh that holds them all, because
+sign-off runs at most twelve: ``workload_trim`` runs the peak workload with
+the trims at a mix of values (the power run, including -8 and 7 on the
+steepest mesh), then ``trim_registers`` (reset value, every bit, each byte
+strobe alone, address aliases), ``trim_lines`` (every beam at -8, -1, 1 and
+7, positions moved past both line ends, a residue chain across beams with
+different trims), ``trim_bound`` (a write of each byte alone next to a
+beam's start, from 3 cycles before to 3 after, against the bound),
+``trim_reset_reg`` and ``trim_reset_core`` (each reset alone in mid-traffic,
+with an access in the first cycle after it) and ``trim_zero`` (all trims 0
+against release 2.1's own expected output). ``make trim-bench`` runs the
+twelve runs of release 2.1, release 1.1's ``count_wrap`` and the seven trim
+runs in both simulators; ``make trim-bench-2.1`` runs the trim runs on
+release 2.1's RTL and requires every part to fail there with a read of 0x038
+as 0, so that no trim check passes on a design without the trim.
+
+The trim's paths from each beam's copy through the two adders are two-cycle
+paths in the constraints (``eco/beam_trim/constraints/trim.sdc``). The
+assertion ``trim_settled`` in ``mesh_interp`` holds in every run of both
+simulators: the copy never loads in the cycle before prime or the
+accumulator's load.
+
+The netlist checks of release 2.2 run on the ECO's final netlist:
+
+* sign-off's equiv and rtl checks prove the final netlist equal to the
+  patched synthesis and the patched RTL, and ``make trim-equiv`` proves it
+  with the equivalence checker (scan_en and test_mode held at 0);
+* ``trim-scan-shift`` shifts every chain, the new flops among them, and
+  ``trim-chains`` holds each chain within 850 flops;
+* ``trim-bist-netlist`` and ``trim-bist-faults`` run BIST on the ECO's
+  netlist, the second with one read data bit of each of the 24 SRAMs stuck
+  in turn;
+* ``trim-gate-test-enable`` requires the test enable of every clock gate,
+  the four new byte gates among them, to come from test_mode;
+* ``trim-mutants`` draws mutants of the trim's own logic and requires the
+  bench's trim runs to catch each one.

@@ -136,18 +136,20 @@ except = ["u_reg_file.u_beam_trim.*", "gen_beam*.u_beam.u_mesh_interp.u_trim_cop
     "u_reg_file.u_axi_lite_slave.write_data[16]$_DFFE_PP0P_", "u_reg_file.u_axi_lite_slave.write_data[17]$_DFFE_PP0P_", "u_reg_file.u_axi_lite_slave.write_data[18]$_DFFE_PP0P_", "u_reg_file.u_axi_lite_slave.write_data[19]$_DFFE_PP0P_", "u_reg_file.u_axi_lite_slave.write_data[20]$_DFFE_PP0P_", "u_reg_file.u_axi_lite_slave.write_data[21]$_DFFE_PP0P_", "u_reg_file.u_axi_lite_slave.write_data[22]$_DFFE_PP0P_", "u_reg_file.u_axi_lite_slave.write_data[23]$_DFFE_PP0P_", "u_reg_file.u_axi_lite_slave.write_data[24]$_DFFE_PP0P_", "u_reg_file.u_axi_lite_slave.write_data[25]$_DFFE_PP0P_", "u_reg_file.u_axi_lite_slave.write_data[26]$_DFFE_PP0P_", "u_reg_file.u_axi_lite_slave.write_data[27]$_DFFE_PP0P_", "u_reg_file.u_axi_lite_slave.write_data[28]$_DFFE_PP0P_", "u_reg_file.u_axi_lite_slave.write_data[29]$_DFFE_PP0P_", "u_reg_file.u_axi_lite_slave.write_data[30]$_DFFE_PP0P_", "u_reg_file.u_axi_lite_slave.write_data[31]$_DFFE_PP0P_", "u_reg_file.u_axi_lite_slave.write_strobe[2]$_DFFE_PP0P_", "u_reg_file.u_axi_lite_slave.write_strobe[3]$_DFFE_PP0P_"]
 reason = "BEAM_TRIM's 32 registers with their four byte gates, the eight beams' four copy registers each, the 18 write data and strobe registers of bits 31 to 16, and the leaf buffers that the ECO adds are the clock tree's only additions"
 
-# cells of the ECO's trial (build/trim/flow/7_5_bist.added): the patch's
-# cells, the repeaters of the 32 trim nets and the repairs' buffers
+# cells of the ECO's trial (build/trim/flow/7_5_bist.added, 1,063): the
+# patch's cells, the repeaters of the 32 trim nets and the repairs' buffers
 [[goal]]
 figure = "cells_added"
-max = 1079
+max = 1063
 
 # no logic, clock, spare or decap cell moves
 [[goal]]
 figure = "cells_moved"
 max = 0
 
-# the nets that the ECO routes again (build/trim/flow/7_5_bist.rerouted)
+# the nets that the ECO routes again: its list (build/trim/flow/7_5_bist.rerouted,
+# 1,435, one of them unchanged in the end) and the 283 nets that the router
+# routed again around them with their pins as they were (make trim-nets)
 [[goal]]
 figure = "nets_rerouted"
-max = 1428
+max = 1717

@@ -167,11 +167,15 @@ trim-nets: $(TRIM_FLOW)/6_final.def $(G150LP_FLOW)/6_final.def $(TRIM_ADDED) $(T
 	$(PYTHON) eco/beam_trim/compare_layout.py diff $(G150LP_FLOW)/6_final.def $(TRIM_FLOW)/6_final.def \
 	    --out $(TRIM_NETS_DIR)/difference.json
 	@sed 1d $(TRIM_ADDED) > $(TRIM_NETS_DIR)/added_short.txt
-	@sed 1d $(TRIM_REROUTED) > $(TRIM_NETS_DIR)/rerouted_short.txt
+	@$(PYTHON) -c 'import json, sys; changed = set(json.load(open(sys.argv[1]))["pins_differ"]); \
+	    names = open(sys.argv[2]).read().split("\n"); drop = next(n for n in names if n.replace("\\", "") in changed); \
+	    open(sys.argv[3], "w").write(drop + "\n" + "\n".join(n for n in names if n != drop))' \
+	    $(TRIM_NETS_DIR)/difference.json $(TRIM_REROUTED) $(TRIM_NETS_DIR)/rerouted_dropped.txt
+	@sed 1d $(TRIM_NETS_DIR)/rerouted_dropped.txt > $(TRIM_NETS_DIR)/rerouted_short.txt
 	@$(call trim_layout_judge,$(TRIM_ADDED),$(TRIM_REROUTED),$(TRIM_NETS_DIR)/nets.rpt); status=$$?; \
 	for kind in added rerouted; do \
 	    if [ $$kind = added ]; then set -- $(TRIM_NETS_DIR)/added_short.txt $(TRIM_REROUTED) $(TRIM_ADDED); \
-	    else set -- $(TRIM_ADDED) $(TRIM_NETS_DIR)/rerouted_short.txt $(TRIM_REROUTED); fi; \
+	    else set -- $(TRIM_ADDED) $(TRIM_NETS_DIR)/rerouted_short.txt $(TRIM_NETS_DIR)/rerouted_dropped.txt; fi; \
 	    name=$$(head -1 $$3 | tr -d '\\'); \
 	    if $(call trim_layout_judge,$$1,$$2,$(TRIM_NETS_DIR)/$${kind}_short.rpt) > /dev/null; then \
 	        echo "the comparison passed a $$kind list without $$name"; exit 1; fi; \

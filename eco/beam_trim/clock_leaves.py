@@ -18,6 +18,7 @@ import sys
 TAKEN = re.compile(r'^clock (\S+): (\d+) sinks on leaf (\S+) \(now \d+, ([\d.]+) um from the anchor\)$')
 BUFFER = re.compile(r'^clock (\S+): new leaf buffer (\S+) \((\S+)\) on (\S+) \(now \d+ sinks\) for (\d+) sinks$')
 GATE = re.compile(r'^(\S+\.u_clock_gate\.u_cell)$')
+PARENT = re.compile(r'^clock (\S+): (\d+) gates on (\S+) \(now \d+\), above the leaf buffers$')
 
 
 def leaves(args):
@@ -28,8 +29,13 @@ def leaves(args):
         if not line.startswith('clock '):
             continue
         clock_lines += 1
-        taken, buffer = TAKEN.match(line), BUFFER.match(line)
-        if taken:
+        taken, buffer, parent = TAKEN.match(line), BUFFER.match(line), PARENT.match(line)
+        if parent:
+            group, count, net = parent.groups()
+            entry = found.setdefault(net, {'reference': net, 'groups': set(), 'sinks': 0, 'how': 'above the leaves'})
+            entry['groups'].add(group)
+            entry['sinks'] += int(count)
+        elif taken:
             group, count, net, distance = taken.groups()
             entry = found.setdefault(net, {'reference': net, 'groups': set(), 'sinks': 0, 'how': 'leaf'})
             entry['groups'].add(group)
@@ -45,7 +51,9 @@ def leaves(args):
         raise SystemExit(f'{args.report}: no clock lines')
     gates = [line.strip().replace('\\', '') for line in open(args.added) if GATE.match(line.strip().replace('\\', ''))]
     for gate in gates:
-        found[f'pin:{gate}/GCLK'] = {'reference': '-', 'groups': {gate.rsplit('.', 2)[0]}, 'sinks': 0, 'how': 'gate'}
+        # each new gate drives its registers through a leaf buffer of its own
+        leaf = 'eco_trim_clock.' + re.sub(r'[.\[\]]', '_', gate) + '_leaf'
+        found[leaf] = {'reference': '-', 'groups': {gate.rsplit('.', 2)[0]}, 'sinks': 0, 'how': 'gate'}
     with open(args.out, 'w') as out:
         for name, entry in found.items():
             note = f'{entry["sinks"]} new sinks' if entry['sinks'] else 'the new gate\'s own leaf'

@@ -163,8 +163,9 @@ def judge(args):
     # were; those are counted, not listed.
     connected = set(result['nets_added']) | set(result['nets_removed']) | set(result['pins_differ'])
     around = set(result['wiring_differs']) - rerouted
+    every.extend(f'net: {name} differs but is not listed' for name in sorted(connected - rerouted))
     for name in sorted(connected - rerouted)[:10]:
-        failures.append(f'net {name} has other pins but is not listed')
+        failures.append(f'net: {name} differs but is not listed')
     if len(connected - rerouted) > 10:
         failures.append(f'and {len(connected - rerouted) - 10} more nets with other pins not listed')
     print(f'  routed again around the ECO, pins unchanged and not listed: {len(around)}')

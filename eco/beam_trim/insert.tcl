@@ -141,6 +141,47 @@ proc assign_clock {group registers sinks point} {
         error "$group: no clock leaf driven by a buffer among its neighbours"
     }
     set ranked [lsort -real -stride 2 -index 1 $candidates]
+
+    # BEAM_TRIM's byte gates add a stage of their own, so they hang one level
+    # up, on the nets that drive the leaf buffers, to keep the register
+    # clock's skew.
+    if {$group eq "u_reg_file.u_beam_trim"} {
+        set parents {}
+        foreach {net d} $ranked {
+            # two levels up where the tree has them, else one
+            foreach level {2 1} {
+                set above $net
+                for {set step 0} {$step < $level} {incr step} {
+                    set driver [$above getFirstOutput]
+                    if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
+                        set above {}
+                        break
+                    }
+                    set above [[[$driver getInst] findITerm A] getNet]
+                    if {$above eq "NULL"} {
+                        set above {}
+                        break
+                    }
+                }
+                if {$above ne {} && [string match clknet* [$above getName]] && ![dict exists $parents $above]} {
+                    dict set parents $above [expr {$d + (2 - $level) * 1e9}]
+                }
+            }
+        }
+        set parents [lsort -real -stride 2 -index 1 $parents]
+        foreach {net d} $parents {
+            set room [expr {8 - [load_count $net]}]
+            if {$room <= 0 || [llength $sinks] == 0} continue
+            set taken [lrange $sinks 0 [expr {$room - 1}]]
+            set sinks [lrange $sinks $room end]
+            foreach iterm $taken {
+                connect_pin $iterm $net
+            }
+            dict set touched [$net getName] $net
+            puts $report "clock $group: [llength $taken] gates on [$net getName] (now [load_count $net]), above the leaf buffers"
+        }
+    }
+
     foreach {net d} $ranked {
         if {[llength $sinks] == 0 || $d > 150 * $dbu} break
         set room [expr {8 - [load_count $net]}]
@@ -591,14 +632,40 @@ dict for {group flops} $scan_groups {
         }
     }
     set previous [lindex $best 0]
-    set chain_net [[$previous findITerm Q] getNet]
-    set followers {}
-    foreach iterm [$chain_net getITerms] {
-        if {[[$iterm getMTerm] getName] eq "SCD"} {
-            lappend followers $iterm
+
+    # The next link of the chain: the SCD pin or scan port that the old flop
+    # reaches through buffers. The new flops go just before it, so the hold
+    # buffers of the old link stay in front of them.
+    set next {}
+    set queue [list [[$previous findITerm Q] getNet]]
+    set visited {}
+    while {[llength $queue] > 0 && $next eq {}} {
+        set queue [lassign $queue net]
+        if {[dict exists $visited $net]} continue
+        dict set visited $net 1
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getName] eq "SCD" && [$iterm getInst] ne $previous} {
+                set next [list iterm $iterm]
+                break
+            }
+            set master [[[$iterm getInst] getMaster] getName]
+            if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|dlygate)} $master]} {
+                foreach output [[$iterm getInst] getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend queue [$output getNet]
+                    }
+                }
+            }
+        }
+        if {$next eq {} && [llength [$net getBTerms]] > 0} {
+            set next [list bterm [lindex [$net getBTerms] 0]]
         }
     }
-    set ports [$chain_net getBTerms]
+    if {$next eq {}} {
+        error "$group: the chain after [$previous getName] leads to no scan input"
+    }
+    lassign $next kind pin
+    set chain_net [$pin getNet]
     dict set touched [$chain_net getName] $chain_net
     foreach flop $flops {
         connect_pin [$flop findITerm SCE] [[$previous findITerm SCE] getNet]
@@ -606,13 +673,11 @@ dict for {group flops} $scan_groups {
         connect_pin [$flop findITerm SCD] $chain_net
         set chain_net [[$flop findITerm Q] getNet]
     }
-    foreach iterm $followers {
-        $iterm disconnect
-        connect_pin $iterm $chain_net
-    }
-    foreach bterm $ports {
-        $bterm disconnect
-        $bterm connect $chain_net
+    $pin disconnect
+    if {$kind eq "iterm"} {
+        connect_pin $pin $chain_net
+    } else {
+        $pin connect $chain_net
     }
     puts $report "scan $group: [llength $flops] flops after [$previous getName]"
 }
