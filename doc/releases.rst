@@ -615,3 +615,106 @@ release 2.1's copy with the patches of ``eco/beam_trim/``
 (``eco/beam_trim/trim.mk``, ``make trim-source``, into ``build/trim/src/``).
 It has not been built or judged yet, and every figure of its column in the
 targets table reads "not yet run".
+
+Release 2.2
+-----------
+
+The head's calibration measures, for each laser diode, how far its spots
+land early or late along the scan. Release 2.2 adds BEAM_TRIM, a signed
+trim of -8 to 7 sixteenths of a pixel for each beam (Specification, Beam
+trim; Interface, BEAM_TRIM), to release 2.1 as a functional ECO on release
+2.1's final routed database: the netlist had been handed over, so the base
+layers change but the layout is not built again. Release 2.1's RTL, scripts
+and database stay as released, and ``check-release-2.1`` still finds its
+views equal to run r15's manifest.
+
+Build
+~~~~~
+
+``make trim-source`` applies ``eco/beam_trim/rtl.patch`` and the bench and
+model patches to a copy of release 2.1's source. The RTL patch puts the
+trim's logic in five modules that synthesis keeps with the ports of their
+text (``beam_trim_field``, ``beam_trim_read``, ``beam_trim_copy``,
+``beam_trim_word``, ``beam_trim_load``). Since the trim adds the same
+amount to every column of a line, the slopes keep their value, and only the
+first window word and the accumulator's start take it. Both are formed by
+carry selection behind the column registers, off the multiplier's path,
+where an adder on the column value had missed setup by 1.1 ns in the first
+trial.
+
+``make trim-synth`` synthesizes the patched RTL with release 2.1's settings
+and writes the kept netlist beside the flat one (Tools).
+``eco/beam_trim/plan_patch.py`` takes the kept modules' cells from it and
+ties each port to what it means in release 2.1's database:
+
+* a port that a register or a port drives takes that register's or port's
+  net, by name, and a small cone of gates between them is copied (the write
+  valid, two gates). The write data and strobe registers of bits 31 to 16,
+  which release 2.1 dropped as unread, come back with their enable cones,
+  and the 16 inputs that now have loads get input buffers beside their pins;
+* the read's data takes over the D input of each read data register;
+* the trimmed first word and accumulator start take over those loads of the
+  column registers that lead to the bit window, its gates and the
+  accumulator. Where an inverter of release 2.1 serves both, the trimmed
+  loads get an inverter of their own;
+* clocks, resets and test enables are designed by the layout step.
+
+The layout stages (``make trim-final``, build/trim/flow) insert the patch
+into release 2.1's final database, place each new cell at the mean place of
+its neighbours in the sites that fill cells held, with every other cell
+locked, and route the changed nets again on the routed database
+(``insert.tcl``). BEAM_TRIM's byte gates hang one level above the register
+clock's leaves and drive their registers through a leaf buffer each; each
+beam's copies take leaves of that beam's clock that no synthesis gate sits
+before, or a new leaf buffer; new registers take the reset nets of their
+neighbours up to the fanout limit, or a new reset buffer; new flops join
+the scan chain of their nearest old flop, before the next scan input.
+Timing and electrical repair of the new cells follows on sign-off's wires,
+one session a mode (``repair.tcl``), then fill (``finish.tcl``).
+``make trim-views`` writes the views from the final database.
+
+Configuration
+~~~~~~~~~~~~~
+
+``signoff/spot_engine_trim.toml`` includes release 2.1's locked limits
+unchanged, uses release 2.1's layout constraints with the trim's two-cycle
+paths (``eco/beam_trim/constraints``), and freezes against release 2.1's
+final DEF the ports, pins, pin order, outline and placement (macros among
+the cells) and the clock tree, with the trim's registers, its byte gates,
+the re-added write registers and the new leaf buffers as the tree's only
+additions. Its goals are the trial's: 1,063 cells added, none moved, and
+1,718 nets routed again as sign-off counts them (the ECO's list of 1,435
+and 283 nets that the router routed again around them). The power run is
+``workload_trim``.
+
+Own checks
+~~~~~~~~~~
+
+``make trim-own-checks`` runs the checks of releases 1.0 to 3.0 rebuilding
+to their manifests, the cases, bench and bench on release 2.1's RTL
+(Verification, Release 2.2), the layout checks (``trim-abstract``,
+``trim-layout-checks``, ``trim-clock-leaves``, ``trim-chains``,
+``trim-fill-timing``, ``trim-gate-test-enable``, ``trim-nets``,
+``trim-path-classes``) and the netlist checks (``trim-scan-shift``,
+``trim-four-state``, ``trim-bist-netlist``, ``trim-bist-faults``,
+``trim-equiv``, ``trim-idle-power``, ``trim-mutants``), each with its
+failure on a bad input. ``doc/eco_trim.png`` shows the new cells and the
+routed nets over release 2.1's layout (``make doc/eco_trim.png``).
+
+.. image:: eco_trim.png
+   :alt: release 2.2's new cells and routed nets over release 2.1's layout
+
+Weaknesses
+~~~~~~~~~~
+
+* The register clock's skew is 0.526 ns at the slow corner (own limit
+  0.5 ns, ``trim-layout-checks`` fails): BEAM_TRIM's registers sit behind a
+  byte gate and its leaf buffer, one level above the leaves, and still
+  arrive about half a nanosecond after the tree's earliest register.
+  Sign-off's clock and timing checks pass.
+* The power goal is open: 65.52 mW on the workload with mixed trims, 53.58
+  mW on release 2.1's workload (sign-off pending row).
+* The router routed 283 neighbouring nets again, with their pins unchanged,
+  beyond the ECO's own list.
+* The copies of beams 2, 3 and 6 and the re-added write registers take new
+  leaf buffers, since no leaf near them had room.
