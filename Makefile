@@ -200,7 +200,7 @@ CI_CHAIN_2 := g150-signoff-function g150-views check-release-2.0 g150-signoff-la
 CI_CHAIN_3 := b4-signoff-function b4-bench8 b4-views check-release-3.0 b4-signoff-layout b4-equiv
 CI_CHAIN_4 := signoff-function eco-signoff-function trim-signoff-function trim-mutants
 CI_CHAIN_5 := g150lp-signoff-function g150lp-views g150lp-gate-test-enable g150lp-signoff-layout g150lp-equiv \
-  trim-views trim-signoff-layout trim-signoff-frozen trim-equiv
+  trim-views trim-signoff-layout trim-signoff-frozen trim-equiv trim-abstract
 CI_AFTER := g150-workload-period g150-abstract g150lp-abstract
 
 # one chain: each step's result line goes to the chain's tally file
