@@ -129,7 +129,7 @@ trim-cases: trim-source
 # simulators at the grade's period. The bench reads the copy's cases, and
 # trim_zero reads release 2.1's own mixed case.
 TRIM_SIM_DIR ?= $(TRIM_DIR)/sim
-TRIM_NEW_TESTS := trim_registers trim_lines trim_bound trim_reset_reg trim_reset_core trim_zero workload_trim
+TRIM_NEW_TESTS := trim_registers trim_lines trim_bound trim_reset_reg trim_reset_core trim_reset_start trim_mesh_queue trim_zero workload_trim
 TRIM_BENCH_TESTS ?= $(ECO_BENCH_TESTS) $(TRIM_NEW_TESTS)
 TRIM_SIM_DEFINES := SWEEP_COUNT_PRELOAD BENCH_CASES=\"$(TRIM_SOURCE)/tests/cases\" \
   BENCH_REFERENCE_CASES=\"$(G150_SOURCE)/tests/cases\"
