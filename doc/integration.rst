@@ -920,3 +920,41 @@ the figures defined as for release 1.0's table (Timing models).
      - 0.883 / 0.883
      - **2.002 / 2.101**
      - **1.573 / 1.494**
+
+Release 2.2, the beam trim
+--------------------------
+
+Release 2.2 is release 2.1 with BEAM_TRIM, made as a functional ECO on
+release 2.1's routed database: the same clocks, port budgets, outline, pins,
+supply taps and layers, with about a thousand new cells in the sites that
+fill cells held and no cell of release 2.1 moved. Its views are written by
+``make trim-views`` into ``build/trim/flow/views/`` with release 2.1's names
+and listed by ``make trim-release-manifest``; the record of run r16 holds
+that list. The chip takes it in release 2.1's place and changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - change from release 2.1
+   * - netlist, layout, abstract, timing models, parasitics, constraints
+     - new, from the ECO's database; the chip swaps all six
+   * - abstract
+     - the same outline, pin shapes, layers, order and obstructions
+       (``make trim-abstract``); the antenna data of the pins whose nets the
+       ECO routed again (``s_axi_wdata[31:16]``, ``s_axi_wstrb[3:2]``,
+       ``s_axi_wvalid``) follow their new wiring
+   * - registers
+     - BEAM_TRIM at 0x038 (Interface, BEAM_TRIM); write data bits 31 to 16
+       and strobes 3 and 2 are now read
+   * - constraints
+     - each mode's SDC adds two-cycle paths from each beam's trim copy
+       through its two adders (their assertion holds in the bench)
+   * - clocks
+     - unchanged: core_clk 6.666 ns, reg_clk_out 13.332 ns, strip_clk 10 ns,
+       scan shift 40 ns; BEAM_TRIM's registers sit behind four byte gates
+       with test enables on test_mode
+   * - test
+     - 82 new flops in the chains of their neighbours, 16 chains, longest 532
+   * - spare groups
+     - release 2.1's, every group kept
