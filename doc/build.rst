@@ -237,13 +237,18 @@ steps after them.
        views and their equality with run r13's manifest, sign-off's layout,
        timing and logic checks of the routed derivative, and its equivalence
        check
-   * - 4, function of releases 1.0 and 1.1
-     - lock, design, bench, coverage and mutants, which need no layout
-   * - 5, release 2.1
-     - its lock, design and bench checks, its flow to the views, the check
-       that every clock gate's test enable is test_mode (and its failure on
-       the synthesized netlist), sign-off's layout, timing and logic checks
-       of the routed design, and its equivalence check
+   * - 4, function of releases 1.0, 1.1 and 2.2
+     - lock, design, bench, coverage and mutants, which need no layout, and
+       release 2.2's lock, design and bench checks and the trim's own
+       mutants
+   * - 5, releases 2.1 and 2.2
+     - release 2.1's lock, design and bench checks, its flow to the views,
+       the check that every clock gate's test enable is test_mode (and its
+       failure on the synthesized netlist), sign-off's layout, timing and
+       logic checks of the routed design, and its equivalence check; then
+       release 2.2's ECO on that database through routing to its views,
+       sign-off's layout, timing and frozen checks of the result, its
+       equivalence check and its abstract against release 2.1's
    * - after the chains
      - the workload-period check and its failure on release 1.1's bench, the
        abstract comparison of release 2.0 with release 1.1 and of release
