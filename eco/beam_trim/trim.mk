@@ -224,3 +224,10 @@ checks-2.2:
 signoff-2.2: build-1.1 build-2.0 build-3.0 build-2.1 build-2.2
 	$(MAKE) --no-print-directory judge-2.2
 	$(MAKE) --no-print-directory checks-2.2
+
+# Release 2.2 still builds byte for byte: its views equal the manifest of
+# run r16 (eco/beam_trim/release_2_2_manifest.txt, written by scripts/release_manifest.py).
+RELEASE_2_2_MANIFEST ?= eco/beam_trim/release_2_2_manifest.txt
+.PHONY: check-release-2.2
+check-release-2.2: trim-release-manifest
+	cmp $(RELEASE_2_2_MANIFEST) $(TRIM_FLOW)/views/$(TOP)_manifest.txt && echo "release 2.2 views equal those of run r16"
