@@ -158,3 +158,12 @@ give cause, fix and figures.
      - 0
      - 62.1% at freeze (reported), 65.84% placed
      - r15_release_2_1.rst
+   * - r16
+     - release 2.2: the beam trim as a functional ECO on release 2.1's routed database, its trials, ``make signoff`` from a fresh clone (releases 1.1, 2.2 and 3.0 one after another) and ``--release``
+     - 0.293 (sign-off)
+     - 0
+     - 0.100 (every mode, fast)
+     - 0
+     - 0
+     - 66.15% placed, 1,063 cells added
+     - r16_release_2_2.rst

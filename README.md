@@ -71,9 +71,9 @@ corners and modes that sign-off times (slow 1.08 V 125 C, typical, fast
 | 2.0 | 41645d3 | run r11 | the 150 MHz grade, pin for pin with release 1.1 |
 | 3.0 | e9c2ade | run r13 | the four-beam derivative `spot_engine_b4`, in its own outline |
 | 2.1 | a3d743d | run r15 | the 150 MHz grade with clock gates from synthesis, `spot_engine_150lp`, pin for pin with release 2.0 |
-| 2.2 | — | not yet run | the beam trim, a functional ECO on release 2.1's final routed database, `spot_engine_trim` |
+| 2.2 | e59c05a | run r16 | the beam trim, a functional ECO on release 2.1's final routed database, `spot_engine_trim`; commit 0b9fcbf adds two bench runs for the trim's own mutant check |
 
-Tags `v1.0` to `v2.1` mark these commits, but a clone may hold no tags, so
+Tags `v1.0` to `v2.2` mark these commits, but a clone may hold no tags, so
 this table is the record. Each release's build, configuration, own checks
 and weaknesses are in [doc/releases.rst](doc/releases.rst).
 
@@ -111,20 +111,23 @@ and weaknesses are in [doc/releases.rst](doc/releases.rst).
 The test command is `make ci` (what `.ci/run` calls). It runs five chains
 side by side and three steps after them, and ends with a line `N passed, N
 failed, of M steps`; it has 47 steps since release 2.2 joined it. On a
-clean clone of commit c9d0a10 it passed 40 of 40 in 26 minutes on this
-machine (15 cores, 47 GB); the 47 steps were not run together before this
-submission, each new step was run on its own.
+clean clone of commit f1cdb1d it passed 47 of 47 in 27.8 minutes on this
+machine (15 cores, 47 GB, run r16).
 
 `make signoff` rebuilds every release, runs the whole sign-off runs of
 releases 1.1, 2.2 and 3.0 (`CURRENT_PARTS`) one after another on 12 cores
 each (`SIGNOFF_CORES`), with each run's log and peak memory in
 `build/logs/`, then each part's own checks, views' manifest and
-timing-model table, and prints every verdict at the end. It needs 23 GB of
-free memory, 12 free cores and about 15 GB of disk, and should take about
-2 hours 10 minutes on this machine (15 cores, 47 GB). Measured alone, with
+timing-model table, and prints every verdict at the end. It needs 25 GB of
+free memory, 12 free cores and about 15 GB of disk. In run r16 its builds
+took 15 minutes and its three runs 81 minutes; its own checks took more
+than 35 minutes, so it takes well over two hours on this machine (15
+cores, 47 GB). Measured alone, with
 other jobs on about 8 cores, release 1.1's run peaked at 22.81 GB and took
 34.5 minutes, and release 3.0's peaked at 13.77 GB and took 19.1 minutes.
-Release 2.2's run has not been measured.
+In run r16, on a fresh clone, release 1.1's run peaked at 23.17 GB (32.1
+minutes, beside release 2.2's release run), release 2.2's at 24.29 GB (31.5
+minutes) and release 3.0's at 13.94 GB (17.5 minutes).
 
 The project needs these installed tools:
 
