@@ -119,3 +119,27 @@ spot_engine_eco,setup_slack_ns,0.448658
 spot_engine_eco,synth_cells,40417
 spot_engine_eco,timed_endpoints,82666
 spot_engine_eco,wire_length_um,4.20193e+06
+spot_engine_trim,bench_bist_cycles,15422
+spot_engine_trim,bench_idle_from_ns,200
+spot_engine_trim,bench_idle_to_ns,16198
+spot_engine_trim,bench_sweep_cycles,2048
+spot_engine_trim,bench_workload_core_cycles,1473
+spot_engine_trim,bench_workload_from_ns,33919
+spot_engine_trim,bench_workload_full_lane_cycles,1473
+spot_engine_trim,bench_workload_longest_beat_gap,0
+spot_engine_trim,bench_workload_strip_beats,982
+spot_engine_trim,bench_workload_to_ns,43738
+spot_engine_trim,cell_area_um2,1.02021e+06
+spot_engine_trim,core_area_um2,4.93486e+06
+spot_engine_trim,die_area_um2,5.0725e+06
+spot_engine_trim,excepted_endpoints,2176
+spot_engine_trim,exceptions,18
+spot_engine_trim,hold_slack_ns,0.099925
+spot_engine_trim,max_delays_ns,11.666
+spot_engine_trim,multicycles,3
+spot_engine_trim,period_ns,6.666
+spot_engine_trim,power_mw,65.5189
+spot_engine_trim,setup_slack_ns,0.293401
+spot_engine_trim,synth_cells,39064
+spot_engine_trim,timed_endpoints,86036
+spot_engine_trim,wire_length_um,4.38015e+06
