@@ -15,6 +15,7 @@ include b4/bench.mk
 include grade150lp/grade.mk
 include scripts/power_table.mk
 include eco/beam_trim/trim.mk
+include grade150t/grade.mk
 
 SIGNOFF_CONFIG ?= signoff/spot_engine.toml
 SIGNOFF_OUT ?= build/signoff

@@ -1,0 +1,1 @@
+set signoff_wires 1
