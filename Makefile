@@ -43,7 +43,8 @@ OWN_CHECKS := check_floorplan check-abstract-bad layout-checks check-idle-power 
 
 own-checks:
 	@failed=0; for check in $(OWN_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check || { failed=$$((failed + 1)); echo "own check $$check failed"; }; \
+	    if $(MAKE) --no-print-directory $$check; then echo "own check $$check passed"; \
+	    else failed=$$((failed + 1)); echo "own check $$check failed"; fi; \
 	done; test $$failed -eq 0
 
 # SIGNOFF_FLAGS=--record writes the run's figures into runs/signoff.csv
@@ -76,8 +77,11 @@ judge-1.1:
 	signoff run $(ECO_SIGNOFF_CONFIG) --out $(ECO_SIGNOFF_OUT) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 checks-1.1:
-	$(MAKE) --no-print-directory eco-own-checks
-	$(MAKE) --no-print-directory eco-manifest eco-timing-model-table
+	@status=0; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	$(MAKE) --no-print-directory eco-manifest || { echo "release 1.1 manifest failed"; status=1; }; \
+	$(MAKE) --no-print-directory eco-timing-model-table || { echo "release 1.1 timing-model table failed"; status=1; }; \
+	exit $$status
 
 signoff-1.1: build-1.1
 	$(MAKE) --no-print-directory judge-1.1
@@ -123,8 +127,11 @@ judge-3.0:
 	signoff run $(B4_SIGNOFF_CONFIG) --out $(B4_SIGNOFF_OUT) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 checks-3.0:
-	$(MAKE) --no-print-directory b4-own-checks
-	$(MAKE) --no-print-directory b4-release-manifest b4-timing-model-table
+	@status=0; \
+	$(MAKE) --no-print-directory b4-own-checks || status=1; \
+	$(MAKE) --no-print-directory b4-release-manifest || { echo "release 3.0 manifest failed"; status=1; }; \
+	$(MAKE) --no-print-directory b4-timing-model-table || { echo "release 3.0 timing-model table failed"; status=1; }; \
+	exit $$status
 
 signoff-3.0: build-1.1 build-2.0 build-3.0
 	$(MAKE) --no-print-directory judge-3.0
@@ -134,17 +141,19 @@ signoff-3.0: build-1.1 build-2.0 build-3.0
 # made their manifests (THREADS). The current parts' whole sign-off runs then
 # go one after another, each under the memory sampler, because side by side
 # they need more than the machine's 47 GB and starve the mutant proofs of
-# CPU. Their own checks, manifests and timing-model tables follow one part
-# at a time, since they share the earlier releases' views. Releases 2.0 and
-# 2.1 are rebuilt and compared with their manifests (make signoff-2.0 and
-# signoff-2.1 judge them alone).
-CURRENT_PARTS := 1.1 2.2 3.0
-SIGNOFF_MANIFEST_CHECKS := check-release-2.1
+# CPU. Each part's own checks, manifest and timing-model table follow, one
+# part at a time since they share the earlier releases' views, and each runs
+# whatever the others gave. Every released part is compared with the
+# manifest of the run that released it, and the summary has a line for each
+# check (build/logs/signoff_summary.txt).
+CURRENT_PARTS := 1.1 2.3 3.0
+SIGNOFF_MANIFEST_CHECKS := check-release-1.0 check-release-1.1 check-release-2.0 check-release-2.1 check-release-2.2 \
+  check-release-3.0
 build-releases:
-	$(MAKE) --no-print-directory -j1 eco-source g150-source b4-source trim-source
+	$(MAKE) --no-print-directory -j1 eco-source g150-source b4-source trim-source g150t-source
 	$(MAKE) --no-print-directory -j2 build-1.1 build-2.0
 	$(MAKE) --no-print-directory -j2 build-3.0 build-2.1
-	$(MAKE) --no-print-directory -j1 build-2.2
+	$(MAKE) --no-print-directory -j2 build-2.2 build-2.3
 
 signoff: build-releases
 	@mkdir -p build/logs
@@ -155,20 +164,25 @@ signoff: build-releases
 	        $(MAKE) --no-print-directory judge-$$part > build/logs/judge-$$part.log 2>&1; \
 	    echo $$? > build/logs/judge-$$part.status; \
 	done
-	@status=0; for part in $(CURRENT_PARTS); do \
-	    $(MAKE) --no-print-directory checks-$$part || { echo "release $$part: own checks, manifest or table failed"; status=1; }; \
+	@summary=build/logs/signoff_summary.txt; : > $$summary; status=0; \
+	for part in $(CURRENT_PARTS); do \
+	    if $(MAKE) --no-print-directory checks-$$part > build/logs/checks-$$part.log 2>&1; \
+	    then echo "pass  release $$part: own checks, manifest and timing-model table (build/logs/checks-$$part.log)" >> $$summary; \
+	    else echo "fail  release $$part: own checks, manifest or timing-model table (build/logs/checks-$$part.log)" >> $$summary; status=1; fi; \
+	    grep -E '^own check .* (passed|failed)$$' build/logs/checks-$$part.log | sed 's/^/      /' >> $$summary; \
 	done; \
 	for check in $(SIGNOFF_MANIFEST_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check || { echo "$$check failed"; status=1; }; \
+	    if $(MAKE) --no-print-directory $$check > build/logs/$$check.log 2>&1; \
+	    then echo "pass  $$check" >> $$summary; else echo "fail  $$check" >> $$summary; status=1; fi; \
 	done; \
 	for part in $(CURRENT_PARTS); do \
 	    verdict=$$(grep -E '^SIGNOFF ' build/logs/judge-$$part.log | tail -1); \
-	    echo "release $$part: $${verdict:-no verdict}"; \
 	    peak=$$(awk '/^peak_gb:/ { printf "peak %s GB", $$2 } /^elapsed_min:/ { printf ", %s min", $$2 }' build/logs/judge-$$part.peak 2>/dev/null); \
-	    echo "    $${peak:-no peak measured}"; \
+	    echo "      release $$part: $${verdict:-no verdict}; sign-off exit $$(cat build/logs/judge-$$part.status); $${peak:-no peak measured}" >> $$summary; \
 	    test -n "$$verdict" || status=1; \
-	    test "$$(cat build/logs/judge-$$part.status)" = 0 || { echo "release $$part: sign-off exit $$(cat build/logs/judge-$$part.status)"; status=1; }; \
-	done; exit $$status
+	    test "$$(cat build/logs/judge-$$part.status)" = 0 || status=1; \
+	done; \
+	cat $$summary; echo "make signoff: exit $$status"; exit $$status
 
 ECO_OWN_CHECKS := check-release-1.0 check-release-1.1 check-bist-clock-1.1 eco-abstract eco-masks eco-masks-bad eco-floorplan check-abstract-bad \
   eco-nets eco-layout-checks eco-fill-timing eco-scan-shift eco-four-state eco-bist-netlist eco-equiv eco-bench eco-bench-routed \
@@ -176,7 +190,8 @@ ECO_OWN_CHECKS := check-release-1.0 check-release-1.1 check-bist-clock-1.1 eco-a
 
 eco-own-checks:
 	@failed=0; for check in $(ECO_OWN_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check || { failed=$$((failed + 1)); echo "own check $$check failed"; }; \
+	    if $(MAKE) --no-print-directory $$check; then echo "own check $$check passed"; \
+	    else failed=$$((failed + 1)); echo "own check $$check failed"; fi; \
 	done; test $$failed -eq 0
 
 # the ECO's function and frozen checks, with their own output folders; goals need the figures of a whole run
@@ -193,7 +208,7 @@ eco-signoff-frozen: eco-layout
 # left out, since the layout and timing checks of the routed design judge the
 # same constraints and more; release-manifest runs inside check-release-1.0,
 # and the abstract's failure on a moved pin inside g150-abstract.
-CI_SOURCES := eco-source g150-source b4-source trim-source
+CI_SOURCES := eco-source g150-source b4-source trim-source g150t-source
 CI_CHAIN_1 := views check-release-1.0 signoff-layout check_floorplan \
   fill-timing equiv scan-shift four-state bist-netlist \
   eco-layout eco-views check-release-1.1 eco-masks eco-masks-bad eco-nets eco-signoff-frozen eco-equiv eco-scan-shift eco-bench-routed
@@ -202,6 +217,7 @@ CI_CHAIN_3 := b4-signoff-function b4-bench8 b4-views check-release-3.0 b4-signof
 CI_CHAIN_4 := signoff-function eco-signoff-function trim-signoff-function trim-mutants
 CI_CHAIN_5 := g150lp-signoff-function g150lp-views g150lp-gate-test-enable g150lp-signoff-layout g150lp-equiv \
   trim-views trim-signoff-layout trim-signoff-frozen trim-equiv trim-abstract
+CI_CHAIN_6 := g150t-signoff-function g150t-views g150t-signoff-layout g150t-equiv g150t-power-mutants
 CI_AFTER := g150-workload-period g150-abstract g150lp-abstract
 
 # one chain: each step's result line goes to the chain's tally file
@@ -209,7 +225,7 @@ ci_chain = tally=build/logs/ci_$(1).tally; : > $$tally; for step in $(2); do \
 	    if $(MAKE) --no-print-directory $$step; then echo "pass $$step" >> $$tally; \
 	    else echo "fail $$step" >> $$tally; fi; done
 
-.PHONY: ci ci-chain-1 ci-chain-2 ci-chain-3 ci-chain-4 ci-chain-5 ci-after
+.PHONY: ci ci-chain-1 ci-chain-2 ci-chain-3 ci-chain-4 ci-chain-5 ci-chain-6 ci-after
 ci-chain-1:
 	@$(call ci_chain,1,$(CI_CHAIN_1))
 ci-chain-2:
@@ -220,20 +236,22 @@ ci-chain-4:
 	@$(call ci_chain,4,$(CI_CHAIN_4))
 ci-chain-5:
 	@$(call ci_chain,5,$(CI_CHAIN_5))
+ci-chain-6:
+	@$(call ci_chain,6,$(CI_CHAIN_6))
 ci-after:
 	@$(call ci_chain,after,$(CI_AFTER))
 
 ci:
 	@mkdir -p build/logs
 	$(MAKE) --no-print-directory -j1 $(CI_SOURCES)
-	@for chain in 1 2 3 4 5; do \
+	@for chain in 1 2 3 4 5 6; do \
 	    ( $(MAKE) --no-print-directory ci-chain-$$chain > build/logs/ci_$$chain.log 2>&1 ) & \
 	done; wait
 	@$(MAKE) --no-print-directory ci-after > build/logs/ci_after.log 2>&1 || true
-	@for chain in 1 2 3 4 5 after; do \
+	@for chain in 1 2 3 4 5 6 after; do \
 	    cat build/logs/ci_$$chain.tally; \
 	    if grep -q '^fail' build/logs/ci_$$chain.tally; then echo "== end of build/logs/ci_$$chain.log"; tail -40 build/logs/ci_$$chain.log; fi; \
 	done
 	@passed=$$(cat build/logs/ci_*.tally | grep -c '^pass'); failed=$$(cat build/logs/ci_*.tally | grep -c '^fail'); \
-	expected=$(words $(CI_CHAIN_1) $(CI_CHAIN_2) $(CI_CHAIN_3) $(CI_CHAIN_4) $(CI_CHAIN_5) $(CI_AFTER)); \
+	expected=$(words $(CI_CHAIN_1) $(CI_CHAIN_2) $(CI_CHAIN_3) $(CI_CHAIN_4) $(CI_CHAIN_5) $(CI_CHAIN_6) $(CI_AFTER)); \
 	echo "$$passed passed, $$failed failed, of $$expected steps"; test $$failed -eq 0 && test $$passed -eq $$expected

@@ -76,7 +76,8 @@ B4_OWN_CHECKS := check-release-1.0 check-release-1.1 check-release-2.0 b4-cases8
 .PHONY: b4-own-checks
 b4-own-checks:
 	@failed=0; for check in $(B4_OWN_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check || { failed=$$((failed + 1)); echo "own check $$check failed"; }; \
+	    if $(MAKE) --no-print-directory $$check; then echo "own check $$check passed"; \
+	    else failed=$$((failed + 1)); echo "own check $$check failed"; fi; \
 	done; test $$failed -eq 0
 
 # the README's pictures of the derivative, from its final layout and global route

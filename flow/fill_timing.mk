@@ -15,6 +15,7 @@ $(B)/reports/fill_timing_%.rpt: $(B)/6_final.odb $(B)/fill_boxes.txt flow/fill_t
 
 # Every session runs, even after one fails, so the check lists all of them.
 .PHONY: fill-timing
+FILL_TIMING_SETUP_MIN ?= 0
 fill-timing:
 	@$(MAKE) --no-print-directory -k -j $(words $(FILL_TIMING_REPORTS)) $(FILL_TIMING_REPORTS); \
-	status=$$?; $(PYTHON) scripts/check_fill_timing.py $(FILL_TIMING_REPORTS) && test $$status -eq 0
+	status=$$?; $(PYTHON) scripts/check_fill_timing.py $(FILL_TIMING_REPORTS) --setup-min $(FILL_TIMING_SETUP_MIN) && test $$status -eq 0

@@ -101,7 +101,8 @@ G150_OWN_CHECKS := check-release-1.0 check-release-1.1 check-bist-clock-1.1 g150
 .PHONY: g150-own-checks
 g150-own-checks:
 	@failed=0; for check in $(G150_OWN_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check || { failed=$$((failed + 1)); echo "own check $$check failed"; }; \
+	    if $(MAKE) --no-print-directory $$check; then echo "own check $$check passed"; \
+	    else failed=$$((failed + 1)); echo "own check $$check failed"; fi; \
 	done; test $$failed -eq 0
 
 # sign-off's layout, timing and logic checks of the routed grade, with their own output folder

@@ -107,7 +107,8 @@ G150LP_OWN_CHECKS := check-release-1.0 check-release-1.1 check-release-2.0 check
 .PHONY: g150lp-own-checks
 g150lp-own-checks:
 	@failed=0; for check in $(G150LP_OWN_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check || { failed=$$((failed + 1)); echo "own check $$check failed"; }; \
+	    if $(MAKE) --no-print-directory $$check; then echo "own check $$check passed"; \
+	    else failed=$$((failed + 1)); echo "own check $$check failed"; fi; \
 	done; test $$failed -eq 0
 
 # the README's pictures of release 2.1, from its final layout and global route

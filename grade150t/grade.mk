@@ -42,6 +42,7 @@ G150T_VARS = BUILD_DIR=$(G150T_FLOW) RTL_DIR=$(G150T_SOURCE)/rtl SYNTH_SDC=grade
 
 -include grade150t/bench/bench.mk
 -include grade150t/measure.mk
+-include grade150t/checks.mk
 
 # any flow target of release 2.3: make g150t-synth, g150t-place, g150t-views ...
 g150t-%: g150t-source

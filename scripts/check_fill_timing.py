@@ -55,6 +55,7 @@ def read_report(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('reports', nargs='+')
+    parser.add_argument('--setup-min', type=float, default=0.0, help='least setup slack with the fill, ns')
     arguments = parser.parse_args()
 
     failures = []
@@ -77,10 +78,10 @@ def main():
         after = values[('with', 'capacitance')]
         if after <= before:
             failures.append(f'{path}: wire capacitance {before:.3f} pF without fill, {after:.3f} pF with it')
-        for check, side in (('setup', 'max'), ('hold', 'min')):
+        for check, side, least in (('setup', 'max', arguments.setup_min), ('hold', 'min', 0.0)):
             slack = values[('with', side)]
-            if slack < 0:
-                failures.append(f'{path}: {check} slack {slack:.4f} ns with the GDS fill')
+            if slack < least:
+                failures.append(f'{path}: {check} slack {slack:.4f} ns with the GDS fill, under {least} ns')
         rows.append((values['mode'], values['corner'],
                      values[('without', 'max')], values[('with', 'max')],
                      values[('without', 'min')], values[('with', 'min')],

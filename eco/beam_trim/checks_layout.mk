@@ -238,5 +238,6 @@ TRIM_LAYOUT_CHECKS := trim-abstract trim-layout-checks trim-clock-leaves trim-ch
 
 trim-layout-own-checks:
 	@failed=0; for check in $(TRIM_LAYOUT_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check || { failed=$$((failed + 1)); echo "own check $$check failed"; }; \
+	    if $(MAKE) --no-print-directory $$check; then echo "own check $$check passed"; \
+	    else failed=$$((failed + 1)); echo "own check $$check failed"; fi; \
 	done; test $$failed -eq 0

@@ -208,7 +208,8 @@ TRIM_OWN_CHECKS = check-release-1.0 check-release-1.1 check-release-2.0 check-re
 .PHONY: trim-own-checks build-2.2 judge-2.2 checks-2.2 signoff-2.2
 trim-own-checks:
 	@failed=0; for check in $(TRIM_OWN_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check || { failed=$$((failed + 1)); echo "own check $$check failed"; }; \
+	    if $(MAKE) --no-print-directory $$check; then echo "own check $$check passed"; \
+	    else failed=$$((failed + 1)); echo "own check $$check failed"; fi; \
 	done; test $$failed -eq 0
 
 build-2.2:
