@@ -51,7 +51,7 @@ g150t-%: g150t-source
 # Every run of release 2.2's bench in both simulators on release 2.3's RTL, at
 # the grade's period; the power patch's assertions hold in each.
 G150T_SIM_DIR ?= $(G150T_DIR)/sim
-G150T_BENCH_TESTS ?= $(TRIM_BENCH_TESTS)
+G150T_BENCH_TESTS ?= $(TRIM_BENCH_TESTS) workload_active
 G150T_SIM = $(MAKE) --no-print-directory -k sim-verilator sim-poppy SIM_PERIOD_NS=$(G150_PERIOD_NS) \
   SIM_TB_FILES="$(addprefix $(G150T_SOURCE)/,$(SIM_TB_FILES))" \
   SIM_TB_CHECKS="$(addprefix $(G150T_SOURCE)/,$(SIM_TB_CHECKS))" \
