@@ -147,7 +147,7 @@ signoff-3.0: build-1.1 build-2.0 build-3.0
 # manifest of the run that released it, and the summary has a line for each
 # check (build/logs/signoff_summary.txt).
 CURRENT_PARTS := 1.1 2.3 3.0
-SIGNOFF_MANIFEST_CHECKS := check-release-1.0 check-release-1.1 check-release-2.0 check-release-2.1 check-release-2.2 \
+SIGNOFF_MANIFEST_CHECKS := check-release-1.0 check-release-1.1 check-release-2.0 check-release-2.1 check-release-2.2 check-release-2.3 \
   check-release-3.0
 build-releases:
 	$(MAKE) --no-print-directory -j1 eco-source g150-source b4-source trim-source g150t-source

@@ -475,3 +475,74 @@ ids T1 to T5 of that reading.
      - sign-off's frozen check and goals; the abstract comparison with
        release 2.1's (``trim-abstract``, pins, shapes, antenna data) and its
        failure on a moved pin
+
+The trimmed grade built from RTL (release 2.3)
+----------------------------------------------
+
+The plan of release 2.3 was read against the requirements and the rest of
+the plan, with cases worked through in ordinary operation, at limits,
+resets and mode changes, and against the budgets. The findings carry the
+ids L1 to L5 of that reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 12 28 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - At placement the clock is ideal, so a new gate's enable path shows
+       the whole period, while a gate with a subtree leads its flops by
+       about 0.5 ns and the fill cost release 2.2 0.12 ns more. A hold beside
+       the dither loop (about 0.4 ns left) passes at placement and fails at
+       sign-off.
+     - breaks a requirement
+     - No hold sits beside the loop: the holds are the strip read captures,
+       whose enable comes from a register a cycle ahead, and the mesh
+       captures' gate. Each new gate's enable and each changed group is
+       timed at placement and on the final layout's wires, and kept only
+       with +0.2 ns on the final layout and with the fill.
+     - ``g150t-path-classes`` (strip capture gates +4.77 ns, mesh capture
+       gates +2.91 ns, dither codes +0.266 ns, dither residues +0.569 ns,
+       residue store words +0.636 ns on the final layout);
+       ``g150t-own-fill-timing`` at +0.2 ns; sign-off slack
+   * - L2
+     - ``workload_trim`` moves about 6 of 160 bus bits a cycle; a gate on
+       dither registers is credited on five still beams and costs power on
+       random data.
+     - makes the recovery's claim untrue
+     - Every change is judged by register group and beam on the active
+       workload as well, and the less steep mesh and the active workload
+       may not rise above release 2.2's figures.
+     - ``g150t-power-recovery`` (``make measure-2.2 measure-2.3``,
+       ``scripts/measure_table.py``), with the static drop of each run
+   * - L3
+     - Holds outside the line on the fraction, code or residue would hold
+       values that the next pixel, the next beam and the residue store still
+       use; the trim adders' inputs move once in 64 cycles.
+     - breaks a requirement
+     - No dither register is held. The bit path's reads were already held
+       outside the line in release 2.2's RTL; the patch holds only the read
+       captures between reads, which the macro's output keeps anyway. The
+       trim adders were left alone.
+     - bench runs ``trim_lines`` and ``workload_trim`` and the locked runs
+       against the model (``g150t-bench``)
+   * - L4
+     - Release 2.3's gate and tree settings in shared stage scripts would
+       change release 2.1's tree and names, and release 2.2's ECO with them.
+     - breaks released parts
+     - Release 2.3's flow steps and settings are copies in
+       ``grade150t/flow``; no stage script of release 2.1 changed.
+     - ``check-release-2.1`` and ``check-release-2.2`` in ``make signoff``
+       and in release 2.3's own checks
+   * - L5
+     - A hold forced open reloads the same value and changes no port, so
+       neither the bench nor an undecided proof catches it.
+     - fails the mutant check or leaves the patch untested
+     - Each hold has an assertion of the cycles in which its group must not
+       load (``strip_capture_held``, ``capture_gated``).
+     - ``g150t-power-mutants``, 14 of 14 caught, the forced-open holds by
+       their assertions; sign-off's mutants over all modules

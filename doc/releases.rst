@@ -42,8 +42,13 @@ source or final database.
    * - 2.2
      - ``spot_engine_trim``
      - release 2.1's final routed database, functional ECO
-     - not yet written
+     - ``signoff/spot_engine_trim.toml``
      - ``build/trim``
+   * - 2.3
+     - ``spot_engine_150t``
+     - release 2.2's source with a power patch, built from RTL
+     - ``signoff/spot_engine_150t.toml``
+     - ``build/g150t``
 
 No release is signed off. The whole runs of releases 2.1 and 3.0 end
 SIGNOFF OPEN with one open item each, DRC rule TM2.c (Release 1.0, Open
@@ -609,16 +614,6 @@ Weaknesses
 Release 2.2
 -----------
 
-Release 2.2, sign-off level ``spot_engine_trim``, is the beam trim, a
-functional ECO on release 2.1's final routed database. Its source is
-release 2.1's copy with the patches of ``eco/beam_trim/``
-(``eco/beam_trim/trim.mk``, ``make trim-source``, into ``build/trim/src/``).
-It has not been built or judged yet, and every figure of its column in the
-targets table reads "not yet run".
-
-Release 2.2
------------
-
 The head's calibration measures, for each laser diode, how far its spots
 land early or late along the scan. Release 2.2 adds BEAM_TRIM, a signed
 trim of -8 to 7 sixteenths of a pixel for each beam (Specification, Beam
@@ -718,3 +713,100 @@ Weaknesses
   beyond the ECO's own list.
 * The copies of beams 2, 3 and 6 and the re-added write registers take new
   leaf buffers, since no leaf near them had room.
+
+Release 2.3
+-----------
+
+Release 2.3, sign-off level ``spot_engine_150t``, is release 2.2's
+function at 150 MHz built again from RTL as a whole, pin for pin with
+release 2.2, with the power that the beam trim added taken back where the
+data moves. The chip swaps its netlist, GDS, LEF, Liberty, SPEF and SDC
+views for release 2.2's (Integration, Release 2.3). Releases 2.1 and 2.2
+and their scripts stay as released.
+
+Where release 2.2's power went
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.2 draws 53.58 mW on ``workload`` (trims 0) and 65.52 mW on
+``workload_trim``, the same steepest mesh and toggling bitmaps with
+peak_trim's trims. Sign-off's power of each instance and its activity,
+grouped by register and beam (``scripts/group_activity.py``,
+``make measure-2.2``), puts the rise in the dither: the 128 precomputed
+residue choices of each beam change 31 to 88 bits a cycle on beams 0 to 6
+(0.2 at trims 0) and draw 11.36 mW against 5.27 mW, and the loop residue,
+the above register and the residue link each change 6 to 9 of their 16
+bits a cycle.
+
+The model shows why (``scripts/residue_trace.py``). At trims 0 every pixel
+of the steepest mesh lies at fraction 255, the code clamps at 15 and every
+residue stays at +7. A trim moves the fraction by 16 t/256 (239 at t = -1),
+the pixel value falls inside code 15, and the residue runs through -8 to +7
+along the line while the code stays 15. The residue feeds the next pixel,
+the line below and, through the residue store, beam 0 of the next sweep,
+so it moves on every beam whose trim or whose line above moves, while the
+pixel bus changes 0.08 of its 20 bits a cycle on most beams. The random
+active workload moves the same registers on every beam (74.32 mW on
+release 2.2).
+
+Power patch
+~~~~~~~~~~~
+
+``grade150t/rtl/power.patch`` goes on release 2.2's source after the trim's
+patches (``make g150t-source``, into ``build/g150t/src/``):
+
+* Bit 0 of a residue never selects the next choice, so the 32 stored bit-0
+  choices of each beam go, and bit 0 is formed after the selection from the
+  base's low bit, or 1 where the code clamps.
+* Each pixel keeps its 5-bit high term in place of both codes and both
+  clamp flags; the two codes follow from it while the residue chain
+  settles, off the loop's path. The precompute holds 152 flops a beam in
+  place of 192.
+* The strip SRAMs' read captures load only at the edge after a read or in
+  BIST (``HOLD_READ``), behind gates from synthesis, since the macro changes
+  DOUT only at a reading edge. Assertion ``strip_capture_held`` in the top
+  level names the cycles in which they must not load.
+* The mesh captures, which synthesis leaves ungated behind their two-cycle
+  exception, get a gate of their own in the RTL with test_mode as its test
+  enable (assertion ``capture_gated``).
+* The residue store decodes the half word that ``res_in`` takes a cycle
+  ahead, from the next position, so only an and-or of the read data lies
+  in front of ``res_in``. This is a timing change: that path crosses the
+  56 um channel between the residue store's SRAM rows.
+
+The residue store's read captures were held the same way in the first
+trials, and every layout with their gates or their hold multiplexers in
+that channel missed setup there after the repairs (worst -10.1 ns, by
+buffer chains led out of the channel), so they load in every cycle as in
+release 2.2. The trim adders were not candidates (review L3).
+
+Build and configuration
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make g150t-final`` runs releases 2.0's and 2.1's flow steps on the
+patched RTL with release 2.1's synthesis constraints and clock gate
+settings, in ``build/g150t/flow``. Its layout constraints are release
+2.0's with the trim's two-cycle paths from the copies
+(``grade150t/constraints``); synthesis keeps single-cycle trim paths,
+because an exception on the window's enable stops synthesis from gating
+the 1,088 window and strip address flops. Its flow steps and settings are
+its own copies in ``grade150t/flow`` (review L4). ``make g150t-views``
+writes the views.
+
+``signoff/spot_engine_150t.toml`` includes release 2.1's locked limits
+unchanged, judges power on ``workload_trim`` (``-D workload=test=NAME``
+measures another run), and freezes the ports, pins, pin order and outline
+against release 2.2's final DEF.
+
+Own checks
+~~~~~~~~~~
+
+``make g150t-own-checks`` runs the checks of releases 1.0 to 3.0 rebuilding
+to their manifests, release 2.2's bench in both simulators on the new RTL
+with ``workload_active`` (``g150t-bench``), the power patch's mutants
+(``g150t-power-mutants``), the gates' test enables, the abstract against
+release 2.2's, the floorplan, the layout checks with the register clock
+skew, timing with the fill at +0.2 ns (``g150t-own-fill-timing``), the
+chains, four-state, BIST and its faults, equivalence, idle power, the path
+classes of the new gates and changed groups (``g150t-path-classes``) and
+the power recovery against release 2.2 on four workloads
+(``g150t-power-recovery``), each failing on a bad input.

@@ -637,6 +637,18 @@ SRAMs within 50,000 cycles in netlist simulation, scan chains of at most
 equals release 1.1's block for block, the die never grows, and utilization
 is reported rather than held at 62%.
 
+Release 2.3 is release 2.2's function at 150 MHz built from RTL, judged at
+the sign-off level ``spot_engine_150t``. Its ports, pins, pin order,
+outline, supply taps, clocks, budgets, registers and pixel bus are release
+2.2's, cycle for cycle. What differs is inside: the dither keeps fewer
+precomputed terms, the strip SRAMs' read captures and the mesh captures load
+only after a read, and the layout with its clock tree is new. Its limits are
+release 2.1's (peak power at most 57.4 mW, now on release 2.2's workload with
+mixed trims, and setup slack at least +0.2 ns), and its own targets add the
+register clock skew of at most 0.5 ns, setup slack of at least +0.2 ns with
+the GDS fill in place, and no more power than release 2.2 on the less steep
+mesh and on an active workload.
+
 Beam trim
 ---------
 

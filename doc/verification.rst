@@ -489,3 +489,62 @@ The netlist checks of release 2.2 run on the ECO's final netlist:
   the four new byte gates among them, to come from test_mode;
 * ``trim-mutants`` draws mutants of the trim's own logic and requires the
   bench's trim runs to catch each one.
+
+Release 2.3, the trimmed grade built from RTL
+---------------------------------------------
+
+Release 2.3 has release 2.2's function and bench. Its RTL is release 2.2's
+with the power patch (Releases, Release 2.3); the locked bench and model
+patches are applied unchanged, and the checks that release 2.3 adds go
+into a bench patch of their own, ``grade150t/bench/active.patch``, applied
+after them. ``make g150t-bench`` runs release 2.2's runs and
+``workload_active`` in both simulators on the new RTL; every run passes and
+every assertion holds, the power patch's among them.
+
+The active workload is the peak run on the ``active`` case: random bitmaps,
+a mesh whose steps stay 0.35 to 1.55 pixels a pixel so the fractions keep
+moving, trims at a mix that changes in sweep 1, all eight lanes full and
+the strip fill running. About 80 of the pixel bus's 160 bits change a
+cycle in the model's expected output and in the window of both simulators,
+against 2.7 on peak_trim. The generator stops if a step comes near 0, 1 or
+2 pixels a pixel, if a line leaves its pixels or if a lane moves fewer than
+8 bits a cycle. Sign-off takes twelve runs at most, so the active workload's
+power run uses a design file of its own with ``workload_active`` in place of
+``registers`` (``grade150t/measure.mk``); it is not among release 2.3's
+judged runs.
+
+Holds that the power patch adds change no port when forced open, so each
+carries an assertion of the cycles in which its group must not load:
+
+.. list-table::
+   :header-rows: 1
+
+   * - assertion
+     - place
+     - states
+   * - ``strip_capture_held``
+     - ``spot_engine``, each beam
+     - a strip read capture loads only at the edge after a read or in BIST
+   * - ``capture_gated``
+     - ``sram_1p_512x32``
+     - the mesh capture's gate opens only with the capture
+
+``make g150t-power-mutants`` applies the 14 mutants of
+``grade150t/power_mutants.txt`` one at a time (each hold forced open,
+closed or without BIST, each strip half's hold parameter off, the mesh
+gate forced open, the residue's bit 0 and the codes' clamps, the half-word
+decode) and runs ``workload``, ``workload_trim``, ``bist`` and
+``reset_core`` in the simulator. All 14 are caught, the forced-open holds
+by their assertions. A first draw held a mutant of the low code that takes
+its clamp from the next high term; the two differ only at a high term of
+15, where both give 15, so it could change nothing and was replaced by the
+unclamped low code.
+
+Review L1 is covered by ``g150t-path-classes``: the slack of the new
+gates' enables and of the changed groups at placement, with ideal clocks,
+and on the final layout's wires. L2 is covered by
+``g150t-power-recovery``, which runs sign-off's power on ``workload``,
+``workload_trim``, the less steep mesh and the active workload for both
+releases and requires every changed group to draw less per beam on
+``workload_trim`` and the active workload, and release 2.3 to draw no more
+than release 2.2 on the less steep mesh and the active workload.

@@ -66,7 +66,7 @@ g150t-power-recovery:
 G150T_OWN_CHECKS := check-release-1.0 check-release-1.1 check-release-2.0 check-release-2.1 check-release-2.2 check-release-3.0 \
   g150t-bench g150t-power-mutants g150t-gate-test-enable g150t-abstract g150t-check_floorplan g150t-layout-checks \
   g150t-own-fill-timing g150t-chains g150t-four-state g150t-bist-netlist g150t-bist-faults g150t-equiv \
-  g150t-check-idle-power g150t-power-recovery
+  g150t-check-idle-power g150t-path-classes g150t-power-recovery
 g150t-own-checks:
 	@failed=0; for check in $(G150T_OWN_CHECKS); do \
 	    if $(MAKE) --no-print-directory $$check; then echo "own check $$check passed"; \
@@ -104,3 +104,37 @@ checks-2.3:
 signoff-2.3: build-1.1 build-2.0 build-3.0 build-2.1 build-2.2 build-2.3
 	$(MAKE) --no-print-directory judge-2.3
 	$(MAKE) --no-print-directory checks-2.3
+
+# Review L1: slack of the power patch's gate enables and of the changed
+# groups at placement (ideal clocks) and on the final layout's wires, func
+# mode, slow corner; every class must keep +0.2 ns on the final layout.
+G150T_CLASS_DIR := $(G150T_CHECK_DIR)/path_classes
+g150t_class_bar = awk -F'\t' -v bar=$(1) '!/^\#/ { rows++; if ($$3 + 0 < bar) { print "FAIL  " $$1 " " $$3 " ns"; bad = 1 } } \
+  END { exit bad || rows == 0 }' $(G150T_CLASS_DIR)/6_final.tsv
+.PHONY: g150t-path-classes
+g150t-path-classes: private THREADS = 2
+g150t-path-classes: g150t-final
+	@mkdir -p $(G150T_CLASS_DIR)
+	@for stage in 3_4_place 6_final; do \
+	    BUILD_DIR=$(G150T_FLOW) REPORT_DIR=$(G150T_CLASS_DIR) SDC_DIR=grade150t/constraints FLOW_EXTRA="grade150/flow grade150t/flow" \
+	    STAGE=$$stage MODE=func CLASS_SLACK=$(G150T_CLASS_DIR)/$$stage.tsv \
+	    $(LAYOUT) $(LAYOUT_LOG) $(G150T_CLASS_DIR)/$$stage.log grade150t/path_classes.tcl > /dev/null \
+	        || { tail -5 $(G150T_CLASS_DIR)/$$stage.log; exit 1; }; \
+	    cat $(G150T_CLASS_DIR)/$$stage.tsv; \
+	done
+	@$(call g150t_class_bar,0.2) && echo "every class keeps +0.2 ns on the final layout"
+	@if $(call g150t_class_bar,9) > /dev/null; then echo "the class check passed a bar of 9 ns"; exit 1; fi
+	@echo "the class check fails on a bar of 9 ns, as it must"
+
+# the README's picture of release 2.3, from its final layout
+doc/layout_150t.png: g150t-source
+	rm -f $(G150T_FLOW)/reports/6_final.png
+	$(G150T_RUN) $(G150T_FLOW)/reports/6_final.png
+	convert $(G150T_FLOW)/reports/6_final.png -resize 640x -colors 256 $@
+
+# Release 2.3 builds byte for byte: its views equal the manifest of run r17
+# (grade150t/release_2_3_manifest.txt, written by scripts/release_manifest.py).
+RELEASE_2_3_MANIFEST ?= grade150t/release_2_3_manifest.txt
+.PHONY: check-release-2.3
+check-release-2.3: g150t-release-manifest
+	cmp $(RELEASE_2_3_MANIFEST) $(G150T_FLOW)/views/$(TOP)_manifest.txt && echo "release 2.3 views equal those of run r17"

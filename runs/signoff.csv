@@ -71,6 +71,30 @@ spot_engine_150lp,setup_slack_ns,0.344157
 spot_engine_150lp,synth_cells,37005
 spot_engine_150lp,timed_endpoints,85204
 spot_engine_150lp,wire_length_um,4.24853e+06
+spot_engine_150t,bench_bist_cycles,15422
+spot_engine_150t,bench_idle_from_ns,200
+spot_engine_150t,bench_idle_to_ns,16198
+spot_engine_150t,bench_sweep_cycles,2048
+spot_engine_150t,bench_workload_core_cycles,1473
+spot_engine_150t,bench_workload_from_ns,33919
+spot_engine_150t,bench_workload_full_lane_cycles,1473
+spot_engine_150t,bench_workload_longest_beat_gap,0
+spot_engine_150t,bench_workload_strip_beats,982
+spot_engine_150t,bench_workload_to_ns,43738
+spot_engine_150t,cell_area_um2,988599
+spot_engine_150t,core_area_um2,4.93486e+06
+spot_engine_150t,die_area_um2,5.0725e+06
+spot_engine_150t,excepted_endpoints,2368
+spot_engine_150t,exceptions,18
+spot_engine_150t,hold_slack_ns,0.094409
+spot_engine_150t,max_delays_ns,11.666
+spot_engine_150t,multicycles,3
+spot_engine_150t,period_ns,6.666
+spot_engine_150t,power_mw,56.5098
+spot_engine_150t,setup_slack_ns,0.318971
+spot_engine_150t,synth_cells,36669
+spot_engine_150t,timed_endpoints,83136
+spot_engine_150t,wire_length_um,4.30897e+06
 spot_engine_b4,bench_bist_cycles,15422
 spot_engine_b4,bench_idle_from_ns,231
 spot_engine_b4,bench_idle_to_ns,18692

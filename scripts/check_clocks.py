@@ -21,7 +21,8 @@ TREES = [
     (re.compile(r'u_strip_clock_mux\.'), 'strip_clk'),
     (re.compile(r'PIN core_clk$'), 'core_clk'),
 ]
-BYTE_GATE = re.compile(r'u_beam_trim\.gen_byte\\?\[\d+\\?\]\.u_clock_gate\.')
+# gates of the RTL inside a tree: BEAM_TRIM's byte gates and the mesh captures' gates
+BYTE_GATE = re.compile(r'u_beam_trim\.gen_byte\\?\[\d+\\?\]\.u_clock_gate\.|u_sram\.u_capture_gate\.')
 EXPECTED = ['beam 0', 'mesh_store', 'residue_store', 'mbist', 'strip_fill', 'reg_clk', 'strip_clk', 'core_clk']
 
 
