@@ -93,17 +93,20 @@ make signoff
 ~~~~~~~~~~~~
 
 ``make signoff`` rebuilds every release (``build-releases``) and judges the
-current parts, ``CURRENT_PARTS`` (releases 1.1, 2.2 and 3.0). Their whole
+current parts, ``CURRENT_PARTS`` (releases 1.1, 2.3 and 3.0). Their whole
 sign-off runs go one after another, each on ``SIGNOFF_CORES`` cores (12 by
 default) under ``scripts/peak_memory.py``. Each run's log, exit status and
 peak file are written to ``build/logs/judge-PART.log``, ``.status`` and
 ``.peak``. Then each part's checks target runs, one part at a time, since
-the parts share the earlier releases' views, and ``check-release-2.1``
-compares release 2.1, which no current part's own checks compare, with its
-manifest. Releases 1.0, 1.1, 2.0 and 3.0 are compared with their manifests
-inside the parts' own checks. The last lines give each run's verdict, peak
-memory and time. The target fails if a run fails to run or prints no
-verdict, or if any own check, manifest or table fails.
+the parts share the earlier releases' views; its own checks, its views'
+manifest and its timing-model table each run whatever the others gave.
+Every released part, 1.0 to 3.0, is then compared with the manifest of the
+run that released it (``SIGNOFF_MANIFEST_CHECKS``). Each check gets a line
+in ``build/logs/signoff_summary.txt``, which also holds each run's verdict,
+exit status, peak memory and time, and the last line gives the exit status.
+The target fails if a run fails to run or prints no verdict, or if any own
+check, manifest or table fails. ``make signoff-2.2`` still runs release
+2.2's whole sign-off alone.
 
 ``scripts/peak_memory.py`` runs a command, sums the resident memory of every
 process below it from ``/proc`` every 2 s, and writes the peak (GB of 2^30
@@ -207,8 +210,8 @@ Continuous integration
 ----------------------
 
 The test command is ``make ci``, which ``.ci/run`` calls on a clean clone.
-It makes the patched sources of releases 1.1, 2.0 and 3.0, then runs five
-chains side by side, each in its own log under ``build/logs/``, and three
+It makes the patched sources of releases 1.1, 2.0, 2.2, 2.3 and 3.0, then
+runs six chains side by side, each in its own log under ``build/logs/``, and three
 steps after them.
 
 .. list-table::
@@ -249,6 +252,10 @@ steps after them.
        release 2.2's ECO on that database through routing to its views,
        sign-off's layout, timing and frozen checks of the result, its
        equivalence check and its abstract against release 2.1's
+   * - 6, release 2.3
+     - release 2.3's lock, design and bench checks, its flow from synthesis
+       to the views, sign-off's layout, timing and logic checks of the routed
+       design, its equivalence check and the power patch's own mutants
    * - after the chains
      - the workload-period check and its failure on release 1.1's bench, the
        abstract comparison of release 2.0 with release 1.1 and of release
@@ -278,3 +285,7 @@ them (``N passed, N failed, of M steps``).
      - 26 minutes
      - 15 cores, 47 GB, beside the end of run r15's ``make signoff`` and
        its release run
+   * - commit 4fdab8f (run r17), empty HOME
+     - 52 passed, 0 failed, of 52, six chains
+     - 37 minutes
+     - 15 cores, 47 GB, beside release 2.3's own checks and power runs

@@ -50,18 +50,18 @@ source or final database.
      - ``signoff/spot_engine_150t.toml``
      - ``build/g150t``
 
-No release is signed off. The whole runs of releases 2.1 and 3.0 end
+No release is signed off. The whole runs of releases 2.1, 2.3 and 3.0 end
 SIGNOFF OPEN with one open item each, DRC rule TM2.c (Release 1.0, Open
-item TM2.c), and release 1.1 ends SIGNOFF OPEN on three listed items. A
-release admits nothing open, so each release run ends SIGNOFF FAIL on its
-open items alone.
+item TM2.c); release 1.1 ends SIGNOFF OPEN on three listed items and
+release 2.2 on TM2.c and its power goal. A release admits nothing open, so
+each release run ends SIGNOFF FAIL on its open items alone.
 
 Tags ``v1.0``, ``v1.1``, ``v2.0``, ``v3.0`` and ``v2.1`` mark the commits of
 the releases table (Spot engine, Releases), but a clone may hold no tags, so
 that table is the record and nothing depends on a tag. Every later commit
 keeps the releases' builds: ``check-release-1.0``, ``-1.1``, ``-2.0``,
-``-2.1`` and ``-3.0`` compare each rebuilt release's views with the manifest
-of the run that judged it, and run r15's ``make signoff`` on commit a3d743d
+``-2.1``, ``-2.2``, ``-2.3`` and ``-3.0`` compare each rebuilt release's
+views with the manifest of the run that judged it, and run r15's ``make signoff`` on commit a3d743d
 found releases 1.0, 1.1, 2.0 and 3.0 equal to theirs. Building, the make
 targets and the sign-off runs are described in Build and test.
 
@@ -810,3 +810,28 @@ chains, four-state, BIST and its faults, equivalence, idle power, the path
 classes of the new gates and changed groups (``g150t-path-classes``) and
 the power recovery against release 2.2 on four workloads
 (``g150t-power-recovery``), each failing on a bad input.
+
+Results and weaknesses
+~~~~~~~~~~~~~~~~~~~~~~
+
+Run r17 judged release 2.3 with its whole run on the main build: SIGNOFF
+OPEN, 29 passed, open DRC TM2.c alone; 56.51 mW on ``workload_trim``
+(release 2.2: 65.52 mW), setup +0.319 ns, hold +0.094 ns, register clock
+skew 0.090 ns, 46.47, 61.87 and 65.75 mW on ``workload``, the less steep
+mesh and the active workload. The picture is ``doc/layout_150t.png``
+(``make doc/layout_150t.png``).
+
+* Setup slack with the GDS fill is +0.136 ns on the flow's copy of the
+  extraction (+0.2325 ns without the fill), under the own target of +0.2
+  ns; ``g150t-own-fill-timing`` fails and is listed. Sign-off's own setup
+  slack, without the fill, is +0.319 ns.
+* The residue store's read captures still load in every cycle (1.30 mW):
+  every trial that held them missed setup in the channel between its SRAM
+  rows.
+* Sign-off's mutants left survivor 19, the mesh capture's reset, which no
+  port can show because the capture loads before its first use.
+* The dither's residue chain still moves 6 to 9 bits a cycle on trimmed
+  beams; the precomputed choices are fewer, not quieter per bit, because
+  the loop has no slack for a select built from the base alone.
+* Not run: ``make signoff`` and the ``--release`` run from a fresh clone.
+

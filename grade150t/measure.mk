@@ -47,8 +47,12 @@ measure_source = $(if $(filter less_steep,$(2)),$(G150T_MEASURE_DIR)/src_$(subst
 
 define measure_rule
 .PHONY: measure-$(1)-$(2)
-measure-$(1)-$(2): $(if $(filter 2.2,$(1)),$(call measure_config,2.2,$(call measure_run,$(2)))) \
-  $(if $(call measure_source,$(1),$(2)),$(call measure_source,$(1),$(2))/.done)
+measure-$(1)-$(2): $(G150T_MEASURE_DIR)/$(1)_$(2).done
+
+# a run is made again when the final layout, the configuration or the source changes
+$(G150T_MEASURE_DIR)/$(1)_$(2).done: $(if $(filter 2.2,$(1)),$(TRIM_FLOW),$(G150T_FLOW))/6_final.def \
+  $(call measure_config,$(1),$(call measure_run,$(2))) \
+  $(if $(call measure_source,$(1),$(2)),$(call measure_source,$(1),$(2))/.done,$(if $(filter 2.2,$(1)),$(TRIM_SOURCE),$(G150T_SOURCE))/.done)
 	signoff run $(call measure_config,$(1),$(call measure_run,$(2))) \
 	    $(if $(filter 2.3,$(1)),-D workload=test=$(call measure_run,$(2))) \
 	    $(if $(call measure_source,$(1),$(2)),-D src=$(call measure_source,$(1),$(2))) \
@@ -62,6 +66,7 @@ measure-$(1)-$(2): $(if $(filter 2.2,$(1)),$(call measure_config,2.2,$(call meas
 	    POWER_TABLE_NETLIST=$(if $(filter 2.2,$(1)),$(TRIM_FLOW),$(G150T_FLOW))/6_final.v \
 	    POWER_TABLE_ACTIVITY=$(G150T_MEASURE_DIR)/$(1)_$(2)/activity/activity.tcl \
 	    POWER_TABLE_OUT=$(G150T_MEASURE_DIR)/$(1)_$(2)_classes.txt > /dev/null
+	touch $$@
 endef
 $(foreach part,2.2 2.3,$(foreach load,$(G150T_WORKLOADS),$(eval $(call measure_rule,$(part),$(load)))))
 

@@ -167,3 +167,12 @@ give cause, fix and figures.
      - 0
      - 66.15% placed, 1,063 cells added
      - r16_release_2_2.rst
+   * - r17
+     - release 2.3: release 2.2's power measured by register group on four workloads, release 2.2's function built from RTL with a power patch in five trials, whole run of the last (main build) and CI; no fresh-clone ``make signoff``
+     - 0.319 (sign-off)
+     - 0
+     - 0.094 (shift, fast)
+     - 0
+     - 0
+     - 61.1% at freeze (reported)
+     - r17_release_2_3.rst

@@ -11,7 +11,6 @@ CHANGED = {
     'dither precompute': ['dither residue choices', 'dither carry choices', 'dither code choices',
                           'dither precompute, other'],
     'strip read data': ['strip read data'],
-    'residue store read data': ['residue store read data'],
     'mesh store': ['mesh store'],
 }
 JUDGED = ('workload_trim', 'active')

@@ -8,59 +8,65 @@ position's fraction into a 4-bit edge-delay code with error diffusion to the
 next pixel and the next line. It is one flat block, `spot_engine`, in IHP
 SG13G2 with 24 SRAM macros, at 130 MHz (releases 1.0 and 1.1) or 150 MHz
 (release 2.0, and 2.1 with clock gates from synthesis) with the same
-function, pins and outline. Release 2.2 adds the beam trim to release 2.1.
+function, pins and outline. Release 2.2 adds the beam trim to release 2.1 as
+an ECO, and release 2.3 is release 2.2's function built again from RTL with
+its power recovered.
 Release 3.0, `spot_engine_b4`, has four beams and 16 SRAMs at 130 MHz in its
 own smaller outline.
 
-![layout of release 2.1](doc/layout_150lp.png)
+![layout of release 2.3](doc/layout_150t.png)
 
 ## Targets and results
 
-Release 2.2 was judged in run r16 (`make signoff SIGNOFF_FLAGS=--record` on
-a fresh clone, and its release run) and release 2.1 in run r15. The other
-figures are those of runs r08, r11 and r13, which runs r15 and r16
-repeated on byte-equal databases, and release 1.0's are in run r06. No part
-is **signed off**. Every whole run ends SIGNOFF OPEN on its listed items
-alone (see Open items). Release 2.2 misses its peak power goal on its own
-workload (open item), its own register clock skew limit and, with the GDS
-fill in place, the setup goal on the flow's copy of the extraction; every
-other target of the five judged parts is met. Slack is the worst over the
+Release 2.3 was judged in run r17 (its whole sign-off run with `--record`
+on the main build; no fresh-clone release run was made, see Open items),
+release 2.2 in run r16 and release 2.1 in run r15. The other figures are
+those of runs r08, r11 and r13, which runs r15 and r16 repeated on
+byte-equal databases, and release 1.0's are in run r06. No part is
+**signed off**. Every whole run ends SIGNOFF OPEN on its listed items alone
+(see Open items). Release 2.3 meets every target of its column but its
+own target of +0.2 ns setup slack with the GDS fill in place (+0.136 ns on
+the flow's copy of the extraction; sign-off's own setup slack is +0.319 ns).
+Release 2.2 misses its peak power goal on its own workload, its own register clock
+skew limit and, with the GDS fill in place, the setup goal on the flow's
+copy of the extraction; it stays as released, and release 2.3 takes its
+place. Slack is the worst over the
 corners and modes that sign-off times (slow 1.08 V 125 C, typical, fast
 1.32 V -40 C; func, bist, shift), with 5% derates, 3% setup uncertainty and
 50 ps hold uncertainty in.
 
-| target | release 1.1 (130 MHz), r08 | release 2.0 (150 MHz), r11 | release 2.1 (150 MHz, clock gates), r15 | release 2.2 (150 MHz, beam trim), r16 | release 3.0 (four beams, 130 MHz), r13 | check |
-|---|---|---|---|---|---|---|
-| core clock | 7.692 ns: setup slack +0.449 ns | 6.666 ns: setup slack +0.483 ns | 6.666 ns: setup slack +0.344 ns (goal at least +0.2 ns) | 6.666 ns: setup slack +0.293 ns (goal at least +0.2 ns) | 7.692 ns: setup slack +0.731 ns | sign-off slack |
-| hold, at least 0 in every mode | +0.098 ns | +0.119 ns (fast), +0.302 ns (slow) | +0.101 ns (fast), +0.307 ns (slow) | +0.100 ns (fast), +0.309 ns (slow) | +0.124 ns (shift, fast), +0.132 ns func and bist | sign-off slack |
-| recovery and removal | +1.022 ns, +0.223 ns | +2.460 ns, +0.220 ns | +1.518 ns, +0.243 ns | +1.518 ns, +0.222 ns | +2.739 ns, +0.178 ns (shift) | sign-off slack (own `scripts/worst_paths.py` reads its reports) |
-| register clock, forwarded on `reg_clk_out` | 15.384 ns (65 MHz) | 13.332 ns (75 MHz) | 13.332 ns (75 MHz) | 13.332 ns (75 MHz) | 15.384 ns (65 MHz) | sign-off slack, clocks |
-| strip clock, asynchronous | 100 MHz, stream load 65% of a sweep | 100 MHz, stream load 76% of a sweep | 100 MHz, stream load 76% of a sweep | 100 MHz, stream load 76% of a sweep | 100 MHz, stream load 33% of a sweep | interface document |
-| timing with the GDS fill in place | setup at least +0.68 ns, hold at least +0.128 ns | setup at least +0.665 ns, hold at least +0.107 ns | setup at least +0.220 ns, hold at least +0.097 ns, on the flow's copy of sign-off's extraction | setup at least +0.173 ns (under the +0.2 ns goal), hold at least +0.097 ns, on the flow's copy of sign-off's extraction | setup at least +0.757 ns, hold at least +0.133 ns | own check `eco-fill-timing`, `g150-fill-timing`, `g150lp-fill-timing`, `b4-fill-timing` |
-| throughput, 2,048 cycles per sweep | 2,048 (15.75 us) | 2,048 (13.65 us) | 2,048 (13.65 us) | 2,048 (13.65 us) | 2,048 (15.75 us) | sign-off bench and goals |
-| port budgets (strip 4.5, pixel 3.1, AXI 8.5 ns, test half period) | met | met, the same nanoseconds | met, the same nanoseconds | met, the same nanoseconds | met | sign-off slack, clocks |
-| slew, capacitance, fanout | 28 of 28 | 28 of 28 | 28 of 28 | 28 of 28 | 28 of 28 | sign-off electrical |
-| static drop per rail, 1.6% at peak power | 0.342% VDD, 0.353% VSS at 58.50 mW | 0.397% VDD, 0.426% VSS at 67.55 mW | 0.355% VDD, 0.288% VSS at 53.20 mW | 0.440% at 65.52 mW | 0.269% VDD, 0.303% VSS at 35.70 mW | sign-off power, ir |
-| idle standard-cell power, at most 15% | 4.9% | 4.7% | 5.4% (2.20 of 40.75 mW) | 5.5% (2.27 of 41.03 mW) | 6.3% | own check `eco-idle-power`, `g150-check-idle-power`, `g150lp-check-idle-power`, `b4-check-idle-power` |
-| outline | 2,600.64 x 1,950.48 um | release 1.1's: ports, pins, pin order, outline equal | release 2.0's: ports, pins, pin order, outline equal | release 2.1's: ports, pins, pin order, outline, placement equal; 1,063 cells added, none moved | 2,081.76 x 1,561.14 um, 4:3, its own | sign-off frozen (2.0, 2.1), goals; own check `b4-check_floorplan` |
-| die | 5,072,496 um2 (at most 5,072,500) | 5,072,496 um2 | 5,072,496 um2 | 5,072,496 um2 | 3,249,919 um2 (at most 3,249,919, under 7 mm2) | sign-off goals |
-| utilization | 62.43% at freeze, 65.90% placed | 62.2% at freeze (reported), 66.42% placed | 62.1% at freeze (reported), 65.84% placed | 66.15% placed | 61.7% at freeze, 64.9% placed | own check `check_floorplan` on each |
-| decap, at least 5% | 5.50% | 10.2% of the free row area | 5.50% of the rows, 10.0% of the free row area | 5.50% of the rows, every decap cell of release 2.1 kept | 5.50% of the rows, 9.8% of the free row area | own check `check-decap` |
-| spare groups, one per 150 um square of logic | 218 groups, 16 cells taken | 218 groups over 179 squares of logic | 218 groups over 180 squares of logic | 218 groups over 180 squares of logic, all kept | 125 groups over 103 squares of logic | own check `check-spares` |
-| antennas, router DRC | 0, 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 | sign-off antenna, routing |
-| DRC (kit decks, with density) | clean but TM2.c (open) | clean but TM2.c (open) | clean but TM2.c (open) | clean but TM2.c (open) | clean but TM2.c (open) | sign-off drc |
-| LVS | clean | clean | clean | clean | clean | sign-off lvs |
-| equivalence | equivalent to the patched RTL | equivalent to the grade's RTL | equivalent to release 2.0's RTL, scan_en and test_mode at 0 | equivalent to the patched RTL, scan_en and test_mode at 0 | equivalent to the derivative's RTL | sign-off equiv, rtl; own check `eco-equiv`, `g150-equiv`, `g150lp-equiv`, `b4-equiv` |
-| BIST in netlist simulation, 50,000 cycles | 15,422 cycles, 24 SRAMs | 15,422 cycles, 24 injected faults found | 15,422 cycles, 24 injected faults found on the gated netlist | 15,422 cycles, 24 injected faults found on the ECO's netlist | 15,422 cycles, 16 SRAMs, 16 injected faults found | sign-off gatesim; own check `g150-bist-netlist`, `g150lp-bist-faults`, `b4-bist-faults` |
-| scan, chains of at most 1,000 (850 by design) | 16 chains, longest 468 | 16 chains, longest 482 | 16 chains, longest 482; all 90 gates' test enables on test_mode | 16 chains, longest 532, 82 new flops in them; all 94 gates' test enables on test_mode | 8 chains, longest 593 | own check `scan-shift` on each, `b4-check_floorplan` |
-| mutants, 26 of 30 and 14 of 20 | 22 of 30 (open), 17 of 20, register-file draw | 28 of 30, 19 of 20, all modules | 28 of 30, 19 of 20, all modules | 27 of 30, 19 of 20, all modules; the trim's own 21 of 21 | 26 of 30, 18 of 20, all modules | sign-off mutants |
-| coverage, 90% of lines and branches | 98.6%, 97.7% | 98.7%, 97.7% | 98.7%, 97.7% | 98.7%, 97.7% | 98.7%, 97.7% | sign-off coverage |
-| core clock insertion at the slow corner | 2.36 to 2.63 ns | 2.42 to 2.78 ns (typical 1.54 to 1.79 ns) | 2.93 to 3.35 ns (typical 1.85 to 2.15 ns) | 2.73 to 3.35 ns (typical 1.78 to 2.15 ns); register clock skew 0.526 ns, over the own limit of 0.5 ns | 2.13 to 2.35 ns (typical 1.37 to 1.53 ns) | own check `check-clocks` |
-| cells | 38,849 logic cells at synthesis | 39,706 (41,223 with buffers and ties) | 36,148 (37,005 with buffers and ties) | 37,950 at sign-off (1,063 added by the ECO) | 21,702 (22,516 with buffers and ties, estimate 25,000, at most 50,000) | sign-off size |
-| flops | 7,227 (7,226 and the ECO's flag) | 7,457 | 7,457 | 7,539 (82 added) | 4,309 | synthesis report |
-| peak power, workload at the steepest mesh, slow corner | 58.50 mW | 67.55 mW | 53.20 mW (goal at most 57.4 mW) | 65.52 mW with mixed trims (goal at most 57.4 mW, open); 53.58 mW on release 2.1's workload | 35.70 mW | sign-off power, goals |
-| clock power, clock gates | - | 19.44 mW, 12 gates of the RTL | 15.01 mW, 90 gates (78 from synthesis) | 15.17 mW, 94 gates (4 added) | -, 8 gates of the RTL | sign-off power; own check `g150lp-gate-test-enable` |
-| the less steep mesh (review C2) | 75.63 mW on release 1.0 (r05) | 83.94 mW, drop 0.558% VDD | 69.29 mW, drop 0.473% VDD | not run | not run | sign-off power and ir, `make less-steep-2.0`, `-2.1` |
+| target | release 1.1 (130 MHz), r08 | release 2.0 (150 MHz), r11 | release 2.1 (150 MHz, clock gates), r15 | release 2.2 (150 MHz, beam trim), r16 | release 2.3 (150 MHz, trim, built from RTL), r17 | release 3.0 (four beams, 130 MHz), r13 | check |
+|---|---|---|---|---|---|---|---|
+| core clock | 7.692 ns: setup slack +0.449 ns | 6.666 ns: setup slack +0.483 ns | 6.666 ns: setup slack +0.344 ns (goal at least +0.2 ns) | 6.666 ns: setup slack +0.293 ns (goal at least +0.2 ns) | 6.666 ns: setup slack +0.319 ns (goal at least +0.2 ns) | 7.692 ns: setup slack +0.731 ns | sign-off slack |
+| hold, at least 0 in every mode | +0.098 ns | +0.119 ns (fast), +0.302 ns (slow) | +0.101 ns (fast), +0.307 ns (slow) | +0.100 ns (fast), +0.309 ns (slow) | +0.094 ns (shift, fast), +0.105 ns (func, fast), +0.324 ns (slow) | +0.124 ns (shift, fast), +0.132 ns func and bist | sign-off slack |
+| recovery and removal | +1.022 ns, +0.223 ns | +2.460 ns, +0.220 ns | +1.518 ns, +0.243 ns | +1.518 ns, +0.222 ns | +1.960 ns, +0.195 ns | +2.739 ns, +0.178 ns (shift) | sign-off slack (own `scripts/worst_paths.py` reads its reports) |
+| register clock, forwarded on `reg_clk_out` | 15.384 ns (65 MHz) | 13.332 ns (75 MHz) | 13.332 ns (75 MHz) | 13.332 ns (75 MHz) | 13.332 ns (75 MHz) | 15.384 ns (65 MHz) | sign-off slack, clocks |
+| strip clock, asynchronous | 100 MHz, stream load 65% of a sweep | 100 MHz, stream load 76% of a sweep | 100 MHz, stream load 76% of a sweep | 100 MHz, stream load 76% of a sweep | 100 MHz, stream load 76% of a sweep | 100 MHz, stream load 33% of a sweep | interface document |
+| timing with the GDS fill in place | setup at least +0.68 ns, hold at least +0.128 ns | setup at least +0.665 ns, hold at least +0.107 ns | setup at least +0.220 ns, hold at least +0.097 ns, on the flow's copy of sign-off's extraction | setup at least +0.173 ns (under the +0.2 ns goal), hold at least +0.097 ns, on the flow's copy of sign-off's extraction | setup at least +0.136 ns (under the own +0.2 ns target, listed), hold at least +0.092 ns, on the flow's copy of sign-off's extraction | setup at least +0.757 ns, hold at least +0.133 ns | own check `eco-fill-timing`, `g150-fill-timing`, `g150lp-fill-timing`, `b4-fill-timing` |
+| throughput, 2,048 cycles per sweep | 2,048 (15.75 us) | 2,048 (13.65 us) | 2,048 (13.65 us) | 2,048 (13.65 us) | 2,048 (13.65 us) | 2,048 (15.75 us) | sign-off bench and goals |
+| port budgets (strip 4.5, pixel 3.1, AXI 8.5 ns, test half period) | met | met, the same nanoseconds | met, the same nanoseconds | met, the same nanoseconds | met, the same nanoseconds | met | sign-off slack, clocks |
+| slew, capacitance, fanout | 28 of 28 | 28 of 28 | 28 of 28 | 28 of 28 | 28 of 28 | 28 of 28 | sign-off electrical |
+| static drop per rail, 1.6% at peak power | 0.342% VDD, 0.353% VSS at 58.50 mW | 0.397% VDD, 0.426% VSS at 67.55 mW | 0.355% VDD, 0.288% VSS at 53.20 mW | 0.440% at 65.52 mW | 0.387% at 56.51 mW | 0.269% VDD, 0.303% VSS at 35.70 mW | sign-off power, ir |
+| idle standard-cell power, at most 15% | 4.9% | 4.7% | 5.4% (2.20 of 40.75 mW) | 5.5% (2.27 of 41.03 mW) | 6.2% (2.22 of 35.81 mW) | 6.3% | own check `eco-idle-power`, `g150-check-idle-power`, `g150lp-check-idle-power`, `b4-check-idle-power` |
+| outline | 2,600.64 x 1,950.48 um | release 1.1's: ports, pins, pin order, outline equal | release 2.0's: ports, pins, pin order, outline equal | release 2.1's: ports, pins, pin order, outline, placement equal; 1,063 cells added, none moved | release 2.2's: ports, pins, pin order, outline equal | 2,081.76 x 1,561.14 um, 4:3, its own | sign-off frozen (2.0, 2.1), goals; own check `b4-check_floorplan` |
+| die | 5,072,496 um2 (at most 5,072,500) | 5,072,496 um2 | 5,072,496 um2 | 5,072,496 um2 | 5,072,496 um2 | 3,249,919 um2 (at most 3,249,919, under 7 mm2) | sign-off goals |
+| utilization | 62.43% at freeze, 65.90% placed | 62.2% at freeze (reported), 66.42% placed | 62.1% at freeze (reported), 65.84% placed | 66.15% placed | 61.1% at freeze (reported) | 61.7% at freeze, 64.9% placed | own check `check_floorplan` on each |
+| decap, at least 5% | 5.50% | 10.2% of the free row area | 5.50% of the rows, 10.0% of the free row area | 5.50% of the rows, every decap cell of release 2.1 kept | 9.8% of the free row area | 5.50% of the rows, 9.8% of the free row area | own check `check-decap` |
+| spare groups, one per 150 um square of logic | 218 groups, 16 cells taken | 218 groups over 179 squares of logic | 218 groups over 180 squares of logic | 218 groups over 180 squares of logic, all kept | 218 groups over 176 squares of logic | 125 groups over 103 squares of logic | own check `check-spares` |
+| antennas, router DRC | 0, 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 | sign-off antenna, routing |
+| DRC (kit decks, with density) | clean but TM2.c (open) | clean but TM2.c (open) | clean but TM2.c (open) | clean but TM2.c (open) | clean but TM2.c (open) | clean but TM2.c (open) | sign-off drc |
+| LVS | clean | clean | clean | clean | clean | clean | sign-off lvs |
+| equivalence | equivalent to the patched RTL | equivalent to the grade's RTL | equivalent to release 2.0's RTL, scan_en and test_mode at 0 | equivalent to the patched RTL, scan_en and test_mode at 0 | equivalent to release 2.3's RTL, scan_en and test_mode at 0 | equivalent to the derivative's RTL | sign-off equiv, rtl; own check `eco-equiv`, `g150-equiv`, `g150lp-equiv`, `b4-equiv` |
+| BIST in netlist simulation, 50,000 cycles | 15,422 cycles, 24 SRAMs | 15,422 cycles, 24 injected faults found | 15,422 cycles, 24 injected faults found on the gated netlist | 15,422 cycles, 24 injected faults found on the ECO's netlist | 15,422 cycles, 24 injected faults found | 15,422 cycles, 16 SRAMs, 16 injected faults found | sign-off gatesim; own check `g150-bist-netlist`, `g150lp-bist-faults`, `b4-bist-faults` |
+| scan, chains of at most 1,000 (850 by design) | 16 chains, longest 468 | 16 chains, longest 482 | 16 chains, longest 482; all 90 gates' test enables on test_mode | 16 chains, longest 532, 82 new flops in them; all 94 gates' test enables on test_mode | 16 chains, longest 468; all 114 gates' test enables on test_mode | 8 chains, longest 593 | own check `scan-shift` on each, `b4-check_floorplan` |
+| mutants, 26 of 30 and 14 of 20 | 22 of 30 (open), 17 of 20, register-file draw | 28 of 30, 19 of 20, all modules | 28 of 30, 19 of 20, all modules | 27 of 30, 19 of 20, all modules; the trim's own 21 of 21 | 28 of 30, 19 of 20, all modules; the power patch's own 14 of 14 | 26 of 30, 18 of 20, all modules | sign-off mutants |
+| coverage, 90% of lines and branches | 98.6%, 97.7% | 98.7%, 97.7% | 98.7%, 97.7% | 98.7%, 97.7% | 98.7%, 97.5% | 98.7%, 97.7% | sign-off coverage |
+| core clock insertion at the slow corner | 2.36 to 2.63 ns | 2.42 to 2.78 ns (typical 1.54 to 1.79 ns) | 2.93 to 3.35 ns (typical 1.85 to 2.15 ns) | 2.73 to 3.35 ns (typical 1.78 to 2.15 ns); register clock skew 0.526 ns, over the own limit of 0.5 ns | 2.55 to 2.92 ns (typical 1.62 to 1.86 ns); register clock skew 0.090 ns | 2.13 to 2.35 ns (typical 1.37 to 1.53 ns) | own check `check-clocks` |
+| cells | 38,849 logic cells at synthesis | 39,706 (41,223 with buffers and ties) | 36,148 (37,005 with buffers and ties) | 37,950 at sign-off (1,063 added by the ECO) | 36,669 (sign-off size) | 21,702 (22,516 with buffers and ties, estimate 25,000, at most 50,000) | sign-off size |
+| flops | 7,227 (7,226 and the ECO's flag) | 7,457 | 7,457 | 7,539 (82 added) | 7,243 | 4,309 | synthesis report |
+| peak power, workload at the steepest mesh, slow corner | 58.50 mW | 67.55 mW | 53.20 mW (goal at most 57.4 mW) | 65.52 mW with mixed trims (goal at most 57.4 mW, open); 53.58 mW on release 2.1's workload | 56.51 mW with mixed trims (goal at most 57.4 mW, met); 46.47 mW on release 2.1's workload; 65.75 mW on the active workload (release 2.2: 74.32 mW) | 35.70 mW | sign-off power, goals |
+| clock power, clock gates | - | 19.44 mW, 12 gates of the RTL | 15.01 mW, 90 gates (78 from synthesis) | 15.17 mW, 94 gates (4 added) | 12.87 mW, 114 gates (20 of the RTL, 94 from synthesis) | -, 8 gates of the RTL | sign-off power; own check `g150lp-gate-test-enable` |
+| the less steep mesh (review C2) | 75.63 mW on release 1.0 (r05) | 83.94 mW, drop 0.558% VDD | 69.29 mW, drop 0.473% VDD | not run | 61.87 mW, drop 0.438% (release 2.2: 70.59 mW) | not run | sign-off power and ir, `make less-steep-2.0`, `-2.1` |
 
 ## Releases
 
@@ -72,8 +78,9 @@ corners and modes that sign-off times (slow 1.08 V 125 C, typical, fast
 | 3.0 | e9c2ade | run r13 | the four-beam derivative `spot_engine_b4`, in its own outline |
 | 2.1 | a3d743d | run r15 | the 150 MHz grade with clock gates from synthesis, `spot_engine_150lp`, pin for pin with release 2.0 |
 | 2.2 | e59c05a | run r16 | the beam trim, a functional ECO on release 2.1's final routed database, `spot_engine_trim`; commit 0b9fcbf adds two bench runs for the trim's own mutant check |
+| 2.3 | 4fdab8f | run r17 | release 2.2's function built from RTL with a power patch, `spot_engine_150t`, pin for pin with release 2.2 (whole run on the main build; no fresh-clone release run yet) |
 
-Tags `v1.0` to `v2.2` mark these commits, but a clone may hold no tags, so
+Tags `v1.0` to `v2.2` mark these commits (release 2.3 has no tag yet), but a clone may hold no tags, so
 this table is the record. Each release's build, configuration, own checks
 and weaknesses are in [doc/releases.rst](doc/releases.rst).
 
@@ -99,30 +106,45 @@ and weaknesses are in [doc/releases.rst](doc/releases.rst).
 
 * `spot_engine_trim:goals:power_mw`: release 2.2 draws 65.52 mW on its
   workload with the trims at a mix from -8 to 7, against the goal of 57.4
-  mW, which it meets on release 2.1's workload (53.58 mW). The rise is in
-  the flops that load in every cycle and in logic; a functional ECO that
-  moves no cell cannot take it back.
-* Own checks that fail on release 2.2 and stay listed: `trim-layout-checks`
-  (register clock skew 0.526 ns over the own limit of 0.5 ns; BEAM_TRIM's
-  registers arrive late behind their byte gates).
+  mW. Measured cause: a trim moves the steepest mesh's fraction off 255, so
+  the residue runs through its whole range along the line while the code
+  stays clamped, and the residue chain carries it to every beam; the
+  precomputed residue choices rise from 5.27 to 11.36 mW. Release 2.3 takes
+  it back (56.51 mW); release 2.2 stays as released.
+* Own checks that fail and stay listed: release 2.2's `trim-layout-checks`
+  (register clock skew 0.526 ns over 0.5 ns) and release 2.3's
+  `g150t-own-fill-timing` (setup +0.136 ns with the GDS fill on the flow's
+  copy of the extraction, under the own +0.2 ns target).
+* Release 2.3's mutants: sign-off drew 28 of 30 (19 of 20); survivor 19 is
+  the mesh capture's reset, which no read can show, since the capture loads
+  before its first use; survivor 13 is a beam clock gate's enable stuck at
+  1, which changes no port.
+* Not run for release 2.3: `make signoff` and the `--release` run from a
+  fresh clone (run r17 judged release 2.3 on the main build alone), and
+  chip-level timing with the views.
 
 ## Building and testing
 
 The test command is `make ci` (what `.ci/run` calls). It runs five chains
 side by side and three steps after them, and ends with a line `N passed, N
-failed, of M steps`; it has 47 steps since release 2.2 joined it. On a
-clean clone of commit f1cdb1d it passed 47 of 47 in 27.8 minutes on this
-machine (15 cores, 47 GB, run r16).
+failed, of M steps`; it has 52 steps since release 2.3 joined it (a sixth
+chain: its function checks, views, layout and timing checks, equivalence
+and the power patch's mutants). Run r16's clean clone passed 47 of 47 in
+27.8 minutes on this machine (15 cores, 47 GB); run r17's figure is in its
+record.
 
 `make signoff` rebuilds every release, runs the whole sign-off runs of
-releases 1.1, 2.2 and 3.0 (`CURRENT_PARTS`) one after another on 12 cores
+releases 1.1, 2.3 and 3.0 (`CURRENT_PARTS`) one after another on 12 cores
 each (`SIGNOFF_CORES`), with each run's log and peak memory in
 `build/logs/`, then each part's own checks, views' manifest and
-timing-model table, and prints every verdict at the end. It needs 25 GB of
-free memory, 12 free cores and about 15 GB of disk. In run r16 its builds
-took 15 minutes and its three runs 81 minutes; its own checks took more
-than 35 minutes, so it takes well over two hours on this machine (15
-cores, 47 GB). Measured alone, with
+timing-model table (each whatever the others gave), compares every
+released part with its manifest, and writes a line for each check to
+`build/logs/signoff_summary.txt`. It needs 25 GB of free memory, 12 free
+cores and about 20 GB of disk. Measured on a fresh clone of release 2.2's
+commit on another machine of the same size: builds about 35 minutes, the
+three runs 85 minutes, own checks about 48 minutes, 168 minutes in all;
+release 2.3 adds a build of about 15 minutes and its whole run took 29.7
+minutes at a peak of 23.84 GB (run r17). Measured alone, with
 other jobs on about 8 cores, release 1.1's run peaked at 22.81 GB and took
 34.5 minutes, and release 3.0's peaked at 13.77 GB and took 19.1 minutes.
 In run r16, on a fresh clone, release 1.1's run peaked at 23.17 GB (32.1
