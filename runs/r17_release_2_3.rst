@@ -5,9 +5,9 @@ Run r17 measured release 2.2's power by register group on four workloads,
 built release 2.3 from RTL with a power patch in five trials, and judged
 the last one with its whole sign-off run (``make judge-2.3
 SIGNOFF_FLAGS=--record`` on the main build, commit 3f560eb for the
-configuration and source, sign-off 1.6d, 15 cores, 47 GB). CI ran on a
-clean clone of commit 4fdab8f. No fresh-clone ``make signoff`` was run in
-this run (Not run, below).
+configuration and source, sign-off 1.6d, 15 cores, 47 GB). Its release run followed on the same database. CI ran on a clean clone
+of commit 4fdab8f. No fresh-clone ``make signoff`` was run in this run
+(Not run, below).
 
 Release 2.2's power
 -------------------
@@ -180,6 +180,24 @@ Release 2.3 against release 2.2
      - 27 of 30 and 19 of 20; 98.7%, 97.7%
      - 28 of 30 and 19 of 20; 98.7%, 97.5%
 
+Release run
+-----------
+
+``signoff run signoff/spot_engine_150t.toml --release -j 12`` on the same
+database, with nothing else running, after the whole run had written its
+row::
+
+    SIGNOFF FAIL spot_engine_150t (not signed off): 30 passed; failed: drc; not applicable: rebuilt, levels, faults
+    PASS  record       26 of 26 items passed, 0 s
+    PASS  mutants      2 of 2 items passed, 435 s
+            note: survivor 5 (all): residue_store.sv:84: u_residue_store.next_position[6] inverted in 'next_position < 13'sd2048'
+    peak_memory: 18.25 GB at 804 s, 23.4 min, exit 1
+
+It fails on TM2.c alone. Its draw caught 27 of 30 (19 of 20): survivor 5
+is the residue store's read bound that the whole run's draw caught, the
+same mutant that release 2.2's review saw go unproved; its RTL is release
+2.2's.
+
 Own checks
 ----------
 
@@ -210,6 +228,7 @@ of 52 steps in 37 minutes, beside release 2.3's own checks.
 Not run
 -------
 
-* ``make signoff`` from a fresh clone and the release run of release 2.3
-  from it; the session's time did not allow the three hours they take.
+* ``make signoff`` from a fresh clone, and a release run from such a
+  clone; the session's time did not allow the three hours they take, so
+  the release run above read the main build.
 * Chip-level timing with the views.

@@ -19,7 +19,8 @@ own smaller outline.
 ## Targets and results
 
 Release 2.3 was judged in run r17 (its whole sign-off run with `--record`
-on the main build; no fresh-clone release run was made, see Open items),
+and its release run, SIGNOFF FAIL on TM2.c alone, both on the main build;
+no fresh-clone `make signoff` was made, see Open items),
 release 2.2 in run r16 and release 2.1 in run r15. The other figures are
 those of runs r08, r11 and r13, which runs r15 and r16 repeated on
 byte-equal databases, and release 1.0's are in run r06. No part is
@@ -78,7 +79,7 @@ corners and modes that sign-off times (slow 1.08 V 125 C, typical, fast
 | 3.0 | e9c2ade | run r13 | the four-beam derivative `spot_engine_b4`, in its own outline |
 | 2.1 | a3d743d | run r15 | the 150 MHz grade with clock gates from synthesis, `spot_engine_150lp`, pin for pin with release 2.0 |
 | 2.2 | e59c05a | run r16 | the beam trim, a functional ECO on release 2.1's final routed database, `spot_engine_trim`; commit 0b9fcbf adds two bench runs for the trim's own mutant check |
-| 2.3 | 4fdab8f | run r17 | release 2.2's function built from RTL with a power patch, `spot_engine_150t`, pin for pin with release 2.2 (whole run on the main build; no fresh-clone release run yet) |
+| 2.3 | 4fdab8f | run r17 | release 2.2's function built from RTL with a power patch, `spot_engine_150t`, pin for pin with release 2.2 (whole and release runs on the main build; no fresh-clone `make signoff` yet) |
 
 Tags `v1.0` to `v2.2` mark these commits (release 2.3 has no tag yet), but a clone may hold no tags, so
 this table is the record. Each release's build, configuration, own checks
@@ -115,12 +116,14 @@ and weaknesses are in [doc/releases.rst](doc/releases.rst).
   (register clock skew 0.526 ns over 0.5 ns) and release 2.3's
   `g150t-own-fill-timing` (setup +0.136 ns with the GDS fill on the flow's
   copy of the extraction, under the own +0.2 ns target).
-* Release 2.3's mutants: sign-off drew 28 of 30 (19 of 20); survivor 19 is
+* Release 2.3's mutants: the whole run drew 28 of 30 (19 of 20) and the
+  release run 27 of 30 (its survivor 5, the residue store's read bound, is
+  release 2.2's RTL and was caught in the whole run); survivor 19 is
   the mesh capture's reset, which no read can show, since the capture loads
   before its first use; survivor 13 is a beam clock gate's enable stuck at
   1, which changes no port.
-* Not run for release 2.3: `make signoff` and the `--release` run from a
-  fresh clone (run r17 judged release 2.3 on the main build alone), and
+* Not run for release 2.3: `make signoff` from a fresh clone and a release
+  run from such a clone (run r17 judged release 2.3 on the main build), and
   chip-level timing with the views.
 
 ## Building and testing
