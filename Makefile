@@ -243,6 +243,7 @@ ci-after:
 
 ci:
 	@mkdir -p build/logs
+	@echo "free disk and memory at the start (the six chains' build folder takes about 21 GB):"; df -h . | tail -1; free -g | sed -n 2p
 	$(MAKE) --no-print-directory -j1 $(CI_SOURCES)
 	@for chain in 1 2 3 4 5 6; do \
 	    ( $(MAKE) --no-print-directory ci-chain-$$chain > build/logs/ci_$$chain.log 2>&1 ) & \

@@ -128,13 +128,20 @@ and weaknesses are in [doc/releases.rst](doc/releases.rst).
 
 ## Building and testing
 
-The test command is `make ci` (what `.ci/run` calls). It runs five chains
+The test command is `make ci` (what `.ci/run` calls). It runs six chains
 side by side and three steps after them, and ends with a line `N passed, N
 failed, of M steps`; it has 52 steps since release 2.3 joined it (a sixth
 chain: its function checks, views, layout and timing checks, equivalence
 and the power patch's mutants). Run r16's clean clone passed 47 of 47 in
 27.8 minutes on this machine (15 cores, 47 GB); run r17's figure is in its
 record.
+CI needs about 21 GB of free disk for its build folder (the clean clone of
+run r17 left 21 GB); `make ci` prints the free disk and memory first. One CI
+run of commit c6b21bb failed after 15 minutes with chain 1 stopped inside
+the layout checks and every later step of that chain failed; the machine
+then had 13 GB of disk free, so a full disk is the likely cause (read from
+the figures, not reproduced), and the same steps passed on clean clones with
+enough disk.
 
 `make signoff` rebuilds every release, runs the whole sign-off runs of
 releases 1.1, 2.3 and 3.0 (`CURRENT_PARTS`) one after another on 12 cores
