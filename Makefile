@@ -16,6 +16,7 @@ include grade150lp/grade.mk
 include scripts/power_table.mk
 include eco/beam_trim/trim.mk
 include grade150t/grade.mk
+-include grade150t/fill_eco/fill_eco.mk
 
 SIGNOFF_CONFIG ?= signoff/spot_engine.toml
 SIGNOFF_OUT ?= build/signoff
