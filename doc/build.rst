@@ -163,18 +163,29 @@ The two peaks add up to 36.6 GB, which would leave 22% of the 47 GB free.
 A pair side by side must leave at least 30% free, and release 2.2's run has
 not been measured, so the runs go one after another.
 
-Release 2.2's run is expected to take about as long as release 2.1's, whose
-whole run on 6 cores took 31 minutes in run r14 and 29 minutes as run r15's
-release run, beside CI. On this machine ``make signoff`` should then take about
-2 hours 10 minutes: about 13 minutes of builds (run r15), 34.5, about 30
-and 19 minutes of sign-off runs, and about 33 minutes of own checks,
-manifests and tables (run r15). It needs 23 GB of free memory for release
-1.1's run, 12 free cores, and about 15 GB of disk under ``build/`` for the
-five builds and the sign-off folders. A machine with fewer cores sets
-``SIGNOFF_CORES`` lower and takes longer.
+Measured in run r18 on a fresh clone of a412065 (15 cores, 47 GB), with
+releases 1.1, 2.3 and 3.0 current: 188 minutes in all, builds of every
+release 21.7 minutes, the three whole runs 78.4 minutes (32.8 at a peak of
+23.34 GB, 29.5 at 23.89 GB, 16.1 at 13.26 GB), own checks, manifests and
+tables 88.3 minutes, of which release 2.3's own checks with the seven power
+runs of its before-and-after table took 62. It needs 24 GB of free memory,
+12 free cores and 31 GB of disk under ``build/``. A machine with fewer cores
+sets ``SIGNOFF_CORES`` lower and takes longer.
 
 Every configuration carries ``patience = 3``. On this machine the slowest
 step of a mutant proof took 2.67 s of the prover and the proof model 6.2 s.
+
+Release 2.3's fill ECO
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make g150t-fill-eco`` makes release 2.3's fill ECO
+(``grade150t/fill_eco/fill_eco.tcl``) under ``build/g150t/fill_eco/`` from
+the released final database and the fill boxes of its filled GDS, streams
+and fills the result, times it with the fill as ``g150t-own-fill-timing``
+does (at least +0.2 ns) and writes what changed against the released DEF
+(``layout_diff.json``). ``make g150t-fill-eco-signoff`` runs sign-off's
+layout, timing, DRC and LVS checks on it with the release's configuration
+and its own ``--out``. Neither changes release 2.3's views.
 
 Earlier schedules
 ~~~~~~~~~~~~~~~~~

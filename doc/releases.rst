@@ -819,12 +819,26 @@ OPEN, 29 passed, open DRC TM2.c alone; 56.51 mW on ``workload_trim``
 (release 2.2: 65.52 mW), setup +0.319 ns, hold +0.094 ns, register clock
 skew 0.090 ns, 46.47, 61.87 and 65.75 mW on ``workload``, the less steep
 mesh and the active workload. The picture is ``doc/layout_150t.png``
-(``make doc/layout_150t.png``).
+(``make doc/layout_150t.png``). Run r18 judged it again from a fresh clone
+of a412065: ``make signoff`` to its end (188 minutes, exit 2 on the listed
+fill-timing check alone, every release equal to its manifest), then the
+release run alone; release 2.3's figures equal run r17's.
 
 * Setup slack with the GDS fill is +0.136 ns on the flow's copy of the
   extraction (+0.2325 ns without the fill), under the own target of +0.2
   ns; ``g150t-own-fill-timing`` fails and is listed. Sign-off's own setup
-  slack, without the fill, is +0.319 ns.
+  slack, without the fill, is +0.319 ns. The one end under the target is
+  ``scan_out[6]`` in the functional mode, whose path runs through four
+  inverters of drive 1 on a long route; sign-off's extraction gives it
+  +0.663 ns. The fill ECO (``grade150t/fill_eco/``, ``make
+  g150t-fill-eco``) repairs setup on a copy of the final database with the
+  filled GDS's fill boxes read in, routes the changed nets again and fills
+  again: 18 cells upsized, +0.2475 ns with the fill, hold unchanged (run
+  r18). It is not in the released views; folding it in needs the stage in
+  the release's flow, a whole run, a new manifest and a fresh-clone record.
+* The layout tool's repair warns that switching neighbours could flip 21
+  reset nets by up to 0.71 of the supply. Sign-off judges no crosstalk
+  noise, and no own check measures it (run r18).
 * The residue store's read captures still load in every cycle (1.30 mW):
   every trial that held them missed setup in the channel between its SRAM
   rows.
@@ -833,5 +847,7 @@ mesh and the active workload. The picture is ``doc/layout_150t.png``
 * The dither's residue chain still moves 6 to 9 bits a cycle on trimmed
   beams; the precomputed choices are fewer, not quieter per bit, because
   the loop has no slack for a select built from the base alone.
-* Not run: ``make signoff`` and the ``--release`` run from a fresh clone.
+* Mutants: 28 of 30 in run r17's whole run, 27 of 30 in its release run
+  and in run r18's whole run (survivor 5, the residue store's read bound).
+* Not run: chip-level timing with the views.
 

@@ -176,3 +176,12 @@ give cause, fix and figures.
      - 0
      - 61.1% at freeze (reported)
      - r17_release_2_3.rst
+   * - r18
+     - release 2.3 from a fresh clone of a412065: ``make signoff`` to its end (188 minutes, exit 2 on the listed fill-timing check) and ``--release`` alone; release 2.3's fill ECO on a copy of its final database (+0.2475 ns with the fill, not released)
+     - 0.319 (sign-off)
+     - 0
+     - 0.094 (shift, fast)
+     - 0
+     - 0
+     - 61.1% at freeze (reported); the ECO 18 cells upsized
+     - r18_release_2_3.rst

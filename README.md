@@ -18,9 +18,10 @@ own smaller outline.
 
 ## Targets and results
 
-Release 2.3 was judged in run r17 (its whole sign-off run with `--record`
-and its release run, SIGNOFF FAIL on TM2.c alone, both on the main build;
-no fresh-clone `make signoff` was made, see Open items),
+Release 2.3 was judged in run r17 on the main build and again in run r18
+from a fresh clone of a412065 (`make signoff` to its end in 188 minutes,
+exit 2 on its listed own fill-timing check, then the release run alone;
+its figures equal run r17's),
 release 2.2 in run r16 and release 2.1 in run r15. The other figures are
 those of runs r08, r11 and r13, which runs r15 and r16 repeated on
 byte-equal databases, and release 1.0's are in run r06. No part is
@@ -28,6 +29,9 @@ byte-equal databases, and release 1.0's are in run r06. No part is
 (see Open items). Release 2.3 meets every target of its column but its
 own target of +0.2 ns setup slack with the GDS fill in place (+0.136 ns on
 the flow's copy of the extraction; sign-off's own setup slack is +0.319 ns).
+A scripted fill ECO on a copy of its final database (`make g150t-fill-eco`,
+run r18) reaches +0.2475 ns with the fill; it is not part of the released
+views.
 Release 2.2 misses its peak power goal on its own workload, its own register clock
 skew limit and, with the GDS fill in place, the setup goal on the flow's
 copy of the extraction; it stays as released, and release 2.3 takes its
@@ -36,14 +40,14 @@ corners and modes that sign-off times (slow 1.08 V 125 C, typical, fast
 1.32 V -40 C; func, bist, shift), with 5% derates, 3% setup uncertainty and
 50 ps hold uncertainty in.
 
-| target | release 1.1 (130 MHz), r08 | release 2.0 (150 MHz), r11 | release 2.1 (150 MHz, clock gates), r15 | release 2.2 (150 MHz, beam trim), r16 | release 2.3 (150 MHz, trim, built from RTL), r17 | release 3.0 (four beams, 130 MHz), r13 | check |
+| target | release 1.1 (130 MHz), r08 | release 2.0 (150 MHz), r11 | release 2.1 (150 MHz, clock gates), r15 | release 2.2 (150 MHz, beam trim), r16 | release 2.3 (150 MHz, trim, built from RTL), r17 and r18 | release 3.0 (four beams, 130 MHz), r13 | check |
 |---|---|---|---|---|---|---|---|
 | core clock | 7.692 ns: setup slack +0.449 ns | 6.666 ns: setup slack +0.483 ns | 6.666 ns: setup slack +0.344 ns (goal at least +0.2 ns) | 6.666 ns: setup slack +0.293 ns (goal at least +0.2 ns) | 6.666 ns: setup slack +0.319 ns (goal at least +0.2 ns) | 7.692 ns: setup slack +0.731 ns | sign-off slack |
 | hold, at least 0 in every mode | +0.098 ns | +0.119 ns (fast), +0.302 ns (slow) | +0.101 ns (fast), +0.307 ns (slow) | +0.100 ns (fast), +0.309 ns (slow) | +0.094 ns (shift, fast), +0.105 ns (func, fast), +0.324 ns (slow) | +0.124 ns (shift, fast), +0.132 ns func and bist | sign-off slack |
-| recovery and removal | +1.022 ns, +0.223 ns | +2.460 ns, +0.220 ns | +1.518 ns, +0.243 ns | +1.518 ns, +0.222 ns | +1.960 ns, +0.195 ns | +2.739 ns, +0.178 ns (shift) | sign-off slack (own `scripts/worst_paths.py` reads its reports) |
+| recovery and removal | +1.022 ns, +0.223 ns | +2.460 ns, +0.220 ns | +1.518 ns, +0.243 ns | +1.518 ns, +0.222 ns | +1.960 ns, +0.171 ns (shift, fast) | +2.739 ns, +0.178 ns (shift) | sign-off slack (own `scripts/worst_paths.py` reads its reports) |
 | register clock, forwarded on `reg_clk_out` | 15.384 ns (65 MHz) | 13.332 ns (75 MHz) | 13.332 ns (75 MHz) | 13.332 ns (75 MHz) | 13.332 ns (75 MHz) | 15.384 ns (65 MHz) | sign-off slack, clocks |
 | strip clock, asynchronous | 100 MHz, stream load 65% of a sweep | 100 MHz, stream load 76% of a sweep | 100 MHz, stream load 76% of a sweep | 100 MHz, stream load 76% of a sweep | 100 MHz, stream load 76% of a sweep | 100 MHz, stream load 33% of a sweep | interface document |
-| timing with the GDS fill in place | setup at least +0.68 ns, hold at least +0.128 ns | setup at least +0.665 ns, hold at least +0.107 ns | setup at least +0.220 ns, hold at least +0.097 ns, on the flow's copy of sign-off's extraction | setup at least +0.173 ns (under the +0.2 ns goal), hold at least +0.097 ns, on the flow's copy of sign-off's extraction | setup at least +0.136 ns (under the own +0.2 ns target, listed), hold at least +0.092 ns, on the flow's copy of sign-off's extraction | setup at least +0.757 ns, hold at least +0.133 ns | own check `eco-fill-timing`, `g150-fill-timing`, `g150lp-fill-timing`, `b4-fill-timing` |
+| timing with the GDS fill in place | setup at least +0.68 ns, hold at least +0.128 ns | setup at least +0.665 ns, hold at least +0.107 ns | setup at least +0.220 ns, hold at least +0.097 ns, on the flow's copy of sign-off's extraction | setup at least +0.173 ns (under the +0.2 ns goal), hold at least +0.097 ns, on the flow's copy of sign-off's extraction | setup at least +0.136 ns (under the own +0.2 ns target, listed), hold at least +0.092 ns, on the flow's copy of sign-off's extraction; +0.2475 ns after the fill ECO (not released) | setup at least +0.757 ns, hold at least +0.133 ns | own check `eco-fill-timing`, `g150-fill-timing`, `g150lp-fill-timing`, `b4-fill-timing` |
 | throughput, 2,048 cycles per sweep | 2,048 (15.75 us) | 2,048 (13.65 us) | 2,048 (13.65 us) | 2,048 (13.65 us) | 2,048 (13.65 us) | 2,048 (15.75 us) | sign-off bench and goals |
 | port budgets (strip 4.5, pixel 3.1, AXI 8.5 ns, test half period) | met | met, the same nanoseconds | met, the same nanoseconds | met, the same nanoseconds | met, the same nanoseconds | met | sign-off slack, clocks |
 | slew, capacitance, fanout | 28 of 28 | 28 of 28 | 28 of 28 | 28 of 28 | 28 of 28 | 28 of 28 | sign-off electrical |
@@ -60,7 +64,7 @@ corners and modes that sign-off times (slow 1.08 V 125 C, typical, fast
 | equivalence | equivalent to the patched RTL | equivalent to the grade's RTL | equivalent to release 2.0's RTL, scan_en and test_mode at 0 | equivalent to the patched RTL, scan_en and test_mode at 0 | equivalent to release 2.3's RTL, scan_en and test_mode at 0 | equivalent to the derivative's RTL | sign-off equiv, rtl; own check `eco-equiv`, `g150-equiv`, `g150lp-equiv`, `b4-equiv` |
 | BIST in netlist simulation, 50,000 cycles | 15,422 cycles, 24 SRAMs | 15,422 cycles, 24 injected faults found | 15,422 cycles, 24 injected faults found on the gated netlist | 15,422 cycles, 24 injected faults found on the ECO's netlist | 15,422 cycles, 24 injected faults found | 15,422 cycles, 16 SRAMs, 16 injected faults found | sign-off gatesim; own check `g150-bist-netlist`, `g150lp-bist-faults`, `b4-bist-faults` |
 | scan, chains of at most 1,000 (850 by design) | 16 chains, longest 468 | 16 chains, longest 482 | 16 chains, longest 482; all 90 gates' test enables on test_mode | 16 chains, longest 532, 82 new flops in them; all 94 gates' test enables on test_mode | 16 chains, longest 468; all 114 gates' test enables on test_mode | 8 chains, longest 593 | own check `scan-shift` on each, `b4-check_floorplan` |
-| mutants, 26 of 30 and 14 of 20 | 22 of 30 (open), 17 of 20, register-file draw | 28 of 30, 19 of 20, all modules | 28 of 30, 19 of 20, all modules | 27 of 30, 19 of 20, all modules; the trim's own 21 of 21 | 28 of 30, 19 of 20, all modules; the power patch's own 14 of 14 | 26 of 30, 18 of 20, all modules | sign-off mutants |
+| mutants, 26 of 30 and 14 of 20 | 22 of 30 (open), 17 of 20, register-file draw | 28 of 30, 19 of 20, all modules | 28 of 30, 19 of 20, all modules | 27 of 30, 19 of 20, all modules; the trim's own 21 of 21 | 28 of 30 (r17), 27 of 30 (r18), 19 of 20, all modules; the power patch's own 14 of 14 | 26 of 30, 18 of 20, all modules | sign-off mutants |
 | coverage, 90% of lines and branches | 98.6%, 97.7% | 98.7%, 97.7% | 98.7%, 97.7% | 98.7%, 97.7% | 98.7%, 97.5% | 98.7%, 97.7% | sign-off coverage |
 | core clock insertion at the slow corner | 2.36 to 2.63 ns | 2.42 to 2.78 ns (typical 1.54 to 1.79 ns) | 2.93 to 3.35 ns (typical 1.85 to 2.15 ns) | 2.73 to 3.35 ns (typical 1.78 to 2.15 ns); register clock skew 0.526 ns, over the own limit of 0.5 ns | 2.55 to 2.92 ns (typical 1.62 to 1.86 ns); register clock skew 0.090 ns | 2.13 to 2.35 ns (typical 1.37 to 1.53 ns) | own check `check-clocks` |
 | cells | 38,849 logic cells at synthesis | 39,706 (41,223 with buffers and ties) | 36,148 (37,005 with buffers and ties) | 37,950 at sign-off (1,063 added by the ECO) | 36,669 (sign-off size) | 21,702 (22,516 with buffers and ties, estimate 25,000, at most 50,000) | sign-off size |
@@ -79,9 +83,9 @@ corners and modes that sign-off times (slow 1.08 V 125 C, typical, fast
 | 3.0 | e9c2ade | run r13 | the four-beam derivative `spot_engine_b4`, in its own outline |
 | 2.1 | a3d743d | run r15 | the 150 MHz grade with clock gates from synthesis, `spot_engine_150lp`, pin for pin with release 2.0 |
 | 2.2 | e59c05a | run r16 | the beam trim, a functional ECO on release 2.1's final routed database, `spot_engine_trim`; commit 0b9fcbf adds two bench runs for the trim's own mutant check |
-| 2.3 | 4fdab8f | run r17 | release 2.2's function built from RTL with a power patch, `spot_engine_150t`, pin for pin with release 2.2 (whole and release runs on the main build; no fresh-clone `make signoff` yet) |
+| 2.3 | a412065 | runs r17 and r18 | release 2.2's function built from RTL with a power patch, `spot_engine_150t`, pin for pin with release 2.2; judged on the main build at 4fdab8f (r17) and from a fresh clone of a412065, whose views equal run r17's manifest (r18) |
 
-Tags `v1.0` to `v2.2` mark these commits (release 2.3 has no tag yet), but a clone may hold no tags, so
+Tags `v1.0` to `v2.2` mark these commits (release 2.3 has no tag), but a clone may hold no tags, so
 this table is the record. Each release's build, configuration, own checks
 and weaknesses are in [doc/releases.rst](doc/releases.rst).
 
@@ -115,16 +119,23 @@ and weaknesses are in [doc/releases.rst](doc/releases.rst).
 * Own checks that fail and stay listed: release 2.2's `trim-layout-checks`
   (register clock skew 0.526 ns over 0.5 ns) and release 2.3's
   `g150t-own-fill-timing` (setup +0.136 ns with the GDS fill on the flow's
-  copy of the extraction, under the own +0.2 ns target).
-* Release 2.3's mutants: the whole run drew 28 of 30 (19 of 20) and the
-  release run 27 of 30 (its survivor 5, the residue store's read bound, is
-  release 2.2's RTL and was caught in the whole run); survivor 19 is
+  copy of the extraction, under the own +0.2 ns target; the one end under it
+  is `scan_out[6]`, which sign-off's extraction gives +0.663 ns). The fill
+  ECO of run r18 (18 cells upsized) takes it to +0.2475 ns on a copy of the
+  database; folding it into release 2.3 needs a whole run, a new manifest
+  and a fresh-clone record, which are not made.
+* Release 2.3's mutants: run r17's whole run drew 28 of 30 (19 of 20), and
+  its release run and run r18's whole run 27 of 30 (survivor 5, the residue
+  store's read bound, release 2.2's RTL, caught only in run r17's whole run); survivor 19 is
   the mesh capture's reset, which no read can show, since the capture loads
   before its first use; survivor 13 is a beam clock gate's enable stuck at
   1, which changes no port.
-* Not run for release 2.3: `make signoff` from a fresh clone and a release
-  run from such a clone (run r17 judged release 2.3 on the main build), and
-  chip-level timing with the views.
+* Weakness found by reading the flow's logs: the layout tool's repair warns
+  that switching neighbours could flip reset nets (release 2.3: 21 nets
+  ahead of set or reset pins, the worst by 0.71 of the supply; releases
+  2.0, 2.1 and 3.0: 5, 23 and 7 nets). Sign-off judges no crosstalk noise
+  and no own check measures it (run r18).
+* Not run: chip-level timing with the views. Release 2.3 has no tag.
 
 ## Building and testing
 
@@ -150,11 +161,13 @@ each (`SIGNOFF_CORES`), with each run's log and peak memory in
 timing-model table (each whatever the others gave), compares every
 released part with its manifest, and writes a line for each check to
 `build/logs/signoff_summary.txt`. It needs 25 GB of free memory, 12 free
-cores and about 20 GB of disk. Measured on a fresh clone of release 2.2's
-commit on another machine of the same size: builds about 35 minutes, the
-three runs 85 minutes, own checks about 48 minutes, 168 minutes in all;
-release 2.3 adds a build of about 15 minutes and its whole run took 29.7
-minutes at a peak of 23.84 GB (run r17). Measured alone, with
+cores and about 31 GB of disk. Measured on a fresh clone of a412065 on
+this machine (run r18, 15 cores, 47 GB): builds 21.7 minutes, the three
+whole runs 78.4 minutes (release 1.1 32.8 minutes at a peak of 23.34 GB,
+release 2.3 29.5 at 23.89 GB, release 3.0 16.1 at 13.26 GB), own checks,
+manifests and timing-model tables 88.3 minutes (release 2.3's with its
+seven power runs 62), 188 minutes in all. On a fresh clone of release 2.2's
+commit on another machine of the same size it took 168 minutes. Measured alone, with
 other jobs on about 8 cores, release 1.1's run peaked at 22.81 GB and took
 34.5 minutes, and release 3.0's peaked at 13.77 GB and took 19.1 minutes.
 In run r16, on a fresh clone, release 1.1's run peaked at 23.17 GB (32.1
