@@ -56,7 +56,7 @@ item TM2.c); release 1.1 ends SIGNOFF OPEN on three listed items and
 release 2.2 on TM2.c and its power goal. A release admits nothing open, so
 each release run ends SIGNOFF FAIL on its open items alone.
 
-Tags ``v1.0``, ``v1.1``, ``v2.0``, ``v3.0`` and ``v2.1`` mark the commits of
+Tags ``v1.0``, ``v1.1``, ``v2.0``, ``v3.0``, ``v2.1``, ``v2.2`` and ``v2.3`` mark the commits of
 the releases table (Spot engine, Releases), but a clone may hold no tags, so
 that table is the record and nothing depends on a tag. Every later commit
 keeps the releases' builds: ``check-release-1.0``, ``-1.1``, ``-2.0``,

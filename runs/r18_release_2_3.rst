@@ -81,7 +81,25 @@ Release 2.3's and 3.0's whole runs had the machine to themselves. Release
 Release run
 -----------
 
-RELEASE_RUN_LINES
+``signoff run signoff/spot_engine_150t.toml --release -j 12 --out
+build/g150t/signoff_release`` in the clone, alone on the machine, from
+15:18:06 to 15:42:18 UTC, under ``scripts/peak_memory.py``::
+
+    PASS  mutants      2 of 2 items passed, 535 s
+            note: survivor 5 (all): residue_store.sv:84: u_residue_store.next_position[6] inverted in 'next_position < 13'sd2048'
+            note: survivor 13 (all): gen_beam[2].u_clock_gate.enable stuck at 1 at pin GATE of gen_beam[2].u_clock_gate.u_cell
+            note: survivor 19 (all): sram_1p_512x32.sv:62: u_mesh_store.gen_sram[1].u_sram.dout is never reset
+            note: survivor 102 (control): mbist.sv:130: u_mbist.element[1] inverted in 'MARCH: begin'
+    FAIL  drc          3 of 4 items passed, 1443 s
+            fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (1300.32, 975.24) in spot_engine [open: tool: ...]
+    PASS  record       26 of 26 items passed, 0 s
+    SIGNOFF FAIL spot_engine_150t (not signed off): 29 passed; failed: drc; not applicable: lock, rebuilt, levels, faults
+    peak_memory: 19.54 GB at 657 s, 24.2 min, exit 1
+
+It fails on TM2.c alone, the listed ``tool:`` item, which a release run
+does not accept as open. The record check found the 26 recorded figures
+equal to run r17's row. Mutants 27 of 30 (19 of 20), the same survivors as
+the whole run.
 
 Release 2.3 against release 2.2
 -------------------------------

@@ -85,7 +85,7 @@ corners and modes that sign-off times (slow 1.08 V 125 C, typical, fast
 | 2.2 | e59c05a | run r16 | the beam trim, a functional ECO on release 2.1's final routed database, `spot_engine_trim`; commit 0b9fcbf adds two bench runs for the trim's own mutant check |
 | 2.3 | a412065 | runs r17 and r18 | release 2.2's function built from RTL with a power patch, `spot_engine_150t`, pin for pin with release 2.2; judged on the main build at 4fdab8f (r17) and from a fresh clone of a412065, whose views equal run r17's manifest (r18) |
 
-Tags `v1.0` to `v2.2` mark these commits (release 2.3 has no tag), but a clone may hold no tags, so
+Tags `v1.0` to `v2.3` mark these commits (`v2.3` the commit of run r18's fresh clone), but a clone may hold no tags, so
 this table is the record. Each release's build, configuration, own checks
 and weaknesses are in [doc/releases.rst](doc/releases.rst).
 
@@ -135,7 +135,7 @@ and weaknesses are in [doc/releases.rst](doc/releases.rst).
   ahead of set or reset pins, the worst by 0.71 of the supply; releases
   2.0, 2.1 and 3.0: 5, 23 and 7 nets). Sign-off judges no crosstalk noise
   and no own check measures it (run r18).
-* Not run: chip-level timing with the views. Release 2.3 has no tag.
+* Not run: chip-level timing with the views.
 
 ## Building and testing
 
