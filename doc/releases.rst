@@ -833,8 +833,9 @@ release run alone; release 2.3's figures equal run r17's.
   +0.663 ns. The fill ECO (``grade150t/fill_eco/``, ``make
   g150t-fill-eco``) repairs setup on a copy of the final database with the
   filled GDS's fill boxes read in, routes the changed nets again and fills
-  again: 18 cells upsized, +0.2475 ns with the fill, hold unchanged (run
-  r18). It is not in the released views; folding it in needs the stage in
+  again: 18 cells upsized, +0.2475 ns with the fill, hold unchanged; sign-off's
+  layout, timing, DRC and LVS checks on it pass but TM2.c, with setup
+  +0.388 ns (run r18). It is not in the released views; folding it in needs the stage in
   the release's flow, a whole run, a new manifest and a fresh-clone record.
 * The layout tool's repair warns that switching neighbours could flip 21
   reset nets by up to 0.71 of the supply. Sign-off judges no crosstalk

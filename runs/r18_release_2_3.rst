@@ -194,7 +194,23 @@ decap cells unchanged. Fill timing on its own streamed and filled GDS::
     shift  fast    15.6119  15.5728   0.0926   0.0921   672.823   687.688   2.21%
     fill timing passed: 6 reports
 
-FILL_ECO_SIGNOFF_LINES
+``make g150t-fill-eco-signoff SIGNOFF_CORES=5`` ran sign-off's layout,
+timing, DRC and LVS checks on the ECO's database with release 2.3's
+configuration and its own ``--out`` (beside CI, 43 minutes, peak 17.23
+GB)::
+
+    PASS  slack        63 of 63 items passed, 207 s
+    PASS  routing      6 of 6 items passed, 504 s
+    PASS  lvs          11 of 11 items passed, 763 s
+    OPEN  drc          3 of 4 items passed, 2526 s
+            fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' ... [open: tool: ...]
+    SIGNOFF PARTIAL spot_engine_150t (not signed off): 16 passed; open: drc; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, frozen, power, ir, rebuilt, levels, goals, faults, record
+
+Sign-off's setup slack rose from +0.319 to +0.388 ns (func and bist, slow;
+the repair also took the scan data path into ``b_dout[1]`` that sign-off
+had as its worst), hold stayed +0.094 ns (shift, fast), recovery +1.962
+and removal +0.170 ns. Function, power, equivalence and frozen checks were
+not run on it.
 
 The ECO is not in release 2.3: its views, manifest and record stay those of
 runs r17 and r18. Folding it in needs the stage in release 2.3's own flow,
@@ -214,4 +230,12 @@ stronger drivers on the reset tree or spacing of its wires would answer it.
 CI
 --
 
-CI_LINES
+``.ci/run`` with an empty HOME on a clean clone of commit 53107c7 (the fill
+ECO's stage and this record's earlier sections in), on this machine beside
+the fill ECO's sign-off checks: 52 passed, 0 failed, of 52 steps, in 35.4
+minutes. It printed 37 GB of free disk at its start.
+
+A first attempt of this run's CI check was started with the whole
+environment cleared, so the flow's platform folder was unset and every step
+after the sources failed in 5 minutes; it is not counted, and the check was
+run again with only HOME emptied, as CI runs it.

@@ -145,7 +145,8 @@ failed, of M steps`; it has 52 steps since release 2.3 joined it (a sixth
 chain: its function checks, views, layout and timing checks, equivalence
 and the power patch's mutants). Run r16's clean clone passed 47 of 47 in
 27.8 minutes on this machine (15 cores, 47 GB); run r17's figure is in its
-record.
+record, and run r18's clean clone of 53107c7 passed 52 of 52 in 35.4
+minutes.
 CI needs about 21 GB of free disk for its build folder (the clean clone of
 run r17 left 21 GB); `make ci` prints the free disk and memory first. One CI
 run of commit c6b21bb failed after 15 minutes with chain 1 stopped inside
