@@ -151,7 +151,8 @@ strip_clk running, for at least 8 core cycles and 4 strip cycles. Each reset
 can later be asserted alone. ``rst_reg_n`` is the register port's ARESETn and
 must stay low for at least 4 reg_clk cycles; reg_clk_out keeps toggling
 through it. Registers can be accessed from the first reg_clk cycle after the
-register reset ends. The block has no clock of its own to switch and no power
+register reset ends. strip_clk must run whenever core_clk runs, because a core reset
+and a BIST run wait for the strip side's handshake. The block has no clock of its own to switch and no power
 domain.
 
 The block's clock tree carries about 2.4 ns of insertion delay on core_clk

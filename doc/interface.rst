@@ -54,18 +54,27 @@ Strip stream (west, strip_clk)
 in the same cycle. It rises only in the cycle after ``strip_valid`` has been
 seen high, so that the strip domain's clock gate can stay closed while the
 stream is quiet, and a source must not wait for ready before raising valid.
-It is also low for one cycle after each ``strip_last``. It is high only when the strip domain is out of reset, the
+It is also low for one cycle after the ``strip_last`` of each line that is
+stored. It is high only when the strip domain is out of reset, the
 link is in service and every beam has a half that is not full (or the beat is
 being discarded by the line rule). A beat for a beam whose line count is not
 yet at its resume point is taken and discarded. Beats of different beams may
 interleave. ``strip_beam`` values at or above BEAMS are taken and discarded.
 
 Every sweep consumes one line of 128 beats for each of the eight beams, and
-``strip_ready`` is low for the cycle after each ``strip_last``, so the stream
-must deliver 1,032 strip cycles' worth, 10.32 us, in every sweep of 2,048
+``strip_ready`` is low for the cycle after the ``strip_last`` of each stored
+line, so the stream must deliver 1,032 strip cycles' worth, 10.32 us, in every sweep of 2,048
 core cycles. That is 65% of a sweep in the 130 MHz grade (15.75 us) and 76%
 in the 150 MHz grade (13.65 us). A source that falls behind stalls the next
 sweep, which starts only when every beam's next half is full.
+
+The current RTL does not reach that rate. While one beam has both halves
+full, ``strip_ready`` holds back the beats of every beam, and a sweep starts
+only once beam 0 has drained the previous one. With the stream offering
+beats in every strip cycle, sweeps start up to 2,123 core cycles apart in
+release 1.1, 2,126 in release 2.3 and 2,096 in release 3.0 with each
+sweep's lines sent round robin, more with each beam's line sent whole, and
+a stream in which one beam runs a line ahead stops the engine.
 
 Pixel bus (east, core_clk)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -305,6 +314,14 @@ STATUS
   core reset alone keeps it. Writes to bit 8 and bit 9 clear their own flag
   only.
 
+SWEEP_COUNT
+  A core reset keeps SWEEP_COUNT and a register reset clears it. A sweep
+  counts when it ends, up to three core cycles after its last lane sends its
+  last group. So a sweep that ends after a RUN rise or a register reset
+  counts. A sweep that ends while the register domain is in reset does not
+  count, and neither does one whose end a core reset overtakes, although every
+  group was sent.
+
 LINE_START
   Sampled at each rising edge of RUN and each release of the core reset.
 
@@ -313,8 +330,11 @@ MESH_INDEX and MESH_DATA
   MESH_INDEX and then advances MESH_INDEX; with either low strobe clear it
   does nothing. A read of MESH_DATA returns the node at MESH_INDEX in bits 15
   to 0 (bits 31 to 16 read 0) and advances MESH_INDEX. MESH_INDEX advances
-  from 4,091 to 0. Mesh access is allowed during sweeps; see the specification
-  (Memory access rules) for what a beam sees. BIST overwrites the mesh.
+  from 4,091 to 0. Indices 4,092 to 4,095 name no node. A MESH_DATA read
+  there returns 0, a write stores nothing, and both advance the index (4,095
+  to 0). Mesh access is allowed during sweeps; see the specification (Memory
+  access rules) for what a beam sees. BIST overwrites the mesh. MESH_DATA
+  must not be accessed while BIST_BUSY is 1.
 
 BEAM_TRIM
   Exists in release 2.2 only. In releases 1.0 to 2.1 and in the four-beam
@@ -444,8 +464,8 @@ residue SRAMs and 20 to 23 for the mesh SRAMs. Bits 8 to 15 read 0. A run
 takes 15,422 core cycles, as in the eight-beam block.
 
 A sweep consumes one line of 128 beats for each of the four beams, and
-``strip_ready`` is low for the cycle after each ``strip_last``, so the stream
-must deliver 516 strip cycles' worth, 5.16 us, in every sweep of 2,048 core
+``strip_ready`` is low for the cycle after the ``strip_last`` of each stored
+line, so the stream must deliver 516 strip cycles' worth, 5.16 us, in every sweep of 2,048 core
 cycles (15.75 us at 130 MHz), 33% of a sweep.
 
 The derivative's pins lie on the same edges as the eight-beam block's, with

@@ -56,6 +56,12 @@ item TM2.c); release 1.1 ends SIGNOFF OPEN on three listed items and
 release 2.2 on TM2.c and its power goal. A release admits nothing open, so
 each release run ends SIGNOFF FAIL on its open items alone.
 
+No release meets the throughput goal of 2,048 core cycles between sweep
+starts. Run r19 measured the longest time between two sweep starts of the
+bench's workload run at 2,123 cycles on release 1.1, 2,126 on releases 2.0,
+2.2 and 2.3 (release 2.1 has release 2.0's RTL) and 2,096 on release 3.0.
+The current parts list the goal as open.
+
 Tags ``v1.0``, ``v1.1``, ``v2.0``, ``v3.0``, ``v2.1``, ``v2.2`` and ``v2.3`` mark the commits of
 the releases table (Spot engine, Releases), but a clone may hold no tags, so
 that table is the record and nothing depends on a tag. Every later commit

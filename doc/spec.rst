@@ -409,9 +409,9 @@ reset request. ``core_reset_ctrl`` then:
 
 When the request ends, the internal reset is released at the next core edge.
 The register port accepts accesses again, the link is resynchronised, the
-first sweep uses zero residues, and the sweep count restarts with n = 0 at
-LINE_START. The register domain is not reset, so RUN keeps its value and
-sweeps resume by themselves once every beam has full halves. Register reads
+first sweep uses zero residues, and the sweep index restarts at n = 0. The
+register domain is not reset, so RUN keeps its value and sweeps resume by
+themselves once every beam has full halves. Register reads
 and writes issued during a core reset wait with READY low and complete after
 it.
 
@@ -545,6 +545,8 @@ the first sweep uses zero residues. March C- leaves every word of every SRAM
 at 0, so the mesh reads back as 0 after a run and must be written again before
 printing. A pass or fail bit per SRAM and a done bit are
 readable. The run takes about 16,000 core cycles, against 50,000 allowed.
+A register reset or a strip reset alone does not stop a BIST run. A run that
+ends while the register domain is in reset leaves BIST_DONE clear.
 
 Speed grades
 ------------
@@ -574,8 +576,8 @@ grade in the same place. The 150 MHz grade is judged at the sign-off level
      - 40.0 ns on core_clk, 1.2 ns
      - as the 130 MHz grade
    * - sweep of 2,048 core cycles
-     - 15.75 us
-     - 13.65 us
+     - 15.75 us (sweeps start up to 2,123 cycles apart, 16.33 us, a miss)
+     - 13.65 us (sweeps start up to 2,126 cycles apart, 14.17 us, a miss)
    * - strip stream load
      - 65% of a sweep
      - 76% of a sweep
@@ -768,7 +770,8 @@ The derivative differs from the eight-beam block in these points.
      - at least 0 in every mode with 50 ps uncertainty; about 0.1 ns of
        margin is kept, as in the released parts
    * - throughput
-     - 2,048 core cycles per sweep
+     - 2,048 core cycles per sweep (sweeps start up to 2,096 cycles apart, a
+       miss)
    * - port budgets
      - strip 4.5 ns, pixel 3.1 ns, AXI 8.5 ns, test pins half the shift
        period

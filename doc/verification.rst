@@ -33,7 +33,8 @@ Runs
      - Peak load: steepest mesh (nodes of plus and minus 128 pixels
        alternating), a bitmap that toggles every pixel, strip fill running,
        three sweeps back to back, lines across the mesh clamp. Every pixel
-       checked. Prints ``FIGURE sweep_cycles`` and the peak window (see Peak
+       checked. Prints ``FIGURE sweep_cycles``, the longest time between
+       two sweep starts in core cycles, and the peak window (see Peak
        workload).
      - R2, S5
    * - ``reset_core``

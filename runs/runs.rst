@@ -185,3 +185,12 @@ give cause, fix and figures.
      - 0
      - 61.1% at freeze (reported); the ECO 18 cells upsized
      - r18_release_2_3.rst
+   * - r19
+     - the workload run with the bench's new sweep-period figure on every release's RTL (no layout)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r19_sweep_period.rst

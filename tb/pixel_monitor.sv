@@ -142,4 +142,23 @@ module pixel_monitor (
     end
   endtask
 
+  // sweep starts of the run, for the sweep period that the throughput goal judges
+  realtime start_times[$];
+
+  always @(negedge core_clk)
+    if (enabled && pix_sweep_start === 1'b1)
+      start_times.push_back($realtime);
+
+  // longest time between two sweep starts, in core cycles of the given period
+  function automatic int longest_sweep_period(input real period_ns);
+    int longest = 0;
+    for (int k = 1; k < start_times.size(); k++) begin
+      int cycles;
+      cycles = $rtoi((start_times[k] - start_times[k - 1]) / period_ns + 0.5);
+      if (cycles > longest)
+        longest = cycles;
+    end
+    return longest;
+  endfunction
+
 endmodule

@@ -462,7 +462,7 @@ module spot_engine_tb;
     master.expect_read(SWEEP_COUNT, 3);
     master.expect_read(STATUS, 0, SWEEP_ACTIVE | STRIP_ERROR);
     report_peak_window();
-    $display("FIGURE sweep_cycles %0d", monitor.max_sweep_cycles);
+    $display("FIGURE sweep_cycles %0d", monitor.longest_sweep_period(core_period));
   endtask
 
   task automatic run_reset_core();

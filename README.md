@@ -26,7 +26,10 @@ release 2.2 in run r16 and release 2.1 in run r15. The other figures are
 those of runs r08, r11 and r13, which runs r15 and r16 repeated on
 byte-equal databases, and release 1.0's are in run r06. No part is
 **signed off**. Every whole run ends SIGNOFF OPEN on its listed items alone
-(see Open items). Release 2.3 meets every target of its column but its
+(see Open items). No part meets the throughput target: the bench's
+workload run starts sweeps up to 2,123 core cycles apart on release 1.1,
+2,126 on releases 2.0 to 2.3 and 2,096 on release 3.0, where 2,048 is asked
+(run r19). Release 2.3 meets every other target of its column but its
 own target of +0.2 ns setup slack with the GDS fill in place (+0.136 ns on
 the flow's copy of the extraction; sign-off's own setup slack is +0.319 ns).
 A scripted fill ECO on a copy of its final database (`make g150t-fill-eco`,
@@ -48,7 +51,7 @@ corners and modes that sign-off times (slow 1.08 V 125 C, typical, fast
 | register clock, forwarded on `reg_clk_out` | 15.384 ns (65 MHz) | 13.332 ns (75 MHz) | 13.332 ns (75 MHz) | 13.332 ns (75 MHz) | 13.332 ns (75 MHz) | 15.384 ns (65 MHz) | sign-off slack, clocks |
 | strip clock, asynchronous | 100 MHz, stream load 65% of a sweep | 100 MHz, stream load 76% of a sweep | 100 MHz, stream load 76% of a sweep | 100 MHz, stream load 76% of a sweep | 100 MHz, stream load 76% of a sweep | 100 MHz, stream load 33% of a sweep | interface document |
 | timing with the GDS fill in place | setup at least +0.68 ns, hold at least +0.128 ns | setup at least +0.665 ns, hold at least +0.107 ns | setup at least +0.220 ns, hold at least +0.097 ns, on the flow's copy of sign-off's extraction | setup at least +0.173 ns (under the +0.2 ns goal), hold at least +0.097 ns, on the flow's copy of sign-off's extraction | setup at least +0.136 ns (under the own +0.2 ns target, listed), hold at least +0.092 ns, on the flow's copy of sign-off's extraction; +0.2475 ns after the fill ECO (not released) | setup at least +0.757 ns, hold at least +0.133 ns | own check `eco-fill-timing`, `g150-fill-timing`, `g150lp-fill-timing`, `b4-fill-timing` |
-| throughput, 2,048 cycles per sweep | 2,048 (15.75 us) | 2,048 (13.65 us) | 2,048 (13.65 us) | 2,048 (13.65 us) | 2,048 (13.65 us) | 2,048 (15.75 us) | sign-off bench and goals |
+| throughput, 2,048 cycles per sweep (longest time between two sweep starts of the workload run) | 2,123 (16.33 us), missed | 2,126 (14.17 us), missed | 2,126 (14.17 us, release 2.0's RTL), missed | 2,126 (14.17 us), missed | 2,126 (14.17 us), missed | 2,096 (16.12 us), missed | sign-off bench and goals; measured in run r19 |
 | port budgets (strip 4.5, pixel 3.1, AXI 8.5 ns, test half period) | met | met, the same nanoseconds | met, the same nanoseconds | met, the same nanoseconds | met, the same nanoseconds | met | sign-off slack, clocks |
 | slew, capacitance, fanout | 28 of 28 | 28 of 28 | 28 of 28 | 28 of 28 | 28 of 28 | 28 of 28 | sign-off electrical |
 | static drop per rail, 1.6% at peak power | 0.342% VDD, 0.353% VSS at 58.50 mW | 0.397% VDD, 0.426% VSS at 67.55 mW | 0.355% VDD, 0.288% VSS at 53.20 mW | 0.440% at 65.52 mW | 0.387% at 56.51 mW | 0.269% VDD, 0.303% VSS at 35.70 mW | sign-off power, ir |
@@ -100,6 +103,13 @@ and weaknesses are in [doc/releases.rst](doc/releases.rst).
   density is 0%, and every other density rule passes. `make
   check_floorplan` stands in: it fails if the placed design or the abstract
   draws anything on TopMetal2.
+* `spot_engine_eco:goals:bench_sweep_cycles`,
+  `spot_engine_150t:goals:bench_sweep_cycles` and
+  `spot_engine_b4:goals:bench_sweep_cycles`: the locked goal is at most 2,048
+  core cycles between two sweep starts, and the workload run measures 2,123
+  (release 1.1), 2,126 (release 2.3) and 2,096 (release 3.0) in run r19.
+  The strip side holds every beat back while any one beam has both halves
+  full, and a sweep starts only once beam 0 has drained the previous one.
 * `spot_engine_eco:mutants:all`: release 1.1's draw caught 22 of 30 mutants,
   under the bar of 26 (control 17 of 20). Each of the eight survivors was
   shown to change nothing that the ports can show within the bench's limits
