@@ -17,6 +17,7 @@ include scripts/power_table.mk
 include eco/beam_trim/trim.mk
 include grade150t/grade.mk
 -include grade150t/fill_eco/fill_eco.mk
+include tools/rules.mk
 
 SIGNOFF_CONFIG ?= signoff/spot_engine.toml
 SIGNOFF_OUT ?= build/signoff
