@@ -163,9 +163,18 @@ module rules_tb;
     forever #(core_period / 2.0) core_clk = ~core_clk;
   end
 
+  // a slip lengthens one strip phase, which moves every later strip edge against core_clk
+  real strip_slip = 0.0;
+
   initial begin
     #3.3;
-    forever #(strip_period / 2.0) strip_clk = ~strip_clk;
+    forever begin
+      real phase_length;
+      phase_length = strip_period / 2.0 + strip_slip;
+      strip_slip = 0.0;
+      #(phase_length);
+      strip_clk = ~strip_clk;
+    end
   end
 
   int errors = 0;
@@ -653,9 +662,297 @@ module rules_tb;
       fail($sformatf("reads %0d register cycles apart, so %0d phases leave cycles unread", widest, READ_PHASES));
   endtask
 
+  // core reset entry against mesh accesses waiting at a sweep start
+  localparam int MESH_WRITE = 0;
+  localparam int MESH_READ = 1;
+  localparam int MESH_BOTH = 2;
+  localparam int FIRST_OFFSET = -10;
+  localparam int LAST_OFFSET = 50;
+  localparam int OFFSETS = LAST_OFFSET - FIRST_OFFSET + 1;
+  localparam int COVER_FIRST = -8;
+  localparam int COVER_LAST = 48;
+  localparam int PHASE_BINS = 8;
+  localparam int ENTRY_LIMIT = 2000;
+  localparam int ENTRY_HOLD = 16;
+  localparam int LAGS[13] = '{-6, -5, -4, -3, -2, -1, 0, 1, 2, 4, 8, 16, 32};
+
+  int entry_bound = 64;
+  string access_names[3] = '{"write", "read", "write and read"};
+
+  // acceptance is taken at the reg_clk edge and dated at the core falling edge after it, like the flops it sets
+  realtime write_address_at = -1.0e9;
+  realtime write_data_at = -1.0e9;
+  realtime read_taken_at = -1.0e9;
+  realtime beam_start_at = -1.0e9;
+  realtime mesh_request_at = -1.0e9;
+  int slot_wait = 0;
+
+  always @(posedge reg_clk_out) begin
+    if (s_axi_awvalid === 1'b1 && s_axi_awready === 1'b1)
+      write_address_at = $realtime + core_period / 2.0;
+    if (s_axi_wvalid === 1'b1 && s_axi_wready === 1'b1)
+      write_data_at = $realtime + core_period / 2.0;
+    if (s_axi_arvalid === 1'b1 && s_axi_arready === 1'b1)
+      read_taken_at = $realtime + core_period / 2.0;
+  end
+
+  // the port's wait for a mesh slot, from its request to the edge that issues it
+  always @(negedge core_clk) begin
+    if (dut.beam_start[0] === 1'b1)
+      beam_start_at = $realtime;
+    if (dut.mesh_request === 1'b1 && mesh_request_at < 0.0)
+      mesh_request_at = $realtime;
+    if (dut.mesh_request !== 1'b1)
+      mesh_request_at = -1.0e9;
+    if (dut.u_mesh_store.port_go === 1'b1 && mesh_request_at >= 0.0 &&
+        cycles_between(mesh_request_at, $realtime) + 1 > slot_wait)
+      slot_wait = cycles_between(mesh_request_at, $realtime) + 1;
+  end
+
+  function automatic string side_of(input int offset);
+    if (offset < 0)
+      return "before";
+    return "after";
+  endfunction
+
+  function automatic string stream_state(input int running);
+    if (running)
+      return "running";
+    return "idle";
+  endfunction
+
+  function automatic int cycles_between(input realtime from, input realtime to);
+    return int'((to - from) / core_period);
+  endfunction
+
+  function automatic real core_phase(input realtime at);
+    real since;
+    since = at - core_period / 2.0;
+    return since - core_period * $floor(since / core_period);
+  endfunction
+
+  // the next strip rising edge is placed at the middle of phase bin `bin` of the core cycle
+  task automatic place_strip_phase(input int bin, output real phase);
+    real target;
+    real slip;
+    @(posedge strip_clk);
+    target = (bin + 0.5) * core_period / PHASE_BINS;
+    slip = target - core_phase($realtime + strip_period);
+    if (slip < 0.0)
+      slip += core_period;
+    strip_slip = slip;
+    @(posedge strip_clk);
+    phase = core_phase($realtime);
+  endtask
+
+  // every beam's line for half 0 except the last beat of the last beam, so that beat starts the sweep
+  task automatic queue_all_but_last();
+    for (int i = 0; i < BEATS; i++)
+      for (int b = 0; b < BEAMS; b++)
+        if (!(b == LAST && i == BEATS - 1))
+          stream.push(beat_of(0, b, i), 3'(b), i == BEATS - 1);
+  endtask
+
+  task automatic mesh_access(input int kind);
+    logic [31:0] data;
+    case (kind)
+      MESH_WRITE: master.write(MESH_DATA, {16'h0, NEAR_NODE});
+      MESH_READ: master.read(MESH_DATA, data);
+      MESH_BOTH:
+        fork
+          master.write(MESH_DATA, {16'h0, NEAR_NODE});
+          master.read(MESH_DATA, data);
+        join
+    endcase
+  endtask
+
+  int entry_longest = -1;
+  string entry_worst = "";
+  int entry_cases = 0;
+  int entry_counted = 0;
+  int entry_late = 0;
+  int entry_no_start = 0;
+  int entry_stuck = 0;
+  int entry_over = 0;
+  int lead_estimate[PHASE_BINS];
+  int longest_at[3][2][OFFSETS];
+  int longest_of[3][2];
+
+  task automatic entry_case(input int kind, input int running, input int offset, input int lag, input int bin);
+    int limit = 40 * SWEEP_CYCLES;
+    int lead;
+    int ahead;
+    int access_ticks;
+    int release_wait;
+    int reset_wait;
+    int entry;
+    int started;
+    int accepted_offset;
+    int reset_offset;
+    real phase;
+    realtime released_at;
+    realtime fall_at;
+    realtime accepted_at;
+    realtime start_before;
+    string text;
+    string started_note = "";
+
+    master.write(MESH_INDEX, 0);
+    queue_all_but_last();
+    while (stream.pending() != 0 && limit > 0) begin
+      @(negedge core_clk);
+      limit--;
+    end
+    if (limit == 0) begin
+      fail($sformatf("the stream stalled with %0d beats waiting", stream.pending()));
+      return;
+    end
+    place_strip_phase(bin, phase);
+
+    // ticks are two core cycles apart and a request issued at a tick is taken 4 cycles later
+    lead = lead_estimate[bin];
+    ahead = offset + lead - 4;
+    access_ticks = ahead > 0 ? (ahead + 1) / 2 : 0;
+    if (-lag - 4 > 2 * access_ticks)
+      access_ticks = (-lag - 3) / 2;
+    release_wait = 2 * access_ticks - ahead;
+    reset_wait = lag + 2 * access_ticks + 4;
+    start_before = beam_start_at;
+    slot_wait = 0;
+    entry = 0;
+
+    master.wait_cycles(1);
+    fork
+      begin
+        repeat (release_wait) @(negedge core_clk);
+        released_at = $realtime;
+        stream.push(beat_of(0, LAST, BEATS - 1), 3'(LAST), 1'b1);
+        if (running)
+          queue_sweep(1, ROUND_ROBIN);
+      end
+      begin
+        master.wait_cycles(access_ticks);
+        mesh_access(kind);
+      end
+      // The pin falls at a falling core edge and the rising edges are counted up to the one that asserts
+      // the reset. That count in cycles also covers a fall just after a rising edge.
+      begin
+        repeat (reset_wait) @(negedge core_clk);
+        rst_core_n = 1'b0;
+        fall_at = $realtime;
+        while (dut.u_core_reset_ctrl.core_rst_n !== 1'b0 && entry < ENTRY_LIMIT) begin
+          @(negedge core_clk);
+          entry++;
+        end
+        repeat (ENTRY_HOLD) @(negedge core_clk);
+        rst_core_n = 1'b1;
+      end
+    join
+
+    entry_cases++;
+    case (kind)
+      MESH_WRITE: accepted_at = write_address_at > write_data_at ? write_address_at : write_data_at;
+      MESH_READ: accepted_at = read_taken_at;
+      default: begin
+        accepted_at = write_address_at > write_data_at ? write_address_at : write_data_at;
+        if (read_taken_at > accepted_at)
+          accepted_at = read_taken_at;
+      end
+    endcase
+    started = beam_start_at > released_at && beam_start_at != start_before;
+    if (started)
+      lead_estimate[bin] = cycles_between(released_at, beam_start_at);
+    accepted_offset = started ? cycles_between(beam_start_at, accepted_at) : offset;
+    if (!started)
+      started_note = " (no sweep started)";
+    reset_offset = cycles_between(accepted_at, fall_at);
+    text = $sformatf("MESH_DATA %s taken %0d cycles %s beam 0's start%s, rst_core_n falling %0d cycles %s the acceptance, stream %s, strip edges %0.2f ns after core edges, slot wait %0d cycles",
+                     access_names[kind], accepted_offset < 0 ? -accepted_offset : accepted_offset,
+                     side_of(accepted_offset), started_note,
+                     reset_offset < 0 ? -reset_offset : reset_offset, side_of(reset_offset), stream_state(running), phase,
+                     slot_wait);
+
+    if (entry >= ENTRY_LIMIT) begin
+      entry_stuck++;
+      fail($sformatf("no core reset entry within %0d cycles: %s", ENTRY_LIMIT, text));
+    end else if (entry > entry_bound) begin
+      entry_over++;
+      fail($sformatf("core reset entry took %0d cycles, over the bound of %0d: %s", entry, entry_bound, text));
+    end
+    if (entry > entry_longest) begin
+      entry_longest = entry;
+      entry_worst = text;
+    end
+
+    // an access still waiting for READY when the reset entered is taken after it
+    if (accepted_at > fall_at + entry * core_period) begin
+      entry_late++;
+    end else if (!started) begin
+      entry_no_start++;
+    end else begin
+      entry_counted++;
+      if (accepted_offset >= FIRST_OFFSET && accepted_offset <= LAST_OFFSET &&
+          entry > longest_at[kind][running][accepted_offset - FIRST_OFFSET])
+        longest_at[kind][running][accepted_offset - FIRST_OFFSET] = entry;
+      if (entry > longest_of[kind][running])
+        longest_of[kind][running] = entry;
+    end
+  endtask
+
+  task automatic run_core_entry();
+    int bin = 0;
+    void'($value$plusargs("entry_bound=%d", entry_bound));
+    watchdog_limit = 2000ms;
+    for (int b = 0; b < PHASE_BINS; b++)
+      lead_estimate[b] = 12;
+    for (int k = 0; k < 3; k++)
+      for (int s = 0; s < 2; s++) begin
+        longest_of[k][s] = -1;
+        for (int d = 0; d < OFFSETS; d++)
+          longest_at[k][s][d] = -1;
+      end
+
+    power_up();
+    monitor.enabled = 1'b0;
+    write_mesh();
+    master.write(CTRL, 32'h1);
+
+    for (int kind = 0; kind < 3; kind++)
+      for (int running = 0; running < 2; running++)
+        for (int offset = FIRST_OFFSET; offset <= LAST_OFFSET; offset++)
+          foreach (LAGS[l]) begin
+            entry_case(kind, running, offset, LAGS[l], bin);
+            bin = (bin + 1) % PHASE_BINS;
+          end
+
+    $display("core_entry: %0d cases, %0d with the access taken before the entry and a sweep started, %0d with no sweep started, %0d with the access taken after the reset",
+             entry_cases, entry_counted, entry_no_start, entry_late);
+    for (int kind = 0; kind < 3; kind++)
+      for (int running = 0; running < 2; running++) begin
+        string line;
+        line = "";
+        for (int d = COVER_FIRST; d <= COVER_LAST; d++) begin
+          line = {line, $sformatf(" %0d", longest_at[kind][running][d - FIRST_OFFSET])};
+          if (longest_at[kind][running][d - FIRST_OFFSET] < 0)
+            fail($sformatf("no MESH_DATA %s with the stream %s was taken %0d cycles from a sweep start", access_names[kind],
+                           stream_state(running), d));
+        end
+        $display("MESH_DATA %s, stream %s: longest entry %0d cycles; by acceptance offset %0d to %0d:%s", access_names[kind],
+                 stream_state(running), longest_of[kind][running], COVER_FIRST, COVER_LAST, line);
+      end
+    $display("FIGURE core_entry_cycles %0d", entry_longest);
+    $display("longest entry: %s", entry_worst);
+    if (entry_stuck != 0 || entry_over != 0)
+      $display("%0d entries over %0d cycles, %0d never entered", entry_over, entry_bound, entry_stuck);
+  endtask
+
   // watchdog
+  realtime watchdog_limit = 5ms;
+
   initial begin
-    #5ms;
+    do
+      #1ms;
+    while ($realtime < watchdog_limit);
     fail("watchdog");
     $display("BENCH FAIL %s: %0d errors, first: %s", test, errors, first_failure);
     $finish;
@@ -672,6 +969,7 @@ module rules_tb;
       "reg_reset_edge": run_reg_reset_edge();
       "line_start": run_line_start();
       "bist_status": run_bist_status();
+      "core_entry": run_core_entry();
       default: fail("unknown test");
     endcase
     errors += master.errors + stream.errors + monitor.errors;

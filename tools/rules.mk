@@ -8,8 +8,9 @@
 #   reg_reset_edge    a register reset 0.3 ns before the core edge that issues a waiting mesh write changes no mesh request or run input of the core
 #   line_start        sweeps print LINE_START + B n + b with LINE_START as it was at the rise of RUN and at the release of the core reset
 #   bist_status       STATUS reads BIST_BUSY from BIST_GO until it reads BIST_DONE and BIST_PASS, at every phase of back-to-back reads
+#   core_entry        rst_core_n alone enters the core reset within 64 core cycles with MESH_DATA accesses taken around a sweep start, and prints FIGURE core_entry_cycles, the longest entry
 RULES_PART ?= 2.3
-RULES_TESTS ?= sweep_period strip_reset strip_reset_edge reg_reset_edge line_start bist_status
+RULES_TESTS ?= sweep_period strip_reset strip_reset_edge reg_reset_edge line_start bist_status core_entry
 RULES_DIR ?= build/rules
 RULES_JOBS ?= 2
 
