@@ -777,6 +777,7 @@ module rules_tb;
   int lead_estimate[PHASE_BINS];
   int longest_at[3][2][OFFSETS];
   int longest_of[3][2];
+  bit pair_reached[3][2][OFFSETS][$size(LAGS)];
 
   task automatic entry_case(input int kind, input int running, input int offset, input int lag, input int bin);
     int limit = 40 * SWEEP_CYCLES;
@@ -896,6 +897,9 @@ module rules_tb;
         longest_at[kind][running][accepted_offset - FIRST_OFFSET] = entry;
       if (entry > longest_of[kind][running])
         longest_of[kind][running] = entry;
+      foreach (LAGS[l])
+        if (LAGS[l] == reset_offset && accepted_offset >= FIRST_OFFSET && accepted_offset <= LAST_OFFSET)
+          pair_reached[kind][running][accepted_offset - FIRST_OFFSET][l] = 1'b1;
     end
   endtask
 
@@ -930,15 +934,20 @@ module rules_tb;
     for (int kind = 0; kind < 3; kind++)
       for (int running = 0; running < 2; running++) begin
         string line;
+        int pairs;
         line = "";
+        pairs = 0;
         for (int d = COVER_FIRST; d <= COVER_LAST; d++) begin
+          foreach (LAGS[l])
+            pairs += pair_reached[kind][running][d - FIRST_OFFSET][l];
           line = {line, $sformatf(" %0d", longest_at[kind][running][d - FIRST_OFFSET])};
           if (longest_at[kind][running][d - FIRST_OFFSET] < 0)
             fail($sformatf("no MESH_DATA %s with the stream %s was taken %0d cycles from a sweep start", access_names[kind],
                            stream_state(running), d));
         end
-        $display("MESH_DATA %s, stream %s: longest entry %0d cycles; by acceptance offset %0d to %0d:%s", access_names[kind],
-                 stream_state(running), longest_of[kind][running], COVER_FIRST, COVER_LAST, line);
+        $display("MESH_DATA %s, stream %s: longest entry %0d cycles, %0d of %0d pairs of acceptance offset and pin lag reached; by acceptance offset %0d to %0d:%s",
+                 access_names[kind], stream_state(running), longest_of[kind][running], pairs,
+                 (COVER_LAST - COVER_FIRST + 1) * $size(LAGS), COVER_FIRST, COVER_LAST, line);
       end
     $display("FIGURE core_entry_cycles %0d", entry_longest);
     $display("longest entry: %s", entry_worst);
