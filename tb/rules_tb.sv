@@ -779,7 +779,8 @@ module rules_tb;
   int longest_of[3][2];
   bit pair_reached[3][2][OFFSETS][$size(LAGS)];
 
-  task automatic entry_case(input int kind, input int running, input int offset, input int lag, input int bin);
+  task automatic entry_case(input int kind, input int running, input int offset, input int lag, input int bin,
+                            output logic missed);
     int limit = 40 * SWEEP_CYCLES;
     int lead;
     int ahead;
@@ -798,6 +799,7 @@ module rules_tb;
     string text;
     string started_note = "";
 
+    missed = 1'b0;
     master.write(MESH_INDEX, 0);
     queue_all_but_last();
     while (stream.pending() != 0 && limit > 0) begin
@@ -891,6 +893,7 @@ module rules_tb;
     end else if (!started) begin
       entry_no_start++;
     end else begin
+      missed = accepted_offset != offset;
       entry_counted++;
       if (accepted_offset >= FIRST_OFFSET && accepted_offset <= LAST_OFFSET &&
           entry > longest_at[kind][running][accepted_offset - FIRST_OFFSET])
@@ -925,7 +928,14 @@ module rules_tb;
       for (int running = 0; running < 2; running++)
         for (int offset = FIRST_OFFSET; offset <= LAST_OFFSET; offset++)
           foreach (LAGS[l]) begin
-            entry_case(kind, running, offset, LAGS[l], bin);
+            logic missed;
+
+            // the start can land a cycle off the estimate, so a missed offset is tried again
+            for (int attempt = 0; attempt < 4; attempt++) begin
+              entry_case(kind, running, offset, LAGS[l], bin, missed);
+              if (!missed)
+                break;
+            end
             bin = (bin + 1) % PHASE_BINS;
           end
 
