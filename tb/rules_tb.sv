@@ -1,0 +1,1006 @@
+`timescale 1ns / 1ps
+
+`ifndef BENCH_BEAMS
+`define BENCH_BEAMS 8
+`endif
+`ifndef RULES_TOP
+`define RULES_TOP spot_engine
+`endif
+
+module rules_tb;
+
+  localparam int BEAMS = `BENCH_BEAMS;
+  localparam int LAST = BEAMS - 1;
+  localparam int SCAN_CHAINS = BEAMS == 8 ? 16 : 8;
+  localparam int BEATS = 128;
+  localparam int GROUPS = 2048;
+  localparam int SWEEP_CYCLES = 2048;
+  localparam int DATA_SETS = 3;
+
+  localparam logic [11:0] CTRL = 12'h000;
+  localparam logic [11:0] STATUS = 12'h004;
+  localparam logic [11:0] LINE_START = 12'h00c;
+  localparam logic [11:0] MESH_INDEX = 12'h010;
+  localparam logic [11:0] MESH_DATA = 12'h014;
+
+  localparam int ROUND_ROBIN = 0;
+  localparam int WHOLE_LINES = 1;
+  localparam int LINE_AHEAD = 2;
+
+  // rows 0 and 1 hold offset 0 and rows 4 and 5 three whole pixels, so lines
+  // 0 to 255 and 1,024 to 1,279 print with codes 0 and a known shift
+  localparam logic [15:0] NEAR_NODE = 16'h0000;
+  localparam logic [15:0] FAR_NODE = 16'h0300;
+  localparam int FAR_SHIFT = 3;
+
+  // a macro input or a register output that the core samples must not change
+  // this close before a sampling edge
+  localparam real PIN_WINDOW = 1.0;
+  localparam real RESET_LEAD = 0.3;
+
+  logic core_clk = 1'b0;
+  logic strip_clk = 1'b0;
+  logic rst_core_n = 1'b0;
+  logic rst_reg_n = 1'b0;
+  logic rst_strip_n = 1'b0;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  wire [SCAN_CHAINS-1:0] scan_out;
+  wire reg_clk_out;
+
+  wire strip_valid;
+  wire strip_ready;
+  wire [63:0] strip_data;
+  wire [$clog2(BEAMS)-1:0] strip_beam;
+  wire strip_last;
+
+  wire [20*BEAMS-1:0] pix_data;
+  wire [BEAMS-1:0] pix_valid;
+  wire pix_sweep_start;
+
+  wire s_axi_awvalid;
+  wire s_axi_awready;
+  wire [11:0] s_axi_awaddr;
+  wire s_axi_wvalid;
+  wire s_axi_wready;
+  wire [31:0] s_axi_wdata;
+  wire [3:0] s_axi_wstrb;
+  wire s_axi_bvalid;
+  wire s_axi_bready;
+  wire [1:0] s_axi_bresp;
+  wire s_axi_arvalid;
+  wire s_axi_arready;
+  wire [11:0] s_axi_araddr;
+  wire s_axi_rvalid;
+  wire s_axi_rready;
+  wire [31:0] s_axi_rdata;
+  wire [1:0] s_axi_rresp;
+
+  `RULES_TOP dut (
+    .core_clk(core_clk),
+    .rst_core_n(rst_core_n),
+    .rst_reg_n(rst_reg_n),
+    .reg_clk_out(reg_clk_out),
+    .strip_clk(strip_clk),
+    .rst_strip_n(rst_strip_n),
+    .strip_valid(strip_valid),
+    .strip_ready(strip_ready),
+    .strip_data(strip_data),
+    .strip_beam(strip_beam),
+    .strip_last(strip_last),
+    .pix_data(pix_data),
+    .pix_valid(pix_valid),
+    .pix_sweep_start(pix_sweep_start),
+    .s_axi_awvalid(s_axi_awvalid),
+    .s_axi_awready(s_axi_awready),
+    .s_axi_awaddr(s_axi_awaddr),
+    .s_axi_wvalid(s_axi_wvalid),
+    .s_axi_wready(s_axi_wready),
+    .s_axi_wdata(s_axi_wdata),
+    .s_axi_wstrb(s_axi_wstrb),
+    .s_axi_bvalid(s_axi_bvalid),
+    .s_axi_bready(s_axi_bready),
+    .s_axi_bresp(s_axi_bresp),
+    .s_axi_arvalid(s_axi_arvalid),
+    .s_axi_arready(s_axi_arready),
+    .s_axi_araddr(s_axi_araddr),
+    .s_axi_rvalid(s_axi_rvalid),
+    .s_axi_rready(s_axi_rready),
+    .s_axi_rdata(s_axi_rdata),
+    .s_axi_rresp(s_axi_rresp),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  axi_lite_master master (
+    .core_clk(core_clk),
+    .reg_clk(reg_clk_out),
+    .awvalid(s_axi_awvalid),
+    .awready(s_axi_awready),
+    .awaddr(s_axi_awaddr),
+    .wvalid(s_axi_wvalid),
+    .wready(s_axi_wready),
+    .wdata(s_axi_wdata),
+    .wstrb(s_axi_wstrb),
+    .bvalid(s_axi_bvalid),
+    .bready(s_axi_bready),
+    .bresp(s_axi_bresp),
+    .arvalid(s_axi_arvalid),
+    .arready(s_axi_arready),
+    .araddr(s_axi_araddr),
+    .rvalid(s_axi_rvalid),
+    .rready(s_axi_rready),
+    .rdata(s_axi_rdata),
+    .rresp(s_axi_rresp)
+  );
+
+  strip_driver stream (
+    .strip_clk(strip_clk),
+    .rst_strip_n(rst_strip_n),
+    .strip_valid(strip_valid),
+    .strip_ready(strip_ready),
+    .strip_data(strip_data),
+    .strip_beam(strip_beam),
+    .strip_last(strip_last)
+  );
+
+  pixel_monitor monitor (
+    .core_clk(core_clk),
+    .pix_data(pix_data),
+    .pix_valid(pix_valid),
+    .pix_sweep_start(pix_sweep_start)
+  );
+
+  // clocks
+  real core_period = 7.692;
+  real strip_period = 10.0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
+  // a slip lengthens one strip phase, which moves every later strip edge against core_clk
+  real strip_slip = 0.0;
+
+  initial begin
+    #3.3;
+    forever begin
+      real phase_length;
+      phase_length = strip_period / 2.0 + strip_slip;
+      strip_slip = 0.0;
+      #(phase_length);
+      strip_clk = ~strip_clk;
+    end
+  end
+
+  int errors = 0;
+  int core_cycle = 0;
+  string test;
+  string first_failure = "";
+
+  task automatic fail(input string text);
+    errors++;
+    if (first_failure == "")
+      first_failure = text;
+    if (errors <= 20)
+      $display("BENCH FAIL %s at %0t: %s", test, $realtime, text);
+  endtask
+
+  // after a strip reset, sweep k may start only once every beam's line k has been sent again
+  logic resume_checks = 1'b0;
+  int resume_sweep;
+  int reset_cycle;
+
+  task automatic check_resumed(input int sweep);
+    if (sweep >= resume_sweep)
+      for (int b = 0; b < BEAMS; b++)
+        if (lines_taken(b) < sweep - resume_sweep + 1) begin
+          fail($sformatf("sweep %0d started %0d core cycles after the strip reset, before beam %0d's line for it was sent again",
+                         sweep, core_cycle - reset_cycle, b));
+          break;
+        end
+  endtask
+
+  // sweep starts at the port, by core cycle, and lane 0 against the lines at a shift of the far rows
+  int starts[$];
+  int far_group = -1;
+  int far_groups = 0;
+  int far_matches = 0;
+
+  always @(negedge core_clk) begin
+    core_cycle++;
+    if (pix_sweep_start === 1'b1) begin
+      starts.push_back(core_cycle);
+      far_group = 0;
+      if (resume_checks)
+        check_resumed(starts.size() - 1);
+    end
+    if (far_group >= 0 && pix_valid[0] === 1'b1) begin
+      far_groups++;
+      if (pix_data[19:0] === group_of(starts.size() - 1, 0, far_group, FAR_SHIFT))
+        far_matches++;
+      far_group = far_group == GROUPS - 1 ? -1 : far_group + 1;
+    end
+  end
+
+  // stream and expected lanes
+  function automatic logic [63:0] beat_of(input int sweep, input int beam, input int beat);
+    logic [63:0] word;
+    word = 64'(((sweep % DATA_SETS) * 8 + beam) * BEATS + beat + 1) * 64'h9e37_79b9_7f4a_7c15;
+    word = word ^ (word >> 29);
+    word = word * 64'hbf58_476d_1ce4_e5b9;
+    return word ^ (word >> 32);
+  endfunction
+
+  function automatic logic [19:0] group_of(input int sweep, input int beam, input int group, input int shift);
+    logic [19:0] lane;
+    logic [63:0] word;
+    lane = '0;
+    for (int k = 0; k < 4; k++) begin
+      int source;
+      source = 4 * group + k + shift;
+      if (source >= 0 && source < 64 * BEATS) begin
+        word = beat_of(sweep, beam, source / 64);
+        lane[5 * k + 4] = word[source % 64];
+      end
+    end
+    return lane;
+  endfunction
+
+  // table entry s holds the lines of data set s at offset 0
+  task automatic load_expected();
+    for (int s = 0; s < DATA_SETS; s++)
+      for (int b = 0; b < BEAMS; b++)
+        for (int g = 0; g < GROUPS; g++)
+          monitor.expected[(s * BEAMS + b) * GROUPS + g] = group_of(s, b, g, 0);
+  endtask
+
+  task automatic plan_sweeps(input int first, input int count);
+    for (int k = first; k < first + count; k++)
+      monitor.plan.push_back(k % DATA_SETS);
+  endtask
+
+  task automatic queue_line(input int sweep, input int beam);
+    for (int i = 0; i < BEATS; i++)
+      stream.push(beat_of(sweep, beam, i), 3'(beam), i == BEATS - 1);
+  endtask
+
+  task automatic queue_sweep(input int sweep, input int order);
+    if (order == WHOLE_LINES) begin
+      for (int b = 0; b < BEAMS; b++)
+        queue_line(sweep, b);
+    end else begin
+      for (int i = 0; i < BEATS; i++)
+        for (int b = 0; b < BEAMS; b++)
+          stream.push(beat_of(sweep, b, i), 3'(b), i == BEATS - 1);
+    end
+  endtask
+
+  // beam 0's line of sweep k + 1 interleaved beat by beat with sweep k's lines of the other beams
+  task automatic queue_line_ahead(input int sweeps);
+    queue_line(0, 0);
+    for (int k = 0; k < sweeps; k++)
+      for (int i = 0; i < BEATS; i++) begin
+        stream.push(beat_of(k + 1, 0, i), 3'(0), i == BEATS - 1);
+        for (int b = 1; b < BEAMS; b++)
+          stream.push(beat_of(k, b, i), 3'(b), i == BEATS - 1);
+      end
+  endtask
+
+  function automatic int lines_taken(input int beam);
+    return stream.lines_begun[beam] - (stream.line_open[beam] ? 1 : 0);
+  endfunction
+
+  function automatic int fewest_lines();
+    int fewest;
+    fewest = lines_taken(0);
+    for (int b = 1; b < BEAMS; b++)
+      if (lines_taken(b) < fewest)
+        fewest = lines_taken(b);
+    return fewest;
+  endfunction
+
+  // registers and resets
+  task automatic write_mesh();
+    master.write(MESH_INDEX, 0);
+    repeat (66)
+      master.write(MESH_DATA, {16'h0, NEAR_NODE});
+    master.write(MESH_INDEX, 4 * 33);
+    repeat (66)
+      master.write(MESH_DATA, {16'h0, FAR_NODE});
+  endtask
+
+  task automatic power_up();
+    rst_core_n = 1'b0;
+    rst_reg_n = 1'b0;
+    rst_strip_n = 1'b0;
+    repeat (12) @(negedge core_clk);
+    rst_core_n = 1'b1;
+    rst_reg_n = 1'b1;
+    rst_strip_n = 1'b1;
+    monitor.enabled = 1'b1;
+    repeat (12) @(negedge core_clk);
+  endtask
+
+  task automatic wait_started(input int count, input int limit, output logic reached);
+    while (starts.size() < count && limit > 0) begin
+      @(negedge core_clk);
+      limit--;
+    end
+    reached = starts.size() >= count;
+  endtask
+
+  task automatic wait_completed(input int sweeps, input int limit = 4 * SWEEP_CYCLES);
+    while (monitor.completed(LAST) < sweeps && limit > 0) begin
+      @(negedge core_clk);
+      limit--;
+    end
+    if (limit == 0)
+      fail($sformatf("lane %0d did not complete %0d sweeps", LAST, sweeps));
+  endtask
+
+  // the strip SRAMs' write pins against strip edges that pass the root gate
+  logic strip_pin_checks = 1'b0;
+  logic strip_gate_open = 1'b0;
+  wire [BEAMS-1:0] half_one_writes;
+
+  // The gate's latch is open in the low phase, so an edge passes when the enable was
+  // high at the falling edge. A reset that clears the enable late in the low phase
+  // does not stop that edge in silicon, although it does in a zero-delay simulation.
+  always @(negedge dut.strip_root_clk)
+    strip_gate_open = dut.u_strip_gate.enable === 1'b1;
+
+  // a flop that loads at the edge itself may overwrite the last change, so the one before is kept
+  for (genvar b = 0; b < BEAMS; b++) begin : gen_strip_pins
+    realtime changed_at = -1.0e9;
+    realtime before_at = -1.0e9;
+
+    assign half_one_writes[b] = dut.gen_beam[b].u_strip_even.u_macro.A_MEN === 1'b1 &&
+                                dut.gen_beam[b].u_strip_even.u_macro.A_ADDR[7] === 1'b1;
+
+    always @(dut.gen_beam[b].u_strip_even.u_macro.A_MEN or dut.gen_beam[b].u_strip_even.u_macro.A_WEN or
+             dut.gen_beam[b].u_strip_even.u_macro.A_ADDR or dut.gen_beam[b].u_strip_even.u_macro.A_DIN or
+             dut.gen_beam[b].u_strip_odd.u_macro.A_MEN or dut.gen_beam[b].u_strip_odd.u_macro.A_WEN or
+             dut.gen_beam[b].u_strip_odd.u_macro.A_ADDR or dut.gen_beam[b].u_strip_odd.u_macro.A_DIN)
+      if ($realtime != changed_at) begin
+        before_at = changed_at;
+        changed_at = $realtime;
+      end
+
+    always @(posedge dut.strip_root_clk)
+      if (strip_pin_checks && strip_gate_open) begin
+        realtime lead;
+        lead = $realtime - (changed_at < $realtime ? changed_at : before_at);
+        if (lead < PIN_WINDOW)
+          fail($sformatf("port A inputs of beam %0d's strip SRAMs changed %0.3f ns before a strip clock edge that reaches them",
+                         b, lead));
+      end
+  end
+
+  // register outputs against the core edges that sample them
+  logic register_checks = 1'b0;
+  logic mesh_gate_open = 1'b0;
+  realtime mesh_port_at[2] = '{-1.0e9, -1.0e9};
+  realtime run_at[2] = '{-1.0e9, -1.0e9};
+
+  always @(dut.mesh_request or dut.mesh_write or dut.mesh_row or dut.mesh_column or dut.mesh_wdata)
+    if ($realtime != mesh_port_at[0])
+      mesh_port_at = '{$realtime, mesh_port_at[0]};
+
+  always @(dut.run)
+    if ($realtime != run_at[0])
+      run_at = '{$realtime, run_at[0]};
+
+  function automatic real lead_of(input realtime changes[2]);
+    return $realtime - (changes[0] < $realtime ? changes[0] : changes[1]);
+  endfunction
+
+  always @(negedge core_clk)
+    mesh_gate_open = dut.u_mesh_gate.enable === 1'b1;
+
+  always @(posedge core_clk)
+    if (register_checks) begin
+      if (mesh_gate_open && lead_of(mesh_port_at) < PIN_WINDOW)
+        fail($sformatf("the mesh port request changed %0.3f ns before a mesh clock edge", lead_of(mesh_port_at)));
+      if (lead_of(run_at) < PIN_WINDOW)
+        fail($sformatf("run changed %0.3f ns before a core clock edge", lead_of(run_at)));
+    end
+
+  // sweep starts 2,048 cycles apart for streams at full rate, and a one-line lead taken
+  task automatic print_starts(input string name, input int first);
+    string line;
+    line = "";
+    for (int k = first + 1; k < starts.size(); k++)
+      line = {line, $sformatf(" %0d", starts[k] - starts[k - 1])};
+    $display("%s: %0d sweeps, starts apart by%s core cycles", name, starts.size() - first, line);
+  endtask
+
+  task automatic run_period(input string name, input int order, input int sweeps);
+    int first;
+    int done;
+    logic reached;
+    stream.restart();
+    power_up();
+    monitor.drop_pending();
+    monitor.abandon = 1'b0;
+    first = starts.size();
+    done = monitor.completed(LAST);
+    plan_sweeps(0, sweeps);
+    master.write(CTRL, 32'h1);
+    if (order == LINE_AHEAD) begin
+      queue_line_ahead(sweeps);
+    end else begin
+      for (int k = 0; k < sweeps; k++)
+        queue_sweep(k, order);
+    end
+
+    for (int k = 1; k <= sweeps; k++) begin
+      wait_started(first + k, 3 * SWEEP_CYCLES, reached);
+      if (!reached) begin
+        fail($sformatf("%s: no sweep %0d in %0d cycles, strip_ready %b with %0d beats waiting", name, k - 1,
+                       3 * SWEEP_CYCLES, strip_ready, stream.pending()));
+        break;
+      end
+      if (k > 1 && order != LINE_AHEAD && starts[first + k - 1] - starts[first + k - 2] != SWEEP_CYCLES)
+        fail($sformatf("%s: sweep %0d starts %0d core cycles after sweep %0d", name, k - 1,
+                       starts[first + k - 1] - starts[first + k - 2], k - 2));
+    end
+    print_starts(name, first);
+
+    if (reached)
+      wait_completed(done + sweeps);
+    monitor.abandon = 1'b1;
+    monitor.plan.delete();
+    repeat (10) @(negedge core_clk);
+  endtask
+
+  task automatic run_sweep_period();
+    power_up();
+    write_mesh();
+    load_expected();
+    run_period("round robin", ROUND_ROBIN, 5);
+    run_period("whole lines", WHOLE_LINES, 5);
+    run_period("beam 0 a line ahead", LINE_AHEAD, 3);
+  endtask
+
+  // a strip reset alone where the next half of beams 0 to 2 is full and of the others not
+  task automatic run_strip_reset();
+    int limit = 8 * SWEEP_CYCLES;
+    power_up();
+    write_mesh();
+    load_expected();
+    plan_sweeps(0, 4);
+    master.write(CTRL, 32'h1);
+    for (int k = 0; k < 4; k++)
+      queue_sweep(k, WHOLE_LINES);
+
+    while (!(stream.lines_begun[3] == 3 && stream.beats_in_line[3] >= 40) && limit > 0) begin
+      @(negedge core_clk);
+      limit--;
+    end
+    if (limit == 0)
+      fail("beam 3 never reached beat 40 of its third line");
+    resume_sweep = fewest_lines();
+    $display("strip reset with %0d sweeps started, lines taken %0d to %0d, the stream restarts at sweep %0d",
+             starts.size(), fewest_lines(), stream.lines_begun[0], resume_sweep);
+
+    #3.7;
+    rst_strip_n = 1'b0;
+    reset_cycle = core_cycle;
+    stream.restart();
+    resume_checks = 1'b1;
+    repeat (4) @(negedge strip_clk);
+    rst_strip_n = 1'b1;
+
+    for (int k = resume_sweep; k < 4; k++)
+      queue_sweep(k, WHOLE_LINES);
+    wait_completed(4, 12 * SWEEP_CYCLES);
+    repeat (100) @(negedge core_clk);
+    if (starts.size() != 4)
+      fail($sformatf("%0d sweeps started, where the stream carried 4", starts.size()));
+    print_starts("strip reset", 0);
+  endtask
+
+  // a strip reset asserted just before a strip edge while a beam writes half 1
+  task automatic run_strip_reset_edge();
+    int limit = 4 * SWEEP_CYCLES;
+    power_up();
+    write_mesh();
+    load_expected();
+    plan_sweeps(0, 1);
+    master.write(CTRL, 32'h1);
+    for (int k = 0; k < 3; k++)
+      queue_sweep(k, ROUND_ROBIN);
+    strip_pin_checks = 1'b1;
+
+    do begin
+      @(negedge strip_clk);
+      limit--;
+    end while (!(starts.size() >= 1 && half_one_writes != 0) && limit > 0);
+    if (limit == 0)
+      fail("no strip write to half 1 during sweep 0");
+    $display("strip reset %0.1f ns before a strip edge, with beams %b writing half 1 while sweep 0 prints",
+             RESET_LEAD, half_one_writes);
+    #(strip_period / 2.0 - RESET_LEAD);
+    rst_strip_n = 1'b0;
+    stream.restart();
+    repeat (4) @(negedge strip_clk);
+    rst_strip_n = 1'b1;
+    master.write(CTRL, 32'h0);
+
+    wait_completed(1);
+    repeat (100) @(negedge core_clk);
+  endtask
+
+  // a register reset asserted just before the core edge that issues a waiting mesh write
+  task automatic run_reg_reset_edge();
+    int limit = 4 * SWEEP_CYCLES;
+    int started;
+    power_up();
+    write_mesh();
+    load_expected();
+    plan_sweeps(0, 1);
+    master.write(MESH_INDEX, 40 * 33 + 5);
+    master.write(CTRL, 32'h1);
+    for (int k = 0; k < 2; k++)
+      queue_sweep(k, ROUND_ROBIN);
+    register_checks = 1'b1;
+
+    while (dut.beam_start[0] !== 1'b1 && limit > 0) begin
+      @(negedge core_clk);
+      limit--;
+    end
+    started = core_cycle;
+    master.write_request(MESH_DATA, 32'h0000_1234, 4'hf, 0);
+    limit = 200;
+    while (dut.u_mesh_store.port_go !== 1'b1 && limit > 0) begin
+      @(negedge core_clk);
+      limit--;
+    end
+    if (limit == 0)
+      fail("the mesh write was never issued");
+    $display("register reset %0d core cycles after beam 0's start, with the mesh write issued at the next edge",
+             core_cycle - started);
+    #(core_period / 2.0 - RESET_LEAD);
+    rst_reg_n = 1'b0;
+    master.abandon();
+    repeat (12) @(negedge core_clk);
+    rst_reg_n = 1'b1;
+
+    wait_completed(1);
+    repeat (100) @(negedge core_clk);
+  endtask
+
+  // LINE_START as it was at the rise of RUN and at the release of the core reset
+  localparam int LINE_A = 100;
+  localparam int LINE_B = 1100;
+
+  task automatic run_line_start();
+    int mismatched;
+    int released;
+    power_up();
+    write_mesh();
+    load_expected();
+
+    // RUN rises with the buffers empty, and LINE_START changes before the stream arrives
+    master.write(LINE_START, LINE_A);
+    master.write(CTRL, 32'h1);
+    master.write(LINE_START, LINE_B);
+    plan_sweeps(0, 2);
+    for (int k = 0; k < 2; k++)
+      queue_sweep(k, ROUND_ROBIN);
+    wait_completed(2);
+    if (monitor.mismatches != 0)
+      fail($sformatf("after the rise of RUN, %0d groups differ from lines %0d + %0d n + b", monitor.mismatches,
+                     LINE_A, BEAMS));
+    mismatched = monitor.mismatches;
+
+    // a write issued during a core reset waits and is accepted after its release
+    master.write(LINE_START, LINE_A);
+    repeat (100) @(negedge core_clk);
+    rst_core_n = 1'b0;
+    master.wait_cycles(4);
+    fork
+      master.write(LINE_START, LINE_B);
+      begin
+        master.wait_cycles(30);
+        rst_core_n = 1'b1;
+        released = master.cycle;
+      end
+    join
+    if (master.write_accepted <= released)
+      fail("the LINE_START write was accepted during the core reset");
+    plan_sweeps(2, 2);
+    for (int k = 2; k < 4; k++)
+      queue_sweep(k, ROUND_ROBIN);
+    wait_completed(4);
+    $display("lane 0 printed %0d of %0d groups as lines from %0d would be", far_matches, far_groups, LINE_B);
+    if (monitor.mismatches != mismatched)
+      fail($sformatf("after the release of the core reset, %0d groups differ from lines %0d + %0d n + b",
+                     monitor.mismatches - mismatched, LINE_A, BEAMS));
+  endtask
+
+  // STATUS from BIST_GO to the end of the run, read back to back at each phase of the reads
+  localparam int READ_PHASES = 4;
+
+  task automatic run_bist_status();
+    logic [31:0] data;
+    int reads;
+    int last_read;
+    int widest;
+    power_up();
+    widest = 0;
+    for (int phase = 0; phase < READ_PHASES; phase++) begin
+      int go;
+      master.write(CTRL, 32'h2);
+      go = master.cycle;
+      master.wait_cycles(phase);
+      reads = 0;
+      last_read = -1;
+      forever begin
+        master.read(STATUS, data);
+        reads++;
+        if (last_read >= 0 && master.read_accepted - last_read > widest)
+          widest = master.read_accepted - last_read;
+        last_read = master.read_accepted;
+        if (data[4:2] == 3'b001 && master.cycle - go < 50000)
+          continue;
+        if (data[4:2] != 3'b110)
+          fail($sformatf("STATUS reads 0x%08h %0d register cycles after BIST_GO, where BIST_BUSY is 1 until BIST_DONE rises",
+                         data, master.read_accepted - go));
+        break;
+      end
+      $display("phase %0d: %0d reads, last 0x%08h at %0d register cycles after BIST_GO", phase, reads, data,
+               master.read_accepted - go);
+    end
+    $display("reads at most %0d register cycles apart", widest);
+    if (widest > READ_PHASES)
+      fail($sformatf("reads %0d register cycles apart, so %0d phases leave cycles unread", widest, READ_PHASES));
+  endtask
+
+  // core reset entry against mesh accesses waiting at a sweep start
+  localparam int MESH_WRITE = 0;
+  localparam int MESH_READ = 1;
+  localparam int MESH_BOTH = 2;
+  localparam int FIRST_OFFSET = -10;
+  localparam int LAST_OFFSET = 50;
+  localparam int OFFSETS = LAST_OFFSET - FIRST_OFFSET + 1;
+  localparam int COVER_FIRST = -8;
+  localparam int COVER_LAST = 48;
+  localparam int PHASE_BINS = 8;
+  localparam int ENTRY_LIMIT = 2000;
+  localparam int ENTRY_HOLD = 16;
+  localparam int LAGS[13] = '{-6, -5, -4, -3, -2, -1, 0, 1, 2, 4, 8, 16, 32};
+
+  int entry_bound = 64;
+  string access_names[3] = '{"write", "read", "write and read"};
+
+  // acceptance is taken at the reg_clk edge and dated at the core falling edge after it, like the flops it sets
+  realtime write_address_at = -1.0e9;
+  realtime write_data_at = -1.0e9;
+  realtime read_taken_at = -1.0e9;
+  realtime beam_start_at = -1.0e9;
+  realtime mesh_request_at = -1.0e9;
+  int slot_wait = 0;
+
+  always @(posedge reg_clk_out) begin
+    if (s_axi_awvalid === 1'b1 && s_axi_awready === 1'b1)
+      write_address_at = $realtime + core_period / 2.0;
+    if (s_axi_wvalid === 1'b1 && s_axi_wready === 1'b1)
+      write_data_at = $realtime + core_period / 2.0;
+    if (s_axi_arvalid === 1'b1 && s_axi_arready === 1'b1)
+      read_taken_at = $realtime + core_period / 2.0;
+  end
+
+  // the port's wait for a mesh slot, from its request to the edge that issues it
+  always @(negedge core_clk) begin
+    if (dut.beam_start[0] === 1'b1)
+      beam_start_at = $realtime;
+    if (dut.mesh_request === 1'b1 && mesh_request_at < 0.0)
+      mesh_request_at = $realtime;
+    if (dut.mesh_request !== 1'b1)
+      mesh_request_at = -1.0e9;
+    if (dut.u_mesh_store.port_go === 1'b1 && mesh_request_at >= 0.0 &&
+        cycles_between(mesh_request_at, $realtime) + 1 > slot_wait)
+      slot_wait = cycles_between(mesh_request_at, $realtime) + 1;
+  end
+
+  function automatic string side_of(input int offset);
+    if (offset < 0)
+      return "before";
+    return "after";
+  endfunction
+
+  function automatic string stream_state(input int running);
+    if (running)
+      return "running";
+    return "idle";
+  endfunction
+
+  function automatic int cycles_between(input realtime from, input realtime to);
+    return int'((to - from) / core_period);
+  endfunction
+
+  function automatic real core_phase(input realtime at);
+    real since;
+    since = at - core_period / 2.0;
+    return since - core_period * $floor(since / core_period);
+  endfunction
+
+  // the next strip rising edge is placed at the middle of phase bin `bin` of the core cycle
+  task automatic place_strip_phase(input int bin, output real phase);
+    real target;
+    real slip;
+    @(posedge strip_clk);
+    target = (bin + 0.5) * core_period / PHASE_BINS;
+    slip = target - core_phase($realtime + strip_period);
+    if (slip < 0.0)
+      slip += core_period;
+    strip_slip = slip;
+    @(posedge strip_clk);
+    phase = core_phase($realtime);
+  endtask
+
+  // every beam's line for half 0 except the last beat of the last beam, so that beat starts the sweep
+  task automatic queue_all_but_last();
+    for (int i = 0; i < BEATS; i++)
+      for (int b = 0; b < BEAMS; b++)
+        if (!(b == LAST && i == BEATS - 1))
+          stream.push(beat_of(0, b, i), 3'(b), i == BEATS - 1);
+  endtask
+
+  task automatic mesh_access(input int kind);
+    logic [31:0] data;
+    case (kind)
+      MESH_WRITE: master.write(MESH_DATA, {16'h0, NEAR_NODE});
+      MESH_READ: master.read(MESH_DATA, data);
+      MESH_BOTH:
+        fork
+          master.write(MESH_DATA, {16'h0, NEAR_NODE});
+          master.read(MESH_DATA, data);
+        join
+    endcase
+  endtask
+
+  int entry_longest = -1;
+  string entry_worst = "";
+  int entry_cases = 0;
+  int entry_counted = 0;
+  int entry_late = 0;
+  int entry_no_start = 0;
+  int entry_stuck = 0;
+  int entry_over = 0;
+  int lead_estimate[PHASE_BINS];
+  int longest_at[3][2][OFFSETS];
+  int longest_of[3][2];
+  bit pair_reached[3][2][OFFSETS][$size(LAGS)];
+
+  task automatic entry_case(input int kind, input int running, input int offset, input int lag, input int bin,
+                            output logic missed);
+    int limit = 40 * SWEEP_CYCLES;
+    int lead;
+    int ahead;
+    int access_ticks;
+    int release_wait;
+    int reset_wait;
+    int entry;
+    int started;
+    int accepted_offset;
+    int reset_offset;
+    real phase;
+    realtime released_at;
+    realtime fall_at;
+    realtime accepted_at;
+    realtime start_before;
+    string text;
+    string started_note = "";
+
+    missed = 1'b0;
+    master.write(MESH_INDEX, 0);
+    queue_all_but_last();
+    while (stream.pending() != 0 && limit > 0) begin
+      @(negedge core_clk);
+      limit--;
+    end
+    if (limit == 0) begin
+      fail($sformatf("the stream stalled with %0d beats waiting", stream.pending()));
+      return;
+    end
+    place_strip_phase(bin, phase);
+
+    // ticks are two core cycles apart and a request issued at a tick is taken 4 cycles later
+    lead = lead_estimate[bin];
+    ahead = offset + lead - 4;
+    access_ticks = ahead > 0 ? (ahead + 1) / 2 : 0;
+    if (-lag - 4 > 2 * access_ticks)
+      access_ticks = (-lag - 3) / 2;
+    release_wait = 2 * access_ticks - ahead;
+    reset_wait = lag + 2 * access_ticks + 4;
+    start_before = beam_start_at;
+    slot_wait = 0;
+    entry = 0;
+
+    master.wait_cycles(1);
+    fork
+      begin
+        repeat (release_wait) @(negedge core_clk);
+        released_at = $realtime;
+        stream.push(beat_of(0, LAST, BEATS - 1), 3'(LAST), 1'b1);
+        if (running)
+          queue_sweep(1, ROUND_ROBIN);
+      end
+      begin
+        master.wait_cycles(access_ticks);
+        mesh_access(kind);
+      end
+      // The pin falls at a falling core edge and the rising edges are counted up to the one that asserts
+      // the reset. That count in cycles also covers a fall just after a rising edge.
+      begin
+        repeat (reset_wait) @(negedge core_clk);
+        rst_core_n = 1'b0;
+        fall_at = $realtime;
+        while (dut.u_core_reset_ctrl.core_rst_n !== 1'b0 && entry < ENTRY_LIMIT) begin
+          @(negedge core_clk);
+          entry++;
+        end
+        repeat (ENTRY_HOLD) @(negedge core_clk);
+        rst_core_n = 1'b1;
+      end
+    join
+
+    entry_cases++;
+    case (kind)
+      MESH_WRITE: accepted_at = write_address_at > write_data_at ? write_address_at : write_data_at;
+      MESH_READ: accepted_at = read_taken_at;
+      default: begin
+        accepted_at = write_address_at > write_data_at ? write_address_at : write_data_at;
+        if (read_taken_at > accepted_at)
+          accepted_at = read_taken_at;
+      end
+    endcase
+    started = beam_start_at > released_at && beam_start_at != start_before;
+    if (started)
+      lead_estimate[bin] = cycles_between(released_at, beam_start_at);
+    accepted_offset = started ? cycles_between(beam_start_at, accepted_at) : offset;
+    if (!started)
+      started_note = " (no sweep started)";
+    reset_offset = cycles_between(accepted_at, fall_at);
+    text = $sformatf("MESH_DATA %s taken %0d cycles %s beam 0's start%s, rst_core_n falling %0d cycles %s the acceptance, stream %s, strip edges %0.2f ns after core edges, slot wait %0d cycles",
+                     access_names[kind], accepted_offset < 0 ? -accepted_offset : accepted_offset,
+                     side_of(accepted_offset), started_note,
+                     reset_offset < 0 ? -reset_offset : reset_offset, side_of(reset_offset), stream_state(running), phase,
+                     slot_wait);
+
+    if (entry >= ENTRY_LIMIT) begin
+      entry_stuck++;
+      fail($sformatf("no core reset entry within %0d cycles: %s", ENTRY_LIMIT, text));
+    end else if (entry > entry_bound) begin
+      entry_over++;
+      fail($sformatf("core reset entry took %0d cycles, over the bound of %0d: %s", entry, entry_bound, text));
+    end
+    if (entry > entry_longest) begin
+      entry_longest = entry;
+      entry_worst = text;
+    end
+
+    // an access still waiting for READY when the reset entered is taken after it
+    if (accepted_at > fall_at + entry * core_period) begin
+      entry_late++;
+    end else if (!started) begin
+      entry_no_start++;
+    end else begin
+      missed = accepted_offset != offset;
+      entry_counted++;
+      if (accepted_offset >= FIRST_OFFSET && accepted_offset <= LAST_OFFSET &&
+          entry > longest_at[kind][running][accepted_offset - FIRST_OFFSET])
+        longest_at[kind][running][accepted_offset - FIRST_OFFSET] = entry;
+      if (entry > longest_of[kind][running])
+        longest_of[kind][running] = entry;
+      foreach (LAGS[l])
+        if (LAGS[l] == reset_offset && accepted_offset >= FIRST_OFFSET && accepted_offset <= LAST_OFFSET)
+          pair_reached[kind][running][accepted_offset - FIRST_OFFSET][l] = 1'b1;
+    end
+  endtask
+
+  task automatic run_core_entry();
+    int bin = 0;
+    void'($value$plusargs("entry_bound=%d", entry_bound));
+    watchdog_limit = 2000ms;
+    for (int b = 0; b < PHASE_BINS; b++)
+      lead_estimate[b] = 12;
+    for (int k = 0; k < 3; k++)
+      for (int s = 0; s < 2; s++) begin
+        longest_of[k][s] = -1;
+        for (int d = 0; d < OFFSETS; d++)
+          longest_at[k][s][d] = -1;
+      end
+
+    power_up();
+    monitor.enabled = 1'b0;
+    write_mesh();
+    master.write(CTRL, 32'h1);
+
+    for (int kind = 0; kind < 3; kind++)
+      for (int running = 0; running < 2; running++)
+        for (int offset = FIRST_OFFSET; offset <= LAST_OFFSET; offset++)
+          foreach (LAGS[l]) begin
+            logic missed;
+
+            // the start can land a cycle off the estimate, so a missed offset is tried again
+            for (int attempt = 0; attempt < 4; attempt++) begin
+              entry_case(kind, running, offset, LAGS[l], bin, missed);
+              if (!missed)
+                break;
+            end
+            bin = (bin + 1) % PHASE_BINS;
+          end
+
+    $display("core_entry: %0d cases, %0d with the access taken before the entry and a sweep started, %0d with no sweep started, %0d with the access taken after the reset",
+             entry_cases, entry_counted, entry_no_start, entry_late);
+    for (int kind = 0; kind < 3; kind++)
+      for (int running = 0; running < 2; running++) begin
+        string line;
+        int pairs;
+        line = "";
+        pairs = 0;
+        for (int d = COVER_FIRST; d <= COVER_LAST; d++) begin
+          foreach (LAGS[l])
+            pairs += pair_reached[kind][running][d - FIRST_OFFSET][l];
+          line = {line, $sformatf(" %0d", longest_at[kind][running][d - FIRST_OFFSET])};
+          if (longest_at[kind][running][d - FIRST_OFFSET] < 0)
+            fail($sformatf("no MESH_DATA %s with the stream %s was taken %0d cycles from a sweep start", access_names[kind],
+                           stream_state(running), d));
+        end
+        $display("MESH_DATA %s, stream %s: longest entry %0d cycles, %0d of %0d pairs of acceptance offset and pin lag reached; by acceptance offset %0d to %0d:%s",
+                 access_names[kind], stream_state(running), longest_of[kind][running], pairs,
+                 (COVER_LAST - COVER_FIRST + 1) * $size(LAGS), COVER_FIRST, COVER_LAST, line);
+      end
+    $display("FIGURE core_entry_cycles %0d", entry_longest);
+    $display("longest entry: %s", entry_worst);
+    if (entry_stuck != 0 || entry_over != 0)
+      $display("%0d entries over %0d cycles, %0d never entered", entry_over, entry_bound, entry_stuck);
+  endtask
+
+  // watchdog
+  realtime watchdog_limit = 5ms;
+
+  initial begin
+    do
+      #1ms;
+    while ($realtime < watchdog_limit);
+    fail("watchdog");
+    $display("BENCH FAIL %s: %0d errors, first: %s", test, errors, first_failure);
+    $finish;
+  end
+
+  initial begin
+    $timeformat(-9, 1, " ns", 10);
+    if (!$value$plusargs("test=%s", test))
+      test = "sweep_period";
+    case (test)
+      "sweep_period": run_sweep_period();
+      "strip_reset": run_strip_reset();
+      "strip_reset_edge": run_strip_reset_edge();
+      "reg_reset_edge": run_reg_reset_edge();
+      "line_start": run_line_start();
+      "bist_status": run_bist_status();
+      "core_entry": run_core_entry();
+      default: fail("unknown test");
+    endcase
+    errors += master.errors + stream.errors + monitor.errors;
+    if (first_failure == "" && monitor.errors != 0)
+      first_failure = $sformatf("%0d pixel monitor errors", monitor.errors);
+    $display("%s: %0d core cycles, %0d sweeps, %0d groups checked, %0d mismatched", test, core_cycle, starts.size(),
+             monitor.checked, monitor.mismatches);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %s: %0d errors, first: %s", test, errors, first_failure);
+    $finish;
+  end
+
+endmodule
