@@ -1,7 +1,9 @@
 # Rule tests of the buffer link, the resets and BIST status (tb/rules_tb.sv),
 # run in both simulators on a current part's RTL at its period with
-# `make rules-tests RULES_PART=1.1`, `2.3` or `3.0`, or on all three with
+# `make rules-tests RULES_PART=1.2`, `2.4` or `3.1`, or on all three with
 # `make rules-tests-all`. Each run ends with BENCH PASS or BENCH FAIL.
+# `make rules-tests-unrepaired` runs the six fault tests on release 1.1's RTL,
+# from before the repair, and passes only if every one of them fails there.
 #   sweep_period      a full-rate stream in round robin or whole lines starts sweeps exactly 2,048 cycles apart, and one with beam 0 a line ahead is taken
 #   strip_reset       after a strip reset alone no sweep starts before every beam's line for it is sent again, and the sweeps print the new lines
 #   strip_reset_edge  a strip reset 0.3 ns before a strip edge changes no port A input of a strip SRAM that the edge reaches
@@ -9,26 +11,32 @@
 #   line_start        sweeps print LINE_START + B n + b with LINE_START as it was at the rise of RUN and at the release of the core reset
 #   bist_status       STATUS reads BIST_BUSY from BIST_GO until it reads BIST_DONE and BIST_PASS, at every phase of back-to-back reads
 #   core_entry        rst_core_n alone enters the core reset within 64 core cycles with MESH_DATA accesses taken around a sweep start, and prints FIGURE core_entry_cycles, the longest entry
-RULES_PART ?= 2.3
+RULES_PART ?= 2.4
 RULES_TESTS ?= sweep_period strip_reset strip_reset_edge reg_reset_edge line_start bist_status core_entry
+RULES_FAULT_TESTS := sweep_period strip_reset strip_reset_edge reg_reset_edge line_start bist_status
 RULES_DIR ?= build/rules
 RULES_JOBS ?= 2
 
 RULES_SOURCE_TARGET_1.1 := eco-source
-RULES_SOURCE_TARGET_2.3 := g150t-source
-RULES_SOURCE_TARGET_3.0 := b4-source
+RULES_SOURCE_TARGET_1.2 := g130-source
+RULES_SOURCE_TARGET_2.4 := g150t-source
+RULES_SOURCE_TARGET_3.1 := b4-source
 RULES_SOURCE_1.1 = $(ECO_SOURCE)
-RULES_SOURCE_2.3 = $(G150T_SOURCE)
-RULES_SOURCE_3.0 = $(B4_SOURCE)
+RULES_SOURCE_1.2 = $(G130_SOURCE)
+RULES_SOURCE_2.4 = $(G150T_SOURCE)
+RULES_SOURCE_3.1 = $(B4_SOURCE)
 RULES_RTL_1.1 = $(ECO_RTL_FILES)
-RULES_RTL_2.3 = $(G150T_RTL_FILES)
-RULES_RTL_3.0 = $(B4_RTL_FILES)
+RULES_RTL_1.2 = $(G130_RTL_FILES)
+RULES_RTL_2.4 = $(G150T_RTL_FILES)
+RULES_RTL_3.1 = $(B4_RTL_FILES)
 RULES_PERIOD_1.1 := 7.692
-RULES_PERIOD_2.3 := $(G150_PERIOD_NS)
-RULES_PERIOD_3.0 := $(B4_PERIOD_NS)
+RULES_PERIOD_1.2 := $(G130_PERIOD_NS)
+RULES_PERIOD_2.4 := $(G150_PERIOD_NS)
+RULES_PERIOD_3.1 := $(B4_PERIOD_NS)
 RULES_DEFINES_1.1 :=
-RULES_DEFINES_2.3 :=
-RULES_DEFINES_3.0 := BENCH_BEAMS=4 RULES_TOP=$(B4_TOP)
+RULES_DEFINES_1.2 :=
+RULES_DEFINES_2.4 :=
+RULES_DEFINES_3.1 := BENCH_BEAMS=4 RULES_TOP=$(B4_TOP)
 
 # the part's own copies of the master, stream source and pixel monitor, which follow its beam count
 RULES_RTL_FILES ?= $(RULES_RTL_$(RULES_PART))
@@ -36,16 +44,24 @@ RULES_TB_FILES ?= $(addprefix $(RULES_SOURCE_$(RULES_PART))/tb/,axi_lite_master.
 RULES_PERIOD_NS ?= $(RULES_PERIOD_$(RULES_PART))
 RULES_DEFINES ?= $(RULES_DEFINES_$(RULES_PART))
 
-.PHONY: rules-tests rules-tests-all
+.PHONY: rules-tests rules-tests-all rules-tests-unrepaired
 
 rules-tests: $(RULES_SOURCE_TARGET_$(RULES_PART))
-	@test -n "$(RULES_SOURCE_TARGET_$(RULES_PART))" || { echo "RULES_PART must be 1.1, 2.3 or 3.0"; exit 1; }
+	@test -n "$(RULES_SOURCE_TARGET_$(RULES_PART))" || { echo "RULES_PART must be 1.1, 1.2, 2.4 or 3.1"; exit 1; }
 	$(MAKE) --no-print-directory -k sim-verilator sim-poppy SIM_DIR=$(RULES_DIR)/$(RULES_PART) SIM_TOP=rules_tb \
 	  SIM_PERIOD_NS=$(RULES_PERIOD_NS) SIM_RTL_FILES="$(RULES_RTL_FILES)" SIM_TB_FILES="$(RULES_TB_FILES)" \
 	  SIM_TB_CHECKS= SIM_TESTS="$(RULES_TESTS)" SIM_DEFINES="$(RULES_DEFINES)" SIM_JOBS=$(RULES_JOBS)
 
 rules-tests-all:
-	@failed=""; for part in 1.1 2.3 3.0; do \
+	@failed=""; for part in 1.2 2.4 3.1; do \
 	    echo "release $$part"; \
 	    $(MAKE) --no-print-directory rules-tests RULES_PART=$$part || failed="$$failed $$part"; \
 	done; test -z "$$failed" || { echo "rule tests failed on release$$failed"; exit 1; }
+
+rules-tests-unrepaired:
+	-$(MAKE) --no-print-directory rules-tests RULES_PART=1.1 RULES_TESTS="$(RULES_FAULT_TESTS)" RULES_DIR=$(RULES_DIR)/unrepaired
+	@bad=0; for sim in verilator poppy; do for test in $(RULES_FAULT_TESTS); do \
+	    log=$(RULES_DIR)/unrepaired/1.1/$$sim/$$test.log; \
+	    if grep -E '^BENCH (PASS|FAIL)' $$log | tail -1 | grep -q '^BENCH FAIL'; then echo "$$sim $$test fails on release 1.1's RTL, as it must"; \
+	    else echo "$$sim $$test did not fail on release 1.1's RTL"; bad=1; fi; \
+	done; done; test $$bad -eq 0
