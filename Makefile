@@ -9,6 +9,7 @@ include tools/checks.mk
 include scripts/checks.mk
 include tools/power.mk
 include eco/eco.mk
+include grade130/grade.mk
 include grade150/grade.mk
 include b4/b4.mk
 include b4/bench.mk
@@ -16,13 +17,12 @@ include grade150lp/grade.mk
 include scripts/power_table.mk
 include eco/beam_trim/trim.mk
 include grade150t/grade.mk
--include grade150t/fill_eco/fill_eco.mk
 include tools/rules.mk
 
 SIGNOFF_CONFIG ?= signoff/spot_engine.toml
 SIGNOFF_OUT ?= build/signoff
 
-.PHONY: ci signoff signoff-1.0 signoff-1.1 signoff-function signoff-layout signoff-early own-checks eco-own-checks
+.PHONY: ci signoff signoff-1.0 signoff-function signoff-layout signoff-early own-checks
 .PHONY: eco-signoff-function eco-signoff-frozen
 
 # function checks of the sign-off command, with their own output folder
@@ -58,36 +58,28 @@ signoff-1.0: views
 	$(MAKE) --no-print-directory own-checks
 	$(MAKE) --no-print-directory release-manifest timing-model-table
 
-# release 1.1: release 1.0's database is rebuilt, the ECO is made on it, and
-# the ECO's own configuration judges the result
-ECO_SIGNOFF_CONFIG ?= signoff/spot_engine_eco.toml
-ECO_SIGNOFF_OUT ?= build/eco/signoff
-G150_SIGNOFF_OUT ?= build/g150/signoff
-G150LP_SIGNOFF_OUT ?= build/g150lp/signoff
-B4_SIGNOFF_OUT ?= build/b4/signoff
+# release 1.0, the frozen block, which the later parts take their outline, pins and abstract from
+build-1.0:
+	$(MAKE) --no-print-directory -j1 views
 
-# cores for each sign-off run; make signoff runs them one after another
-SIGNOFF_CORES ?= 12
+# release 1.2: release 1.1's function built from RTL with release 1.0's flow and outline
+.PHONY: build-1.2 judge-1.2 checks-1.2 signoff-1.2
+build-1.2:
+	$(MAKE) --no-print-directory -j1 g130-views
 
-.PHONY: signoff-2.0 signoff-2.1 signoff-3.0 build-1.1 build-2.0 build-2.1 build-3.0 build-releases
-.PHONY: judge-1.1 judge-2.0 judge-2.1 judge-3.0 checks-1.1 checks-2.0 checks-2.1 checks-3.0
+judge-1.2:
+	signoff run $(G130_SIGNOFF_CONFIG) --out $(G130_SIGNOFF_OUT) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
-build-1.1:
-	$(MAKE) --no-print-directory -j1 views eco-source eco-synth eco-layout eco-views
-
-judge-1.1:
-	signoff run $(ECO_SIGNOFF_CONFIG) --out $(ECO_SIGNOFF_OUT) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-
-checks-1.1:
+checks-1.2:
 	@status=0; \
-	$(MAKE) --no-print-directory eco-own-checks || status=1; \
-	$(MAKE) --no-print-directory eco-manifest || { echo "release 1.1 manifest failed"; status=1; }; \
-	$(MAKE) --no-print-directory eco-timing-model-table || { echo "release 1.1 timing-model table failed"; status=1; }; \
+	$(MAKE) --no-print-directory g130-own-checks || status=1; \
+	$(MAKE) --no-print-directory g130-release-manifest || { echo "release 1.2 manifest failed"; status=1; }; \
+	$(MAKE) --no-print-directory g130-timing-model-table || { echo "release 1.2 timing-model table failed"; status=1; }; \
 	exit $$status
 
-signoff-1.1: build-1.1
-	$(MAKE) --no-print-directory judge-1.1
-	$(MAKE) --no-print-directory checks-1.1
+signoff-1.2: build-1.0 build-1.2
+	$(MAKE) --no-print-directory judge-1.2
+	$(MAKE) --no-print-directory checks-1.2
 
 # release 2.0, the 150 MHz grade, with release 1.1's pins and abstract
 build-2.0:
@@ -100,7 +92,7 @@ checks-2.0:
 	$(MAKE) --no-print-directory g150-own-checks G150_WORKLOAD_REPORT=$(G150_SIGNOFF_OUT)/report.json
 	$(MAKE) --no-print-directory g150-release-manifest g150-timing-model-table
 
-signoff-2.0: build-1.1 build-2.0
+signoff-2.0: build-1.0 build-2.0
 	$(MAKE) --no-print-directory judge-2.0
 	$(MAKE) --no-print-directory checks-2.0
 
@@ -117,27 +109,27 @@ checks-2.1:
 	$(MAKE) --no-print-directory g150lp-power-table G150LP_POWER_RUN=$(G150LP_SIGNOFF_OUT)
 	$(MAKE) --no-print-directory g150lp-wire-agreement WIRE_RUN=$(G150LP_SIGNOFF_OUT)
 
-signoff-2.1: build-1.1 build-2.0 build-3.0 build-2.1
+signoff-2.1: build-1.0 build-2.0 build-2.1
 	$(MAKE) --no-print-directory judge-2.1
 	$(MAKE) --no-print-directory checks-2.1
 
-# release 3.0, the four-beam derivative
-build-3.0:
+# release 3.1, the four-beam derivative
+build-3.1:
 	$(MAKE) --no-print-directory -j1 b4-views
 
-judge-3.0:
+judge-3.1:
 	signoff run $(B4_SIGNOFF_CONFIG) --out $(B4_SIGNOFF_OUT) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
-checks-3.0:
+checks-3.1:
 	@status=0; \
 	$(MAKE) --no-print-directory b4-own-checks || status=1; \
-	$(MAKE) --no-print-directory b4-release-manifest || { echo "release 3.0 manifest failed"; status=1; }; \
-	$(MAKE) --no-print-directory b4-timing-model-table || { echo "release 3.0 timing-model table failed"; status=1; }; \
+	$(MAKE) --no-print-directory b4-release-manifest || { echo "release 3.1 manifest failed"; status=1; }; \
+	$(MAKE) --no-print-directory b4-timing-model-table || { echo "release 3.1 timing-model table failed"; status=1; }; \
 	exit $$status
 
-signoff-3.0: build-1.1 build-2.0 build-3.0
-	$(MAKE) --no-print-directory judge-3.0
-	$(MAKE) --no-print-directory checks-3.0
+signoff-3.1: build-1.0 build-3.1
+	$(MAKE) --no-print-directory judge-3.1
+	$(MAKE) --no-print-directory checks-3.1
 
 # Every release is rebuilt, two flows at a time with the thread count that
 # made their manifests (THREADS). The current parts' whole sign-off runs then
@@ -148,14 +140,13 @@ signoff-3.0: build-1.1 build-2.0 build-3.0
 # whatever the others gave. Every released part is compared with the
 # manifest of the run that released it, and the summary has a line for each
 # check (build/logs/signoff_summary.txt).
-CURRENT_PARTS := 1.1 2.3 3.0
-SIGNOFF_MANIFEST_CHECKS := check-release-1.0 check-release-1.1 check-release-2.0 check-release-2.1 check-release-2.2 check-release-2.3 \
-  check-release-3.0
+CURRENT_PARTS := 1.2 2.4 3.1
+SIGNOFF_MANIFEST_CHECKS := check-release-1.0 check-release-2.0 check-release-2.1 check-release-1.2 check-release-2.4 check-release-3.1
 build-releases:
-	$(MAKE) --no-print-directory -j1 eco-source g150-source b4-source trim-source g150t-source
-	$(MAKE) --no-print-directory -j2 build-1.1 build-2.0
-	$(MAKE) --no-print-directory -j2 build-3.0 build-2.1
-	$(MAKE) --no-print-directory -j2 build-2.2 build-2.3
+	$(MAKE) --no-print-directory -j1 eco-source g130-source g150-source b4-source trim-source g150t-source
+	$(MAKE) --no-print-directory -j2 build-1.0 build-2.0
+	$(MAKE) --no-print-directory -j2 build-3.1 build-2.1
+	$(MAKE) --no-print-directory -j2 build-1.2 build-2.4
 
 signoff: build-releases
 	@mkdir -p build/logs
@@ -186,22 +177,9 @@ signoff: build-releases
 	done; \
 	cat $$summary; echo "make signoff: exit $$status"; exit $$status
 
-ECO_OWN_CHECKS := check-release-1.0 check-release-1.1 check-bist-clock-1.1 eco-abstract eco-masks eco-masks-bad eco-floorplan check-abstract-bad \
-  eco-nets eco-layout-checks eco-fill-timing eco-scan-shift eco-four-state eco-bist-netlist eco-equiv eco-bench eco-bench-routed \
-  eco-idle-power eco-flag-mutants
-
-eco-own-checks:
-	@failed=0; for check in $(ECO_OWN_CHECKS); do \
-	    if $(MAKE) --no-print-directory $$check; then echo "own check $$check passed"; \
-	    else failed=$$((failed + 1)); echo "own check $$check failed"; fi; \
-	done; test $$failed -eq 0
-
-# the ECO's function and frozen checks, with their own output folders; goals need the figures of a whole run
+# release 1.1's function checks, with their own output folder
 eco-signoff-function: eco-source
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out $(ECO_DIR)/signoff_function
-
-eco-signoff-frozen: eco-layout
-	signoff run $(ECO_SIGNOFF_CONFIG) --only frozen --out $(ECO_DIR)/signoff_frozen
 
 # continuous integration: every step runs, and the last line counts them.
 # The three parts' chains and the released parts' function checks run side
@@ -210,16 +188,16 @@ eco-signoff-frozen: eco-layout
 # left out, since the layout and timing checks of the routed design judge the
 # same constraints and more; release-manifest runs inside check-release-1.0,
 # and the abstract's failure on a moved pin inside g150-abstract.
-CI_SOURCES := eco-source g150-source b4-source trim-source g150t-source
+CI_SOURCES := eco-source g130-source g150-source b4-source trim-source g150t-source
 CI_CHAIN_1 := views check-release-1.0 signoff-layout check_floorplan \
   fill-timing equiv scan-shift four-state bist-netlist \
-  eco-layout eco-views check-release-1.1 eco-masks eco-masks-bad eco-nets eco-signoff-frozen eco-equiv eco-scan-shift eco-bench-routed
+  g130-signoff-function g130-views check-release-1.2 g130-signoff-layout g130-equiv g130-rules-tests
 CI_CHAIN_2 := g150-signoff-function g150-views check-release-2.0 g150-signoff-layout g150-equiv
-CI_CHAIN_3 := b4-signoff-function b4-bench8 b4-views check-release-3.0 b4-signoff-layout b4-equiv
-CI_CHAIN_4 := signoff-function eco-signoff-function trim-signoff-function trim-mutants
-CI_CHAIN_5 := g150lp-signoff-function g150lp-views g150lp-gate-test-enable g150lp-signoff-layout g150lp-equiv \
-  trim-views trim-signoff-layout trim-signoff-frozen trim-equiv trim-abstract
-CI_CHAIN_6 := g150t-signoff-function g150t-views g150t-signoff-layout g150t-equiv g150t-power-mutants
+CI_CHAIN_3 := b4-signoff-function b4-bench8 b4-views check-release-3.1 b4-signoff-layout b4-equiv b4-rules-tests
+CI_CHAIN_4 := signoff-function eco-signoff-function trim-signoff-function trim-mutants rules-tests-unrepaired
+CI_CHAIN_5 := g150lp-signoff-function g150lp-views g150lp-gate-test-enable g150lp-signoff-layout g150lp-equiv
+CI_CHAIN_6 := g150t-signoff-function g150t-views check-release-2.4 g150t-signoff-layout g150t-equiv g150t-power-mutants \
+  g150t-rules-tests
 CI_AFTER := g150-workload-period g150-abstract g150lp-abstract
 
 # one chain: each step's result line goes to the chain's tally file

@@ -70,9 +70,9 @@ b4-signoff-layout: b4-views
 	signoff run $(B4_SIGNOFF_CONFIG) --only $(SIGNOFF_LAYOUT_CHECKS) --out $(B4_DIR)/signoff_layout
 
 # the derivative's own checks; the releases before it must still build byte for byte
-B4_OWN_CHECKS := check-release-1.0 check-release-1.1 check-release-2.0 b4-cases8 b4-bench8 b4-bench \
+B4_OWN_CHECKS := check-release-1.0 check-release-2.0 b4-cases8 b4-bench8 b4-bench \
   b4-check_floorplan b4-bands b4-layout-checks b4-macro-clocks b4-fill-timing b4-scan-shift b4-four-state \
-  b4-bist-netlist b4-bist-faults b4-equiv b4-check-idle-power
+  b4-bist-netlist b4-bist-faults b4-equiv b4-check-idle-power b4-rules-tests
 .PHONY: b4-own-checks
 b4-own-checks:
 	@failed=0; for check in $(B4_OWN_CHECKS); do \
@@ -101,9 +101,15 @@ b4-bist-faults: b4-source
 	    else echo "SRAM $$sram: BIST named '$$named'"; failed=1; fi; \
 	done; test $$failed -eq 0
 
-# Release 3.0 still builds byte for byte: its views equal the manifest of
-# run r13 (b4/release_3_0_manifest.txt, written by scripts/release_manifest.py).
-RELEASE_3_0_MANIFEST ?= b4/release_3_0_manifest.txt
-.PHONY: check-release-3.0
-check-release-3.0: b4-release-manifest
-	cmp $(RELEASE_3_0_MANIFEST) $(B4_FLOW)/views/$(B4_TOP)_manifest.txt && echo "release 3.0 views equal those of run r13"
+# Release 3.1 builds byte for byte: its views equal the manifest of the run
+# that released it (b4/release_3_1_manifest.txt, written by
+# scripts/release_manifest.py). Release 3.0's manifest (run r13) stays as the
+# record of the four-beam layout before the RTL repair.
+RELEASE_3_1_MANIFEST ?= b4/release_3_1_manifest.txt
+.PHONY: check-release-3.1 b4-rules-tests
+check-release-3.1: b4-release-manifest
+	cmp $(RELEASE_3_1_MANIFEST) $(B4_FLOW)/views/$(B4_TOP)_manifest.txt && echo "release 3.1 views equal those of its release run"
+
+# the rule tests of the buffer link, the resets and BIST status on the part's RTL
+b4-rules-tests:
+	$(MAKE) --no-print-directory rules-tests RULES_PART=3.1

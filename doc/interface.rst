@@ -55,26 +55,36 @@ in the same cycle. It rises only in the cycle after ``strip_valid`` has been
 seen high, so that the strip domain's clock gate can stay closed while the
 stream is quiet, and a source must not wait for ready before raising valid.
 It is also low for one cycle after the ``strip_last`` of each line that is
-stored. It is high only when the strip domain is out of reset, the
-link is in service and every beam has a half that is not full (or the beat is
-being discarded by the line rule). A beat for a beam whose line count is not
-yet at its resume point is taken and discarded. Beats of different beams may
-interleave. ``strip_beam`` values at or above BEAMS are taken and discarded.
+stored. It is low while the strip domain is in reset (it falls with
+``rst_strip_n``) and while the link is out of service.
+
+Besides its two buffer halves, each beam has a slot for one pending beat. A
+beat whose beam has no half with room is taken into its beam's slot and
+written once a half is freed, so a beat waits only when its own beam has
+neither a half nor an empty slot. Because the next beat may belong to any
+beam, ``strip_ready`` after a cycle in which a beat was taken is high only if
+every beam can take a beat. After a cycle in which the offered beat waited
+it follows that beat's own beam. A beat for a beam whose line count is not
+yet at its resume point is taken and discarded, and such beats and the
+excess beats of a long line never wait for a half. Beats of different beams
+may interleave. ``strip_beam`` values at or above BEAMS are taken and
+discarded.
 
 Every sweep consumes one line of 128 beats for each of the eight beams, and
 ``strip_ready`` is low for the cycle after the ``strip_last`` of each stored
-line, so the stream must deliver 1,032 strip cycles' worth, 10.32 us, in every sweep of 2,048
-core cycles. That is 65% of a sweep in the 130 MHz grade (15.75 us) and 76%
+line, so the stream must deliver 1,032 strip cycles' worth, 10.32 us, in
+every sweep of 2,048 core cycles. That is 65% of a sweep in the 130 MHz grade (15.75 us) and 76%
 in the 150 MHz grade (13.65 us). A source that falls behind stalls the next
 sweep, which starts only when every beam's next half is full.
 
-The current RTL does not reach that rate. While one beam has both halves
-full, ``strip_ready`` holds back the beats of every beam, and a sweep starts
-only once beam 0 has drained the previous one. With the stream offering
-beats in every strip cycle, sweeps start up to 2,123 core cycles apart in
-release 1.1, 2,126 in release 2.3 and 2,096 in release 3.0 with each
-sweep's lines sent round robin, more with each beam's line sent whole, and
-a stream in which one beam runs a line ahead stops the engine.
+With each sweep's lines delivered at that load, with the beams' lines
+interleaved in any way or sent whole one beam after another, sweeps start
+every 2,048 core cycles and the lanes of consecutive sweeps run back to back.
+At the stated rate every beam's line of a sweep ends before any beam begins
+its line of the next sweep. A beam may run at most one line ahead: no beam
+begins its line of sweep k + 2 before every beam's line of sweep k has
+ended. A stream with such a lead is taken, but sweeps then start further
+apart.
 
 Pixel bus (east, core_clk)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -278,9 +278,20 @@ the two differ. strip_fill flips the full toggle when it has written a line's
 last beat into the half, and the core flips the free toggle when the sweep
 that printed the half ends. Each toggle crosses through a ``sync_2ff``.
 
-A sweep starts when RUN is 1, the link is in service and the next half of
-every beam is full. The next half alternates 0, 1, 0, and so on, from half 0
-after each link resynchronisation.
+A sweep starts when RUN is 1, the link is in service, the next half of every
+beam is full and at least 2,048 core cycles have passed since the last
+sweep started. Each beam takes its next start while the last 18 groups of
+its previous line are still in its pipeline, so the lanes of consecutive
+sweeps run back to back. The next half alternates 0, 1, 0, and so on, from
+half 0 after each link resynchronisation. The halves are freed in that
+order, each when the last beam of the sweep that printed it has sent its
+last group.
+
+A half counts as full only when its synchronised toggle has read full for
+two core cycles, and no sweep starts in a cycle in which ``link_held`` is
+seen. A strip reset clears the full toggles and raises ``link_held`` at one
+instant, and the two synchronisers resolve at most one edge apart, so a
+cleared toggle is never taken as full before ``link_held`` stops the launch.
 
 The link is taken out of service and resynchronised with two level signals,
 each crossing through a ``sync_2ff``:
@@ -323,6 +334,12 @@ lines have begun. The next line of every beam then goes into half 0. So all
 beams resume on the same sweep of the stream, the newest one that no beam has
 begun. A strip reset clears the counts, and the rasterizer restarts its
 stream at a line boundary of every beam.
+
+At the stated rate every beam's line of a sweep ends before any beam begins
+its line of the next sweep. A beam may run at most one line ahead: no beam
+begins its line of sweep k + 2 before every beam's line of sweep k has
+ended. Two halves and one pending beat per beam take such a lead without a
+hang, but sweeps then start further apart.
 
 Stream errors
 ~~~~~~~~~~~~~
@@ -383,9 +400,20 @@ register reset.
 * ``clock_div2`` toggles on every core edge. Only at the edge where
   ``reg_reset_core_n`` is released is it cleared instead, which stretches at
   most one low phase of reg_clk to two core cycles and never shortens one.
-* A second ``reset_sync``, clocked by reg_clk with ``reg_reset_core_n`` as its
-  asynchronous reset, resets the register domain: asserted at once, released
-  two reg_clk edges after the divider is cleared.
+* A ``reset_sync`` on reg_clk closes AWREADY, WREADY and ARREADY at once and
+  opens them two reg_clk edges after the divider is cleared.
+* A ``reset_sync`` on core_clk whose assertion is also clocked lowers
+  ``reg_clear_n`` two core edges after ``reg_reset_core_n`` falls. At the next
+  register edge the register file clears every output that the core samples
+  (RUN, LINE_START, the BIST start, the mesh request with its row, column and
+  data, and in release 2.4 the trims toward the beams) as a synchronous
+  clear.
+* A second such stage resets the register domain two core edges after
+  ``reg_clear_n``, so the asynchronous reset finds those outputs already
+  cleared. It is released at a core edge, no earlier than the readies.
+
+So the core never samples a register output at the edge at which the
+register reset changes it.
 
 ``rst_reg_n`` must stay low for at least 4 reg_clk cycles, so that a master
 that enters reset synchronously on reg_clk_out sees it. Register state (RUN,
@@ -416,14 +444,20 @@ and writes issued during a core reset wait with READY low and complete after
 it.
 
 At power-up all three resets must be asserted together with the clocks
-running, for at least 8 core cycles and 4 strip cycles.
+running, for at least 8 core cycles and 4 strip cycles. ``rst_core_n``
+asserted alone must stay low until the core has entered reset, at most 64
+core cycles at the rated clocks. A shorter pulse is not allowed.
 
 Strip reset
 ~~~~~~~~~~~
 
-``rst_strip_n`` resets the strip domain through a ``reset_sync`` on strip_clk
-(asserted at once, released two strip edges after the pin rises).
-``strip_ready`` is low during the reset. The link is then resynchronised as
+A ``reset_sync`` on strip_clk closes ``strip_ready`` as ``rst_strip_n``
+falls and opens it two strip edges after the pin rises. A second stage,
+whose assertion is also clocked, resets the strip domain two strip edges
+after the pin falls, just after a strip edge, and the same level closes the
+strip SRAMs' write enables on a timed path. No input of a strip SRAM changes
+at an edge that reaches it. The domain is released two strip edges after
+``strip_ready``'s gate. strip_clk must run while ``rst_strip_n`` is low. The link is then resynchronised as
 described under Buffer link, after the running sweep completes.
 
 Modes
@@ -576,8 +610,8 @@ grade in the same place. The 150 MHz grade is judged at the sign-off level
      - 40.0 ns on core_clk, 1.2 ns
      - as the 130 MHz grade
    * - sweep of 2,048 core cycles
-     - 15.75 us (sweeps start up to 2,123 cycles apart, 16.33 us, a miss)
-     - 13.65 us (sweeps start up to 2,126 cycles apart, 14.17 us, a miss)
+     - 15.75 us
+     - 13.65 us
    * - strip stream load
      - 65% of a sweep
      - 76% of a sweep
@@ -770,8 +804,7 @@ The derivative differs from the eight-beam block in these points.
      - at least 0 in every mode with 50 ps uncertainty; about 0.1 ns of
        margin is kept, as in the released parts
    * - throughput
-     - 2,048 core cycles per sweep (sweeps start up to 2,096 cycles apart, a
-       miss)
+     - 2,048 core cycles per sweep
    * - port budgets
      - strip 4.5 ns, pixel 3.1 ns, AXI 8.5 ns, test pins half the shift
        period

@@ -277,3 +277,19 @@ check-bist-clock-1.1: $(BIST_CLOCK_DIR)/1.1/signoff/report.json
 	    --layout "$(LAYOUT) $(LAYOUT_LOG)" --out $(BIST_CLOCK_DIR)/1.1 --gate-delay $(BIST_CLOCK_GATE_NS)
 
 .PHONY: check-bist-clock-1.0 check-bist-clock-1.1
+
+# Release 1.1's own checks and its frozen check. Release 1.1 is release
+# 1.0's final database with the count-wrap ECO; the current parts are built
+# from RTL, so neither the build nor CI makes it.
+ECO_OWN_CHECKS := check-release-1.0 check-release-1.1 check-bist-clock-1.1 eco-abstract eco-masks eco-masks-bad eco-floorplan check-abstract-bad \
+  eco-nets eco-layout-checks eco-fill-timing eco-scan-shift eco-four-state eco-bist-netlist eco-equiv eco-bench eco-bench-routed \
+  eco-idle-power eco-flag-mutants
+
+eco-own-checks:
+	@failed=0; for check in $(ECO_OWN_CHECKS); do \
+	    if $(MAKE) --no-print-directory $$check; then echo "own check $$check passed"; \
+	    else failed=$$((failed + 1)); echo "own check $$check failed"; fi; \
+	done; test $$failed -eq 0
+
+eco-signoff-frozen: eco-layout
+	signoff run $(ECO_SIGNOFF_CONFIG) --only frozen --out $(ECO_DIR)/signoff_frozen

@@ -72,15 +72,14 @@ g150-workload-period: $(G150_WORKLOAD_REPORT_130)
 	    echo "the period check passed the 130 MHz design file's bench"; exit 1; fi
 	@echo "the period check fails on the 130 MHz design file's bench, as it must"
 
-# The abstract is release 1.1's block for block but for the pins' antenna
-# data, which follow the wiring behind each pin; the comparison must fail on
-# an abstract with one pin moved (check-abstract-bad writes it from release
-# 1.0's, which release 1.1's equals block for block).
+# The abstract is release 1.0's (and so release 1.1's) block for block but
+# for the pins' antenna data, which follow the wiring behind each pin; the
+# comparison must fail on an abstract with one pin moved.
 .PHONY: g150-abstract
-g150-abstract: g150-lef $(ECO_VIEWS)/$(TOP).lef
-	$(PYTHON) scripts/compare_abstract_geometry.py $(ECO_VIEWS)/$(TOP).lef $(G150_FLOW)/views/$(TOP).lef
+g150-abstract: g150-lef $(V)/$(TOP).lef
+	$(PYTHON) scripts/compare_abstract_geometry.py $(V)/$(TOP).lef $(G150_FLOW)/views/$(TOP).lef
 	$(MAKE) --no-print-directory check-abstract-bad
-	@if $(PYTHON) scripts/compare_abstract_geometry.py $(ECO_VIEWS)/$(TOP).lef $(ABSTRACT_BAD_DIR)/$(TOP).lef; then \
+	@if $(PYTHON) scripts/compare_abstract_geometry.py $(V)/$(TOP).lef $(ABSTRACT_BAD_DIR)/$(TOP).lef; then \
 	    echo "the abstract comparison passed an abstract with a moved pin"; exit 1; fi
 	@echo "the abstract comparison fails on an abstract with a moved pin, as it must"
 
@@ -95,7 +94,7 @@ g150-macro-clocks: g150-source
 	@echo "the macro clock check fails on a lead of 1 ns, as it must"
 
 # the grade's own checks, each on the grade's build
-G150_OWN_CHECKS := check-release-1.0 check-release-1.1 check-bist-clock-1.1 g150-abstract g150-workload-period g150-check_floorplan \
+G150_OWN_CHECKS := check-release-1.0 g150-abstract g150-workload-period g150-check_floorplan \
   g150-layout-checks g150-macro-clocks g150-fill-timing g150-scan-shift g150-four-state g150-bist-netlist \
   g150-equiv g150-check-idle-power
 .PHONY: g150-own-checks

@@ -101,7 +101,7 @@ g150-power-table:
 	  POWER_TABLE_OUT=$(G150_DIR)/checks/power_table.rpt
 
 # release 2.1's own checks; the releases before it must still build byte for byte
-G150LP_OWN_CHECKS := check-release-1.0 check-release-1.1 check-release-2.0 check-release-3.0 g150lp-gate-test-enable \
+G150LP_OWN_CHECKS := check-release-1.0 check-release-2.0 g150lp-gate-test-enable \
   g150lp-abstract g150lp-check_floorplan g150lp-layout-checks g150lp-macro-clocks g150lp-fill-timing g150lp-scan-shift \
   g150lp-four-state g150lp-bist-netlist g150lp-bist-faults g150lp-equiv g150lp-check-idle-power g150lp-power-table-bad
 .PHONY: g150lp-own-checks

@@ -1,4 +1,4 @@
-# Release 2.3's own checks and sign-off targets.
+# Release 2.4's own checks and sign-off targets.
 G150T_CHECK_DIR := $(G150T_DIR)/checks
 G150T_RUN = $(MAKE) --no-print-directory $(G150T_VARS)
 
@@ -14,14 +14,15 @@ g150t-gate-test-enable: g150t-final
 	    echo "the test enable check passed the synthesized netlist"; exit 1; fi
 	@echo "the test enable check fails on the synthesized netlist, as it must"
 
-# The abstract is release 2.2's block for block but for the pins' antenna
-# data; the comparison must fail on an abstract with one pin moved.
+# The abstract is release 2.1's (and so release 2.2's) block for block but
+# for the pins' antenna data; the comparison must fail on an abstract with
+# one pin moved.
 G150T_ABSTRACT_BAD := $(G150T_CHECK_DIR)/abstract_bad/$(TOP).lef
-g150t-abstract: g150t-lef trim-views
-	$(PYTHON) scripts/compare_abstract_geometry.py $(TRIM_FLOW)/views/$(TOP).lef $(G150T_FLOW)/views/$(TOP).lef
+g150t-abstract: g150t-lef g150lp-lef
+	$(PYTHON) scripts/compare_abstract_geometry.py $(G150LP_FLOW)/views/$(TOP).lef $(G150T_FLOW)/views/$(TOP).lef
 	@mkdir -p $(dir $(G150T_ABSTRACT_BAD))
 	$(PYTHON) scripts/move_lef_pin.py $(G150T_FLOW)/views/$(TOP).lef $(G150T_ABSTRACT_BAD) 'pix_valid[0]' west
-	@if $(PYTHON) scripts/compare_abstract_geometry.py $(TRIM_FLOW)/views/$(TOP).lef $(G150T_ABSTRACT_BAD); then \
+	@if $(PYTHON) scripts/compare_abstract_geometry.py $(G150LP_FLOW)/views/$(TOP).lef $(G150T_ABSTRACT_BAD); then \
 	    echo "the abstract comparison passed an abstract with a moved pin"; exit 1; fi
 	@echo "the abstract comparison fails on an abstract with a moved pin, as it must"
 
@@ -62,48 +63,51 @@ g150t-power-recovery:
 	$(PYTHON) scripts/measure_table.py --dir $(G150T_MEASURE_DIR) --parts 2.2 2.3 --workloads $(G150T_WORKLOADS) \
 	    | tee $(G150T_MEASURE_DIR)/measure_table.txt
 
-# release 2.3's own checks; the releases before it must still build byte for byte
-G150T_OWN_CHECKS := check-release-1.0 check-release-1.1 check-release-2.0 check-release-2.1 check-release-2.2 check-release-3.0 \
+# Release 2.4's own checks; the releases built from RTL before it must still
+# build byte for byte. The power table against release 2.2
+# (g150t-power-recovery) needs release 2.2's ECO database, which the build no
+# longer makes, so it is not among them.
+G150T_OWN_CHECKS := check-release-1.0 check-release-2.0 check-release-2.1 \
   g150t-bench g150t-power-mutants g150t-gate-test-enable g150t-abstract g150t-check_floorplan g150t-layout-checks \
   g150t-own-fill-timing g150t-chains g150t-four-state g150t-bist-netlist g150t-bist-faults g150t-equiv \
-  g150t-check-idle-power g150t-path-classes g150t-power-recovery
+  g150t-check-idle-power g150t-path-classes g150t-rules-tests
 g150t-own-checks:
 	@failed=0; for check in $(G150T_OWN_CHECKS); do \
 	    if $(MAKE) --no-print-directory $$check; then echo "own check $$check passed"; \
 	    else failed=$$((failed + 1)); echo "own check $$check failed"; fi; \
 	done; test $$failed -eq 0
 
-# sign-off of release 2.3: its function checks, its layout and timing checks
+# sign-off of release 2.4: its function checks, its layout and timing checks
 # and its frozen check, each in its own folder, and the whole run
 G150T_SIGNOFF_CONFIG ?= signoff/spot_engine_150t.toml
 G150T_SIGNOFF_OUT ?= $(G150T_DIR)/signoff
-.PHONY: g150t-signoff-function g150t-signoff-layout g150t-signoff-frozen build-2.3 judge-2.3 checks-2.3 signoff-2.3
+.PHONY: g150t-signoff-function g150t-signoff-layout g150t-signoff-frozen build-2.4 judge-2.4 checks-2.4 signoff-2.4
 g150t-signoff-function: g150t-source
 	signoff run $(G150T_SIGNOFF_CONFIG) --only lock,design,bench --out $(G150T_DIR)/signoff_function
 
 g150t-signoff-layout: g150t-views
 	signoff run $(G150T_SIGNOFF_CONFIG) --only $(SIGNOFF_LAYOUT_CHECKS) --out $(G150T_DIR)/signoff_layout
 
-g150t-signoff-frozen: g150t-final trim-final
+g150t-signoff-frozen: g150t-final g150lp-final
 	signoff run $(G150T_SIGNOFF_CONFIG) --only frozen --out $(G150T_DIR)/signoff_frozen
 
-build-2.3:
+build-2.4:
 	$(MAKE) --no-print-directory -j1 g150t-views
 
-judge-2.3:
+judge-2.4:
 	signoff run $(G150T_SIGNOFF_CONFIG) --out $(G150T_SIGNOFF_OUT) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 # own checks, manifest and timing-model table, each run whatever the others gave
-checks-2.3:
+checks-2.4:
 	@status=0; \
 	$(MAKE) --no-print-directory g150t-own-checks || status=1; \
-	$(MAKE) --no-print-directory g150t-release-manifest || { echo "release 2.3 manifest failed"; status=1; }; \
-	$(MAKE) --no-print-directory g150t-timing-model-table || { echo "release 2.3 timing-model table failed"; status=1; }; \
+	$(MAKE) --no-print-directory g150t-release-manifest || { echo "release 2.4 manifest failed"; status=1; }; \
+	$(MAKE) --no-print-directory g150t-timing-model-table || { echo "release 2.4 timing-model table failed"; status=1; }; \
 	exit $$status
 
-signoff-2.3: build-1.1 build-2.0 build-3.0 build-2.1 build-2.2 build-2.3
-	$(MAKE) --no-print-directory judge-2.3
-	$(MAKE) --no-print-directory checks-2.3
+signoff-2.4: build-1.0 build-2.0 build-2.1 build-2.4
+	$(MAKE) --no-print-directory judge-2.4
+	$(MAKE) --no-print-directory checks-2.4
 
 # Review L1: slack of the power patch's gate enables and of the changed
 # groups at placement (ideal clocks) and on the final layout's wires, func
@@ -126,15 +130,21 @@ g150t-path-classes: g150t-final
 	@if $(call g150t_class_bar,9) > /dev/null; then echo "the class check passed a bar of 9 ns"; exit 1; fi
 	@echo "the class check fails on a bar of 9 ns, as it must"
 
-# the README's picture of release 2.3, from its final layout
+# the README's picture of release 2.4, from its final layout
 doc/layout_150t.png: g150t-source
 	rm -f $(G150T_FLOW)/reports/6_final.png
 	$(G150T_RUN) $(G150T_FLOW)/reports/6_final.png
 	convert $(G150T_FLOW)/reports/6_final.png -resize 640x -colors 256 $@
 
-# Release 2.3 builds byte for byte: its views equal the manifest of run r17
-# (grade150t/release_2_3_manifest.txt, written by scripts/release_manifest.py).
-RELEASE_2_3_MANIFEST ?= grade150t/release_2_3_manifest.txt
-.PHONY: check-release-2.3
-check-release-2.3: g150t-release-manifest
-	cmp $(RELEASE_2_3_MANIFEST) $(G150T_FLOW)/views/$(TOP)_manifest.txt && echo "release 2.3 views equal those of run r17"
+# Release 2.4 builds byte for byte: its views equal the manifest of the run
+# that released it (grade150t/release_2_4_manifest.txt, written by
+# scripts/release_manifest.py). Release 2.3's manifest (run r17) stays as the
+# record of the layout before the RTL repair.
+RELEASE_2_4_MANIFEST ?= grade150t/release_2_4_manifest.txt
+.PHONY: check-release-2.4 g150t-rules-tests
+check-release-2.4: g150t-release-manifest
+	cmp $(RELEASE_2_4_MANIFEST) $(G150T_FLOW)/views/$(TOP)_manifest.txt && echo "release 2.4 views equal those of its release run"
+
+# the rule tests of the buffer link, the resets and BIST status on the part's RTL
+g150t-rules-tests:
+	$(MAKE) --no-print-directory rules-tests RULES_PART=2.4

@@ -1,7 +1,7 @@
-# Release 2.3 (level spot_engine_150t): release 2.2's function at 150 MHz
-# built from RTL. Release 2.2's source copy with the power patch of
-# grade150t/rtl and the bench patches of grade150t/bench, built under
-# build/g150t with the flow steps of releases 2.0 and 2.1 and its own.
+# Release 2.4 (level spot_engine_150t): release 2.2's function at 150 MHz
+# built from RTL. Release 2.2's source copy with the power patch and the RTL
+# repair of grade150t/rtl and the bench patches of grade150t/bench, built
+# under build/g150t with the flow steps of releases 2.0 and 2.1 and its own.
 G150T_DIR ?= build/g150t
 G150T_SOURCE := $(G150T_DIR)/src
 G150T_FLOW := $(G150T_DIR)/flow
@@ -44,11 +44,11 @@ G150T_VARS = BUILD_DIR=$(G150T_FLOW) RTL_DIR=$(G150T_SOURCE)/rtl SYNTH_SDC=grade
 -include grade150t/measure.mk
 -include grade150t/checks.mk
 
-# any flow target of release 2.3: make g150t-synth, g150t-place, g150t-views ...
+# any flow target of release 2.4: make g150t-synth, g150t-place, g150t-views ...
 g150t-%: g150t-source
 	$(MAKE) --no-print-directory $(G150T_VARS) $*
 
-# Every run of release 2.2's bench in both simulators on release 2.3's RTL, at
+# Every run of release 2.2's bench in both simulators on release 2.4's RTL, at
 # the grade's period; the power patch's assertions hold in each.
 G150T_SIM_DIR ?= $(G150T_DIR)/sim
 G150T_BENCH_TESTS ?= $(TRIM_BENCH_TESTS) workload_active
@@ -64,10 +64,10 @@ g150t-bench: g150t-source
 	    result="$$($(call trim_part,$(G150T_SIM_DIR)/$$sim/workload_trim.log,$$part))"; \
 	    test "$$result" = "0 none" || { echo "$$sim workload_trim part $$part: $$result"; exit 1; }; \
 	done; done
-	@echo "release 2.2's bench passes every run on release 2.3's RTL in both simulators"
+	@echo "release 2.2's bench passes every run on release 2.4's RTL in both simulators"
 
 # The power patch's own mutants: each must fail a run of release 2.2's bench
-# on release 2.3's RTL. A hold forced open changes no port, so the
+# on release 2.4's RTL. A hold forced open changes no port, so the
 # assertion strip_capture_held must catch it.
 G150T_MUTANTS_DIR ?= $(G150T_DIR)/checks/mutants
 G150T_MUTANT_TESTS ?= workload workload_trim bist reset_core

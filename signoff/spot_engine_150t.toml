@@ -4,8 +4,8 @@ design = "$src/design.json"
 # the mutant proofs of a design this size take up to a minute on a loaded machine
 patience = 3
 
-# release 2.3: release 2.2's design and bench with the power patch, built
-# from RTL (make g150t-source); power is judged on workload_trim, and
+# release 2.4: release 2.2's design and bench with the power patch and the
+# RTL repair, built from RTL (make g150t-source); power is judged on workload_trim, and
 # -D workload=... measures another run of the bench
 [vars]
 src = "build/g150t/src"
@@ -129,6 +129,6 @@ reason = "addresses are word addresses, so their two low bits are not read"
 # a drop-in for release 2.2: ports, pin shapes and order and the outline
 # are release 2.2's (its final DEF)
 [frozen]
-start = "build/trim/flow/6_final.def"
+start = "build/g150lp/flow/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the chip takes release 2.3 in release 2.2's place, with the same abstract"
+reason = "the chip takes release 2.4 in the place of releases 2.1 to 2.3, whose ports, pins and outline are equal"
