@@ -58,6 +58,18 @@ signoff-1.0: views
 	$(MAKE) --no-print-directory own-checks
 	$(MAKE) --no-print-directory release-manifest timing-model-table
 
+ECO_SIGNOFF_CONFIG ?= signoff/spot_engine_eco.toml
+ECO_SIGNOFF_OUT ?= build/eco/signoff
+G150_SIGNOFF_OUT ?= build/g150/signoff
+G150LP_SIGNOFF_OUT ?= build/g150lp/signoff
+B4_SIGNOFF_OUT ?= build/b4/signoff
+
+# cores for each sign-off run; make signoff runs them one after another
+SIGNOFF_CORES ?= 12
+
+.PHONY: signoff-2.0 signoff-2.1 signoff-3.1 build-1.0 build-2.0 build-2.1 build-3.1 build-releases
+.PHONY: judge-2.0 judge-2.1 judge-3.1 checks-2.0 checks-2.1 checks-3.1
+
 # release 1.0, the frozen block, which the later parts take their outline, pins and abstract from
 build-1.0:
 	$(MAKE) --no-print-directory -j1 views
