@@ -10,11 +10,15 @@ listed in Tools, with their versions.
 Building
 --------
 
-Releases 1.1, 2.0, 2.1, 3.0 and 2.2 are made from patched copies of the
-source, written by ``make eco-source``, ``g150-source``, ``b4-source`` and
-``trim-source``. Each flow then runs from synthesis to the filled GDS and
-the views. The layout stages run on ``THREADS`` threads (8 by default), the
-count with which every manifest was made.
+The current parts, releases 1.2, 2.4 and 3.1, are made from patched copies
+of the source. ``make eco-source`` writes release 1.1's (the base RTL with
+the count-wrap patch), and ``g130-source``, ``g150t-source`` and
+``b4-source`` add each part's patches, the RTL repair last. Releases 1.0,
+2.0 and 2.1 are built as well, from the unrepaired source, because the
+current parts take their outline, pins and abstract from them. Each flow
+runs from synthesis to the filled GDS and the views. The layout stages run
+on ``THREADS`` threads (8 by default), the count with which every manifest
+was made.
 
 .. list-table::
    :header-rows: 1
@@ -24,40 +28,45 @@ count with which every manifest was made.
      - views target
      - views folder
    * - 1.0
-     - (part of ``build-1.1``)
+     - ``make build-1.0``
      - ``make views``
      - ``build/flow/views/``
-   * - 1.1
-     - ``make build-1.1``
-     - ``make eco-views``
-     - ``build/eco/flow/views/``
+   * - 1.2
+     - ``make build-1.2``
+     - ``make g130-views``
+     - ``build/g130/flow/views/``
    * - 2.0
      - ``make build-2.0``
      - ``make g150-views``
      - ``build/g150/flow/views/``
-   * - 3.0
-     - ``make build-3.0``
-     - ``make b4-views``
-     - ``build/b4/flow/views/``
    * - 2.1
      - ``make build-2.1``
      - ``make g150lp-views``
      - ``build/g150lp/flow/views/``
-   * - 2.2
-     - ``make build-2.2`` (not yet written)
-     - ``make trim-views``
-     - under ``build/trim/``
+   * - 2.4
+     - ``make build-2.4``
+     - ``make g150t-views``
+     - ``build/g150t/flow/views/``
+   * - 3.1
+     - ``make build-3.1``
+     - ``make b4-views``
+     - ``build/b4/flow/views/``
 
 Each views folder holds the filled GDS, the LEF abstract, Liberty and SPEF
 per corner, the netlist, an SDC per mode and the spare groups. Any flow
-target of the grade, release 2.1 or the derivative runs as ``make
-g150-TARGET``, ``make g150lp-TARGET`` or ``make b4-TARGET``, and one on
-release 2.2's database as ``make trim-flow-TARGET``. ``make
-build-releases`` makes the sources one at a time, builds the releases two
-flows at a time (1.1 beside 2.0, then 3.0 beside 2.1) and then release 2.2
-on release 2.1's database. In run r15 the builds of releases 1.0 to 3.0
-took 13 minutes from an empty build folder on this machine (15 cores,
-47 GB).
+target of a part runs as ``make g130-TARGET``, ``g150-TARGET``,
+``g150lp-TARGET``, ``g150t-TARGET`` or ``b4-TARGET``. ``make
+build-releases`` makes the sources one at a time and builds the releases
+two flows at a time (1.0 beside 2.0, 3.1 beside 2.1, then 1.2 beside 2.4).
+In run r20 the builds took 22 minutes with the sources already made (15
+cores, 47 GB).
+
+The ECOs that made releases 1.1 and 2.2 (``eco/count_wrap``,
+``eco/beam_trim``) and release 2.3's fill ECO (``grade150t/fill_eco``) stay
+in the tree, outside the build and CI, since the current parts are built
+from RTL. They run at commit 04b07e8 (``make build-1.1``, ``make
+build-2.2``, ``make g150t-fill-eco``), as do the builds of releases 1.1 to
+2.3 and 3.0.
 
 Sign-off runs
 -------------
@@ -70,43 +79,40 @@ order.
 
    * - target
      - what it runs
-   * - ``build-1.1``, ``-2.0``, ``-2.1``, ``-3.0``
+   * - ``build-1.2``, ``-2.4``, ``-3.1``
      - the flows to the part's views
-   * - ``judge-1.1``, ``-2.0``, ``-2.1``, ``-3.0``
+   * - ``judge-1.2``, ``-2.4``, ``-3.1``
      - the part's whole sign-off run, on ``SIGNOFF_CORES`` cores, into
-       ``build/eco/signoff``, ``build/g150/signoff``,
-       ``build/g150lp/signoff`` or ``build/b4/signoff``
-   * - ``checks-1.1``, ``-2.0``, ``-2.1``, ``-3.0``
+       ``build/g130/signoff``, ``build/g150t/signoff`` or
+       ``build/b4/signoff``
+   * - ``checks-1.2``, ``-2.4``, ``-3.1``
      - the part's own checks, its views' manifest and its timing-model
-       table (release 2.1 also its power table and extraction comparison)
-   * - ``signoff-1.1``, ``-2.0``, ``-2.1``, ``-3.0``
+       table
+   * - ``signoff-1.2``, ``-2.4``, ``-3.1``
      - the builds the part needs, then its judge and checks targets
 
-Release 2.2's targets (``build-2.2``, ``judge-2.2``, ``checks-2.2``) belong
-with its build in ``eco/beam_trim/trim.mk`` and are not written yet, so
-``make signoff`` fails until they are. ``make signoff-1.0``
-judges release 1.0 with its own configuration. A sign-off run empties its
-output folder first. ``SIGNOFF_FLAGS=--record`` writes a run's figures into
+``make signoff-1.0``, ``-2.0`` and ``-2.1`` still judge the earlier
+releases built from RTL. A sign-off run empties its output folder first.
+``SIGNOFF_FLAGS=--record`` writes a run's figures into
 ``runs/signoff.csv``.
 
 make signoff
 ~~~~~~~~~~~~
 
 ``make signoff`` rebuilds every release (``build-releases``) and judges the
-current parts, ``CURRENT_PARTS`` (releases 1.1, 2.3 and 3.0). Their whole
+current parts, ``CURRENT_PARTS`` (releases 1.2, 2.4 and 3.1). Their whole
 sign-off runs go one after another, each on ``SIGNOFF_CORES`` cores (12 by
 default) under ``scripts/peak_memory.py``. Each run's log, exit status and
 peak file are written to ``build/logs/judge-PART.log``, ``.status`` and
 ``.peak``. Then each part's checks target runs, one part at a time, since
 the parts share the earlier releases' views; its own checks, its views'
 manifest and its timing-model table each run whatever the others gave.
-Every released part, 1.0 to 3.0, is then compared with the manifest of the
-run that released it (``SIGNOFF_MANIFEST_CHECKS``). Each check gets a line
-in ``build/logs/signoff_summary.txt``, which also holds each run's verdict,
-exit status, peak memory and time, and the last line gives the exit status.
-The target fails if a run fails to run or prints no verdict, or if any own
-check, manifest or table fails. ``make signoff-2.2`` still runs release
-2.2's whole sign-off alone.
+Releases 1.0, 2.0, 2.1, 1.2, 2.4 and 3.1 are then compared with the
+manifest of the run that released them (``SIGNOFF_MANIFEST_CHECKS``). Each
+check gets a line in ``build/logs/signoff_summary.txt``, which also holds
+each run's verdict, exit status, peak memory and time, and the last line
+gives the exit status. The target fails if a run fails to run or prints no
+verdict, or if any own check, manifest or table fails.
 
 ``scripts/peak_memory.py`` runs a command, sums the resident memory of every
 process below it from ``/proc`` every 2 s, and writes the peak (GB of 2^30
@@ -175,18 +181,6 @@ sets ``SIGNOFF_CORES`` lower and takes longer.
 Every configuration carries ``patience = 3``. On this machine the slowest
 step of a mutant proof took 2.67 s of the prover and the proof model 6.2 s.
 
-Release 2.3's fill ECO
-~~~~~~~~~~~~~~~~~~~~~~
-
-``make g150t-fill-eco`` makes release 2.3's fill ECO
-(``grade150t/fill_eco/fill_eco.tcl``) under ``build/g150t/fill_eco/`` from
-the released final database and the fill boxes of its filled GDS, streams
-and fills the result, times it with the fill as ``g150t-own-fill-timing``
-does (at least +0.2 ns) and writes what changed against the released DEF
-(``layout_diff.json``). ``make g150t-fill-eco-signoff`` runs sign-off's
-layout, timing, DRC and LVS checks on it with the release's configuration
-and its own ``--out``. Neither changes release 2.3's views.
-
 Earlier schedules
 ~~~~~~~~~~~~~~~~~
 
@@ -221,55 +215,52 @@ Continuous integration
 ----------------------
 
 The test command is ``make ci``, which ``.ci/run`` calls on a clean clone.
-It makes the patched sources of releases 1.1, 2.0, 2.2, 2.3 and 3.0, then
-runs six chains side by side, each in its own log under ``build/logs/``, and three
-steps after them.
+It makes the patched sources of releases 1.1, 1.2, 2.0, 3.1, 2.2 and 2.4,
+then runs six chains side by side, each in its own log under
+``build/logs/``, and three steps after them.
 
 .. list-table::
    :header-rows: 1
 
    * - chain
      - steps
-   * - 1, releases 1.0 and 1.1
-     - the whole flow from synthesis to the GDS and views, their equality
-       with run r06's manifest, sign-off's layout, timing and logic checks of
-       the routed design, the floorplan and abstract check, timing with the
-       GDS fill, the equivalence check, the scan shift, four-state and
-       netlist BIST simulations. Then the ECO on that database, release 1.1's
-       views and their equality with run r08's manifest, the mask comparison
-       and its failure with Metal2 held, the net comparison with the plan,
-       sign-off's frozen check, the ECO's equivalence check, the scan shift
-       through the new flop and the count-wrap run on the ECO's routed
-       netlist
+   * - 1, releases 1.0 and 1.2
+     - release 1.0's flow from synthesis to the GDS and views, their
+       equality with run r06's manifest, sign-off's layout, timing and logic
+       checks of the routed design, the floorplan and abstract check, timing
+       with the GDS fill, the equivalence check, the scan shift, four-state
+       and netlist BIST simulations; then release 1.2's lock, design and
+       bench checks, its flow to the views and their equality with its
+       manifest, sign-off's layout, timing and logic checks, its equivalence
+       check and the rule tests on its RTL
    * - 2, release 2.0
      - the grade's lock, design and bench checks, its flow to the views and
        their equality with run r11's manifest, sign-off's layout, timing and
        logic checks of the routed grade, and its equivalence check
-   * - 3, release 3.0
+   * - 3, release 3.1
      - the derivative's lock, design and bench checks, the patched bench at
        eight beams on release 2.0's RTL in both simulators, its flow to the
-       views and their equality with run r13's manifest, sign-off's layout,
-       timing and logic checks of the routed derivative, and its equivalence
-       check
-   * - 4, function of releases 1.0, 1.1 and 2.2
-     - lock, design, bench, coverage and mutants, which need no layout, and
-       release 2.2's lock, design and bench checks and the trim's own
-       mutants
-   * - 5, releases 2.1 and 2.2
+       views and their equality with its manifest, sign-off's layout,
+       timing and logic checks, its equivalence check and the rule tests on
+       its RTL
+   * - 4, function of releases 1.0, 1.1 and 2.2, and the rule tests' bad input
+     - lock, design, bench, coverage and mutants, which need no layout,
+       release 1.1's and 2.2's lock, design and bench checks, the trim's own
+       mutants, and the six fault tests, each of which must fail on release
+       1.1's unrepaired RTL
+   * - 5, release 2.1
      - release 2.1's lock, design and bench checks, its flow to the views,
        the check that every clock gate's test enable is test_mode (and its
        failure on the synthesized netlist), sign-off's layout, timing and
-       logic checks of the routed design, and its equivalence check; then
-       release 2.2's ECO on that database through routing to its views,
-       sign-off's layout, timing and frozen checks of the result, its
-       equivalence check and its abstract against release 2.1's
-   * - 6, release 2.3
-     - release 2.3's lock, design and bench checks, its flow from synthesis
-       to the views, sign-off's layout, timing and logic checks of the routed
-       design, its equivalence check and the power patch's own mutants
+       logic checks of the routed design, and its equivalence check
+   * - 6, release 2.4
+     - release 2.4's lock, design and bench checks, its flow from synthesis
+       to the views and their equality with its manifest, sign-off's layout,
+       timing and logic checks, its equivalence check, the power patch's
+       own mutants and the rule tests on its RTL
    * - after the chains
      - the workload-period check and its failure on release 1.1's bench, the
-       abstract comparison of release 2.0 with release 1.1 and of release
+       abstract comparison of release 2.0 with release 1.0 and of release
        2.1 with release 2.0, each with its failure on a moved pin, since
        they read other chains' results
 

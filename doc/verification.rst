@@ -549,3 +549,108 @@ and on the final layout's wires. L2 is covered by
 releases and requires every changed group to draw less per beam on
 ``workload_trim`` and the active workload, and release 2.3 to draw no more
 than release 2.2 on the less steep mesh and the active workload.
+
+Rule tests and the RTL repair
+-----------------------------
+
+Releases 1.2, 2.4 and 3.1 carry one RTL repair (Releases, Release 1.2). Its
+tests lie in a bench of their own, ``tb/rules_tb.sv`` (top ``rules_tb``),
+beside the locked bench, whose driver, monitor and AXI master it reuses
+from the part's source. ``make rules-tests RULES_PART=1.2`` (``2.4``,
+``3.1``) runs them in both simulators on the part's RTL at its period, and
+each run ends with BENCH PASS or BENCH FAIL. The mesh rows that the bench
+writes move pixels by whole pixels, so every code is 0 and the bench
+derives the expected bits from the bitmap itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - what it checks
+   * - ``sweep_period``
+     - full-rate streams with each sweep's lines round robin and sent whole
+       start sweeps exactly 2,048 core cycles apart; a stream with beam 0 a
+       line ahead starts every sweep; the printed data
+   * - ``strip_reset``
+     - after a strip reset alone in a whole-line stream, no sweep starts
+       before every beam's line for it is sent again; the printed data
+   * - ``strip_reset_edge``
+     - a strip reset 0.3 ns before a strip edge, while a beam writes half 1,
+       changes no port A input of a strip SRAM within 1.0 ns before an edge
+       that reaches the macro
+   * - ``reg_reset_edge``
+     - a register reset 0.3 ns before the core edge that issues a waiting
+       mesh write changes no mesh request, write, row, column or data within
+       1.0 ns before a mesh clock edge, and ``run`` none before a core edge
+   * - ``line_start``
+     - sweeps print lines LINE_START + B n + b with LINE_START as it was at
+       the rise of RUN and at the release of the core reset, whatever is
+       written after
+   * - ``bist_status``
+     - STATUS read in every register cycle after BIST_GO never shows
+       BIST_BUSY and BIST_DONE both 0
+   * - ``core_entry``
+     - rst_core_n alone enters the core reset within 64 core cycles, over
+       MESH_DATA writes, reads and both, taken from 10 cycles before to 50
+       after a sweep start, the pin falling 6 before to 32 after the
+       acceptance, the stream idle or running, and the strip edges in eight
+       phases of the core cycle; prints ``FIGURE core_entry_cycles``
+
+Run r20 ran every test on the parts before the repair (releases 1.1, 2.3 and
+3.0) and after it. Before, each of the six fault tests failed on every part
+in both simulators (36 runs), for example ``sweep 1 starts 2125 core cycles
+after sweep 0`` on release 2.3 and ``STATUS reads 0x00000000 7710 register
+cycles after BIST_GO``. After, all 42 runs pass on releases 1.2, 2.4 and 3.1.
+``make rules-tests-unrepaired`` keeps that failure as a step of CI: it runs
+the six fault tests on release 1.1's RTL and passes only if every one fails.
+``core_entry`` measured 55 core cycles on releases 1.2 and 2.4 and 37 on
+release 3.1, the longest with a write and a read taken together at beam 0's
+start and the pin falling 4 cycles before they were taken; with the bound
+set to 54 (``+entry_bound=54``) it fails on release 2.3's RTL, as it must.
+
+Weaknesses of these tests, found by reasoning:
+
+* The zero-delay simulation shows the register file's outputs one register
+  cycle early against timed silicon; a copy of the divider whose edge comes
+  with core_clk gave 58 cycles for ``core_entry``, still under 64.
+* ``strip_reset`` cannot show the full toggles' and ``link_held``'s
+  synchronisers resolving at different edges. The argument is in the
+  specification (Buffer link); a development bench that forced a one-edge
+  skew on the toggles started no sweep after the repair.
+* ``strip_reset_edge`` and ``reg_reset_edge`` name internal nets, so a
+  renamed net makes them fail to compile rather than pass. They watch the
+  signals named, not LINE_START, BIST start or BEAM_TRIM. The 1.0 ns window
+  is the bench's choice.
+* In the two strip cycles after ``rst_strip_n`` falls, strip_fill can still
+  take a beat that the port, whose ready is already low, does not hand
+  over; the beat can only land in a half that no sweep reads, and the link
+  is resynchronised after the reset.
+
+The locked bench on the repaired parts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every run of the locked bench passes on the repaired RTL of release 1.2 and
+on the repaired base RTL at 7.692 and 6.666 ns, with ``FIGURE sweep_cycles
+2048``. Four runs of the other parts' benches fail, because each assumes a sweep period that the
+requirement's 2,048 cycles rules out; they stay in as listed misses:
+
+* ``trim_bound`` (release 2.4, and ``workload_trim``, which runs it): it
+  waits for sweep A's aimed lane L to end before it plans and aims sweep B,
+  and its comment reads "A's aimed lane ends before B starts". Lane L ends
+  PIX_LAT + 4 L + 2,047 cycles after A's start, and B starts 2,048 cycles
+  after A, so B starts before its plan exists ("sweep started that the run
+  did not plan") and B's write falls before A's lane ends ("aimed at core
+  edge 8536, too late to call at 8530"). The test holds only for periods
+  above about 2,101 cycles. The bench patch is locked.
+* ``count_wrap`` (release 3.1): it learns the delay from a sweep's start to
+  the count's increment and takes the start just before the increment as
+  its own sweep's. With four beams the count rises 2,060 to 2,061 cycles
+  after its sweep's start, past the next sweep's start, so it learns 13
+  cycles, predicts the wrap too late and misses its read ("register cycle
+  3760 already passed, now 3763"). With eight beams the learned delay is
+  28 cycles and the run passes. The count-wrap bench patch is locked.
+* ``reset_strip`` (release 3.1): 800 core cycles after sweep 1's first
+  pixel it requires sweep 2's stream to be still pending. Four beams' 512
+  beats now arrive at full rate, and the stream ends about 930 ns before
+  the check; before the repair it passed only because the old ready rule
+  had stalled the stream.

@@ -64,7 +64,7 @@ g130-abstract: g130-lef $(V)/$(TOP).lef
 	@echo "the abstract comparison fails on an abstract with a moved pin, as it must"
 
 # the part's own checks, each on the part's build
-G130_OWN_CHECKS := g130-abstract g130-check_floorplan g130-layout-checks g130-fill-timing g130-scan-shift g130-four-state \
+G130_OWN_CHECKS := g130-bench g130-abstract g130-check_floorplan g130-layout-checks g130-fill-timing g130-scan-shift g130-four-state \
   g130-bist-netlist g130-equiv g130-check-idle-power g130-rules-tests
 .PHONY: g130-own-checks
 g130-own-checks:
