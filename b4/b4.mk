@@ -18,7 +18,7 @@ B4_VARS = TOP=$(B4_TOP) BUILD_DIR=$(B4_FLOW) RTL_DIR=$(B4_SOURCE)/rtl SYNTH_SDC=
   SIM_PERIOD_NS=$(B4_PERIOD_NS) SIM_RTL_FILES="$(B4_RTL_FILES)" \
   SIM_DEFINES='BENCH_BEAMS=4 BENCH_CASES=\"$(B4_SOURCE)/tests/cases\"' CHECK_TB_DIR=$(B4_SOURCE)/tb CHECK_DEFINES=BENCH_BEAMS=4 \
   SIM_TB_FILES="$(addprefix $(B4_SOURCE)/,$(SIM_TB_FILES))" UTILIZATION_OPTIONS=--outline-only CLOCK_CORNERS="slow typ fast" \
-  FLOORPLAN_OPTIONS="--signoff-config signoff/spot_engine_b4.toml"
+  FLOORPLAN_OPTIONS="--signoff-config signoff/spot_engine_b4.toml --utilization-reported"
 
 .PHONY: b4-source
 

@@ -1,18 +1,19 @@
 # Release 1.2 (level spot_engine_130): release 1.1's function at 130 MHz
 # built from RTL. Release 1.1's patched source with the patches of
 # grade130/rtl, laid out with release 1.0's flow, constraints and outline
-# under build/g130.
+# and release 1.1's pins (grade130/flow) under build/g130.
 G130_DIR ?= build/g130
 G130_SOURCE := $(G130_DIR)/src
 G130_FLOW := $(G130_DIR)/flow
 G130_PERIOD_NS := 7.692
 G130_RTL_FILES = $(patsubst rtl/%,$(G130_SOURCE)/rtl/%,$(RTL_FILES))
 G130_PATCHES := $(sort $(wildcard grade130/rtl/*.patch))
-G130_VARS = BUILD_DIR=$(G130_FLOW) RTL_DIR=$(G130_SOURCE)/rtl CHECK_DIR=$(G130_DIR)/checks \
+G130_VARS = BUILD_DIR=$(G130_FLOW) RTL_DIR=$(G130_SOURCE)/rtl FLOW_EXTRA=grade130/flow CHECK_DIR=$(G130_DIR)/checks \
   LAYOUT_CHECK_DIR=$(G130_DIR)/checks/layout POWER_DIR=$(G130_DIR)/checks/power EQUIV_DIR=$(G130_DIR)/equiv \
   SIM_DIR=$(G130_DIR)/sim_power ABSTRACT_BAD_DIR=$(G130_DIR)/checks/abstract_bad \
   SIM_PERIOD_NS=$(G130_PERIOD_NS) SIM_RTL_FILES="$(G130_RTL_FILES)" \
-  SIM_TB_FILES="$(addprefix $(G130_SOURCE)/,$(SIM_TB_FILES))"
+  SIM_TB_FILES="$(addprefix $(G130_SOURCE)/,$(SIM_TB_FILES))" UTILIZATION_OPTIONS=--outline-only \
+  FLOORPLAN_OPTIONS=--utilization-reported
 
 .PHONY: g130-source
 
