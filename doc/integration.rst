@@ -199,8 +199,9 @@ Test and BIST
 
 Scan uses 16 chains (``scan_in[15:0]`` to ``scan_out[15:0]``) on
 ``core_clk`` at 25 MHz (40 ns), with ``test_mode`` at 1 throughout and
-``scan_en`` at 1 to shift and 0 to capture. The longest chain holds 467 flops
-and chain 15 holds the 232 strip-domain flops. ``test_mode`` opens every
+``scan_en`` at 1 to shift and 0 to capture. In releases 1.2 and 2.4 the
+longest core chain holds 516 flops and chain 15 holds the 839 strip-domain
+flops. ``test_mode`` opens every
 clock gate, puts the strip and register clock roots on core_clk and passes
 the reset pins straight to the flops, so the resets must be held high during
 shift. In function and BIST both test pins must be 0. Scan timing at the top
@@ -1242,3 +1243,29 @@ with the figures defined as for release 1.0's table (Timing models).
      - 0.686 / 0.685
      - **1.936 / 2.030**
      - **1.430 / 1.360**
+
+Releases 1.2, 2.4 and 3.1, the repaired parts
+---------------------------------------------
+
+Releases 1.2, 2.4 and 3.1 take the places of releases 1.1, 2.3 and 3.0 with
+the same clocks, port budgets, registers, outline, pins, pin order, supply
+taps and layers, and a new layout, clock tree and netlist. Their views are
+written by ``make g130-views``, ``g150t-views`` and ``b4-views`` into
+``build/g130/flow/views/``, ``build/g150t/flow/views/`` and
+``build/b4/flow/views/`` with the earlier names, and
+``grade130/release_1_2_manifest.txt``, ``grade150t/release_2_4_manifest.txt``
+and ``b4/release_3_1_manifest.txt`` hold run r20's lists, which
+``check-release-1.2``, ``-2.4`` and ``-3.1`` compare a rebuild with. What the
+chip sees change:
+
+* The stream source can send each sweep's lines in any interleaving, beam by
+  beam included, and sweeps then start every 2,048 core cycles. A beam may
+  run at most one line ahead (interface document, Strip stream).
+* A strip reset reaches the strip domain two strip edges after the pin and
+  a register reset reaches the register outputs two core edges after it;
+  strip_clk and the core clock must run while either is asserted, as at
+  power-up. ``strip_ready`` and the AXI readies still fall with the pins.
+* ``rst_core_n`` asserted alone must stay low until the core has entered
+  reset, at most 64 core cycles.
+* BIST_BUSY stays 1 until BIST_DONE is set, and LINE_START is taken at the
+  rise of RUN.

@@ -47,28 +47,41 @@ source or final database.
    * - 2.3
      - ``spot_engine_150t``
      - release 2.2's source with a power patch, built from RTL
+     - ``signoff/spot_engine_150t.toml`` (at commit 04b07e8)
+     - ``build/g150t`` (at commit 04b07e8)
+   * - 1.2
+     - ``spot_engine_130``
+     - release 1.1's source with the RTL repair, built from RTL
+     - ``signoff/spot_engine_130.toml``
+     - ``build/g130``
+   * - 2.4
+     - ``spot_engine_150t``
+     - release 2.3's source with the RTL repair
      - ``signoff/spot_engine_150t.toml``
      - ``build/g150t``
+   * - 3.1
+     - ``spot_engine_b4``
+     - release 3.0's source with the RTL repair
+     - ``signoff/spot_engine_b4.toml``
+     - ``build/b4``
 
-No release is signed off. The whole runs of releases 2.1, 2.3 and 3.0 end
-SIGNOFF OPEN with one open item each, DRC rule TM2.c (Release 1.0, Open
-item TM2.c); release 1.1 ends SIGNOFF OPEN on three listed items and
-release 2.2 on TM2.c and its power goal. A release admits nothing open, so
-each release run ends SIGNOFF FAIL on its open items alone.
+No release is signed off. Releases 1.2, 2.4 and 3.1 are the current
+parts; their whole runs (run r20) end as the README gives, on listed items.
+The earlier whole runs of releases 2.1, 2.3 and 3.0 ended SIGNOFF OPEN on
+DRC rule TM2.c alone, release 1.1's on three listed items and release 2.2's
+on TM2.c and its power goal. A release admits nothing open, so each release
+run ends SIGNOFF FAIL on its open items alone.
 
-No release meets the throughput goal of 2,048 core cycles between sweep
-starts. Run r19 measured the longest time between two sweep starts of the
-bench's workload run at 2,123 cycles on release 1.1, 2,126 on releases 2.0,
-2.2 and 2.3 (release 2.1 has release 2.0's RTL) and 2,096 on release 3.0.
-The current parts list the goal as open.
-
-Tags ``v1.0``, ``v1.1``, ``v2.0``, ``v3.0``, ``v2.1``, ``v2.2`` and ``v2.3`` mark the commits of
-the releases table (Spot engine, Releases), but a clone may hold no tags, so
-that table is the record and nothing depends on a tag. Every later commit
-keeps the releases' builds: ``check-release-1.0``, ``-1.1``, ``-2.0``,
-``-2.1``, ``-2.2``, ``-2.3`` and ``-3.0`` compare each rebuilt release's
-views with the manifest of the run that judged it, and run r15's ``make signoff`` on commit a3d743d
-found releases 1.0, 1.1, 2.0 and 3.0 equal to theirs. Building, the make
+Releases 1.0 to 2.3 and 3.0 came before the RTL repair: their sweeps start
+2,096 to 2,126 core cycles apart (run r19), a stream with one beam a line
+ahead stops them, and they carry the reset and status faults that the
+repair mends (Releases 1.2, 2.4 and 3.1). Releases 1.0, 2.0 and 2.1 are
+still rebuilt by every commit and compared with their manifests
+(``check-release-1.0``, ``-2.0``, ``-2.1``), because the current parts take
+their outline, pins and abstract from them. Releases 1.1, 2.2, 2.3 and 3.0,
+and the ECOs that made releases 1.1 and 2.2 and release 2.3's fill ECO,
+are rebuilt at commit 04b07e8, where ``check-release-1.1``, ``-2.2``,
+``-2.3`` and ``-3.0`` compare them with their manifests. Building, the make
 targets and the sign-off runs are described in Build and test.
 
 Release 1.0
@@ -858,3 +871,77 @@ release run alone; release 2.3's figures equal run r17's.
   and in run r18's whole run (survivor 5, the residue store's read bound).
 * Not run: chip-level timing with the views.
 
+
+Releases 1.2, 2.4 and 3.1
+-------------------------
+
+Releases 1.2, 2.4 and 3.1 carry one repair of the RTL that every earlier
+part shares, laid out once from RTL for each part and judged in run r20. The
+repair is one patch on each part's source, applied last:
+``grade130/rtl/repair.patch`` on release 1.1's source,
+``grade150t/rtl/repair.patch`` after release 2.3's power patch, and
+``b4/rtl/50_repair.patch`` after the derivative's patches. The base RTL
+(``rtl/``) stays unrepaired, so that releases 1.0, 2.0 and 2.1 still build
+byte for byte. The specification and the interface document state the
+repaired behaviour.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault of the earlier parts
+     - repair
+   * - Sweeps started 2,095 to 2,126 core cycles apart at full stream rate
+       (3,277 to 3,460 with whole lines), and a stream with one beam a line
+       ahead stopped the engine, because ``strip_ready`` waited until every
+       beam had room and a sweep waited for beam 0 to drain.
+     - Each beam takes its next start while its last 18 groups drain; a
+       sweep starts 2,048 cycles after the last at the earliest; halves are
+       freed in order as their sweep's last beam ends; each beam has a
+       pending-beat slot, so a beat waits only for its own beam. The strip
+       write port works from registered beats one strip cycle later, which
+       kept the strip input budget.
+   * - A strip reset alone could start a sweep on halves never filled,
+       because cleared full toggles could be seen before ``link_held``.
+     - A half counts as full after two cycles, and no sweep starts while
+       ``link_held`` is seen.
+   * - A strip reset changed the strip SRAMs' write inputs at any instant.
+     - The strip domain's reset asserts two strip edges after the pin, just
+       after an edge, and closes the write enables on a timed path;
+       ``strip_ready`` still falls with the pin.
+   * - A register reset changed register outputs under running core flops.
+     - The outputs that the core samples clear synchronously at a register
+       edge, two core edges after the pin, and the domain's asynchronous
+       reset follows two core edges later; the readies still fall with the
+       pin.
+   * - LINE_START was taken at the first sweep's launch.
+     - It is sampled at the rise of RUN and at the core reset's release.
+   * - BIST_BUSY fell a register cycle before BIST_DONE rose.
+     - BIST_BUSY holds until the edge that sets BIST_DONE.
+
+Release 1.2 (level ``spot_engine_130``, ``make build-1.2``, ``build/g130``)
+is release 1.1's function built with release 1.0's flow, constraints and
+outline; ``grade130/flow/floorplan_end.tcl`` places every signal pin as
+release 1.1 has it, and sign-off's frozen check compares ports, pins, pin
+order and outline with release 1.0's final DEF. Release 1.1's count-wrap
+ECO is no longer part of the build. Release 2.4 keeps release 2.3's level,
+configuration and build folder, and its frozen check now starts from
+release 2.1's DEF, whose ports, pins and outline releases 2.2 and 2.3
+keep, so release 2.2's ECO is no longer part of the build either. Release
+3.1 keeps the derivative's level and outline.
+
+The repair adds logic in a frozen outline: at RTL freeze release 1.2 fills
+64.6% of the core and release 3.1 64.0%, over the 62% of the plans, and the
+floorplan checks of both now report the figure, as the 150 MHz parts'
+do. Release 2.4 has 41,585 cells against release 2.3's 36,669, and release
+3.1 24,738 against 21,702. The strip-domain scan chain of the eight-beam
+parts holds 839 flops against the limit of 850.
+
+Own checks of the current parts that fail and stay listed: release 2.4's
+``g150t-bench`` (``trim_bound`` and ``workload_trim``, Verification, The
+locked bench on the repaired parts) and ``g150t-own-fill-timing`` (+0.147 ns
+with the GDS fill, under the own +0.2 ns); release 3.1's ``b4-bench``
+(``count_wrap``). Release 2.4's table of power against release 2.2
+(``g150t-power-recovery``) needs release 2.2's ECO database and is not
+among its own checks; it stays in run r17's record. The power patch's own
+mutants run on ``workload``, ``trim_lines`` and ``trim_registers`` in place
+of ``workload_trim`` and catch 14 of 14.

@@ -534,8 +534,8 @@ carries an assertion of the cycles in which its group must not load:
 ``grade150t/power_mutants.txt`` one at a time (each hold forced open,
 closed or without BIST, each strip half's hold parameter off, the mesh
 gate forced open, the residue's bit 0 and the codes' clamps, the half-word
-decode) and runs ``workload``, ``workload_trim``, ``bist`` and
-``reset_core`` in the simulator. All 14 are caught, the forced-open holds
+decode) and runs ``workload``, ``trim_lines``, ``trim_registers``, ``bist``
+and ``reset_core`` in the simulator (``workload_trim`` until release 2.3). All 14 are caught, the forced-open holds
 by their assertions. A first draw held a mutant of the low code that takes
 its clamp from the next high term; the two differ only at a high term of
 15, where both give 15, so it could change nothing and was replaced by the
@@ -631,8 +631,9 @@ The locked bench on the repaired parts
 
 Every run of the locked bench passes on the repaired RTL of release 1.2 and
 on the repaired base RTL at 7.692 and 6.666 ns, with ``FIGURE sweep_cycles
-2048``. Four runs of the other parts' benches fail, because each assumes a sweep period that the
-requirement's 2,048 cycles rules out; they stay in as listed misses:
+2048``. Three runs of the other parts' benches fail, because each assumes
+a sweep period that the requirement's 2,048 cycles rules out; they stay in
+as listed misses:
 
 * ``trim_bound`` (release 2.4, and ``workload_trim``, which runs it): it
   waits for sweep A's aimed lane L to end before it plans and aims sweep B,
@@ -649,8 +650,10 @@ requirement's 2,048 cycles rules out; they stay in as listed misses:
   cycles, predicts the wrap too late and misses its read ("register cycle
   3760 already passed, now 3763"). With eight beams the learned delay is
   28 cycles and the run passes. The count-wrap bench patch is locked.
-* ``reset_strip`` (release 3.1): 800 core cycles after sweep 1's first
-  pixel it requires sweep 2's stream to be still pending. Four beams' 512
-  beats now arrive at full rate, and the stream ends about 930 ns before
-  the check; before the repair it passed only because the old ready rule
-  had stalled the stream.
+The four-beam bench's ``reset_strip`` failed as well: it resets at group
+800 of sweep 1 and needs sweep 2's stream still pending then, a figure of
+the eight-beam bench whose sweep is 1,024 beats. Four beams' 512 beats now
+arrive at full rate and end before group 800; before the repair the old
+ready rule had stalled the stream. The derivative's bench patch
+(``b4/bench/40_reset_strip.patch``) resets at group 400, where the stream
+is still pending, and the run passes in both simulators.

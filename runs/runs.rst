@@ -194,3 +194,12 @@ give cause, fix and figures.
      - 
      - 
      - r19_sweep_period.rst
+   * - r20
+     - the RTL repair of the current parts, laid out once: releases 1.2, 2.4 and 3.1, whole runs on the main build
+     - 0.254 (sign-off, release 2.4)
+     - 0
+     - 0.123 (shift, fast)
+     - 0
+     - 0
+     - 68.5% placed (release 2.4)
+     - r20_rtl_repair.rst

@@ -23,6 +23,30 @@ spot_engine,setup_slack_ns,0.448578
 spot_engine,synth_cells,40402
 spot_engine,timed_endpoints,82660
 spot_engine,wire_length_um,4.19823e+06
+spot_engine_130,bench_bist_cycles,15422
+spot_engine_130,bench_idle_from_ns,231
+spot_engine_130,bench_idle_to_ns,18692
+spot_engine_130,bench_sweep_cycles,2048
+spot_engine_130,bench_workload_core_cycles,1311
+spot_engine_130,bench_workload_from_ns,36999
+spot_engine_130,bench_workload_full_lane_cycles,1311
+spot_engine_130,bench_workload_longest_beat_gap,0
+spot_engine_130,bench_workload_strip_beats,1008
+spot_engine_130,bench_workload_to_ns,47078
+spot_engine_130,cell_area_um2,1.15119e+06
+spot_engine_130,core_area_um2,4.93486e+06
+spot_engine_130,die_area_um2,5.0725e+06
+spot_engine_130,excepted_endpoints,652
+spot_engine_130,exceptions,16
+spot_engine_130,hold_slack_ns,0.105335
+spot_engine_130,max_delays_ns,12.692
+spot_engine_130,multicycles,3
+spot_engine_130,period_ns,7.692
+spot_engine_130,power_mw,66.1681
+spot_engine_130,setup_slack_ns,0.564962
+spot_engine_130,synth_cells,47294
+spot_engine_130,timed_endpoints,95798
+spot_engine_130,wire_length_um,4.58612e+06
 spot_engine_150,bench_bist_cycles,15422
 spot_engine_150,bench_idle_from_ns,200
 spot_engine_150,bench_idle_to_ns,16198
@@ -75,50 +99,49 @@ spot_engine_150t,bench_bist_cycles,15422
 spot_engine_150t,bench_idle_from_ns,200
 spot_engine_150t,bench_idle_to_ns,16198
 spot_engine_150t,bench_sweep_cycles,2048
-spot_engine_150t,bench_workload_core_cycles,1473
-spot_engine_150t,bench_workload_from_ns,33919
-spot_engine_150t,bench_workload_full_lane_cycles,1473
+spot_engine_150t,bench_workload_core_cycles,1512
+spot_engine_150t,bench_workload_from_ns,33449
+spot_engine_150t,bench_workload_full_lane_cycles,1512
 spot_engine_150t,bench_workload_longest_beat_gap,0
-spot_engine_150t,bench_workload_strip_beats,982
-spot_engine_150t,bench_workload_to_ns,43738
-spot_engine_150t,cell_area_um2,988599
+spot_engine_150t,bench_workload_strip_beats,1008
+spot_engine_150t,bench_workload_to_ns,43528
+spot_engine_150t,cell_area_um2,1.13612e+06
 spot_engine_150t,core_area_um2,4.93486e+06
 spot_engine_150t,die_area_um2,5.0725e+06
-spot_engine_150t,excepted_endpoints,2368
+spot_engine_150t,excepted_endpoints,2668
 spot_engine_150t,exceptions,18
-spot_engine_150t,hold_slack_ns,0.094409
+spot_engine_150t,hold_slack_ns,0.122564
 spot_engine_150t,max_delays_ns,11.666
 spot_engine_150t,multicycles,3
 spot_engine_150t,period_ns,6.666
-spot_engine_150t,power_mw,56.5098
-spot_engine_150t,setup_slack_ns,0.318971
-spot_engine_150t,synth_cells,36669
-spot_engine_150t,timed_endpoints,83136
-spot_engine_150t,wire_length_um,4.30897e+06
+spot_engine_150t,setup_slack_ns,0.253772
+spot_engine_150t,synth_cells,43068
+spot_engine_150t,timed_endpoints,96398
+spot_engine_150t,wire_length_um,4.76918e+06
 spot_engine_b4,bench_bist_cycles,15422
 spot_engine_b4,bench_idle_from_ns,231
 spot_engine_b4,bench_idle_to_ns,18692
 spot_engine_b4,bench_sweep_cycles,2048
-spot_engine_b4,bench_workload_core_cycles,625
-spot_engine_b4,bench_workload_from_ns,32039
-spot_engine_b4,bench_workload_full_lane_cycles,625
+spot_engine_b4,bench_workload_core_cycles,655
+spot_engine_b4,bench_workload_from_ns,31719
+spot_engine_b4,bench_workload_full_lane_cycles,655
 spot_engine_b4,bench_workload_longest_beat_gap,0
-spot_engine_b4,bench_workload_strip_beats,481
-spot_engine_b4,bench_workload_to_ns,36848
-spot_engine_b4,cell_area_um2,605656
+spot_engine_b4,bench_workload_strip_beats,504
+spot_engine_b4,bench_workload_to_ns,36758
+spot_engine_b4,cell_area_um2,686215
 spot_engine_b4,core_area_um2,3.13994e+06
 spot_engine_b4,die_area_um2,3.24992e+06
-spot_engine_b4,excepted_endpoints,608
+spot_engine_b4,excepted_endpoints,620
 spot_engine_b4,exceptions,16
-spot_engine_b4,hold_slack_ns,0.123626
+spot_engine_b4,hold_slack_ns,0.104651
 spot_engine_b4,max_delays_ns,12.692
 spot_engine_b4,multicycles,3
 spot_engine_b4,period_ns,7.692
-spot_engine_b4,power_mw,35.6975
-spot_engine_b4,setup_slack_ns,0.730679
-spot_engine_b4,synth_cells,22516
-spot_engine_b4,timed_endpoints,49839
-spot_engine_b4,wire_length_um,2.68678e+06
+spot_engine_b4,power_mw,40.6599
+spot_engine_b4,setup_slack_ns,0.97803
+spot_engine_b4,synth_cells,25913
+spot_engine_b4,timed_endpoints,56677
+spot_engine_b4,wire_length_um,2.90163e+06
 spot_engine_eco,bench_bist_cycles,15422
 spot_engine_eco,bench_idle_from_ns,231
 spot_engine_eco,bench_idle_to_ns,18692

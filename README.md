@@ -6,42 +6,81 @@ cycle each. For every pixel it adds an along-scan offset interpolated from a
 distortion mesh, takes the bitmap bit at the moved position, and turns the
 position's fraction into a 4-bit edge-delay code with error diffusion to the
 next pixel and the next line. It is one flat block, `spot_engine`, in IHP
-SG13G2 with 24 SRAM macros, at 130 MHz (releases 1.0 and 1.1) or 150 MHz
-(release 2.0, and 2.1 with clock gates from synthesis) with the same
-function, pins and outline. Release 2.2 adds the beam trim to release 2.1 as
-an ECO, and release 2.3 is release 2.2's function built again from RTL with
-its power recovered.
-Release 3.0, `spot_engine_b4`, has four beams and 16 SRAMs at 130 MHz in its
-own smaller outline.
+SG13G2 with 24 SRAM macros, at 130 MHz or 150 MHz with the same pins and
+outline, and a four-beam derivative, `spot_engine_b4`, with 16 SRAMs at
+130 MHz in its own smaller outline.
 
-![layout of release 2.3](doc/layout_150t.png)
+The current parts carry one repair of the RTL (sweep rate and strip ready
+rule, strip and register resets, LINE_START sampling, BIST status) and were
+laid out again from RTL:
+
+* release 1.2 (`spot_engine_130`), release 1.1's function at 130 MHz,
+  pin for pin with releases 1.0 and 1.1,
+* release 2.4 (`spot_engine_150t`), release 2.3's function at 150 MHz with
+  the beam trim and the power patch, pin for pin with releases 2.0 to 2.3,
+* release 3.1 (`spot_engine_b4`), the four-beam derivative.
+
+Releases 1.0 to 2.3 and 3.0 came before the repair (see Earlier releases).
+
+![layout of release 2.4](doc/layout_150t.png)
 
 ## Targets and results
 
-Release 2.3 was judged in run r17 on the main build and again in run r18
-from a fresh clone of a412065 (`make signoff` to its end in 188 minutes,
-exit 2 on its listed own fill-timing check, then the release run alone;
-its figures equal run r17's),
-release 2.2 in run r16 and release 2.1 in run r15. The other figures are
-those of runs r08, r11 and r13, which runs r15 and r16 repeated on
-byte-equal databases, and release 1.0's are in run r06. No part is
-**signed off**. Every whole run ends SIGNOFF OPEN on its listed items alone
-(see Open items). No part meets the throughput target: the bench's
-workload run starts sweeps up to 2,123 core cycles apart on release 1.1,
-2,126 on releases 2.0 to 2.3 and 2,096 on release 3.0, where 2,048 is asked
-(run r19). Release 2.3 meets every other target of its column but its
-own target of +0.2 ns setup slack with the GDS fill in place (+0.136 ns on
-the flow's copy of the extraction; sign-off's own setup slack is +0.319 ns).
-A scripted fill ECO on a copy of its final database (`make g150t-fill-eco`,
-run r18) reaches +0.2475 ns with the fill; it is not part of the released
-views.
-Release 2.2 misses its peak power goal on its own workload, its own register clock
-skew limit and, with the GDS fill in place, the setup goal on the flow's
-copy of the extraction; it stays as released, and release 2.3 takes its
-place. Slack is the worst over the
-corners and modes that sign-off times (slow 1.08 V 125 C, typical, fast
-1.32 V -40 C; func, bist, shift), with 5% derates, 3% setup uncertainty and
-50 ps hold uncertainty in.
+The current parts were judged in run r20 on the main build (views of commit
+93eb0a5 for release 1.2 and of 4a4a56b for releases 2.4 and 3.1). No part
+is **signed off**. Slack is the worst over the corners and modes that
+sign-off times (slow 1.08 V 125 C, typical, fast 1.32 V -40 C; func, bist,
+shift), with 5% derates, 3% setup uncertainty and 50 ps hold uncertainty in.
+
+* Release 3.1 ends SIGNOFF OPEN on its listed items alone: DRC rule TM2.c
+  and one pin 0.0095 ns over the slew limit.
+* Release 1.2 has no verdict: its whole run on the final layout was stopped
+  with the session's shell after 23 checks, all passed (the frozen check
+  among them); routing, rtl, LVS, IR drop, DRC, mutants and goals did not
+  run on it. Its first layout, with pins of its own, passed those
+  (mutants bar met, LVS clean, DRC clean but TM2.c) and failed only the
+  frozen check.
+* Release 2.4 ends SIGNOFF FAIL with every failure listed. The locked
+  bench's `trim_bound` part of `workload_trim` assumes a sweep period above
+  about 2,101 cycles, which the required 2,048 rules out, so that run fails
+  and with it the checks that need every run to pass: coverage, mutants,
+  and power and drop, which are taken over `workload_trim`'s window. Its
+  timing, layout, DRC (but TM2.c), LVS and equivalence checks pass.
+
+| target | release 1.2 (130 MHz) | release 2.4 (150 MHz, trim) | release 3.1 (four beams, 130 MHz) | check |
+|---|---|---|---|---|
+| core clock | 7.692 ns: setup slack +0.379 ns (read from the stopped run's reports) | 6.666 ns: setup slack +0.254 ns (goal at least +0.2 ns) | 7.692 ns: setup slack +0.978 ns | sign-off slack |
+| hold, at least 0 in every mode | +0.099 ns | +0.123 ns (shift, fast), +0.125 ns (func, fast) | +0.105 ns | sign-off slack |
+| throughput, 2,048 cycles between sweep starts | 2,048 (15.75 us) | 2,048 (13.65 us) | 2,048 (15.75 us) | sign-off bench and goals; rule test `sweep_period` |
+| strip stream | 65% of a sweep, any interleaving; a one-line lead taken | 76% of a sweep | 33% of a sweep | interface document; rule test `sweep_period` |
+| slew, capacitance, fanout | 28 of 28 | 28 of 28 | 25 of 28 (one pin 0.7595 ns against 0.75 ns, listed) | sign-off electrical |
+| peak power, workload, slow corner | check passed, figure not written (run stopped) | not measured on `workload_trim` (the run fails, listed); 52.07 mW on `workload`, trims 0 (release 2.3: 46.47 mW) | 40.66 mW (release 3.0: 35.70 mW) | sign-off power (release 2.4's `workload` with `-D workload=test=workload`) |
+| static drop per rail, at most 1.6% | not run on the final layout | 0.391% VDD, 0.325% VSS on `workload` | 0.316% VDD, 0.304% VSS | sign-off ir |
+| outline and pins | release 1.1's (frozen check 4 of 4) | release 2.1's (frozen check 4 of 4) | release 3.0's, 2,081.76 x 1,561.14 um | sign-off frozen, goals |
+| utilization | 64.6% at freeze (plan 62%) | 68.5% placed | 64.0% at freeze (plan 62%), 68.8% placed | sign-off size; own check `check_floorplan` |
+| cells | not written (run stopped) | 41,585 (release 2.3: 36,669) | 24,738 (release 3.0: 21,702) | sign-off size |
+| antennas, router DRC, DRC, LVS | 0, 0, clean but TM2.c, clean | 0, 0, clean but TM2.c, clean | 0, 0, clean but TM2.c, clean | sign-off antenna, routing, drc, lvs |
+| equivalence | equivalent to the repaired RTL | equivalent, scan_en and test_mode at 0 | equivalent | sign-off equiv |
+| mutants, 26 of 30 and 14 of 20 | not run on the final layout | not drawn (the workload run fails, listed) | 26 of 30, 17 of 20 | sign-off mutants |
+| coverage, 90% of lines and branches | passed (3 of 3 items) | not measured (listed) | 98.9%, 98.0% | sign-off coverage |
+| BIST | 15,422 cycles | 15,422 cycles | 15,422 cycles | sign-off bench |
+| rule tests of the repair (7) | 7 of 7 in both simulators | 7 of 7 | 7 of 7 | own check `rules-tests` |
+| core reset entry, at most 64 cycles | 55 | 55 | 37 | rule test `core_entry` |
+
+### Earlier releases
+
+These releases came before the RTL repair and are rebuilt only at their
+commits (Releases); releases 1.0, 2.0 and 2.1 are still rebuilt by every
+commit, equal to their manifests, because the current parts take their
+outline and pins from them. Release 2.3 was judged in runs r17 and r18 (a
+fresh clone of a412065), release 2.2 in run r16, release 2.1 in run r15,
+and the others in runs r06, r08, r11 and r13. Each whole run ended SIGNOFF
+OPEN on its listed items alone. None meets the throughput target: the
+bench's workload run starts sweeps up to 2,123 core cycles apart on release
+1.1, 2,126 on releases 2.0 to 2.3 and 2,096 on release 3.0 (run r19).
+Release 2.3 missed its own +0.2 ns setup target with the GDS fill (+0.136
+ns on the flow's copy of the extraction); release 2.2 misses its peak power
+goal on its own workload and its own register clock skew limit.
 
 | target | release 1.1 (130 MHz), r08 | release 2.0 (150 MHz), r11 | release 2.1 (150 MHz, clock gates), r15 | release 2.2 (150 MHz, beam trim), r16 | release 2.3 (150 MHz, trim, built from RTL), r17 and r18 | release 3.0 (four beams, 130 MHz), r13 | check |
 |---|---|---|---|---|---|---|---|
@@ -87,9 +126,14 @@ corners and modes that sign-off times (slow 1.08 V 125 C, typical, fast
 | 2.1 | a3d743d | run r15 | the 150 MHz grade with clock gates from synthesis, `spot_engine_150lp`, pin for pin with release 2.0 |
 | 2.2 | e59c05a | run r16 | the beam trim, a functional ECO on release 2.1's final routed database, `spot_engine_trim`; commit 0b9fcbf adds two bench runs for the trim's own mutant check |
 | 2.3 | a412065 | runs r17 and r18 | release 2.2's function built from RTL with a power patch, `spot_engine_150t`, pin for pin with release 2.2; judged on the main build at 4fdab8f (r17) and from a fresh clone of a412065, whose views equal run r17's manifest (r18) |
+| 1.2 | 93eb0a5 | run r20 | release 1.1's function with the RTL repair, built from RTL, `spot_engine_130`, pin for pin with release 1.1 |
+| 2.4 | 93eb0a5 | run r20 | release 2.3's function with the RTL repair, `spot_engine_150t`, pin for pin with releases 2.1 to 2.3 |
+| 3.1 | 93eb0a5 | run r20 | the four-beam derivative with the RTL repair, `spot_engine_b4`, in release 3.0's outline |
 
-Tags `v1.0` to `v2.3` mark these commits (`v2.3` the commit of run r18's fresh clone), but a clone may hold no tags, so
-this table is the record. Each release's build, configuration, own checks
+A clone may hold no tags, so this table is the record. Releases 1.1, 2.2,
+2.3 and 3.0 and the ECOs that made releases 1.1 and 2.2 are rebuilt at
+commit 04b07e8; the later commits build releases 1.0, 2.0 and 2.1 and the
+current parts. Each release's build, configuration, own checks
 and weaknesses are in [doc/releases.rst](doc/releases.rst).
 
 ## Open items
@@ -103,13 +147,28 @@ and weaknesses are in [doc/releases.rst](doc/releases.rst).
   density is 0%, and every other density rule passes. `make
   check_floorplan` stands in: it fails if the placed design or the abstract
   draws anything on TopMetal2.
-* `spot_engine_eco:goals:bench_sweep_cycles`,
-  `spot_engine_150t:goals:bench_sweep_cycles` and
-  `spot_engine_b4:goals:bench_sweep_cycles`: the locked goal is at most 2,048
-  core cycles between two sweep starts, and the workload run measures 2,123
-  (release 1.1), 2,126 (release 2.3) and 2,096 (release 3.0) in run r19.
-  The strip side holds every beat back while any one beam has both halves
-  full, and a sweep starts only once beam 0 has drained the previous one.
+* `spot_engine_150t:bench:run/test=workload_trim` and the checks it leaves
+  unmeasured on release 2.4 (gatesim, coverage, mutants, power, ir, the
+  power goal). The locked bench's `trim_bound` waits for a lane of sweep A
+  to end before it plans sweep B ("A's aimed lane ends before B starts");
+  with sweeps 2,048 cycles apart, as the requirements ask, B starts first
+  ("sweep started that the run did not plan"). The test holds only above
+  about 2,101 cycles between sweeps, and the bench patch is locked. Every
+  other part of `workload_trim` ends with 0 errors.
+* `spot_engine_b4:electrical:slew/...`: one pin of release 3.1
+  (`load_slew16233/A`, the far end of a repair buffer's long route) at
+  0.7595 ns against 0.75 ns on sign-off's wires, which the flow's last
+  electrical pass did not see. A trial with a wider slew margin left seven
+  pins up to 1.037 ns and was dropped; a scripted ECO on the routed database
+  is not made.
+* Own checks that fail and stay listed on the current parts: the bench runs
+  above (`g150t-bench`; on release 3.1 `b4-bench`'s `count_wrap`, whose
+  locked patch learns the count's delay from the sweep start just before
+  the increment, which with four beams at 2,048 cycles is the next sweep's),
+  and `g150t-own-fill-timing` (setup +0.147 ns with the GDS fill on the
+  flow's copy of the extraction, under the own +0.2 ns target).
+Items of the earlier releases, which stay as released:
+
 * `spot_engine_eco:mutants:all`: release 1.1's draw caught 22 of 30 mutants,
   under the bar of 26 (control 17 of 20). Each of the eight survivors was
   shown to change nothing that the ports can show within the bench's limits
@@ -145,45 +204,39 @@ and weaknesses are in [doc/releases.rst](doc/releases.rst).
   ahead of set or reset pins, the worst by 0.71 of the supply; releases
   2.0, 2.1 and 3.0: 5, 23 and 7 nets). Sign-off judges no crosstalk noise
   and no own check measures it (run r18).
-* Not run: chip-level timing with the views.
+* Weaknesses of the repair found by reasoning (Verification, Rule tests and
+  the RTL repair): in the two strip cycles after `rst_strip_n` falls the
+  strip side can still take a beat that the port no longer hands over,
+  which can land only in a half that no sweep reads; `core_entry` measures
+  55 cycles in a zero-delay simulation, and about 58 are expected with
+  timed clocks.
+* Not run: `make signoff` from a fresh clone and the `--release` runs of the
+  current parts, and chip-level timing with the views.
 
 ## Building and testing
 
 The test command is `make ci` (what `.ci/run` calls). It runs six chains
 side by side and three steps after them, and ends with a line `N passed, N
-failed, of M steps`; it has 52 steps since release 2.3 joined it (a sixth
-chain: its function checks, views, layout and timing checks, equivalence
-and the power patch's mutants). Run r16's clean clone passed 47 of 47 in
-27.8 minutes on this machine (15 cores, 47 GB); run r17's figure is in its
-record, and run r18's clean clone of 53107c7 passed 52 of 52 in 35.4
-minutes.
-CI needs about 21 GB of free disk for its build folder (the clean clone of
-run r17 left 21 GB); `make ci` prints the free disk and memory first. One CI
-run of commit c6b21bb failed after 15 minutes with chain 1 stopped inside
-the layout checks and every later step of that chain failed; the machine
-then had 13 GB of disk free, so a full disk is the likely cause (read from
-the figures, not reproduced), and the same steps passed on clean clones with
-enough disk.
+failed, of M steps`; it has 47 steps since the current parts took the
+place of releases 1.1, 2.2, 2.3 and 3.0 (Build and test, Continuous
+integration). Run r20's CI figure is in its record.
+CI needs about 21 GB of free disk for its build folder; `make ci` prints the
+free disk and memory first. One CI run of commit c6b21bb failed with chain
+1 stopped inside the layout checks while the machine had 13 GB of disk
+free, so a full disk is the likely cause (read from the figures, not
+reproduced).
 
 `make signoff` rebuilds every release, runs the whole sign-off runs of
-releases 1.1, 2.3 and 3.0 (`CURRENT_PARTS`) one after another on 12 cores
+releases 1.2, 2.4 and 3.1 (`CURRENT_PARTS`) one after another on 12 cores
 each (`SIGNOFF_CORES`), with each run's log and peak memory in
 `build/logs/`, then each part's own checks, views' manifest and
-timing-model table (each whatever the others gave), compares every
-released part with its manifest, and writes a line for each check to
-`build/logs/signoff_summary.txt`. It needs 25 GB of free memory, 12 free
-cores and about 31 GB of disk. Measured on a fresh clone of a412065 on
-this machine (run r18, 15 cores, 47 GB): builds 21.7 minutes, the three
-whole runs 78.4 minutes (release 1.1 32.8 minutes at a peak of 23.34 GB,
-release 2.3 29.5 at 23.89 GB, release 3.0 16.1 at 13.26 GB), own checks,
-manifests and timing-model tables 88.3 minutes (release 2.3's with its
-seven power runs 62), 188 minutes in all. On a fresh clone of release 2.2's
-commit on another machine of the same size it took 168 minutes. Measured alone, with
-other jobs on about 8 cores, release 1.1's run peaked at 22.81 GB and took
-34.5 minutes, and release 3.0's peaked at 13.77 GB and took 19.1 minutes.
-In run r16, on a fresh clone, release 1.1's run peaked at 23.17 GB (32.1
-minutes, beside release 2.2's release run), release 2.2's at 24.29 GB (31.5
-minutes) and release 3.0's at 13.94 GB (17.5 minutes).
+timing-model table (each whatever the others gave), compares releases
+1.0, 2.0, 2.1 and the current parts with their manifests, and writes a line
+for each check to `build/logs/signoff_summary.txt`. It needs 25 GB of free
+memory, 12 free cores and about 31 GB of disk. It has not been run from a
+fresh clone on the current parts; run r20 ran its steps on the main build
+(peaks and times in its record). Run r18's fresh clone of a412065, with
+releases 1.1, 2.3 and 3.0 current, took 188 minutes on this machine.
 
 The project needs these installed tools:
 
