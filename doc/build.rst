@@ -291,3 +291,7 @@ them (``N passed, N failed, of M steps``).
      - 52 passed, 0 failed, of 52, six chains
      - 37 minutes
      - 15 cores, 47 GB, beside release 2.3's own checks and power runs
+   * - commit 722c124 (run r20), empty HOME
+     - 47 passed, 0 failed, of 47, six chains
+     - 57 minutes
+     - 15 cores, 47 GB, beside release 1.2's whole run on 6 cores

@@ -138,7 +138,10 @@ pins) and were not run again on the final layout.
 CI
 --
 
-CI ran on a clean clone of the landing commit; its result is given in the closing note of the run, since it ends after this record is written.
+A clean clone of commit 722c124 (the repair, the current parts and these
+documents but this CI line), ``env -u HOME HOME= .ci/run``: 47 passed, 0
+failed, of 47 steps, 04:32 to 05:29 UTC (57 minutes, beside release 1.2's
+whole run on 6 cores), with 90 GB of disk free at its start.
 
 Not done
 --------

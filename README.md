@@ -219,7 +219,8 @@ The test command is `make ci` (what `.ci/run` calls). It runs six chains
 side by side and three steps after them, and ends with a line `N passed, N
 failed, of M steps`; it has 47 steps since the current parts took the
 place of releases 1.1, 2.2, 2.3 and 3.0 (Build and test, Continuous
-integration). Run r20's CI figure is in its record.
+integration). Run r20's clean clone of 722c124 passed 47 of 47 in 57
+minutes on this machine (15 cores, 47 GB), beside a whole sign-off run.
 CI needs about 21 GB of free disk for its build folder; `make ci` prints the
 free disk and memory first. One CI run of commit c6b21bb failed with chain
 1 stopped inside the layout checks while the machine had 13 GB of disk
