@@ -85,10 +85,17 @@ $(B)/keys/bist_hold.key: $(B)/keys/shift_hold.key FORCE
 # A part may end with an electrical repair on the routed layout's extracted
 # wires (ELECTRICAL_ECO = 1), which the fill then follows.
 ELECTRICAL_ECO ?= 0
-export FINISH_FROM := $(if $(filter 1,$(ELECTRICAL_ECO)),6_4_electrical,6_3_bist_hold)
+# and then with a slew ECO on the longest routed nets (SLEW_ECO = 1, flow/slew_eco.tcl)
+SLEW_ECO ?= 0
+export SLEW_ECO_FROM := $(if $(filter 1,$(ELECTRICAL_ECO)),6_4_electrical,6_3_bist_hold)
+SLEW_ECO_KEY := $(if $(filter 1,$(ELECTRICAL_ECO)),electrical,bist_hold)
+export FINISH_FROM := $(if $(filter 1,$(SLEW_ECO)),6_5_slew,$(SLEW_ECO_FROM))
+FINISH_KEY := $(if $(filter 1,$(SLEW_ECO)),slew,$(SLEW_ECO_KEY))
 $(B)/keys/electrical.key: $(B)/keys/bist_hold.key FORCE
 	$(call write_key,$< $(STAGE_COMMON) flow/electrical_eco.tcl flow/settings/cts.tcl flow/settings/route.tcl $(CONSTRAINTS) $(call extra,electrical_eco cts route),)
-$(B)/keys/finish.key: $(B)/keys/$(if $(filter 1,$(ELECTRICAL_ECO)),electrical,bist_hold).key FORCE
+$(B)/keys/slew.key: $(B)/keys/$(SLEW_ECO_KEY).key FORCE
+	$(call write_key,$< $(STAGE_COMMON) flow/slew_eco.tcl flow/settings/slew_eco.tcl flow/settings/cts.tcl flow/settings/route.tcl $(CONSTRAINTS) $(call extra,slew_eco cts route),)
+$(B)/keys/finish.key: $(B)/keys/$(FINISH_KEY).key FORCE
 	$(call write_key,$< $(STAGE_COMMON) flow/finish.tcl flow/fill_rules.py flow/settings/route.tcl $(call extra,finish fill_rules route),)
 
 $(B)/synth.v: $(B)/keys/synth.key
@@ -118,6 +125,7 @@ $(eval $(call stage,5_2_route,flow/route.tcl,route,$(B)/5_1_global_route.odb))
 $(eval $(call stage,5_3_repair,flow/route_repair.tcl,repair,$(B)/5_2_route.odb))
 $(eval $(call stage,6_1_eco,flow/eco.tcl,eco,$(B)/5_3_repair.odb))
 $(eval $(call stage,6_4_electrical,flow/electrical_eco.tcl,electrical,$(B)/6_3_bist_hold.odb))
+$(eval $(call stage,6_5_slew,flow/slew_eco.tcl,slew,$(B)/$(SLEW_ECO_FROM).odb))
 $(eval $(call stage,6_final,flow/finish.tcl,finish,$(B)/$(FINISH_FROM).odb))
 
 # hold in the test modes, one session each
