@@ -167,13 +167,17 @@ def parse_statement(design, section, words):
 def main():
     # a speed grade keeps the frozen outline, so its utilization is reported and not held at the freeze's
     global utilization_judged, SIGNOFF_CONFIG
-    if len(sys.argv) > 1 and sys.argv[1] == '--utilization-reported':
-        utilization_judged = False
-        del sys.argv[1]
-    # a part with its own taps names its own sign-off configuration
-    if len(sys.argv) > 2 and sys.argv[1] == '--signoff-config':
-        SIGNOFF_CONFIG = sys.argv[2]
-        del sys.argv[1:3]
+    # a part with its own taps names its own sign-off configuration; the
+    # options may come in either order
+    while len(sys.argv) > 1 and sys.argv[1].startswith('--'):
+        if sys.argv[1] == '--utilization-reported':
+            utilization_judged = False
+            del sys.argv[1]
+        elif sys.argv[1] == '--signoff-config' and len(sys.argv) > 2:
+            SIGNOFF_CONFIG = sys.argv[2]
+            del sys.argv[1:3]
+        else:
+            raise SystemExit(f'check_floorplan.py: unknown option {sys.argv[1]}')
     if len(sys.argv) != 4:
         raise SystemExit('usage: check_floorplan.py [--utilization-reported] [--signoff-config TOML] '
                          'PLACED.def SYNTHESIZED.v ABSTRACT.lef')
