@@ -16,7 +16,9 @@ the count-wrap patch), and ``g130-source``, ``g150t-source`` and
 ``b4-source`` add each part's patches, the RTL repair last. Releases 1.0,
 2.0 and 2.1 are built as well, from the unrepaired source, because the
 current parts take their outline, pins and abstract from them. Each flow
-runs from synthesis to the filled GDS and the views. The layout stages run
+runs from synthesis to the filled GDS and the views; release 3.1's adds a
+slew ECO on the routed layout before the fill (``flow/slew_eco.tcl``,
+``SLEW_ECO = 1`` in ``b4/b4.mk``). The layout stages run
 on ``THREADS`` threads (8 by default), the count with which every manifest
 was made.
 
@@ -169,6 +171,13 @@ The two peaks add up to 36.6 GB, which would leave 22% of the 47 GB free.
 A pair side by side must leave at least 30% free, and release 2.2's run has
 not been measured, so the runs go one after another.
 
+Measured in run r22 on a fresh clone of 6157a9a (15 cores, 47 GB), with
+releases 1.2, 2.4 and 3.1 current and ``SIGNOFF_CORES=8``, beside CI for
+its first 47 minutes: 159 minutes in all, builds of every release 23
+minutes, the three whole runs 88 minutes (31.8 at a peak of 25.29 GB, 32.6
+at 22.33 GB, 23.4 at 14.18 GB), own checks, manifests and tables about 48
+minutes; exit 1 on the three listed own checks alone.
+
 Measured in run r18 on a fresh clone of a412065 (15 cores, 47 GB), with
 releases 1.1, 2.3 and 3.0 current: 188 minutes in all, builds of every
 release 21.7 minutes, the three whole runs 78.4 minutes (32.8 at a peak of
@@ -295,3 +304,8 @@ them (``N passed, N failed, of M steps``).
      - 47 passed, 0 failed, of 47, six chains
      - 57 minutes
      - 15 cores, 47 GB, beside release 1.2's whole run on 6 cores
+   * - commit 6157a9a (run r21), empty HOME
+     - 47 passed, 0 failed, of 47, six chains
+     - 46 minutes
+     - 15 cores, 47 GB, beside run r22's rebuild of every release (load
+       up to 50)

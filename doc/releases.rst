@@ -66,7 +66,8 @@ source or final database.
      - ``build/b4``
 
 No release is signed off. Releases 1.2, 2.4 and 3.1 are the current
-parts; their whole runs (run r20) end as the README gives, on listed items.
+parts; their whole runs (runs r20 and r21) end as the README gives, on
+listed items.
 The earlier whole runs of releases 2.1, 2.3 and 3.0 ended SIGNOFF OPEN on
 DRC rule TM2.c alone, release 1.1's on three listed items and release 2.2's
 on TM2.c and its power goal. A release admits nothing open, so each release
@@ -945,3 +946,31 @@ with the GDS fill, under the own +0.2 ns); release 3.1's ``b4-bench``
 among its own checks; it stays in run r17's record. The power patch's own
 mutants run on ``workload``, ``trim_lines`` and ``trim_registers`` in place
 of ``workload_trim`` and catch 14 of 14.
+
+Release 3.1 ends its layout with a slew ECO on the routed database, ahead
+of the fill (``flow/slew_eco.tcl``, ``SLEW_ECO = 1`` in ``b4/b4.mk``; run
+r21). The electrical repair buffers a net from its pins' places, and the
+router led three of its nets round residue SRAM 3, since the 40 um gap
+between residue SRAMs 2 and 3 is full: one of them, 1,772 um of wire
+between pins 259 um apart, read 0.7595 ns at sign-off against the 0.75 ns
+limit. The ECO puts a buffer on each net whose load pin reads more than 95%
+of the limit on sign-off's wires, at the point of the route farthest from
+driver and load; it added two buffers (the pins then read 0.227 and 0.202
+ns) and left timing as it was. The other parts do not run it.
+
+Release 1.2 was judged on its final layout in run r21 (SIGNOFF OPEN on
+TM2.c alone, 29 passed). It draws 66.57 mW on ``workload`` against release
+1.1's 58.50 mW: the repair adds 1,314 registers, and release 1.2 keeps
+release 1.0's flow, which gates no clock from synthesis.
+
+Weaknesses of releases 1.2, 2.4 and 3.1:
+
+* The slew ECO judges the pins before the metal fill, with 5% of each limit
+  kept for the fill, which added up to 4% (0.03 ns on the test-mode net) in
+  release 3.1. A net led round an SRAM in a later layout may need more;
+  sign-off's electrical check would show it.
+* The slew ECO's buffer goes to the route's point farthest from both ends;
+  on a net with several loads that point may lie on another load's branch.
+  Release 3.1's two nets have one load each.
+* The gap between the residue SRAMs stays full, so routes round the row
+  remain; the electrical repair does not see them.
