@@ -112,9 +112,17 @@ each corner), so the fast view carries the fast clock-to-output: release
 1.2's test port reads 1.779 ns fast against 4.396 ns slow, release 3.1's
 1.768 ns against 4.495 ns.
 
+CI
+--
+
+A clean clone of commit 6157a9a, ``env -u HOME HOME= .ci/run``: 47 passed, 0
+failed, of 47 steps, 07:38 to 08:24 UTC (46 minutes), beside run r22's
+rebuild of every release.
+
 Not done
 --------
 
-Release 2.4 was not laid out or judged again: its whole run of run r20
-stands. No ``--release`` run was made. Reset-net crosstalk and chip-level
+Release 2.4 was not laid out or judged again on the main build: its whole
+run of run r20 stands (run r22 judged it from a fresh clone). The
+``--release`` runs are in run r22's record. Reset-net crosstalk and chip-level
 timing with the views were not analysed.

@@ -203,3 +203,21 @@ give cause, fix and figures.
      - 0
      - 68.5% placed (release 2.4)
      - r20_rtl_repair.rst
+   * - r21
+     - release 1.2's whole run on its final layout; release 3.1's slew ECO on the routed layout and its whole run; CI on a clean clone of 6157a9a
+     - 0.379 (sign-off, release 1.2)
+     - 0
+     - 0.099 (fast, release 1.2)
+     - 0
+     - 0
+     - 68.8% placed (release 1.2)
+     - r21_signoff_1_2_and_3_1.rst
+   * - r22
+     - ``make signoff`` from a fresh clone of 6157a9a: every release rebuilt, the three current parts judged one after another, own checks and manifests
+     - 0.254 (sign-off, release 2.4)
+     - 0
+     - 0.099 (fast, release 1.2)
+     - 0
+     - 0
+     - 68.5% placed (release 2.4)
+     - r22_fresh_clone.rst

@@ -26,43 +26,45 @@ Releases 1.0 to 2.3 and 3.0 came before the repair (see Earlier releases).
 
 ## Targets and results
 
-The current parts were judged in run r20 on the main build (views of commit
-93eb0a5 for release 1.2 and of 4a4a56b for releases 2.4 and 3.1). No part
-is **signed off**. Slack is the worst over the corners and modes that
-sign-off times (slow 1.08 V 125 C, typical, fast 1.32 V -40 C; func, bist,
-shift), with 5% derates, 3% setup uncertainty and 50 ps hold uncertainty in.
+The current parts were judged in run r22, `make signoff` from a fresh
+clone of commit 6157a9a (every release rebuilt; the views of releases 1.2,
+2.4 and 3.1 equal their manifests), and on the main build in runs r20 and
+r21. No part is **signed off**. Slack is the worst over the corners and
+modes that sign-off times (slow 1.08 V 125 C, typical, fast 1.32 V -40 C;
+func, bist, shift), with 5% derates, 3% setup uncertainty and 50 ps hold
+uncertainty in.
 
-* Release 3.1 ends SIGNOFF OPEN on its listed items alone: DRC rule TM2.c
-  and one pin 0.0095 ns over the slew limit.
-* Release 1.2 has no verdict: its whole run on the final layout was stopped
-  with the session's shell after 23 checks, all passed (the frozen check
-  among them); routing, rtl, LVS, IR drop, DRC, mutants and goals did not
-  run on it. Its first layout, with pins of its own, passed those
-  (mutants bar met, LVS clean, DRC clean but TM2.c) and failed only the
-  frozen check.
-* Release 2.4 ends SIGNOFF FAIL with every failure listed. The locked
+* Release 1.2 ends SIGNOFF OPEN on DRC rule TM2.c alone (28 passed in run
+  r22; 29 in run r21 on the main build, where sign-off also compares the
+  locked limits with the specification's copy beside the checkout, which a
+  fresh clone elsewhere does not have).
+* Release 3.1 ends SIGNOFF OPEN on DRC rule TM2.c alone (27 passed). Its
+  one slew pin of run r20 is mended by a slew ECO on the routed layout
+  (run r21).
+* Release 2.4 ends SIGNOFF OPEN on listed items (21 passed). The locked
   bench's `trim_bound` part of `workload_trim` assumes a sweep period above
   about 2,101 cycles, which the required 2,048 rules out, so that run fails
-  and with it the checks that need every run to pass: coverage, mutants,
-  and power and drop, which are taken over `workload_trim`'s window. Its
-  timing, layout, DRC (but TM2.c), LVS and equivalence checks pass.
+  and with it the checks that need every run to pass: gatesim, coverage,
+  mutants, and power and drop, which are taken over `workload_trim`'s
+  window; DRC is open on TM2.c. Its timing, layout, LVS and equivalence
+  checks pass.
 
 | target | release 1.2 (130 MHz) | release 2.4 (150 MHz, trim) | release 3.1 (four beams, 130 MHz) | check |
 |---|---|---|---|---|
-| core clock | 7.692 ns: setup slack +0.379 ns (read from the stopped run's reports) | 6.666 ns: setup slack +0.254 ns (goal at least +0.2 ns) | 7.692 ns: setup slack +0.978 ns | sign-off slack |
+| core clock | 7.692 ns: setup slack +0.379 ns | 6.666 ns: setup slack +0.254 ns (goal at least +0.2 ns) | 7.692 ns: setup slack +0.978 ns | sign-off slack |
 | hold, at least 0 in every mode | +0.099 ns | +0.123 ns (shift, fast), +0.125 ns (func, fast) | +0.105 ns | sign-off slack |
 | throughput, 2,048 cycles between sweep starts | 2,048 (15.75 us) | 2,048 (13.65 us) | 2,048 (15.75 us) | sign-off bench and goals; rule test `sweep_period` |
 | strip stream | 65% of a sweep, any interleaving; a one-line lead taken | 76% of a sweep | 33% of a sweep | interface document; rule test `sweep_period` |
-| slew, capacitance, fanout | 28 of 28 | 28 of 28 | 25 of 28 (one pin 0.7595 ns against 0.75 ns, listed) | sign-off electrical |
-| peak power, workload, slow corner | check passed, figure not written (run stopped) | not measured on `workload_trim` (the run fails, listed); 52.07 mW on `workload`, trims 0 (release 2.3: 46.47 mW) | 40.66 mW (release 3.0: 35.70 mW) | sign-off power (release 2.4's `workload` with `-D workload=test=workload`) |
-| static drop per rail, at most 1.6% | not run on the final layout | 0.391% VDD, 0.325% VSS on `workload` | 0.316% VDD, 0.304% VSS | sign-off ir |
+| slew, capacitance, fanout | 28 of 28 | 28 of 28 | 28 of 28 (after the slew ECO; one pin was 0.7595 ns against 0.75 ns in run r20) | sign-off electrical |
+| peak power, workload, slow corner | 66.57 mW (release 1.1: 58.50 mW) | not measured on `workload_trim` (the run fails, listed); 52.07 mW on `workload`, trims 0 (release 2.3: 46.47 mW) | 40.66 mW (release 3.0: 35.70 mW) | sign-off power (release 2.4's `workload` with `-D workload=test=workload`) |
+| static drop per rail, at most 1.6% | 0.371% VDD, 0.356% VSS | 0.391% VDD, 0.325% VSS on `workload` | 0.316% VDD, 0.304% VSS | sign-off ir |
 | outline and pins | release 1.1's (frozen check 4 of 4) | release 2.1's (frozen check 4 of 4) | release 3.0's, 2,081.76 x 1,561.14 um | sign-off frozen, goals |
-| utilization | 64.6% at freeze (plan 62%) | 68.5% placed | 64.0% at freeze (plan 62%), 68.8% placed | sign-off size; own check `check_floorplan` |
-| cells | not written (run stopped) | 41,585 (release 2.3: 36,669) | 24,738 (release 3.0: 21,702) | sign-off size |
+| utilization | 64.6% at freeze (plan 62%), 68.8% placed | 68.5% placed | 64.0% at freeze (plan 62%), 68.8% placed | sign-off size; own check `check_floorplan` |
+| cells | 45,101 (release 1.1: 38,849 at synthesis) | 41,585 (release 2.3: 36,669) | 24,738 (release 3.0: 21,702) | sign-off size |
 | antennas, router DRC, DRC, LVS | 0, 0, clean but TM2.c, clean | 0, 0, clean but TM2.c, clean | 0, 0, clean but TM2.c, clean | sign-off antenna, routing, drc, lvs |
 | equivalence | equivalent to the repaired RTL | equivalent, scan_en and test_mode at 0 | equivalent | sign-off equiv |
-| mutants, 26 of 30 and 14 of 20 | not run on the final layout | not drawn (the workload run fails, listed) | 26 of 30, 17 of 20 | sign-off mutants |
-| coverage, 90% of lines and branches | passed (3 of 3 items) | not measured (listed) | 98.9%, 98.0% | sign-off coverage |
+| mutants, 26 of 30 and 14 of 20 | 27 of 30, 17 of 20 | not drawn (the workload run fails, listed) | 26 of 30, 17 of 20 | sign-off mutants |
+| coverage, 90% of lines and branches | 98.8%, 97.9% | not measured (listed) | 98.9%, 98.0% | sign-off coverage |
 | BIST | 15,422 cycles | 15,422 cycles | 15,422 cycles | sign-off bench |
 | rule tests of the repair (7) | 7 of 7 in both simulators | 7 of 7 | 7 of 7 | own check `rules-tests` |
 | core reset entry, at most 64 cycles | 55 | 55 | 37 | rule test `core_entry` |
@@ -126,9 +128,9 @@ goal on its own workload and its own register clock skew limit.
 | 2.1 | a3d743d | run r15 | the 150 MHz grade with clock gates from synthesis, `spot_engine_150lp`, pin for pin with release 2.0 |
 | 2.2 | e59c05a | run r16 | the beam trim, a functional ECO on release 2.1's final routed database, `spot_engine_trim`; commit 0b9fcbf adds two bench runs for the trim's own mutant check |
 | 2.3 | a412065 | runs r17 and r18 | release 2.2's function built from RTL with a power patch, `spot_engine_150t`, pin for pin with release 2.2; judged on the main build at 4fdab8f (r17) and from a fresh clone of a412065, whose views equal run r17's manifest (r18) |
-| 1.2 | 93eb0a5 | run r20 | release 1.1's function with the RTL repair, built from RTL, `spot_engine_130`, pin for pin with release 1.1 |
-| 2.4 | 93eb0a5 | run r20 | release 2.3's function with the RTL repair, `spot_engine_150t`, pin for pin with releases 2.1 to 2.3 |
-| 3.1 | 93eb0a5 | run r20 | the four-beam derivative with the RTL repair, `spot_engine_b4`, in release 3.0's outline |
+| 1.2 | 93eb0a5 | runs r21 and r22 (r20 stopped) | release 1.1's function with the RTL repair, built from RTL, `spot_engine_130`, pin for pin with release 1.1 |
+| 2.4 | 93eb0a5 | runs r20 and r22 | release 2.3's function with the RTL repair, `spot_engine_150t`, pin for pin with releases 2.1 to 2.3 |
+| 3.1 | 3d3060a | runs r21 and r22 | the four-beam derivative with the RTL repair and a slew ECO on the routed layout, `spot_engine_b4`, in release 3.0's outline |
 
 A clone may hold no tags, so this table is the record. Releases 1.1, 2.2,
 2.3 and 3.0 and the ECOs that made releases 1.1 and 2.2 are rebuilt at
@@ -155,12 +157,6 @@ and weaknesses are in [doc/releases.rst](doc/releases.rst).
   ("sweep started that the run did not plan"). The test holds only above
   about 2,101 cycles between sweeps, and the bench patch is locked. Every
   other part of `workload_trim` ends with 0 errors.
-* `spot_engine_b4:electrical:slew/...`: one pin of release 3.1
-  (`load_slew16233/A`, the far end of a repair buffer's long route) at
-  0.7595 ns against 0.75 ns on sign-off's wires, which the flow's last
-  electrical pass did not see. A trial with a wider slew margin left seven
-  pins up to 1.037 ns and was dropped; a scripted ECO on the routed database
-  is not made.
 * Own checks that fail and stay listed on the current parts: the bench runs
   above (`g150t-bench`; on release 3.1 `b4-bench`'s `count_wrap`, whose
   locked patch learns the count's delay from the sweep start just before
@@ -210,8 +206,16 @@ Items of the earlier releases, which stay as released:
   which can land only in a half that no sweep reads; `core_entry` measures
   55 cycles in a zero-delay simulation, and about 58 are expected with
   timed clocks.
-* Not run: `make signoff` from a fresh clone and the `--release` runs of the
-  current parts, and chip-level timing with the views.
+* Weaknesses of release 3.1's slew ECO (Releases, Releases 1.2, 2.4 and
+  3.1): it judges pins before the metal fill with 5% of the limit kept for
+  it, and places its buffer at the route's point farthest from both ends,
+  which on a net with several loads may lie on another load's branch.
+* Release runs (run r22, main build): each current part's `--release` run
+  ends SIGNOFF FAIL on its listed items alone, since a release admits
+  nothing open (1.2: TM2.c, 30 passed; 3.1: TM2.c, 29 passed; 2.4: TM2.c
+  and the `workload_trim` items, 23 passed), and every recorded figure
+  repeats (26 of 26, 26 of 26, 25 of 25).
+* Not run: chip-level timing with the views.
 
 ## Building and testing
 
@@ -219,8 +223,8 @@ The test command is `make ci` (what `.ci/run` calls). It runs six chains
 side by side and three steps after them, and ends with a line `N passed, N
 failed, of M steps`; it has 47 steps since the current parts took the
 place of releases 1.1, 2.2, 2.3 and 3.0 (Build and test, Continuous
-integration). Run r20's clean clone of 722c124 passed 47 of 47 in 57
-minutes on this machine (15 cores, 47 GB), beside a whole sign-off run.
+integration). Run r21's clean clone of 6157a9a passed 47 of 47 in 46
+minutes on this machine (15 cores, 47 GB), beside run r22's rebuild.
 CI needs about 21 GB of free disk for its build folder; `make ci` prints the
 free disk and memory first. One CI run of commit c6b21bb failed with chain
 1 stopped inside the layout checks while the machine had 13 GB of disk
@@ -234,10 +238,10 @@ each (`SIGNOFF_CORES`), with each run's log and peak memory in
 timing-model table (each whatever the others gave), compares releases
 1.0, 2.0, 2.1 and the current parts with their manifests, and writes a line
 for each check to `build/logs/signoff_summary.txt`. It needs 25 GB of free
-memory, 12 free cores and about 31 GB of disk. It has not been run from a
-fresh clone on the current parts; run r20 ran its steps on the main build
-(peaks and times in its record). Run r18's fresh clone of a412065, with
-releases 1.1, 2.3 and 3.0 current, took 188 minutes on this machine.
+memory, 12 free cores and about 31 GB of disk. Run r22, a fresh clone of
+6157a9a with `SIGNOFF_CORES=8`, took 159 minutes on this machine (builds
+23, the three sign-off runs 32, 33 and 23 minutes at peaks of 25, 22 and
+14 GB) and exited 1 on the three listed own checks alone.
 
 The project needs these installed tools:
 
