@@ -43,8 +43,8 @@ out):
   ``workload_trim`` with the checks that need that run (Verification, The
   locked bench on the repaired parts).
 * Sign-off's lock check does not apply in a clone that has no copy of the
-  specification's locked limits beside it ("there is no ../shared/lock, so
-  nothing was compared"); on the main build it passes (runs r20 and r21).
+  specification's locked limits beside it, so nothing is compared there;
+  on the main build it passes (runs r20 and r21).
 * Own checks: release 1.2 11 of 11, release 2.4 16 of 18, release 3.1 16 of
   17; the failures are the listed ones (``g150t-bench``,
   ``g150t-own-fill-timing`` at +0.147 ns with the fill, ``b4-bench`` on the
