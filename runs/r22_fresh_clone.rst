@@ -69,3 +69,10 @@ build/g150t/signoff_release -j 12``, 10:35 to 10:58 UTC: SIGNOFF FAIL, 23
 passed; failed: bench, coverage, mutants, gatesim, power, ir, drc, goals,
 each on its listed item (``workload_trim``'s ``trim_bound`` and the checks
 that need that run, TM2.c), the record 25 of 25.
+
+CI
+--
+
+A clean clone of commit 9c925da (this record but this section),
+``env -u HOME HOME= .ci/run``: 47 passed, 0 failed, of 47 steps, 11:11 to
+11:54 UTC (43 minutes), with nothing else running.
