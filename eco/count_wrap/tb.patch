@@ -8,7 +8,7 @@
  
    localparam int SEQUENTIAL = 0;
    localparam int INTERLEAVED = 1;
-@@ -231,6 +232,144 @@
+@@ -231,6 +232,161 @@
      if (strip_ready === 1'b1 && $realtime >= ready_watch_from && ready_rose_at > $realtime)
        ready_rose_at = $realtime;
  
@@ -126,16 +126,22 @@
 +
 +  // the register cycle of each count change is taken from the flops. The delay from a sweep's start
 +  // to its increment is kept for each level of reg_clk_out at the start, because sweep_done lasts two
-+  // core cycles and that phase decides which register edge sees it.
++  // core cycles and that phase decides which register edge sees it. Sweeps start every 2,048 core
++  // cycles, so a sweep ends after the next one has started: an increment within 2,047 core cycles of
++  // the latest start belongs to the sweep before it.
 +  event sweep_started;
 +  realtime sweep_start_time = 0.0;
 +  logic sweep_start_phase = 1'b0;
++  realtime previous_start_time = 0.0;
++  logic previous_start_phase = 1'b0;
 +  realtime change_delay[2] = '{0.0, 0.0};
 +  logic [15:0] count_seen;
 +  int count_change_tick = -1;
 +
 +  always @(negedge core_clk)
 +    if (pix_sweep_start === 1'b1) begin
++      previous_start_time = sweep_start_time;
++      previous_start_phase = sweep_start_phase;
 +      sweep_start_time = $realtime;
 +      sweep_start_phase = reg_clk_out === 1'b1;
 +      ->sweep_started;
@@ -144,16 +150,27 @@
 +  always @(master.tick) begin
 +    if (count_flops !== count_seen) begin
 +      count_change_tick = master.cycle;
-+      if (count_flops === count_seen + 16'd1 && !count_loading)
-+        change_delay[sweep_start_phase] = $realtime - sweep_start_time;
++      if (count_flops === count_seen + 16'd1 && !count_loading) begin
++        if ($realtime - sweep_start_time > 2047.0 * core_period)
++          change_delay[sweep_start_phase] = $realtime - sweep_start_time;
++        else
++          change_delay[previous_start_phase] = $realtime - previous_start_time;
++      end
 +    end
 +    count_seen = count_flops;
 +  end
 +
++  // the sweep before the latest has sent its last lane's last group, and its end has been counted
++  task automatic wait_previous_counted();
++    while ($realtime < previous_start_time + (4.0 * 7 + 2047.0 + 16.0) * core_period)
++      @(master.tick);
++    @(master.tick);
++  endtask
++
    // stream building
    function automatic logic [63:0] beat_of(input int sweep, input int beam, input int beat);
      int source;
-@@ -626,6 +765,37 @@
+@@ -626,6 +782,37 @@
      repeat (300) @(negedge core_clk);
    endtask
  
@@ -191,7 +208,7 @@
    task automatic run_bist();
      logic [31:0] data;
      realtime go_at;
-@@ -634,6 +804,7 @@
+@@ -634,6 +821,7 @@
      logic [15:0] first_pair[] = '{16'hffff, 16'ha5a5};
      logic [15:0] last_pair[] = '{16'h5a5a, 16'hffff};
      logic [15:0] zeros[] = '{16'h0, 16'h0};
@@ -199,7 +216,7 @@
      load_case("mixed");
  
      // data in the first and last word of each mesh SRAM
-@@ -673,6 +844,7 @@
+@@ -673,6 +861,7 @@
        fail($sformatf("STATUS after BIST is 0x%08h, expected BIST_DONE and BIST_PASS", data));
      master.expect_read(BIST_FAIL, 0);
      master.read(BIST_CYCLES, data);
@@ -207,7 +224,7 @@
      $display("FIGURE bist_cycles %0d", data);
      if (data == 0 || data >= 50000)
        fail($sformatf("BIST_CYCLES %0d", data));
-@@ -702,6 +874,7 @@
+@@ -702,6 +891,7 @@
      monitor.plan = '{0};
      start_printing();
      stop_after_running_sweep(1);
@@ -215,7 +232,7 @@
    endtask
  
    task automatic run_mesh_write();
-@@ -752,11 +925,36 @@
+@@ -752,11 +942,36 @@
      master.expect_read(MESH_INDEX, 40 * 33);
      master.expect_read(MESH_DATA, values[0]);
  
@@ -252,7 +269,7 @@
    endtask
  
    task automatic run_strip_errors();
-@@ -793,6 +991,32 @@
+@@ -793,6 +1008,32 @@
      master.expect_read(STATUS, 0, STRIP_ERROR);
    endtask
  
@@ -285,7 +302,7 @@
    task automatic run_late_line();
      load_case("mixed");
      write_mesh();
-@@ -823,6 +1047,7 @@
+@@ -823,6 +1064,7 @@
      queue_line(1, 7);
      stop_after_running_sweep(2);
      master.expect_read(SWEEP_COUNT, 2);
@@ -293,7 +310,7 @@
    endtask
  
    task automatic run_idle();
-@@ -963,6 +1188,225 @@
+@@ -963,6 +1205,228 @@
      master.expect_read(BIST_CYCLES, 0);
    endtask
  
@@ -311,15 +328,18 @@
 +    master.wait_cycles(8);
 +  endtask
 +
-+  // waits for a sweep that starts in a phase of known delay and gives the register cycle in which its
-+  // end changes the count. With wrap set, that sweep starts from 0xFFFF, loaded unless the count is
-+  // there already. A sweep of unknown phase gets 0xFFFE instead, so that it ends short of the wrap and
-+  // its delay is learnt.
++  // takes the sweep that has started and is far from its end, or else waits for the next one, until
++  // it starts in a phase of known delay, and gives the register cycle in which its end changes the
++  // count. The sweep before it has ended and been counted by then. With wrap set, that sweep starts
++  // from 0xFFFF, loaded unless the count is there already. A sweep of unknown phase gets 0xFFFE
++  // instead, so that it ends short of the wrap and its delay is learnt.
 +  task automatic next_count_edge(input logic wrap, output int at);
 +    realtime change_time;
 +    at = -1;
 +    for (int tries = 0; tries < 3; tries++) begin
-+      @(sweep_started);
++      if (tries > 0 || sweep_start_time == 0.0 || $realtime - sweep_start_time > 1900.0 * core_period)
++        @(sweep_started);
++      wait_previous_counted();
 +      if (change_delay[sweep_start_phase] == 0.0) begin
 +        if (wrap)
 +          load_count(16'hfffe);
@@ -519,7 +539,7 @@
    // watchdog
    initial begin
      #1ms;
-@@ -987,6 +1431,7 @@
+@@ -987,6 +1451,7 @@
        "late_line": run_late_line();
        "idle": run_idle();
        "registers": run_registers();
