@@ -965,6 +965,266 @@ module rules_tb;
       $display("%0d entries over %0d cycles, %0d never entered", entry_over, entry_bound, entry_stuck);
   endtask
 
+  // register reset with a response pending or an access answering at the fall
+  localparam int PENDING_WRITE = 0;
+  localparam int PENDING_READ = 1;
+  localparam int OPEN_ACCESS = 2;
+  localparam int LAST_FALL = 8;
+  localparam int REG_HOLDS[4] = '{4, 6, 11, 20};
+  localparam real CHECK_LAG = 0.1;
+
+  string response_names[3] = '{"write response pending", "read response pending",
+                               "write and read answering with BREADY and RREADY high"};
+
+  logic response_checks = 1'b0;
+  realtime reg_fall_at;
+  string bvalid_note;
+  string rvalid_note;
+
+  function automatic string since_fall();
+    string state;
+    state = "with rst_reg_n low";
+    if (rst_reg_n !== 1'b0)
+      state = "after the release, with no access issued";
+    return $sformatf("%0.2f core cycles after rst_reg_n fell, %s", ($realtime - reg_fall_at) / core_period, state);
+  endfunction
+
+  function automatic string seen_or_low(input string note);
+    if (note == "")
+      return "low";
+    return "seen";
+  endfunction
+
+  // A response must not show while the pin is low, nor after the release until
+  // a new access is issued, since the master has no access outstanding then.
+  task automatic check_responses();
+    if (s_axi_bvalid !== 1'b0 && bvalid_note == "")
+      bvalid_note = $sformatf("BVALID %b %s", s_axi_bvalid, since_fall());
+    if (s_axi_rvalid !== 1'b0 && rvalid_note == "")
+      rvalid_note = $sformatf("RVALID %b %s", s_axi_rvalid, since_fall());
+  endtask
+
+  always @(posedge core_clk or negedge core_clk)
+    if (response_checks)
+      check_responses();
+
+  task automatic read_request(input logic [11:0] address);
+    int waited = 0;
+    master.wait_cycles(1);
+    master.araddr = address;
+    master.arvalid = 1'b1;
+    do begin
+      master.wait_cycles(1);
+      waited++;
+    end while (master.s_arready !== 1'b1 && waited < master.timeout_cycles);
+    master.arvalid = 1'b0;
+    if (master.s_arready !== 1'b1)
+      fail($sformatf("ARREADY not seen for read of 0x%03h", address));
+  endtask
+
+  task automatic issue_access(input int kind, input logic [31:0] value);
+    case (kind)
+      PENDING_WRITE: master.write_request(LINE_START, value, 4'hf, 0);
+      PENDING_READ: read_request(LINE_START);
+      OPEN_ACCESS: begin
+        master.bready = 1'b1;
+        master.rready = 1'b1;
+        fork
+          master.write_request(LINE_START, value, 4'hf, 0);
+          read_request(LINE_START);
+        join
+      end
+    endcase
+  endtask
+
+  // returns at the register edge at which the last handshake of the access is taken
+  task automatic wait_accepted(input int kind);
+    logic address_taken = 1'b0;
+    logic data_taken = 1'b0;
+    logic read_taken = 1'b0;
+    int limit = 100;
+    do begin
+      @(posedge reg_clk_out);
+      if (s_axi_awvalid === 1'b1 && s_axi_awready === 1'b1)
+        address_taken = 1'b1;
+      if (s_axi_wvalid === 1'b1 && s_axi_wready === 1'b1)
+        data_taken = 1'b1;
+      if (s_axi_arvalid === 1'b1 && s_axi_arready === 1'b1)
+        read_taken = 1'b1;
+      limit--;
+    end while (!((kind == PENDING_READ || address_taken && data_taken) && (kind == PENDING_WRITE || read_taken)) &&
+               limit > 0);
+    if (limit == 0)
+      fail($sformatf("%s: the access was not accepted", response_names[kind]));
+  endtask
+
+  task automatic response_delays();
+    int write_delay = -1;
+    int read_delay = -1;
+    fork
+      issue_access(OPEN_ACCESS, 32'h0);
+      begin
+        wait_accepted(OPEN_ACCESS);
+        for (int c = 1; c <= 40 && (write_delay < 0 || read_delay < 0); c++) begin
+          @(posedge core_clk);
+          if (s_axi_bvalid === 1'b1 && write_delay < 0)
+            write_delay = c;
+          if (s_axi_rvalid === 1'b1 && read_delay < 0)
+            read_delay = c;
+        end
+      end
+    join
+    master.wait_cycles(4);
+    master.abandon();
+    $display("without a reset, BVALID is seen %0d and RVALID %0d core edges after the acceptance", write_delay, read_delay);
+  endtask
+
+  task automatic response_case(input int kind, input int fall, input int hold, input real phase, input int number);
+    logic [31:0] value;
+    logic [31:0] data;
+    string text;
+    value = 32'((number * 397 + 11) % 32768);
+    bvalid_note = "";
+    rvalid_note = "";
+
+    fork
+      issue_access(kind, value ^ 32'h5555);
+      begin
+        wait_accepted(kind);
+        #((fall + phase) * core_period);
+        rst_reg_n = 1'b0;
+        reg_fall_at = $realtime;
+        master.abandon();
+        response_checks = 1'b1;
+        #(CHECK_LAG);
+        check_responses();
+        #(2 * hold * core_period - CHECK_LAG);
+        rst_reg_n = 1'b1;
+      end
+    join
+    master.wait_cycles(4);
+    response_checks = 1'b0;
+
+    text = $sformatf("%s, rst_reg_n falling %0.2f core cycles after the acceptance, low for %0d register cycles",
+                     response_names[kind], fall + phase, hold);
+    if (bvalid_note != "")
+      fail($sformatf("%s: %s", text, bvalid_note));
+    if (rvalid_note != "")
+      fail($sformatf("%s: %s", text, rvalid_note));
+
+    // the port again
+    master.write(LINE_START, value);
+    master.read(LINE_START, data);
+    if (data[14:0] !== value[14:0])
+      fail($sformatf("%s: LINE_START reads 0x%04h after the release, written 0x%04h", text, data[14:0], value[14:0]));
+    $display("%s: BVALID %s, RVALID %s", text, seen_or_low(bvalid_note), seen_or_low(rvalid_note));
+  endtask
+
+  task automatic run_reg_reset_response();
+    int number = 0;
+    power_up();
+    response_delays();
+    for (int kind = 0; kind < 3; kind++)
+      for (int fall = 0; fall <= LAST_FALL; fall++)
+        foreach (REG_HOLDS[h]) begin
+          response_case(kind, fall, REG_HOLDS[h], number % 2 == 0 ? 0.25 : 0.75, number);
+          number++;
+        end
+    $display("reg_reset_response: %0d cases", number);
+  endtask
+
+  // strip reset just after the edge at which strip_ready rose for a one-beat line
+  localparam int HELD_EDGES = 3;
+  localparam int STRIP_HOLDS[4] = '{6, 9, 13, 20};
+  localparam int BEAT_ROUNDS = 2;
+  localparam real STRIP_RESET_LAG = 0.3;
+
+  // link in service and STRIP_ERROR clear
+  task automatic clear_strip_error(output logic ready);
+    logic [31:0] data;
+    int reads = 0;
+    do begin
+      master.read(STATUS, data);
+      reads++;
+    end while (data[1] !== 1'b1 && reads < 200);
+    master.write(STATUS, 32'h100);
+    master.read(STATUS, data);
+    ready = data[1] === 1'b1 && data[8] === 1'b0;
+    if (!ready)
+      fail($sformatf("STATUS reads 0x%08h after clearing STRIP_ERROR, where LINK_READY is 1 and STRIP_ERROR 0", data));
+  endtask
+
+  task automatic beat_case(input int edges, input int hold, input int bin);
+    logic [31:0] data;
+    logic ready;
+    real phase;
+    realtime edge_at;
+    int taken;
+    int limit = 20;
+    string text;
+
+    clear_strip_error(ready);
+    if (!ready)
+      return;
+    place_strip_phase(bin, phase);
+    if (strip_ready !== 1'b0)
+      fail("strip_ready is high before a beat is offered");
+    taken = stream.taken;
+    stream.push(beat_of(0, 0, 0), 3'(0), 1'b1);
+
+    do begin
+      @(posedge strip_clk);
+      edge_at = $realtime;
+      #(STRIP_RESET_LAG);
+      limit--;
+    end while (strip_ready !== 1'b1 && limit > 0);
+    if (limit == 0) begin
+      fail("strip_ready did not rise for the offered beat");
+      stream.restart();
+      return;
+    end
+
+    rst_strip_n = 1'b0;
+    fork
+      begin
+        repeat (edges) @(posedge strip_clk);
+        #(strip_period / 4.0);
+        stream.restart();
+      end
+      begin
+        #(hold * core_period);
+        rst_strip_n = 1'b1;
+      end
+    join
+
+    text = $sformatf("beat kept through strip edge %0d after the fall, rst_strip_n low for %0d core cycles, strip_ready rising %0.2f ns after a rising core edge",
+                     edges, hold, core_phase(edge_at));
+    if (stream.taken != taken)
+      fail($sformatf("%s: the beat was taken at the port", text));
+
+    repeat (400) @(negedge core_clk);
+    master.read(STATUS, data);
+    if (data[8] !== 1'b0)
+      fail($sformatf("%s: STATUS reads 0x%08h with STRIP_ERROR set, for a beat that was never taken", text, data));
+    else if (data !== 32'h002)
+      fail($sformatf("%s: STATUS reads 0x%08h, where 0x00000002 (LINK_READY alone) is expected", text, data));
+    $display("%s: STATUS 0x%08h", text, data);
+  endtask
+
+  task automatic run_strip_reset_beat();
+    int bin = 0;
+    int cases = 0;
+    power_up();
+    for (int round = 0; round < BEAT_ROUNDS; round++)
+      for (int edges = 1; edges <= HELD_EDGES; edges++)
+        foreach (STRIP_HOLDS[h]) begin
+          beat_case(edges, STRIP_HOLDS[h], bin);
+          bin = (bin + 1) % PHASE_BINS;
+          cases++;
+        end
+    $display("strip_reset_beat: %0d cases", cases);
+  endtask
+
   // watchdog
   realtime watchdog_limit = 5ms;
 
@@ -989,6 +1249,8 @@ module rules_tb;
       "line_start": run_line_start();
       "bist_status": run_bist_status();
       "core_entry": run_core_entry();
+      "reg_reset_response": run_reg_reset_response();
+      "strip_reset_beat": run_strip_reset_beat();
       default: fail("unknown test");
     endcase
     errors += master.errors + stream.errors + monitor.errors;
