@@ -228,7 +228,10 @@ Addresses are word addresses (bits 1 and 0 are ignored). An address that
 names no register reads 0 and ignores writes, with an OKAY response.
 
 While the register domain or the core domain is in reset, or a core reset is
-being entered, AWREADY, WREADY and ARREADY are low. An access accepted before
+being entered, AWREADY, WREADY and ARREADY are low. From the fall of
+``rst_reg_n`` until the register domain has left reset, BVALID and RVALID are
+low as well and BREADY and RREADY are ignored, so a response that was pending
+at the fall is dropped. An access accepted before
 a core reset request is completed before the core enters reset, and its
 response is given. Register contents are kept through a core reset and read
 back unchanged after it.

@@ -400,8 +400,12 @@ register reset.
 * ``clock_div2`` toggles on every core edge. Only at the edge where
   ``reg_reset_core_n`` is released is it cleared instead, which stretches at
   most one low phase of reg_clk to two core cycles and never shortens one.
-* A ``reset_sync`` on reg_clk closes AWREADY, WREADY and ARREADY at once and
-  opens them two reg_clk edges after the divider is cleared.
+* A ``reset_sync`` on reg_clk closes the port at once and opens it two
+  reg_clk edges after the divider is cleared. While it is closed, AWREADY,
+  WREADY and ARREADY are low, BVALID and RVALID are low, and BREADY and
+  RREADY are ignored, so the port shows no transfer from the fall of
+  ``rst_reg_n`` until the register domain has left reset. A response that the
+  domain forms before its own reset is dropped unseen.
 * A ``reset_sync`` on core_clk whose assertion is also clocked lowers
   ``reg_clear_n`` two core edges after ``reg_reset_core_n`` falls. At the next
   register edge the register file clears every output that the core samples
@@ -451,8 +455,11 @@ core cycles at the rated clocks. A shorter pulse is not allowed.
 Strip reset
 ~~~~~~~~~~~
 
-A ``reset_sync`` on strip_clk closes ``strip_ready`` as ``rst_strip_n``
-falls and opens it two strip edges after the pin rises. A second stage,
+A ``reset_sync`` on strip_clk closes the stream as ``rst_strip_n`` falls and
+opens it two strip edges after the pin rises. While it is closed
+``strip_ready`` is low and the strip side sees no ``strip_valid``, so no beat
+is taken and none sets STRIP_ERROR, even if the source leaves its beat on the
+pins. A second stage,
 whose assertion is also clocked, resets the strip domain two strip edges
 after the pin falls, just after a strip edge, and the same level closes the
 strip SRAMs' write enables on a timed path. No input of a strip SRAM changes

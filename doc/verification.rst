@@ -582,6 +582,15 @@ derives the expected bits from the bitmap itself.
      - a register reset 0.3 ns before the core edge that issues a waiting
        mesh write changes no mesh request, write, row, column or data within
        1.0 ns before a mesh clock edge, and ``run`` none before a core edge
+   * - ``reg_reset_response``
+     - ``rst_reg_n`` falling 0 to 8 core cycles after a write or read is
+       accepted, with its response pending or completing in the next two
+       register cycles, and held low for 4 to 20 register cycles: BVALID and
+       RVALID are 0 at every core edge while the pin is low
+   * - ``strip_reset_beat``
+     - a one-beat line left on the pins for one to three strip edges after
+       ``rst_strip_n`` falls just after ``strip_ready`` rose, the pin low for
+       6 to 20 core cycles: STATUS 400 core cycles later shows no STRIP_ERROR
    * - ``line_start``
      - sweeps print lines LINE_START + B n + b with LINE_START as it was at
        the rise of RUN and at the release of the core reset, whatever is
@@ -621,10 +630,6 @@ Weaknesses of these tests, found by reasoning:
   renamed net makes them fail to compile rather than pass. They watch the
   signals named, not LINE_START, BIST start or BEAM_TRIM. The 1.0 ns window
   is the bench's choice.
-* In the two strip cycles after ``rst_strip_n`` falls, strip_fill can still
-  take a beat that the port, whose ready is already low, does not hand
-  over; the beat can only land in a half that no sweep reads, and the link
-  is resynchronised after the reset.
 
 The locked bench on the repaired parts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -201,9 +201,7 @@ Items of the earlier releases, which stay as released:
   2.0, 2.1 and 3.0: 5, 23 and 7 nets). Sign-off judges no crosstalk noise
   and no own check measures it (run r18).
 * Weaknesses of the repair found by reasoning (Verification, Rule tests and
-  the RTL repair): in the two strip cycles after `rst_strip_n` falls the
-  strip side can still take a beat that the port no longer hands over,
-  which can land only in a half that no sweep reads; `core_entry` measures
+  the RTL repair): `core_entry` measures
   55 cycles in a zero-delay simulation, and about 58 are expected with
   timed clocks.
 * Weaknesses of release 3.1's slew ECO (Releases, Releases 1.2, 2.4 and
