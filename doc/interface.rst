@@ -61,7 +61,8 @@ stored. It is low while the strip domain is in reset (it falls with
 Besides its two buffer halves, each beam has a slot for one pending beat. A
 beat whose beam has no half with room is taken into its beam's slot and
 written once a half is freed, so a beat waits only when its own beam has
-neither a half nor an empty slot. Because the next beat may belong to any
+neither a half nor an empty slot. Until the slot's beat is written in a cycle
+of its own, each later beat of that beam takes its place in the slot. Because the next beat may belong to any
 beam, ``strip_ready`` after a cycle in which a beat was taken is high only if
 every beam can take a beat. After a cycle in which the offered beat waited
 it follows that beat's own beam. A beat for a beam whose line count is not

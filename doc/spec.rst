@@ -300,8 +300,9 @@ each crossing through a ``sync_2ff``:
 * ``link_held`` (strip to core): the strip side has stopped.
 
 The strip side stops (holds ``strip_ready`` low and writes nothing) while it
-is in reset and whenever it sees ``link_hold``. On stopping it clears its full
-toggles and then raises ``link_held``. Its reset value is stopped, with
+is in reset and whenever it sees ``link_hold``. On stopping it drops the beat in
+each beam's slot unwritten, which may be the last beat taken for that beam,
+clears its full toggles and then raises ``link_held``. Its reset value is stopped, with
 ``link_held`` high.
 
 The core raises ``link_hold`` when its reset is requested, when a BIST run is
