@@ -70,9 +70,7 @@ g150t-bench: g150t-source
 # on release 2.4's RTL. A hold forced open changes no port, so the
 # assertion strip_capture_held must catch it.
 G150T_MUTANTS_DIR ?= $(G150T_DIR)/checks/mutants
-# workload_trim fails on its trim_bound part (a listed miss), so the trims
-# come from the trim runs that pass
-G150T_MUTANT_TESTS ?= workload trim_lines trim_registers bist reset_core
+G150T_MUTANT_TESTS ?= workload workload_trim bist reset_core
 .PHONY: g150t-power-mutants
 g150t-power-mutants: g150t-source
 	$(PYTHON) eco/beam_trim/trim_mutants.py grade150t/power_mutants.txt --source $(G150T_SOURCE) --out $(G150T_MUTANTS_DIR) \
