@@ -67,3 +67,21 @@ rules-tests-unrepaired:
 	    if grep -E '^BENCH (PASS|FAIL)' $$log | tail -1 | grep -q '^BENCH FAIL'; then echo "$$sim $$test fails on release 1.1's RTL, as it must"; \
 	    else echo "$$sim $$test did not fail on release 1.1's RTL"; bad=1; fi; \
 	done; done; test $$bad -eq 0
+
+# Mutants of the reset port gates (tb/rules_mutants.txt): the two reset port
+# tests must catch each one in the simulator. The derivative's top has its
+# own file name.
+RULES_MUTANT_TESTS := reg_reset_response strip_reset_beat
+RULES_MUTANT_TOP_3.1 := spot_engine_b4
+RULES_MUTANT_DIR = $(RULES_DIR)/mutants/$(RULES_PART)
+
+.PHONY: rules-mutants
+rules-mutants: $(RULES_SOURCE_TARGET_$(RULES_PART))
+	@test -n "$(RULES_SOURCE_TARGET_$(RULES_PART))" || { echo "RULES_PART must be 1.2, 2.4 or 3.1"; exit 1; }
+	mkdir -p $(RULES_MUTANT_DIR)
+	sed 's|^@ rtl/spot_engine.sv$$|@ rtl/$(or $(RULES_MUTANT_TOP_$(RULES_PART)),spot_engine).sv|' tb/rules_mutants.txt > $(RULES_MUTANT_DIR)/mutants.txt
+	$(PYTHON) eco/beam_trim/trim_mutants.py $(RULES_MUTANT_DIR)/mutants.txt --source $(RULES_SOURCE_$(RULES_PART)) \
+	    --out $(RULES_MUTANT_DIR)/runs --make "$(MAKE) SIM_TOP=rules_tb" --simulator poppy --tests "$(RULES_MUTANT_TESTS)" \
+	    --rtl-files "$(patsubst $(RULES_SOURCE_$(RULES_PART))/%,%,$(RULES_RTL_FILES))" \
+	    --tb-files "tb/axi_lite_master.sv tb/strip_driver.sv tb/pixel_monitor.sv $(CURDIR)/tb/rules_tb.sv" \
+	    --period $(RULES_PERIOD_NS) --defines "$(RULES_DEFINES)" --least 6 --parallel 3
