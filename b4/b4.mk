@@ -110,6 +110,8 @@ RELEASE_3_1_MANIFEST ?= b4/release_3_1_manifest.txt
 check-release-3.1: b4-release-manifest
 	cmp $(RELEASE_3_1_MANIFEST) $(B4_FLOW)/views/$(B4_TOP)_manifest.txt && echo "release 3.1 views equal those of its release run"
 
-# the rule tests of the buffer link, the resets and BIST status on the part's RTL
+# the rule tests of the buffer link, the resets and BIST status on the part's
+# RTL, and the reset port gates' mutants
 b4-rules-tests:
 	$(MAKE) --no-print-directory rules-tests RULES_PART=3.1
+	$(MAKE) --no-print-directory rules-mutants RULES_PART=3.1

@@ -534,8 +534,8 @@ carries an assertion of the cycles in which its group must not load:
 ``grade150t/power_mutants.txt`` one at a time (each hold forced open,
 closed or without BIST, each strip half's hold parameter off, the mesh
 gate forced open, the residue's bit 0 and the codes' clamps, the half-word
-decode) and runs ``workload``, ``trim_lines``, ``trim_registers``, ``bist``
-and ``reset_core`` in the simulator (``workload_trim`` until release 2.3). All 14 are caught, the forced-open holds
+decode) and runs ``workload``, ``workload_trim``, ``bist`` and
+``reset_core`` in the simulator. All 14 are caught, the forced-open holds
 by their assertions. A first draw held a mutant of the low code that takes
 its clamp from the next high term; the two differ only at a high term of
 15, where both give 15, so it could change nothing and was replaced by the
@@ -612,6 +612,20 @@ after sweep 0`` on release 2.3 and ``STATUS reads 0x00000000 7710 register
 cycles after BIST_GO``. After, all 42 runs pass on releases 1.2, 2.4 and 3.1.
 ``make rules-tests-unrepaired`` keeps that failure as a step of CI: it runs
 the six fault tests on release 1.1's RTL and passes only if every one fails.
+The two reset port tests came later. On the repaired RTL before its port
+gates were mended they failed on every current part in both simulators (12
+runs), with ``BVALID 1 2.25 core cycles after rst_reg_n fell, with
+rst_reg_n low`` and ``STATUS reads 0x00000102 with STRIP_ERROR set, for a
+beat that was never taken``, and they pass after it. Releases 1.1, 2.3 and
+3.0 pass them, since their register and strip domains reset at the pin.
+
+``make rules-mutants RULES_PART=1.2`` (``2.4``, ``3.1``; each part's
+``rules-tests`` own check runs it) applies the six mutants of
+``tb/rules_mutants.txt`` one at a time, each a port gate removed or its
+test-mode term inverted, and runs the two reset port tests in the
+simulator. All six are caught on every part. The first of them, the strip
+gate's test-mode term inverted, survived sign-off's mutant draw of release
+1.2, whose bench never resets the strip domain with a beat on the pins.
 ``core_entry`` measured 55 core cycles on releases 1.2 and 2.4 and 37 on
 release 3.1, the longest with a write and a read taken together at beam 0's
 start and the pin falling 4 cycles before they were taken; with the bound
@@ -619,6 +633,10 @@ set to 54 (``+entry_bound=54``) it fails on release 2.3's RTL, as it must.
 
 Weaknesses of these tests, found by reasoning:
 
+* A mutant that takes BREADY while ``rst_reg_n`` is low survives the reset
+  port tests: the response it clears would be cleared by the domain's own
+  reset four core edges later, and no port shows the difference. RREADY's
+  term is alike.
 * The zero-delay simulation shows the register file's outputs one register
   cycle early against timed silicon; a copy of the divider whose edge comes
   with core_clk gave 58 cycles for ``core_entry``, still under 64.
@@ -634,31 +652,22 @@ Weaknesses of these tests, found by reasoning:
 The locked bench on the repaired parts
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every run of the locked bench passes on the repaired RTL of release 1.2 and
-on the repaired base RTL at 7.692 and 6.666 ns, with ``FIGURE sweep_cycles
-2048``. Three runs of the other parts' benches fail, because each assumes
-a sweep period that the requirement's 2,048 cycles rules out; they stay in
-as listed misses:
+Every run of the locked bench passes on the repaired RTL of releases 1.2,
+2.4 and 3.1 in both simulators, with ``FIGURE sweep_cycles 2048``. Two of
+its runs were written for the slower sweeps of the earlier parts and were
+recast in the locked bench for the 2,048-cycle period:
 
-* ``trim_bound`` (release 2.4, and ``workload_trim``, which runs it): it
-  waits for sweep A's aimed lane L to end before it plans and aims sweep B,
-  and its comment reads "A's aimed lane ends before B starts". Lane L ends
-  PIX_LAT + 4 L + 2,047 cycles after A's start, and B starts 2,048 cycles
-  after A, so B starts before its plan exists ("sweep started that the run
-  did not plan") and B's write falls before A's lane ends ("aimed at core
-  edge 8536, too late to call at 8530"). The test holds only for periods
-  above about 2,101 cycles. The bench patch is locked.
-* ``count_wrap`` (release 3.1): it learns the delay from a sweep's start to
-  the count's increment and takes the start just before the increment as
-  its own sweep's. With four beams the count rises 2,060 to 2,061 cycles
-  after its sweep's start, past the next sweep's start, so it learns 13
-  cycles, predicts the wrap too late and misses its read ("register cycle
-  3760 already passed, now 3763"). With eight beams the learned delay is
-  28 cycles and the run passes. The count-wrap bench patch is locked.
-The four-beam bench's ``reset_strip`` failed as well: it resets at group
-800 of sweep 1 and needs sweep 2's stream still pending then, a figure of
-the eight-beam bench whose sweep is 1,024 beats. Four beams' 512 beats now
-arrive at full rate and end before group 800; before the repair the old
-ready rule had stalled the stream. The derivative's bench patch
-(``b4/bench/40_reset_strip.patch``) resets at group 400, where the stream
-is still pending, and the run passes in both simulators.
+* ``trim_bound`` (in ``workload_trim``) gives sweep B's lines, and those of
+  the next A, to the stream 2,100 to 2,102 core cycles after A's start and
+  predicts B's start from that edge, so B starts once the stream has filled
+  its halves and every distance from -1 to 2 between BVALID and B's start
+  is reached.
+* ``count_wrap`` gives an increment of the sweep count that comes within
+  2,047 core cycles of the latest sweep start to the sweep before it,
+  waits until that sweep has been counted, and aims at the sweep in
+  flight.
+
+The four-beam bench's ``reset_strip`` resets at group 400 of sweep 1
+(``b4/bench/40_reset_strip.patch``), where sweep 2's stream is still
+pending. The eight-beam bench resets at group 800, but four beams' 512
+beats arrive at full rate and end before that group.

@@ -88,6 +88,8 @@ RELEASE_1_2_MANIFEST ?= grade130/release_1_2_manifest.txt
 check-release-1.2: g130-release-manifest
 	cmp $(RELEASE_1_2_MANIFEST) $(G130_FLOW)/views/$(TOP)_manifest.txt && echo "release 1.2 views equal those of its release run"
 
-# the rule tests of the buffer link, the resets and BIST status on the part's RTL
+# the rule tests of the buffer link, the resets and BIST status on the part's
+# RTL, and the reset port gates' mutants
 g130-rules-tests:
 	$(MAKE) --no-print-directory rules-tests RULES_PART=1.2
+	$(MAKE) --no-print-directory rules-mutants RULES_PART=1.2

@@ -145,6 +145,8 @@ RELEASE_2_4_MANIFEST ?= grade150t/release_2_4_manifest.txt
 check-release-2.4: g150t-release-manifest
 	cmp $(RELEASE_2_4_MANIFEST) $(G150T_FLOW)/views/$(TOP)_manifest.txt && echo "release 2.4 views equal those of its release run"
 
-# the rule tests of the buffer link, the resets and BIST status on the part's RTL
+# the rule tests of the buffer link, the resets and BIST status on the part's
+# RTL, and the reset port gates' mutants
 g150t-rules-tests:
 	$(MAKE) --no-print-directory rules-tests RULES_PART=2.4
+	$(MAKE) --no-print-directory rules-mutants RULES_PART=2.4
