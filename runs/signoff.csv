@@ -33,20 +33,20 @@ spot_engine_130,bench_workload_full_lane_cycles,1311
 spot_engine_130,bench_workload_longest_beat_gap,0
 spot_engine_130,bench_workload_strip_beats,1008
 spot_engine_130,bench_workload_to_ns,47078
-spot_engine_130,cell_area_um2,1.15022e+06
+spot_engine_130,cell_area_um2,1.14676e+06
 spot_engine_130,core_area_um2,4.93486e+06
 spot_engine_130,die_area_um2,5.0725e+06
 spot_engine_130,excepted_endpoints,652
 spot_engine_130,exceptions,16
-spot_engine_130,hold_slack_ns,0.098631
+spot_engine_130,hold_slack_ns,0.116556
 spot_engine_130,max_delays_ns,12.692
 spot_engine_130,multicycles,3
 spot_engine_130,period_ns,7.692
-spot_engine_130,power_mw,66.5666
-spot_engine_130,setup_slack_ns,0.378709
-spot_engine_130,synth_cells,47294
+spot_engine_130,power_mw,66.1306
+spot_engine_130,setup_slack_ns,0.43988
+spot_engine_130,synth_cells,47187
 spot_engine_130,timed_endpoints,95798
-spot_engine_130,wire_length_um,4.59789e+06
+spot_engine_130,wire_length_um,4.51944e+06
 spot_engine_150,bench_bist_cycles,15422
 spot_engine_150,bench_idle_from_ns,200
 spot_engine_150,bench_idle_to_ns,16198
@@ -128,20 +128,20 @@ spot_engine_b4,bench_workload_full_lane_cycles,655
 spot_engine_b4,bench_workload_longest_beat_gap,0
 spot_engine_b4,bench_workload_strip_beats,504
 spot_engine_b4,bench_workload_to_ns,36758
-spot_engine_b4,cell_area_um2,686262
+spot_engine_b4,cell_area_um2,687173
 spot_engine_b4,core_area_um2,3.13994e+06
 spot_engine_b4,die_area_um2,3.24992e+06
 spot_engine_b4,excepted_endpoints,620
 spot_engine_b4,exceptions,16
-spot_engine_b4,hold_slack_ns,0.104647
+spot_engine_b4,hold_slack_ns,0.12612
 spot_engine_b4,max_delays_ns,12.692
 spot_engine_b4,multicycles,3
 spot_engine_b4,period_ns,7.692
-spot_engine_b4,power_mw,40.6599
-spot_engine_b4,setup_slack_ns,0.97803
-spot_engine_b4,synth_cells,25913
+spot_engine_b4,power_mw,40.7435
+spot_engine_b4,setup_slack_ns,0.835797
+spot_engine_b4,synth_cells,26019
 spot_engine_b4,timed_endpoints,56677
-spot_engine_b4,wire_length_um,2.90164e+06
+spot_engine_b4,wire_length_um,2.8789e+06
 spot_engine_eco,bench_bist_cycles,15422
 spot_engine_eco,bench_idle_from_ns,231
 spot_engine_eco,bench_idle_to_ns,18692
