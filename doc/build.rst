@@ -16,9 +16,7 @@ the count-wrap patch), and ``g130-source``, ``g150t-source`` and
 ``b4-source`` add each part's patches, the RTL repair last. Releases 1.0,
 2.0 and 2.1 are built as well, from the unrepaired source, because the
 current parts take their outline, pins and abstract from them. Each flow
-runs from synthesis to the filled GDS and the views; release 3.1's adds a
-slew ECO on the routed layout before the fill (``flow/slew_eco.tcl``,
-``SLEW_ECO = 1`` in ``b4/b4.mk``). The layout stages run
+runs from synthesis to the filled GDS and the views. The layout stages run
 on ``THREADS`` threads (8 by default), the count with which every manifest
 was made.
 
@@ -68,7 +66,11 @@ The ECOs that made releases 1.1 and 2.2 (``eco/count_wrap``,
 in the tree, outside the build and CI, since the current parts are built
 from RTL. They run at commit 04b07e8 (``make build-1.1``, ``make
 build-2.2``, ``make g150t-fill-eco``), as do the builds of releases 1.1 to
-2.3 and 3.0.
+2.3 and 3.0. The slew ECO on the routed layout (``flow/slew_eco.tcl``, the stage
+``6_5_slew`` with ``SLEW_ECO = 1``) stays in the flow and is set in no
+build. It made release 3.1 up to commit fc08454 (``make build-3.1``
+there), and release 3.1's present layout has no load pin near the slew
+limit.
 
 Sign-off runs
 -------------
