@@ -1254,7 +1254,7 @@ written by ``make g130-views``, ``g150t-views`` and ``b4-views`` into
 ``build/g130/flow/views/``, ``build/g150t/flow/views/`` and
 ``build/b4/flow/views/`` with the earlier names, and
 ``grade130/release_1_2_manifest.txt``, ``grade150t/release_2_4_manifest.txt``
-and ``b4/release_3_1_manifest.txt`` hold run r20's lists, which
+and ``b4/release_3_1_manifest.txt`` hold run r23's lists, which
 ``check-release-1.2``, ``-2.4`` and ``-3.1`` compare a rebuild with. What the
 chip sees change:
 
@@ -1264,7 +1264,9 @@ chip sees change:
 * A strip reset reaches the strip domain two strip edges after the pin and
   a register reset reaches the register outputs two core edges after it;
   strip_clk and the core clock must run while either is asserted, as at
-  power-up. ``strip_ready`` and the AXI readies still fall with the pins.
+  power-up. The ports close with the pins: ``strip_ready``, the AXI
+  readies, BVALID and RVALID fall at once, and no transfer is taken while
+  a pin is low.
 * ``rst_core_n`` asserted alone must stay low until the core has entered
   reset, at most 64 core cycles.
 * BIST_BUSY stays 1 until BIST_DONE is set, and LINE_START is taken at the

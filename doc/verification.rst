@@ -609,11 +609,12 @@ Run r20 ran every test on the parts before the repair (releases 1.1, 2.3 and
 3.0) and after it. Before, each of the six fault tests failed on every part
 in both simulators (36 runs), for example ``sweep 1 starts 2125 core cycles
 after sweep 0`` on release 2.3 and ``STATUS reads 0x00000000 7710 register
-cycles after BIST_GO``. After, all 42 runs pass on releases 1.2, 2.4 and 3.1.
+cycles after BIST_GO``. After, all 42 runs passed on releases 1.2, 2.4 and
+3.1, and with the two reset port tests all 54 pass in run r23.
 ``make rules-tests-unrepaired`` keeps that failure as a step of CI: it runs
 the six fault tests on release 1.1's RTL and passes only if every one fails.
-The two reset port tests came later. On the repaired RTL before its port
-gates were mended they failed on every current part in both simulators (12
+The two reset port tests came later (run r23). On the repaired RTL before
+its port gates were mended they failed on every current part in both simulators (12
 runs), with ``BVALID 1 2.25 core cycles after rst_reg_n fell, with
 rst_reg_n low`` and ``STATUS reads 0x00000102 with STRIP_ERROR set, for a
 beat that was never taken``, and they pass after it. Releases 1.1, 2.3 and
