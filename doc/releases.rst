@@ -66,8 +66,9 @@ source or final database.
      - ``build/b4``
 
 No release is signed off. Releases 1.2, 2.4 and 3.1 are the current
-parts; their whole runs (runs r20 and r21) end as the README gives, on
-listed items.
+parts; in their whole runs (run r23) releases 1.2 and 3.1 end SIGNOFF OPEN
+on TM2.c alone, and release 2.4 SIGNOFF FAIL on its power goal (62.68 mW
+against 57.4 mW, listed since) with TM2.c open.
 The earlier whole runs of releases 2.1, 2.3 and 3.0 ended SIGNOFF OPEN on
 DRC rule TM2.c alone, release 1.1's on three listed items and release 2.2's
 on TM2.c and its power goal. A release admits nothing open, so each release
@@ -877,7 +878,7 @@ Releases 1.2, 2.4 and 3.1
 -------------------------
 
 Releases 1.2, 2.4 and 3.1 carry one repair of the RTL that every earlier
-part shares, laid out once from RTL for each part and judged in run r20. The
+part shares, laid out from RTL for each part and judged in run r23. The
 repair is one patch on each part's source, applied last:
 ``grade130/rtl/repair.patch`` on release 1.1's source,
 ``grade150t/rtl/repair.patch`` after release 2.3's power patch, and
@@ -907,13 +908,15 @@ repaired behaviour.
        ``link_held`` is seen.
    * - A strip reset changed the strip SRAMs' write inputs at any instant.
      - The strip domain's reset asserts two strip edges after the pin, just
-       after an edge, and closes the write enables on a timed path;
-       ``strip_ready`` still falls with the pin.
+       after an edge, and closes the write enables on a timed path. The
+       port closes with the pin: ``strip_ready`` falls and the strip side
+       sees no ``strip_valid``.
    * - A register reset changed register outputs under running core flops.
      - The outputs that the core samples clear synchronously at a register
        edge, two core edges after the pin, and the domain's asynchronous
-       reset follows two core edges later; the readies still fall with the
-       pin.
+       reset follows two core edges later. The port closes with the pin:
+       the readies, BVALID and RVALID are low, and BREADY and RREADY are
+       ignored.
    * - LINE_START was taken at the first sweep's launch.
      - It is sampled at the rise of RUN and at the core reset's release.
    * - BIST_BUSY fell a register cycle before BIST_DONE rose.
@@ -932,45 +935,61 @@ keep, so release 2.2's ECO is no longer part of the build either. Release
 
 The repair adds logic in a frozen outline: at RTL freeze release 1.2 fills
 64.6% of the core and release 3.1 64.0%, over the 62% of the plans, and the
-floorplan checks of both now report the figure, as the 150 MHz parts'
-do. Release 2.4 has 41,585 cells against release 2.3's 36,669, and release
-3.1 24,738 against 21,702. The strip-domain scan chain of the eight-beam
-parts holds 839 flops against the limit of 850.
+floorplan checks of both report the figure, as the 150 MHz parts' do.
+Release 1.2 has 45,009 logic cells against release 1.1's 38,849 at
+synthesis, release 2.4 41,545 against release 2.3's 36,669, and release 3.1
+24,815 against 21,702. The strip-domain scan chain of the eight-beam parts
+holds 839 flops against the limit of 850. Release 1.2 draws 66.13 mW on
+``workload`` against release 1.1's 58.50 mW: the repair adds 1,314
+registers, and release 1.2 keeps release 1.0's flow, which gates no clock
+from synthesis. Release 2.4 draws 62.68 mW on ``workload_trim`` against
+release 2.3's 56.51 mW and misses its goal of 57.4 mW: of the 1,325
+registers that the repair adds, 669 are the strip side's pending-beat
+slots and registered beats, and clock, sequential and combinational power
+rise by 1.56, 3.05 and 1.55 mW.
 
-Own checks of the current parts that fail and stay listed: release 2.4's
-``g150t-bench`` (``trim_bound`` and ``workload_trim``, Verification, The
-locked bench on the repaired parts) and ``g150t-own-fill-timing`` (+0.147 ns
-with the GDS fill, under the own +0.2 ns); release 3.1's ``b4-bench``
-(``count_wrap``). Release 2.4's table of power against release 2.2
-(``g150t-power-recovery``) needs release 2.2's ECO database and is not
-among its own checks; it stays in run r17's record. The power patch's own
-mutants run on ``workload``, ``trim_lines`` and ``trim_registers`` in place
-of ``workload_trim`` and catch 14 of 14.
+Release 2.4's flow holds the channel between the two residue rows to 40%
+cell density while placement spreads the cells
+(``grade150t/flow/place_start.tcl``; the blockage is taken away before
+legalisation, since the SRAMs' read registers are fixed under it). The
+channel takes both rows' pins, their read registers and the residue
+store's logic, and was filled to 58% like the rest of the core. In the
+first layout of run r23 the router then led nets round a residue row, weak
+drivers were left with up to 1,100 um of wire, and 28 pins read up to 2.77
+ns against the 0.75 ns slew limit; the electrical passes could not mend
+them, since a buffer that they add between the pins lands beside the row
+again. The trim copies' hold multicycle (``grade150t/constraints/trim.sdc``)
+counts in capture cycles. Counted in launch cycles, as SDC does by
+default, it held a scan hop from a trim copy into the register file's
+LINE_START a core cycle past the launch, so the hold repair padded it with
+some 20 ns of delay cells and setup fell to +0.189 ns, under the +0.2 ns
+goal.
 
-Release 3.1 ends its layout with a slew ECO on the routed database, ahead
-of the fill (``flow/slew_eco.tcl``, ``SLEW_ECO = 1`` in ``b4/b4.mk``; run
-r21). The electrical repair buffers a net from its pins' places, and the
-router led three of its nets round residue SRAM 3, since the 40 um gap
-between residue SRAMs 2 and 3 is full: one of them, 1,772 um of wire
-between pins 259 um apart, read 0.7595 ns at sign-off against the 0.75 ns
-limit. The ECO puts a buffer on each net whose load pin reads more than 95%
-of the limit on sign-off's wires, at the point of the route farthest from
-driver and load; it added two buffers (the pins then read 0.227 and 0.202
-ns) and left timing as it was. The other parts do not run it.
+Releases 1.2 and 3.1 need neither: their routes have no pin near the slew
+limit. The slew ECO on the routed layout (``flow/slew_eco.tcl``), which
+buffered two nets of release 3.1 in run r21, is set in no build; it ran up
+to commit fc08454.
 
-Release 1.2 was judged on its final layout in run r21 (SIGNOFF OPEN on
-TM2.c alone, 29 passed). It draws 66.57 mW on ``workload`` against release
-1.1's 58.50 mW: the repair adds 1,314 registers, and release 1.2 keeps
-release 1.0's flow, which gates no clock from synthesis.
+Every own check of the current parts passes in run r23 but release 2.4's
+``g150t-own-fill-timing``, which stays listed: setup +0.186 ns with the GDS
+fill on the flow's copy of the extraction (+0.241 ns without it), under the
+own +0.2 ns target (run r22's layout: +0.147 ns). Release 2.4's
+table of power against release 2.2 (``g150t-power-recovery``) needs
+release 2.2's ECO database and is not among its own checks; it stays in
+run r17's record. The power patch's own mutants run on ``workload``,
+``workload_trim``, ``bist`` and ``reset_core`` and catch 14 of 14.
 
 Weaknesses of releases 1.2, 2.4 and 3.1:
 
-* The slew ECO judges the pins before the metal fill, with 5% of each limit
-  kept for the fill, which added up to 4% (0.03 ns on the test-mode net) in
-  release 3.1. A net led round an SRAM in a later layout may need more;
-  sign-off's electrical check would show it.
-* The slew ECO's buffer goes to the route's point farthest from both ends;
-  on a net with several loads that point may lie on another load's branch.
-  Release 3.1's two nets have one load each.
-* The gap between the residue SRAMs stays full, so routes round the row
-  remain; the electrical repair does not see them.
+* The gap between the residue SRAMs stays full, and a net whose pins lie on
+  both sides of a residue row is led round it. Release 2.4's channel
+  density holds them off in its present layout; releases 1.2 and 3.1 have
+  no such hold, and a later layout of either may need it. Sign-off's
+  electrical check would show it.
+* The slew ECO, found by running it on release 2.4's first layout of run
+  r23: it judges an SRAM input against the cells' 0.75 ns, where sign-off
+  allows 0.595 ns at the slow corner and 0.476 ns at the typical one; it
+  stops on a net with two slow loads, since the first buffer takes the
+  net's route; it cannot buffer a load that the flow keeps from repairs
+  (the read registers); and its buffer halfway along the route adds load
+  to a weak driver. It is in no build.
