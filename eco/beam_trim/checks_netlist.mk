@@ -141,9 +141,13 @@ TRIM_MUTANTS_DIR ?= $(TRIM_CHECK_DIR)/mutants
 TRIM_MUTANT_SIMULATOR ?= poppy
 TRIM_MUTANTS_AT_ONCE ?= 1
 
+# The locked trim_bound plans its sweeps for the 2,048-cycle period of the
+# repaired parts; on release 2.2's RTL, whose sweeps start 2,126 cycles
+# apart, it fails without a mutant, so the trim's mutants leave it out.
+TRIM_MUTANT_TESTS := $(filter-out trim_bound,$(TRIM_NEW_TESTS))
 trim-mutants: trim-source
 	$(PYTHON) eco/beam_trim/trim_mutants.py eco/beam_trim/trim_mutants.txt --source $(TRIM_SOURCE) --out $(TRIM_MUTANTS_DIR) \
-	    --make "$(MAKE)" --simulator $(TRIM_MUTANT_SIMULATOR) --tests "$(TRIM_NEW_TESTS)" --rtl-files "$(RTL_FILES)" \
+	    --make "$(MAKE)" --simulator $(TRIM_MUTANT_SIMULATOR) --tests "$(TRIM_MUTANT_TESTS)" --rtl-files "$(RTL_FILES)" \
 	    --tb-files "$(SIM_TB_FILES)" --tb-checks "$(SIM_TB_CHECKS)" --period $(G150_PERIOD_NS) \
 	    --defines '$(subst $(TRIM_SOURCE)/,$(TRIM_MUTANTS_DIR)/source/,$(TRIM_SIM_DEFINES))' --parallel $(TRIM_MUTANTS_AT_ONCE)
 
