@@ -221,3 +221,12 @@ give cause, fix and figures.
      - 0
      - 68.5% placed (release 2.4)
      - r22_fresh_clone.rst
+   * - r23
+     - ports closed at the reset pins; the three current parts laid out again (release 2.4's residue channel held to 40%, its trim hold multicycle in capture cycles); ``make signoff`` from a fresh clone of 1e6fe01
+     - 0.406 (sign-off, release 2.4)
+     - 0
+     - 0.105 (fast, release 2.4)
+     - 0
+     - 0
+     - 68.7% placed (releases 1.2 and 2.4)
+     - r23_port_mend.rst

@@ -105,19 +105,20 @@ spot_engine_150t,bench_workload_full_lane_cycles,1512
 spot_engine_150t,bench_workload_longest_beat_gap,0
 spot_engine_150t,bench_workload_strip_beats,1008
 spot_engine_150t,bench_workload_to_ns,43528
-spot_engine_150t,cell_area_um2,1.13612e+06
+spot_engine_150t,cell_area_um2,1.14829e+06
 spot_engine_150t,core_area_um2,4.93486e+06
 spot_engine_150t,die_area_um2,5.0725e+06
 spot_engine_150t,excepted_endpoints,2668
 spot_engine_150t,exceptions,18
-spot_engine_150t,hold_slack_ns,0.122564
+spot_engine_150t,hold_slack_ns,0.105481
 spot_engine_150t,max_delays_ns,11.666
 spot_engine_150t,multicycles,3
 spot_engine_150t,period_ns,6.666
-spot_engine_150t,setup_slack_ns,0.253772
-spot_engine_150t,synth_cells,43068
+spot_engine_150t,power_mw,62.6834
+spot_engine_150t,setup_slack_ns,0.405554
+spot_engine_150t,synth_cells,43105
 spot_engine_150t,timed_endpoints,96398
-spot_engine_150t,wire_length_um,4.76918e+06
+spot_engine_150t,wire_length_um,4.77297e+06
 spot_engine_b4,bench_bist_cycles,15422
 spot_engine_b4,bench_idle_from_ns,231
 spot_engine_b4,bench_idle_to_ns,18692

@@ -11,8 +11,8 @@ outline, and a four-beam derivative, `spot_engine_b4`, with 16 SRAMs at
 130 MHz in its own smaller outline.
 
 The current parts carry one repair of the RTL (sweep rate and strip ready
-rule, strip and register resets, LINE_START sampling, BIST status) and were
-laid out again from RTL:
+rule, strip and register resets with their ports closed at the pins,
+LINE_START sampling, BIST status) and were laid out again from RTL:
 
 * release 1.2 (`spot_engine_130`), release 1.1's function at 130 MHz,
   pin for pin with releases 1.0 and 1.1,
@@ -26,48 +26,40 @@ Releases 1.0 to 2.3 and 3.0 came before the repair (see Earlier releases).
 
 ## Targets and results
 
-The current parts were judged in run r22, `make signoff` from a fresh
-clone of commit 6157a9a (every release rebuilt; the views of releases 1.2,
-2.4 and 3.1 equal their manifests), and on the main build in runs r20 and
-r21. No part is **signed off**. Slack is the worst over the corners and
-modes that sign-off times (slow 1.08 V 125 C, typical, fast 1.32 V -40 C;
-func, bist, shift), with 5% derates, 3% setup uncertainty and 50 ps hold
-uncertainty in.
-
-* Release 1.2 ends SIGNOFF OPEN on DRC rule TM2.c alone (28 passed in run
-  r22; 29 in run r21 on the main build, where sign-off also compares the
-  locked limits with the specification's copy beside the checkout, which a
-  fresh clone elsewhere does not have).
-* Release 3.1 ends SIGNOFF OPEN on DRC rule TM2.c alone (27 passed). Its
-  one slew pin of run r20 is mended by a slew ECO on the routed layout
-  (run r21).
-* Release 2.4 ends SIGNOFF OPEN on listed items (21 passed). The locked
-  bench's `trim_bound` part of `workload_trim` assumes a sweep period above
-  about 2,101 cycles, which the required 2,048 rules out, so that run fails
-  and with it the checks that need every run to pass: gatesim, coverage,
-  mutants, and power and drop, which are taken over `workload_trim`'s
-  window; DRC is open on TM2.c. Its timing, layout, LVS and equivalence
-  checks pass.
+The current parts were judged in run r23: `make signoff` from a fresh
+clone of commit 1e6fe01 (every release rebuilt, the three current parts'
+whole sign-off runs, own checks and manifests), with releases 1.2 and 3.1
+also judged on the main build. No part is **signed off**. Releases 1.2
+and 3.1 end SIGNOFF OPEN on DRC rule TM2.c alone, a `tool:` item (1.2: 28
+passed in the clone, 29 on the main build, where sign-off's lock check
+also runs; 3.1: 27 passed in the clone, 28 on the main build). Release 2.4 ends SIGNOFF FAIL on its power goal,
+62.68 mW on `workload_trim` against 57.4 mW, with TM2.c open (27 passed);
+the miss is listed in `signoff/pending` since that run (Open items).
+Slack is the worst over the corners and modes that sign-off times
+(slow 1.08 V 125 C, typical, fast 1.32 V -40 C; func, bist, shift), with
+5% derates, 3% setup uncertainty and 50 ps hold uncertainty in.
 
 | target | release 1.2 (130 MHz) | release 2.4 (150 MHz, trim) | release 3.1 (four beams, 130 MHz) | check |
 |---|---|---|---|---|
-| core clock | 7.692 ns: setup slack +0.379 ns | 6.666 ns: setup slack +0.254 ns (goal at least +0.2 ns) | 7.692 ns: setup slack +0.978 ns | sign-off slack |
-| hold, at least 0 in every mode | +0.099 ns | +0.123 ns (shift, fast), +0.125 ns (func, fast) | +0.105 ns | sign-off slack |
+| core clock | 7.692 ns: setup slack +0.440 ns | 6.666 ns: setup slack +0.406 ns (goal at least +0.2 ns) | 7.692 ns: setup slack +0.836 ns | sign-off slack, goals |
+| hold, at least 0 in every mode | +0.117 ns | +0.105 ns | +0.126 ns | sign-off slack |
 | throughput, 2,048 cycles between sweep starts | 2,048 (15.75 us) | 2,048 (13.65 us) | 2,048 (15.75 us) | sign-off bench and goals; rule test `sweep_period` |
 | strip stream | 65% of a sweep, any interleaving; a one-line lead taken | 76% of a sweep | 33% of a sweep | interface document; rule test `sweep_period` |
-| slew, capacitance, fanout | 28 of 28 | 28 of 28 | 28 of 28 (after the slew ECO; one pin was 0.7595 ns against 0.75 ns in run r20) | sign-off electrical |
-| peak power, workload, slow corner | 66.57 mW (release 1.1: 58.50 mW) | not measured on `workload_trim` (the run fails, listed); 52.07 mW on `workload`, trims 0 (release 2.3: 46.47 mW) | 40.66 mW (release 3.0: 35.70 mW) | sign-off power (release 2.4's `workload` with `-D workload=test=workload`) |
-| static drop per rail, at most 1.6% | 0.371% VDD, 0.356% VSS | 0.391% VDD, 0.325% VSS on `workload` | 0.316% VDD, 0.304% VSS | sign-off ir |
+| ports closed while a reset pin is low | BVALID, RVALID 0; no beat taken | the same | the same | rule tests `reg_reset_response`, `strip_reset_beat` |
+| slew, capacitance, fanout | 28 of 28 | 28 of 28 | 28 of 28 | sign-off electrical |
+| peak power, slow corner | 66.13 mW on `workload` (release 1.1: 58.50 mW) | 62.68 mW on `workload_trim` (goal at most 57.4 mW, missed, listed; release 2.3: 56.51 mW) | 40.74 mW on `workload` (release 3.0: 35.70 mW) | sign-off power, goals |
+| static drop per rail, at most 1.6% | 0.389% VDD, 0.373% VSS | 0.459% VDD, 0.435% VSS | 0.286% VDD, 0.327% VSS | sign-off ir |
 | outline and pins | release 1.1's (frozen check 4 of 4) | release 2.1's (frozen check 4 of 4) | release 3.0's, 2,081.76 x 1,561.14 um | sign-off frozen, goals |
-| utilization | 64.6% at freeze (plan 62%), 68.8% placed | 68.5% placed | 64.0% at freeze (plan 62%), 68.8% placed | sign-off size; own check `check_floorplan` |
-| cells | 45,101 (release 1.1: 38,849 at synthesis) | 41,585 (release 2.3: 36,669) | 24,738 (release 3.0: 21,702) | sign-off size |
+| utilization | 64.6% at freeze (plan 62%), 68.7% placed | 68.7% placed | 64.0% at freeze (plan 62%), 68.8% placed | sign-off size; own check `check_floorplan` |
+| cells | 45,009 (release 1.1: 38,849 at synthesis) | 41,545 (release 2.3: 36,669) | 24,815 (release 3.0: 21,702) | sign-off size |
 | antennas, router DRC, DRC, LVS | 0, 0, clean but TM2.c, clean | 0, 0, clean but TM2.c, clean | 0, 0, clean but TM2.c, clean | sign-off antenna, routing, drc, lvs |
 | equivalence | equivalent to the repaired RTL | equivalent, scan_en and test_mode at 0 | equivalent | sign-off equiv |
-| mutants, 26 of 30 and 14 of 20 | 27 of 30, 17 of 20 | not drawn (the workload run fails, listed) | 26 of 30, 17 of 20 | sign-off mutants |
-| coverage, 90% of lines and branches | 98.8%, 97.9% | not measured (listed) | 98.9%, 98.0% | sign-off coverage |
+| mutants, 26 of 30 and 14 of 20 | 26 of 30, 17 of 20 | 26 of 30, 18 of 20 | 26 of 30, 17 of 20 | sign-off mutants; own check `rules-tests` (the reset ports' 6 of 6) |
+| coverage, 90% of lines and branches | 98.8%, 97.9% | 98.9%, 97.8% | 98.9%, 98.0% | sign-off coverage |
 | BIST | 15,422 cycles | 15,422 cycles | 15,422 cycles | sign-off bench |
-| rule tests of the repair (7) | 7 of 7 in both simulators | 7 of 7 | 7 of 7 | own check `rules-tests` |
+| rule tests of the repair (9) | 9 of 9 in both simulators | 9 of 9 | 9 of 9 | own check `rules-tests` |
 | core reset entry, at most 64 cycles | 55 | 55 | 37 | rule test `core_entry` |
+| own checks | 11 of 11 | 17 of 18 (`g150t-own-fill-timing` +0.186 ns with the fill, listed) | 17 of 17 | `make checks-1.2`, `-2.4`, `-3.1` |
 
 ### Earlier releases
 
@@ -128,11 +120,14 @@ goal on its own workload and its own register clock skew limit.
 | 2.1 | a3d743d | run r15 | the 150 MHz grade with clock gates from synthesis, `spot_engine_150lp`, pin for pin with release 2.0 |
 | 2.2 | e59c05a | run r16 | the beam trim, a functional ECO on release 2.1's final routed database, `spot_engine_trim`; commit 0b9fcbf adds two bench runs for the trim's own mutant check |
 | 2.3 | a412065 | runs r17 and r18 | release 2.2's function built from RTL with a power patch, `spot_engine_150t`, pin for pin with release 2.2; judged on the main build at 4fdab8f (r17) and from a fresh clone of a412065, whose views equal run r17's manifest (r18) |
-| 1.2 | 93eb0a5 | runs r21 and r22 (r20 stopped) | release 1.1's function with the RTL repair, built from RTL, `spot_engine_130`, pin for pin with release 1.1 |
-| 2.4 | 93eb0a5 | runs r20 and r22 | release 2.3's function with the RTL repair, `spot_engine_150t`, pin for pin with releases 2.1 to 2.3 |
-| 3.1 | 3d3060a | runs r21 and r22 | the four-beam derivative with the RTL repair and a slew ECO on the routed layout, `spot_engine_b4`, in release 3.0's outline |
+| 1.2 | 1e6fe01 | run r23 | release 1.1's function with the RTL repair, built from RTL, `spot_engine_130`, pin for pin with release 1.1 |
+| 2.4 | 1e6fe01 | run r23 | release 2.3's function with the RTL repair, `spot_engine_150t`, pin for pin with releases 2.1 to 2.3 |
+| 3.1 | 1e6fe01 | run r23 | the four-beam derivative with the RTL repair, `spot_engine_b4`, in release 3.0's outline |
 
-A clone may hold no tags, so this table is the record. Releases 1.1, 2.2,
+A clone may hold no tags, so this table is the record. The current parts'
+layouts before the port gates of the repair were mended are those of
+commits 93eb0a5 (1.2 and 2.4, runs r20 to r22) and 3d3060a (3.1, with its
+slew ECO, runs r21 and r22). Releases 1.1, 2.2,
 2.3 and 3.0 and the ECOs that made releases 1.1 and 2.2 are rebuilt at
 commit 04b07e8; the later commits build releases 1.0, 2.0 and 2.1 and the
 current parts. Each release's build, configuration, own checks
@@ -149,20 +144,19 @@ and weaknesses are in [doc/releases.rst](doc/releases.rst).
   density is 0%, and every other density rule passes. `make
   check_floorplan` stands in: it fails if the placed design or the abstract
   draws anything on TopMetal2.
-* `spot_engine_150t:bench:run/test=workload_trim` and the checks it leaves
-  unmeasured on release 2.4 (gatesim, coverage, mutants, power, ir, the
-  power goal). The locked bench's `trim_bound` waits for a lane of sweep A
-  to end before it plans sweep B ("A's aimed lane ends before B starts");
-  with sweeps 2,048 cycles apart, as the requirements ask, B starts first
-  ("sweep started that the run did not plan"). The test holds only above
-  about 2,101 cycles between sweeps, and the bench patch is locked. Every
-  other part of `workload_trim` ends with 0 errors.
-* Own checks that fail and stay listed on the current parts: the bench runs
-  above (`g150t-bench`; on release 3.1 `b4-bench`'s `count_wrap`, whose
-  locked patch learns the count's delay from the sweep start just before
-  the increment, which with four beams at 2,048 cycles is the next sweep's),
-  and `g150t-own-fill-timing` (setup +0.147 ns with the GDS fill on the
-  flow's copy of the extraction, under the own +0.2 ns target).
+* `spot_engine_150t:goals:power_mw`, a miss: release 2.4 draws 62.68 mW on
+  `workload_trim` at the slow corner against the locked goal of 57.4 mW
+  (release 2.3: 56.51 mW). The RTL repair adds 1,325 registers, 669 of
+  them the strip side's pending-beat slots and registered beats, and
+  sign-off's power rises by 1.56 mW of clock, 3.05 mW of sequential and
+  1.55 mW of combinational power. No power recovery was made for the
+  repair.
+* Own check that fails and stays listed on the current parts: release
+  2.4's `g150t-own-fill-timing` (setup +0.186 ns with the GDS fill on the
+  flow's copy of the extraction, under the own +0.2 ns target; sign-off's
+  own extraction, without the fill, gives +0.406 ns). Every other own
+  check passes (run r23).
+
 Items of the earlier releases, which stay as released:
 
 * `spot_engine_eco:mutants:all`: release 1.1's draw caught 22 of 30 mutants,
@@ -204,15 +198,18 @@ Items of the earlier releases, which stay as released:
   the RTL repair): `core_entry` measures
   55 cycles in a zero-delay simulation, and about 58 are expected with
   timed clocks.
-* Weaknesses of release 3.1's slew ECO (Releases, Releases 1.2, 2.4 and
-  3.1): it judges pins before the metal fill with 5% of the limit kept for
-  it, and places its buffer at the route's point farthest from both ends,
-  which on a net with several loads may lie on another load's branch.
-* Release runs (run r22, main build): each current part's `--release` run
-  ends SIGNOFF FAIL on its listed items alone, since a release admits
-  nothing open (1.2: TM2.c, 30 passed; 3.1: TM2.c, 29 passed; 2.4: TM2.c
-  and the `workload_trim` items, 23 passed), and every recorded figure
-  repeats (26 of 26, 26 of 26, 25 of 25).
+* Weaknesses of the current layouts (Releases, Releases 1.2, 2.4 and 3.1):
+  a net whose pins lie on both sides of a residue row is led round it, and
+  only release 2.4's flow holds the residue channel's density down; the
+  slew ECO that made release 3.1 up to commit fc08454 is in no build, and
+  its weaknesses found in run r23 are listed there.
+* Weakness of the reset port tests found by reasoning: a mutant that takes
+  BREADY (or RREADY) while `rst_reg_n` is low survives them, since the
+  domain's own reset clears the response four core edges later and no port
+  shows the difference.
+* Release runs (`--release`) were not run on the layouts of run r23; those
+  of run r22, on the layouts before the port mend, ended SIGNOFF FAIL on
+  their listed items alone.
 * Not run: chip-level timing with the views.
 
 ## Building and testing
@@ -236,10 +233,11 @@ each (`SIGNOFF_CORES`), with each run's log and peak memory in
 timing-model table (each whatever the others gave), compares releases
 1.0, 2.0, 2.1 and the current parts with their manifests, and writes a line
 for each check to `build/logs/signoff_summary.txt`. It needs 25 GB of free
-memory, 12 free cores and about 31 GB of disk. Run r22, a fresh clone of
-6157a9a with `SIGNOFF_CORES=8`, took 159 minutes on this machine (builds
-23, the three sign-off runs 32, 33 and 23 minutes at peaks of 25, 22 and
-14 GB) and exited 1 on the three listed own checks alone.
+memory, 12 free cores and about 31 GB of disk. Run r23, a fresh clone of
+1e6fe01 with `SIGNOFF_CORES=8`, took 159 minutes on this machine (builds
+25, the three sign-off runs 38, 38 and 21 minutes at peaks of 25, 25 and
+14 GB, own checks 36) and exited 2 on release 2.4's listed power goal and
+own check alone; every release equals its manifest.
 
 The project needs these installed tools:
 
