@@ -195,7 +195,15 @@ files.
 CI
 --
 
-@CI@
+A clean clone of commit df1a04f, ``env -u HOME HOME= .ci/run``, ended 46
+passed, 1 failed, of 47 steps: release 2.2's ``trim-mutants`` stopped on
+its unmutated runs, since the new locked ``trim_bound`` fails on release
+2.2's RTL (Verification, Release 2.2, the beam trim). With the check leaving
+``trim_bound`` out (commit 1f9bd7d), a clean clone of 1f9bd7d passed 47 of
+47 steps, 18:29 to 19:04 UTC (35 minutes), beside the end of the fresh
+clone's own checks. An earlier CI run was stopped by hand while the
+clone's release 2.4 run was in its DRC, when the machine had 4 GB of
+memory left.
 
 Not done
 --------

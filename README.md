@@ -218,7 +218,7 @@ The test command is `make ci` (what `.ci/run` calls). It runs six chains
 side by side and three steps after them, and ends with a line `N passed, N
 failed, of M steps`; it has 47 steps since the current parts took the
 place of releases 1.1, 2.2, 2.3 and 3.0 (Build and test, Continuous
-integration). Run r22's clean clone of 9c925da passed 47 of 47 in 43
+integration). Run r23's clean clone of 1f9bd7d passed 47 of 47 in 35
 minutes on this machine (15 cores, 47 GB).
 CI needs about 21 GB of free disk for its build folder; `make ci` prints the
 free disk and memory first. One CI run of commit c6b21bb failed with chain
