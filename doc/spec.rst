@@ -351,6 +351,15 @@ lacks ``strip_last`` is ended at that beat, and its further beats up to and
 including the next ``strip_last`` are discarded. Either case sets the sticky
 status bit STRIP_ERROR.
 
+The strip side passes errors to the core with a four-phase request and
+acknowledgment, each through a ``sync_2ff``, and the core sets STRIP_ERROR
+at the request's rise. An error taken while a request is open, or before its
+acknowledgment has fallen, is kept and sent with a new request once both are
+low, and the strip clock's gate stays open until it is sent. Every error
+taken after a clear has taken effect therefore sets the bit, and an error
+taken a few cycles before a clear can set it again after the clear. Releases
+before 1.2, 2.4 and 3.1 drop an error taken during a handshake.
+
 Sweep count
 ~~~~~~~~~~~
 
