@@ -1225,6 +1225,286 @@ module rules_tb;
     $display("strip_reset_beat: %0d cases", cases);
   endtask
 
+  // strip error clear against two short lines
+  localparam int FIRST_GAP = 4;
+  localparam int LAST_GAP = 7;
+  localparam int GAP_ATTEMPTS = 4;
+  localparam int TAKE_LIMIT = 20;
+  localparam int CLEAR_TICKS = 12;
+  localparam int LAST_DELAY = 48;
+  localparam int SETTLE_CYCLES = 120;
+  localparam int LEAD_SPAN = 12;
+
+  localparam int SWEPT = 0;
+  localparam int CLEAR_FIRST = 1;
+  localparam int LINES_FIRST = 2;
+
+  int core_edges = 0;
+  int strip_edges = 0;
+  logic offer_taken = 1'b0;
+  int takes = 0;
+  realtime took_at;
+  int took_strip_edge;
+  int took_core_edge;
+  realtime bvalid_at = -1.0e9;
+  int bvalid_edge;
+
+  always @(posedge core_clk)
+    core_edges++;
+
+  // The pins are sampled a quarter period after the falling strip edge, so
+  // the driver's changes at that edge and the port's at the rising one are
+  // both clear of the sample.
+  always @(negedge strip_clk) begin
+    #(strip_period / 4.0);
+    offer_taken = strip_valid === 1'b1 && strip_ready === 1'b1;
+  end
+
+  always @(posedge strip_clk) begin
+    strip_edges++;
+    if (offer_taken) begin
+      takes++;
+      took_at = $realtime;
+      took_strip_edge = strip_edges;
+      took_core_edge = core_edges;
+      offer_taken = 1'b0;
+    end
+  end
+
+  always @(posedge s_axi_bvalid) begin
+    bvalid_at = $realtime;
+    bvalid_edge = core_edges;
+  end
+
+  int pairs_used = BEAMS;
+  int gap_wait[LAST_GAP + 1];
+  bit gap_wait_hit[LAST_GAP + 1];
+  realtime line_at[2];
+  int line_strip_edge[2];
+  int line_core_edge[2];
+
+  int gap_cases[LAST_GAP + 1];
+  int gap_between[LAST_GAP + 1];
+  int gap_after[LAST_GAP + 1];
+  int gap_wrong[LAST_GAP + 1];
+  string gap_example[LAST_GAP + 1];
+  int gap_example_lead[LAST_GAP + 1];
+  int lead_cases[LAST_GAP + 1][LEAD_SPAN];
+  int lead_wrong[LAST_GAP + 1][LEAD_SPAN];
+  int other_gaps = 0;
+  int control_cases = 0;
+
+  // a beam holds two lines while RUN is 0, so each pair is used twice between power-ups
+  task automatic pick_beams(output int first, output int second);
+    int base;
+    if (pairs_used >= BEAMS) begin
+      stream.restart();
+      power_up();
+      pairs_used = 0;
+    end
+    base = 2 * (pairs_used % (BEAMS / 2));
+    first = pairs_used < BEAMS / 2 ? base : base + 1;
+    second = pairs_used < BEAMS / 2 ? base + 1 : base;
+    pairs_used++;
+  endtask
+
+  task automatic send_line(input int beam, input int index, output logic sent);
+    int count = takes;
+    int limit = TAKE_LIMIT;
+    stream.push(beat_of(0, beam, 0), 3'(beam), 1'b1);
+    do begin
+      @(negedge strip_clk);
+      limit--;
+    end while (takes == count && limit > 0);
+    sent = takes != count;
+    if (!sent) begin
+      fail($sformatf("the one-beat line of beam %0d was not taken within %0d strip cycles", beam, TAKE_LIMIT));
+      return;
+    end
+    line_at[index] = took_at;
+    line_strip_edge[index] = took_strip_edge;
+    line_core_edge[index] = took_core_edge;
+  endtask
+
+  task automatic send_lines(input int first, input int second, input int edges, output logic sent);
+    send_line(first, 0, sent);
+    if (!sent)
+      return;
+    repeat (edges) @(posedge strip_clk);
+    send_line(second, 1, sent);
+  endtask
+
+  task automatic clear_case(input int mode, input int edges, input int delay, input int bin, output int measured);
+    logic [31:0] data;
+    logic ready;
+    logic sent;
+    logic after;
+    logic between;
+    int lead;
+    int first;
+    int second;
+    real phase;
+    string text;
+
+    measured = -1;
+    pick_beams(first, second);
+    clear_strip_error(ready);
+    if (!ready) begin
+      pairs_used = BEAMS;
+      return;
+    end
+    place_strip_phase(bin, phase);
+    master.wait_cycles(1);
+    bvalid_at = -1.0e9;
+
+    // The master issues on register edges only, so the lines are moved
+    // against the clear to step one core cycle at a time.
+    case (mode)
+      SWEPT:
+        fork
+          begin
+            master.wait_cycles(CLEAR_TICKS);
+            master.write(STATUS, 32'h100);
+          end
+          begin
+            repeat (delay) @(negedge core_clk);
+            send_lines(first, second, edges, sent);
+          end
+        join
+      CLEAR_FIRST: begin
+        master.write(STATUS, 32'h100);
+        repeat (delay) @(negedge core_clk);
+        send_lines(first, second, edges, sent);
+      end
+      LINES_FIRST: begin
+        send_lines(first, second, edges, sent);
+        repeat (SETTLE_CYCLES) @(negedge core_clk);
+        master.write(STATUS, 32'h100);
+      end
+    endcase
+    if (!sent) begin
+      pairs_used = BEAMS;
+      return;
+    end
+    if (bvalid_at < 0.0) begin
+      fail("no BVALID seen for the write of 0x100 to STATUS");
+      return;
+    end
+
+    repeat (SETTLE_CYCLES) @(negedge core_clk);
+    master.read(STATUS, data);
+    measured = line_strip_edge[1] - line_strip_edge[0];
+    after = line_at[1] > bvalid_at;
+    between = line_at[0] < bvalid_at && after;
+    lead = int'($floor((line_at[1] - bvalid_at) / core_period));
+    text = $sformatf("beam %0d taken at core edge %0d, BVALID at core edge %0d, beam %0d taken at core edge %0d (%0d strip cycles after the first), strip edges %0.2f ns after core edges: STATUS 0x%08h",
+                     first, line_core_edge[0], bvalid_edge, second, line_core_edge[1], measured, phase, data);
+
+    if (mode == LINES_FIRST) begin
+      control_cases++;
+      if (data[8] !== 1'b0)
+        fail($sformatf("clear %0d core cycles after both lines, %s, where STRIP_ERROR is 0", SETTLE_CYCLES, text));
+      return;
+    end
+    if (mode == CLEAR_FIRST) begin
+      control_cases++;
+      if (!(line_at[0] > bvalid_at))
+        fail($sformatf("clear ahead of both lines, %s, but the first line came before BVALID", text));
+    end
+    if (after && data[8] !== 1'b1)
+      fail($sformatf("%s, where STRIP_ERROR is 1 for the line taken after the clear", text));
+    if (mode != SWEPT)
+      return;
+
+    if (measured < FIRST_GAP || measured > LAST_GAP) begin
+      other_gaps++;
+      return;
+    end
+    gap_cases[measured]++;
+    if (after)
+      gap_after[measured]++;
+    if (between)
+      gap_between[measured]++;
+    if (between && lead < LEAD_SPAN) begin
+      lead_cases[measured][lead]++;
+      if (data[8] !== 1'b1)
+        lead_wrong[measured][lead]++;
+    end
+    if (after && data[8] !== 1'b1) begin
+      gap_wrong[measured]++;
+      if (gap_example[measured] == "" || lead > gap_example_lead[measured]) begin
+        gap_example[measured] = text;
+        gap_example_lead[measured] = lead;
+      end
+    end
+  endtask
+
+  // The second line is offered a learned number of strip edges after the
+  // first is taken. The port sometimes takes a cycle longer to raise
+  // strip_ready, so an offset that has reached the gap before is tried again
+  // when it misses by one.
+  task automatic gap_case(input int mode, input int gap, input int delay, input int bin);
+    int measured;
+    int edges = gap_wait[gap];
+    for (int attempt = 0; attempt < GAP_ATTEMPTS; attempt++) begin
+      clear_case(mode, edges, delay, bin, measured);
+      if (measured < 0)
+        return;
+      if (measured == gap) begin
+        gap_wait[gap] = edges;
+        gap_wait_hit[gap] = 1'b1;
+        return;
+      end
+      if (!(gap_wait_hit[gap] && edges == gap_wait[gap] && (measured == gap + 1 || measured == gap - 1)))
+        edges += gap - measured;
+      if (edges < 1)
+        edges = 1;
+    end
+    gap_wait_hit[gap] = 1'b0;
+  endtask
+
+  task automatic run_strip_error_clear();
+    int cases = 0;
+    int between = 0;
+    watchdog_limit = 100ms;
+    for (int gap = FIRST_GAP; gap <= LAST_GAP; gap++)
+      gap_wait[gap] = gap - 3;
+
+    for (int gap = FIRST_GAP; gap <= LAST_GAP; gap++) begin
+      for (int bin = 0; bin < PHASE_BINS; bin += 3) begin
+        gap_case(CLEAR_FIRST, gap, 20, bin);
+        gap_case(LINES_FIRST, gap, 0, bin);
+      end
+      for (int delay = 0; delay <= LAST_DELAY; delay++)
+        for (int bin = 0; bin < PHASE_BINS; bin++)
+          gap_case(SWEPT, gap, delay, bin);
+    end
+
+    for (int gap = FIRST_GAP; gap <= LAST_GAP; gap++) begin
+      string line;
+      string wrong;
+      line = "";
+      wrong = "";
+      for (int lead = 0; lead < LEAD_SPAN; lead++) begin
+        line = {line, $sformatf(" %0d", lead_cases[gap][lead])};
+        wrong = {wrong, $sformatf(" %0d", lead_wrong[gap][lead])};
+      end
+      $display("gap %0d strip cycles: %0d cases, %0d with BVALID between the lines, %0d with the second line after BVALID, %0d of them reading STRIP_ERROR 0",
+               gap, gap_cases[gap], gap_between[gap], gap_after[gap], gap_wrong[gap]);
+      $display("gap %0d strip cycles, BVALID 0 to %0d whole core cycles before the second line: cases%s, reading STRIP_ERROR 0%s",
+               gap, LEAD_SPAN - 1, line, wrong);
+      if (gap_example[gap] != "")
+        $display("gap %0d strip cycles, the case reading STRIP_ERROR 0 with BVALID furthest ahead of the second line: %s",
+                 gap, gap_example[gap]);
+      cases += gap_cases[gap];
+      between += gap_between[gap];
+      if (gap_between[gap] == 0)
+        fail($sformatf("no case at a gap of %0d strip cycles had BVALID between the lines", gap));
+    end
+    $display("strip_error_clear: %0d swept cases at gaps of %0d to %0d strip cycles, %0d with BVALID between the lines, %0d control cases, %0d at other gaps",
+             cases, FIRST_GAP, LAST_GAP, between, control_cases, other_gaps);
+  endtask
+
   // watchdog
   realtime watchdog_limit = 5ms;
 
@@ -1251,6 +1531,7 @@ module rules_tb;
       "core_entry": run_core_entry();
       "reg_reset_response": run_reg_reset_response();
       "strip_reset_beat": run_strip_reset_beat();
+      "strip_error_clear": run_strip_error_clear();
       default: fail("unknown test");
     endcase
     errors += master.errors + stream.errors + monitor.errors;
