@@ -2,7 +2,7 @@
 # run in both simulators on a current part's RTL at its period with
 # `make rules-tests RULES_PART=1.2`, `2.4` or `3.1`, or on all three with
 # `make rules-tests-all`. Each run ends with BENCH PASS or BENCH FAIL.
-# `make rules-tests-unrepaired` runs the six fault tests on release 1.1's RTL,
+# `make rules-tests-unrepaired` runs the seven fault tests on release 1.1's RTL,
 # from before the repair, and passes only if every one of them fails there.
 #   sweep_period        a full-rate stream in round robin or whole lines starts sweeps exactly 2,048 cycles apart, and one with beam 0 a line ahead is taken
 #   strip_reset         after a strip reset alone no sweep starts before every beam's line for it is sent again, and the sweeps print the new lines
@@ -13,9 +13,10 @@
 #   core_entry          rst_core_n alone enters the core reset within 64 core cycles with MESH_DATA accesses taken around a sweep start, and prints FIGURE core_entry_cycles, the longest entry
 #   reg_reset_response  BVALID and RVALID are low at every core edge while rst_reg_n is low, with a write or read response pending or a write and read answering at the fall, and the port works again after the release
 #   strip_reset_beat    a strip reset just after the strip edge at which strip_ready rose for a one-beat line, with the beat held 1 to 3 edges into it, leaves STATUS at LINK_READY alone with STRIP_ERROR clear
+#   strip_error_clear   a one-beat line taken after the BVALID of a write of 0x100 to STATUS leaves STRIP_ERROR set, with the clear swept across two such lines 4 to 7 strip cycles apart
 RULES_PART ?= 2.4
-RULES_TESTS ?= sweep_period strip_reset strip_reset_edge reg_reset_edge line_start bist_status core_entry reg_reset_response strip_reset_beat
-RULES_FAULT_TESTS := sweep_period strip_reset strip_reset_edge reg_reset_edge line_start bist_status
+RULES_TESTS ?= sweep_period strip_reset strip_reset_edge reg_reset_edge line_start bist_status core_entry reg_reset_response strip_reset_beat strip_error_clear
+RULES_FAULT_TESTS := sweep_period strip_reset strip_reset_edge reg_reset_edge line_start bist_status strip_error_clear
 RULES_DIR ?= build/rules
 RULES_JOBS ?= 2
 
