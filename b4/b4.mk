@@ -10,7 +10,7 @@ B4_PERIOD_NS := 7.692
 B4_RTL_FILES = $(B4_SOURCE)/rtl/spot_pkg.sv $(filter-out $(B4_SOURCE)/rtl/spot_pkg.sv,$(sort $(wildcard $(B4_SOURCE)/rtl/*.sv)))
 B4_RTL_PATCHES := $(sort $(wildcard b4/rtl/*.patch))
 B4_BENCH_PATCHES := $(sort $(wildcard b4/bench/*.patch))
-B4_VARS = TOP=$(B4_TOP) BUILD_DIR=$(B4_FLOW) RTL_DIR=$(B4_SOURCE)/rtl SYNTH_SDC=b4/constraints/func.sdc ELECTRICAL_ECO=1 \
+B4_VARS = TOP=$(B4_TOP) BUILD_DIR=$(B4_FLOW) RTL_DIR=$(B4_SOURCE)/rtl SYNTH_SDC=b4/constraints/func.sdc ELECTRICAL_ECO=1 SLEW_ECO=1 \
   SYNTH_SDC_READ_DIRS="constraints grade150/constraints" SDC_DIR=b4/constraints SDC_DEPENDS=grade150/constraints/crossings.sdc \
   FLOW_EXTRA="grade150/flow b4/flow" CHECK_DIR=$(B4_DIR)/checks \
   LAYOUT_CHECK_DIR=$(B4_DIR)/checks/layout POWER_DIR=$(B4_DIR)/checks/power EQUIV_DIR=$(B4_DIR)/equiv \
