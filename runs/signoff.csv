@@ -33,20 +33,20 @@ spot_engine_130,bench_workload_full_lane_cycles,1311
 spot_engine_130,bench_workload_longest_beat_gap,0
 spot_engine_130,bench_workload_strip_beats,1008
 spot_engine_130,bench_workload_to_ns,47078
-spot_engine_130,cell_area_um2,1.14676e+06
+spot_engine_130,cell_area_um2,1.14623e+06
 spot_engine_130,core_area_um2,4.93486e+06
 spot_engine_130,die_area_um2,5.0725e+06
 spot_engine_130,excepted_endpoints,652
 spot_engine_130,exceptions,16
-spot_engine_130,hold_slack_ns,0.116556
+spot_engine_130,hold_slack_ns,0.110957
 spot_engine_130,max_delays_ns,12.692
 spot_engine_130,multicycles,3
 spot_engine_130,period_ns,7.692
-spot_engine_130,power_mw,66.1306
-spot_engine_130,setup_slack_ns,0.43988
-spot_engine_130,synth_cells,47187
-spot_engine_130,timed_endpoints,95798
-spot_engine_130,wire_length_um,4.51944e+06
+spot_engine_130,power_mw,66.4179
+spot_engine_130,setup_slack_ns,0.437289
+spot_engine_130,synth_cells,46991
+spot_engine_130,timed_endpoints,95808
+spot_engine_130,wire_length_um,4.63405e+06
 spot_engine_150,bench_bist_cycles,15422
 spot_engine_150,bench_idle_from_ns,200
 spot_engine_150,bench_idle_to_ns,16198
@@ -105,20 +105,20 @@ spot_engine_150t,bench_workload_full_lane_cycles,1512
 spot_engine_150t,bench_workload_longest_beat_gap,0
 spot_engine_150t,bench_workload_strip_beats,1008
 spot_engine_150t,bench_workload_to_ns,43528
-spot_engine_150t,cell_area_um2,1.14829e+06
+spot_engine_150t,cell_area_um2,1.14276e+06
 spot_engine_150t,core_area_um2,4.93486e+06
 spot_engine_150t,die_area_um2,5.0725e+06
 spot_engine_150t,excepted_endpoints,2668
 spot_engine_150t,exceptions,18
-spot_engine_150t,hold_slack_ns,0.105481
+spot_engine_150t,hold_slack_ns,0.113561
 spot_engine_150t,max_delays_ns,11.666
 spot_engine_150t,multicycles,3
 spot_engine_150t,period_ns,6.666
-spot_engine_150t,power_mw,62.6834
-spot_engine_150t,setup_slack_ns,0.405554
-spot_engine_150t,synth_cells,43105
-spot_engine_150t,timed_endpoints,96398
-spot_engine_150t,wire_length_um,4.77297e+06
+spot_engine_150t,power_mw,63.2408
+spot_engine_150t,setup_slack_ns,0.368454
+spot_engine_150t,synth_cells,43068
+spot_engine_150t,timed_endpoints,96408
+spot_engine_150t,wire_length_um,4.77933e+06
 spot_engine_b4,bench_bist_cycles,15422
 spot_engine_b4,bench_idle_from_ns,231
 spot_engine_b4,bench_idle_to_ns,18692
@@ -129,20 +129,20 @@ spot_engine_b4,bench_workload_full_lane_cycles,655
 spot_engine_b4,bench_workload_longest_beat_gap,0
 spot_engine_b4,bench_workload_strip_beats,504
 spot_engine_b4,bench_workload_to_ns,36758
-spot_engine_b4,cell_area_um2,687173
+spot_engine_b4,cell_area_um2,673340
 spot_engine_b4,core_area_um2,3.13994e+06
 spot_engine_b4,die_area_um2,3.24992e+06
 spot_engine_b4,excepted_endpoints,620
 spot_engine_b4,exceptions,16
-spot_engine_b4,hold_slack_ns,0.12612
+spot_engine_b4,hold_slack_ns,0.130406
 spot_engine_b4,max_delays_ns,12.692
 spot_engine_b4,multicycles,3
 spot_engine_b4,period_ns,7.692
-spot_engine_b4,power_mw,40.7435
-spot_engine_b4,setup_slack_ns,0.835797
-spot_engine_b4,synth_cells,26019
-spot_engine_b4,timed_endpoints,56677
-spot_engine_b4,wire_length_um,2.8789e+06
+spot_engine_b4,power_mw,40.2194
+spot_engine_b4,setup_slack_ns,0.852154
+spot_engine_b4,synth_cells,25938
+spot_engine_b4,timed_endpoints,56687
+spot_engine_b4,wire_length_um,2.87184e+06
 spot_engine_eco,bench_bist_cycles,15422
 spot_engine_eco,bench_idle_from_ns,231
 spot_engine_eco,bench_idle_to_ns,18692
