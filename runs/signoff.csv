@@ -129,20 +129,20 @@ spot_engine_b4,bench_workload_full_lane_cycles,655
 spot_engine_b4,bench_workload_longest_beat_gap,0
 spot_engine_b4,bench_workload_strip_beats,504
 spot_engine_b4,bench_workload_to_ns,36758
-spot_engine_b4,cell_area_um2,673340
+spot_engine_b4,cell_area_um2,672961
 spot_engine_b4,core_area_um2,3.13994e+06
 spot_engine_b4,die_area_um2,3.24992e+06
 spot_engine_b4,excepted_endpoints,620
 spot_engine_b4,exceptions,16
-spot_engine_b4,hold_slack_ns,0.130406
+spot_engine_b4,hold_slack_ns,0.130399
 spot_engine_b4,max_delays_ns,12.692
 spot_engine_b4,multicycles,3
 spot_engine_b4,period_ns,7.692
-spot_engine_b4,power_mw,40.2194
+spot_engine_b4,power_mw,40.1997
 spot_engine_b4,setup_slack_ns,0.852154
 spot_engine_b4,synth_cells,25938
 spot_engine_b4,timed_endpoints,56687
-spot_engine_b4,wire_length_um,2.87184e+06
+spot_engine_b4,wire_length_um,2.87003e+06
 spot_engine_eco,bench_bist_cycles,15422
 spot_engine_eco,bench_idle_from_ns,231
 spot_engine_eco,bench_idle_to_ns,18692
