@@ -67,10 +67,9 @@ in the tree, outside the build and CI, since the current parts are built
 from RTL. They run at commit 04b07e8 (``make build-1.1``, ``make
 build-2.2``, ``make g150t-fill-eco``), as do the builds of releases 1.1 to
 2.3 and 3.0. The slew ECO on the routed layout (``flow/slew_eco.tcl``, the stage
-``6_5_slew`` with ``SLEW_ECO = 1``) stays in the flow and is set in no
-build. It made release 3.1 up to commit fc08454 (``make build-3.1``
-there), and release 3.1's present layout has no load pin near the slew
-limit.
+``6_5_slew`` with ``SLEW_ECO = 1``) runs in release 3.1's build. It did up
+to commit fc08454, was left out at 60413c5, where release 3.1's layout had
+no load pin near the slew limit, and is back since run r24.
 
 Sign-off runs
 -------------
@@ -257,7 +256,7 @@ then runs six chains side by side, each in its own log under
    * - 4, function of releases 1.0, 1.1 and 2.2, and the rule tests' bad input
      - lock, design, bench, coverage and mutants, which need no layout,
        release 1.1's and 2.2's lock, design and bench checks, the trim's own
-       mutants, and the six fault tests, each of which must fail on release
+       mutants, and the seven fault tests, each of which must fail on release
        1.1's unrepaired RTL
    * - 5, release 2.1
      - release 2.1's lock, design and bench checks, its flow to the views,

@@ -200,7 +200,7 @@ Test and BIST
 Scan uses 16 chains (``scan_in[15:0]`` to ``scan_out[15:0]``) on
 ``core_clk`` at 25 MHz (40 ns), with ``test_mode`` at 1 throughout and
 ``scan_en`` at 1 to shift and 0 to capture. In releases 1.2 and 2.4 the
-longest core chain holds 516 flops and chain 15 holds the 839 strip-domain
+longest core chain holds 516 flops and chain 15 holds the 840 strip-domain
 flops. ``test_mode`` opens every
 clock gate, puts the strip and register clock roots on core_clk and passes
 the reset pins straight to the flops, so the resets must be held high during
@@ -1254,7 +1254,7 @@ written by ``make g130-views``, ``g150t-views`` and ``b4-views`` into
 ``build/g130/flow/views/``, ``build/g150t/flow/views/`` and
 ``build/b4/flow/views/`` with the earlier names, and
 ``grade130/release_1_2_manifest.txt``, ``grade150t/release_2_4_manifest.txt``
-and ``b4/release_3_1_manifest.txt`` hold run r23's lists, which
+and ``b4/release_3_1_manifest.txt`` hold run r24's lists, which
 ``check-release-1.2``, ``-2.4`` and ``-3.1`` compare a rebuild with. What the
 chip sees change:
 
@@ -1271,3 +1271,6 @@ chip sees change:
   reset, at most 64 core cycles.
 * BIST_BUSY stays 1 until BIST_DONE is set, and LINE_START is taken at the
   rise of RUN.
+* Every short or long strip line taken after a clear of STRIP_ERROR sets
+  it again, and a line taken a few cycles before the clear may set it
+  after the clear.

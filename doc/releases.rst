@@ -66,9 +66,9 @@ source or final database.
      - ``build/b4``
 
 No release is signed off. Releases 1.2, 2.4 and 3.1 are the current
-parts; in their whole runs (run r23) releases 1.2 and 3.1 end SIGNOFF OPEN
-on TM2.c alone, and release 2.4 SIGNOFF FAIL on its power goal (62.68 mW
-against 57.4 mW, listed since) with TM2.c open.
+parts; in their whole runs (run r24) releases 1.2 and 3.1 end SIGNOFF OPEN
+on TM2.c alone, and release 2.4 SIGNOFF OPEN on TM2.c and its listed power
+goal (63.24 mW against 57.4 mW).
 The earlier whole runs of releases 2.1, 2.3 and 3.0 ended SIGNOFF OPEN on
 DRC rule TM2.c alone, release 1.1's on three listed items and release 2.2's
 on TM2.c and its power goal. A release admits nothing open, so each release
@@ -878,7 +878,7 @@ Releases 1.2, 2.4 and 3.1
 -------------------------
 
 Releases 1.2, 2.4 and 3.1 carry one repair of the RTL that every earlier
-part shares, laid out from RTL for each part and judged in run r23. The
+part shares, laid out from RTL for each part and judged in run r24. The
 repair is one patch on each part's source, applied last:
 ``grade130/rtl/repair.patch`` on release 1.1's source,
 ``grade150t/rtl/repair.patch`` after release 2.3's power patch, and
@@ -921,6 +921,12 @@ repaired behaviour.
      - It is sampled at the rise of RUN and at the core reset's release.
    * - BIST_BUSY fell a register cycle before BIST_DONE rose.
      - BIST_BUSY holds until the edge that sets BIST_DONE.
+   * - A stream error taken while the strip side's request to the core was
+       open, or before its acknowledgment had fallen, was dropped, so a
+       clear of STRIP_ERROR between two errors could leave the bit at 0.
+     - Such an error is kept and sent with a new request once both are
+       low, and the strip clock's gate stays open until it is sent (run
+       r24).
 
 Release 1.2 (level ``spot_engine_130``, ``make build-1.2``, ``build/g130``)
 is release 1.1's function built with release 1.0's flow, constraints and
@@ -936,17 +942,18 @@ keep, so release 2.2's ECO is no longer part of the build either. Release
 The repair adds logic in a frozen outline: at RTL freeze release 1.2 fills
 64.6% of the core and release 3.1 64.0%, over the 62% of the plans, and the
 floorplan checks of both report the figure, as the 150 MHz parts' do.
-Release 1.2 has 45,009 logic cells against release 1.1's 38,849 at
-synthesis, release 2.4 41,545 against release 2.3's 36,669, and release 3.1
-24,815 against 21,702. The strip-domain scan chain of the eight-beam parts
-holds 839 flops against the limit of 850. Release 1.2 draws 66.13 mW on
-``workload`` against release 1.1's 58.50 mW: the repair adds 1,314
+Release 1.2 has 44,884 logic cells against release 1.1's 38,849 at
+synthesis, release 2.4 41,574 against release 2.3's 36,669, and release 3.1
+24,739 against 21,702 (sign-off's size check, run r24). The strip-domain scan chain of the eight-beam parts
+holds 840 flops against the limit of 850. Release 1.2 draws 66.42 mW on
+``workload`` against release 1.1's 58.50 mW: the repair adds 1,315
 registers, and release 1.2 keeps release 1.0's flow, which gates no clock
-from synthesis. Release 2.4 draws 62.68 mW on ``workload_trim`` against
-release 2.3's 56.51 mW and misses its goal of 57.4 mW: of the 1,325
+from synthesis. Release 2.4 draws 63.24 mW on ``workload_trim`` against
+release 2.3's 56.51 mW and misses its goal of 57.4 mW: of the 1,326
 registers that the repair adds, 669 are the strip side's pending-beat
-slots and registered beats, and clock, sequential and combinational power
-rise by 1.56, 3.05 and 1.55 mW.
+slots and registered beats, and clock, sequential and combinational
+power rise by 1.92, 3.13 and 1.66 mW (run r24). Release 3.1 draws 40.20
+mW against release 3.0's 35.70 mW.
 
 Release 2.4's flow holds the channel between the two residue rows to 40%
 cell density while placement spreads the cells
@@ -965,15 +972,39 @@ LINE_START a core cycle past the launch, so the hold repair padded it with
 some 20 ns of delay cells and setup fell to +0.189 ns, under the +0.2 ns
 goal.
 
-Releases 1.2 and 3.1 need neither: their routes have no pin near the slew
-limit. The slew ECO on the routed layout (``flow/slew_eco.tcl``), which
-buffered two nets of release 3.1 in run r21, is set in no build; it ran up
-to commit fc08454.
+Release 2.4's flow also removes, before placement, the buffers through
+which the netlist drives each scan output from a constant. The stitched
+chains leave them driving nets that keep the ports' names, and in run r24's
+first layout a repair strung them into the buffering of the constant:
+sign-off's structure check found two scan outputs with drivers that can
+fight, and its equivalence check four response bits (``s_axi_bresp``,
+``s_axi_rresp``) that differ from the netlist. Release 3.1's flow has
+removed them since its first layout.
 
-Every own check of the current parts passes in run r23 but release 2.4's
-``g150t-own-fill-timing``, which stays listed: setup +0.186 ns with the GDS
-fill on the flow's copy of the extraction (+0.241 ns without it), under the
-own +0.2 ns target (run r22's layout: +0.147 ns). Release 2.4's
+Release 3.1's flow holds its residue channel to 40% in the same way since
+run r24 (``b4/flow/place_start.tcl``). Its first layout of run r24 filled
+the channel to 52%, and a repair's buffer pair across the lower residue
+row was routed 1.5 mm round the row's west end, 1.14 ns at the far pin,
+with four more pins over the slew limit. With the hold two nets were still
+led round (a macro clock net tapped below both rows and routed 1,124 um,
+and a net routed 1,987 um), so release 3.1's build runs the slew ECO on the routed layout
+again (``flow/slew_eco.tcl``, ``SLEW_ECO = 1``), as it did up to commit
+fc08454. The macro clock net was the one that the own check
+``b4-macro-clocks`` then failed on: the electrical repair had split it,
+sized its buffer from ``sg13g2_buf_8`` down to ``sg13g2_buf_1``, and with
+the slew ECO's two buffers the SRAM's clock came 0.363 ns after its
+earliest read register. Release 3.1's flow therefore keeps the macro clock
+buffers and their nets from every repair after the tree
+(``b4/flow/cts_tree_built.tcl``). The net then keeps its ``sg13g2_buf_8``
+and its slew stays under the limit, every macro leads its read registers
+by at least 0.126 ns, and the slew ECO buffers one net, routed 1,987 um,
+after which no load pin is over 95% of the limit. Release 1.2 needs
+neither: its route has no pin near the slew limit.
+
+Every own check of the current parts passes in run r24. Release 2.4's
+``g150t-own-fill-timing`` reads setup +0.204 ns with the GDS fill on the
+flow's copy of the extraction (+0.265 ns without it), over the own +0.2 ns
+target, where run r23's layout read +0.186 ns and run r22's +0.147 ns. Release 2.4's
 table of power against release 2.2 (``g150t-power-recovery``) needs
 release 2.2's ECO database and is not among its own checks; it stays in
 run r17's record. The power patch's own mutants run on ``workload``,
@@ -983,13 +1014,21 @@ Weaknesses of releases 1.2, 2.4 and 3.1:
 
 * The gap between the residue SRAMs stays full, and a net whose pins lie on
   both sides of a residue row is led round it. Release 2.4's channel
-  density holds them off in its present layout; releases 1.2 and 3.1 have
-  no such hold, and a later layout of either may need it. Sign-off's
-  electrical check would show it.
+  density holds them off in its present layout. Release 3.1's does not
+  hold them all, and its slew ECO mends what is left. Release 1.2 has no
+  such hold, and a later layout may need it. Sign-off's electrical check
+  would show it.
+* Release 3.1's macro clock step (release 2.0's ``cts_tree_built.tcl``)
+  picks a macro's clock tap by arrival alone, and in run r24 took two taps
+  below the lower residue row for the SRAMs of beam 3, above the upper
+  one. Kept from repairs, those nets hold their leads, but a later
+  layout could bring such a net over the slew limit, which sign-off's
+  electrical check would show.
 * The slew ECO, found by running it on release 2.4's first layout of run
   r23: it judges an SRAM input against the cells' 0.75 ns, where sign-off
   allows 0.595 ns at the slow corner and 0.476 ns at the typical one; it
   stops on a net with two slow loads, since the first buffer takes the
   net's route; it cannot buffer a load that the flow keeps from repairs
   (the read registers); and its buffer halfway along the route adds load
-  to a weak driver. It is in no build.
+  to a weak driver. It runs in release 3.1's build, where none of these
+  cases arose in run r24.

@@ -572,7 +572,7 @@ by placement. In shift mode every flop runs on core_clk, so chains need no
 lockup latches. Each chain holds at most 850 flops, and no chain ends on a
 synchronizer's first stage or passes from a flop that launches a generated
 clock. There are 16 chains: 15 of core and register flops (at most 516 in
-releases 1.2 and 2.4), and one of the strip-domain flops (839 with the
+releases 1.2 and 2.4), and one of the strip-domain flops (840 with the
 pending-beat slots, 232 before the repair), whose ports are timed against
 strip_clk in function. The four-beam derivative has 8 chains of at most 647
 flops. In test mode the reset synchronizers and the core reset sequencer

@@ -596,6 +596,13 @@ derives the expected bits from the bitmap itself.
      - a one-beat line left on the pins for one to three strip edges after
        ``rst_strip_n`` falls just after ``strip_ready`` rose, the pin low for
        6 to 20 core cycles: STATUS 400 core cycles later shows no STRIP_ERROR
+   * - ``strip_error_clear``
+     - two one-beat lines on two beams, 4 to 7 strip cycles apart, with a
+       write of 0x100 to STATUS moved across them in steps of one core
+       cycle at eight strip phases: STATUS 120 core cycles later shows
+       STRIP_ERROR whenever the second line was taken after the write's
+       BVALID; every gap must have cases with BVALID between the lines,
+       and a clear ahead of both lines or after both must read 1 or 0
    * - ``line_start``
      - sweeps print lines LINE_START + B n + b with LINE_START as it was at
        the rise of RUN and at the release of the core reset, whatever is
@@ -615,15 +622,30 @@ Run r20 ran every test on the parts before the repair (releases 1.1, 2.3 and
 in both simulators (36 runs), for example ``sweep 1 starts 2125 core cycles
 after sweep 0`` on release 2.3 and ``STATUS reads 0x00000000 7710 register
 cycles after BIST_GO``. After, all 42 runs passed on releases 1.2, 2.4 and
-3.1, and with the two reset port tests all 54 pass in run r23.
+3.1, with the two reset port tests all 54 passed in run r23, and with
+``strip_error_clear`` all 60 pass in run r24.
 ``make rules-tests-unrepaired`` keeps that failure as a step of CI: it runs
-the six fault tests on release 1.1's RTL and passes only if every one fails.
+the seven fault tests (the six and ``strip_error_clear``) on release 1.1's
+RTL and passes only if every one fails.
 The two reset port tests came later (run r23). On the repaired RTL before
 its port gates were mended they failed on every current part in both simulators (12
 runs), with ``BVALID 1 2.25 core cycles after rst_reg_n fell, with
 rst_reg_n low`` and ``STATUS reads 0x00000102 with STRIP_ERROR set, for a
 beat that was never taken``, and they pass after it. Releases 1.1, 2.3 and
 3.0 pass them, since their register and strip domains reset at the pin.
+
+``strip_error_clear`` came with the mend of the stream error crossing
+(run r24). On the repaired RTL before that mend it failed on every current
+part in both simulators, with 139 (1.2), 171 (2.4) and 141 (3.1) cases
+reading STRIP_ERROR 0, for example ``beam 0 taken at core edge 112470,
+BVALID at core edge 112474, beam 1 taken at core edge 112478 (5 strip
+cycles after the first) ... STATUS 0x00000002`` on release 2.4, and at
+every gap from 4 to 7 strip cycles once BVALID came four or more core
+edges after the first line. After the mend it passes on all three, with
+1,571, 1,613 and 1,578 swept cases, 232, 265 and 234 of them with BVALID
+between the lines, and no case reading 0. It fails on release 1.1's RTL
+too, which has the same crossing, and is one of the fault tests of
+``make rules-tests-unrepaired``.
 
 ``make rules-mutants RULES_PART=1.2`` (``2.4``, ``3.1``; each part's
 ``rules-tests`` own check runs it) applies the six mutants of

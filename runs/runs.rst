@@ -230,3 +230,12 @@ give cause, fix and figures.
      - 0
      - 68.7% placed (releases 1.2 and 2.4)
      - r23_port_mend.rst
+   * - r24
+     - stream errors kept across a clear; the three current parts laid out again (release 2.4's dead scan-output buffers removed, release 3.1's residue channel held to 40%, its slew ECO back and its macro clocks kept from repairs); ``make signoff`` from fresh clones of cadbbfa and 8e26e8a
+     - 0.368 (sign-off, release 2.4)
+     - 0
+     - 0.111 (fast, release 1.2)
+     - 0
+     - 0
+     - 68.7% placed (release 1.2)
+     - r24_error_crossing.rst

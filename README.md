@@ -12,7 +12,8 @@ outline, and a four-beam derivative, `spot_engine_b4`, with 16 SRAMs at
 
 The current parts carry one repair of the RTL (sweep rate and strip ready
 rule, strip and register resets with their ports closed at the pins,
-LINE_START sampling, BIST status) and were laid out again from RTL:
+LINE_START sampling, BIST status, stream errors kept across a clear of
+STRIP_ERROR) and were laid out again from RTL:
 
 * release 1.2 (`spot_engine_130`), release 1.1's function at 130 MHz,
   pin for pin with releases 1.0 and 1.1,
@@ -26,40 +27,48 @@ Releases 1.0 to 2.3 and 3.0 came before the repair (see Earlier releases).
 
 ## Targets and results
 
-The current parts were judged in run r23: `make signoff` from a fresh
-clone of commit 1e6fe01 (every release rebuilt, the three current parts'
-whole sign-off runs, own checks and manifests), with releases 1.2 and 3.1
-also judged on the main build. No part is **signed off**. Releases 1.2
-and 3.1 end SIGNOFF OPEN on DRC rule TM2.c alone, a `tool:` item (1.2: 28
-passed in the clone, 29 on the main build, where sign-off's lock check
-also runs; 3.1: 27 passed in the clone, 28 on the main build). Release 2.4 ends SIGNOFF FAIL on its power goal,
-62.68 mW on `workload_trim` against 57.4 mW, with TM2.c open (27 passed);
-the miss is listed in `signoff/pending` since that run (Open items).
-Slack is the worst over the corners and modes that sign-off times
-(slow 1.08 V 125 C, typical, fast 1.32 V -40 C; func, bist, shift), with
-5% derates, 3% setup uncertainty and 50 ps hold uncertainty in.
+The current parts were judged in run r24. A fresh clone of commit
+cadbbfa ran `make signoff` (every release rebuilt, the three current
+parts' whole sign-off runs, own checks and manifests), and since release
+3.1's layout changed after it, a fresh clone of commit 8e26e8a ran `make
+signoff CURRENT_PARTS=3.1` (every release rebuilt and compared with its
+manifest, release 3.1's whole run and own checks). No part is **signed
+off**. Releases 1.2 and 3.1 end SIGNOFF OPEN on DRC rule TM2.c alone, a
+`tool:` item (1.2: 29 passed; 3.1: 28 passed). Release 2.4 ends
+SIGNOFF OPEN with 28 passed, on TM2.c and on its power goal, 63.24 mW on
+`workload_trim` against 57.4 mW, a miss listed in `signoff/pending`
+(Open items). Slack is the worst over the corners and modes that sign-off
+times (slow 1.08 V 125 C, typical, fast 1.32 V -40 C; func, bist, shift),
+with 5% derates, 3% setup uncertainty and 50 ps hold uncertainty in.
 
 | target | release 1.2 (130 MHz) | release 2.4 (150 MHz, trim) | release 3.1 (four beams, 130 MHz) | check |
 |---|---|---|---|---|
-| core clock | 7.692 ns: setup slack +0.440 ns | 6.666 ns: setup slack +0.406 ns (goal at least +0.2 ns) | 7.692 ns: setup slack +0.836 ns | sign-off slack, goals |
-| hold, at least 0 in every mode | +0.117 ns | +0.105 ns | +0.126 ns | sign-off slack |
+| core clock | 7.692 ns: setup slack +0.437 ns | 6.666 ns: setup slack +0.368 ns (goal at least +0.2 ns) | 7.692 ns: setup slack +0.852 ns | sign-off slack, goals |
+| hold, at least 0 in every mode | +0.111 ns | +0.114 ns | +0.130 ns | sign-off slack |
+| timing with the GDS fill and decap in place | setup at least +0.551 ns, hold at least +0.120 ns | setup at least +0.204 ns (own target +0.2 ns), hold at least +0.119 ns | setup at least +0.994 ns, hold at least +0.097 ns | own check `g130-fill-timing`, `g150t-own-fill-timing`, `b4-fill-timing` (the flow's copy of sign-off's extraction, with the fill) |
+| port budgets (strip 4.5, pixel 3.1, AXI 8.5 ns, test half period) | met: outputs +1.516 ns setup, +0.138 ns hold; port register skew at most 0.132 ns (limit 0.5) | met: outputs +0.842 ns, +0.188 ns; skew at most 0.117 ns | met: outputs +1.392 ns, +0.162 ns; skew at most 0.105 ns | sign-off slack (port paths), clocks |
 | throughput, 2,048 cycles between sweep starts | 2,048 (15.75 us) | 2,048 (13.65 us) | 2,048 (15.75 us) | sign-off bench and goals; rule test `sweep_period` |
 | strip stream | 65% of a sweep, any interleaving; a one-line lead taken | 76% of a sweep | 33% of a sweep | interface document; rule test `sweep_period` |
 | ports closed while a reset pin is low | BVALID, RVALID 0; no beat taken | the same | the same | rule tests `reg_reset_response`, `strip_reset_beat` |
+| stream errors after a clear of STRIP_ERROR | every one sets it | the same | the same | rule test `strip_error_clear` |
 | slew, capacitance, fanout | 28 of 28 | 28 of 28 | 28 of 28 | sign-off electrical |
-| peak power, slow corner | 66.13 mW on `workload` (release 1.1: 58.50 mW) | 62.68 mW on `workload_trim` (goal at most 57.4 mW, missed, listed; release 2.3: 56.51 mW) | 40.74 mW on `workload` (release 3.0: 35.70 mW) | sign-off power, goals |
-| static drop per rail, at most 1.6% | 0.389% VDD, 0.373% VSS | 0.459% VDD, 0.435% VSS | 0.286% VDD, 0.327% VSS | sign-off ir |
+| peak power, slow corner | 66.42 mW on `workload` (release 1.1: 58.50 mW) | 63.24 mW on `workload_trim` (goal at most 57.4 mW, missed, listed; release 2.3: 56.51 mW) | 40.20 mW on `workload` (release 3.0: 35.70 mW) | sign-off power, goals |
+| idle standard-cell power, at most 15% of full load | 4.2% (2.14 of 50.81 mW) | 5.7% (2.49 of 43.96 mW) | 5.3% (1.62 of 30.82 mW) | own check `g130-check-idle-power`, `g150t-check-idle-power`, `b4-check-idle-power` |
+| static drop per rail, at most 1.6% | 0.422% VDD, 0.378% VSS | 0.486% VDD, 0.456% VSS | 0.320% VDD, 0.307% VSS | sign-off ir |
+| decap, at least 5% of row area | 5.43% of the rows, 11.1% of the free row area | 5.50%, 11.2% | 5.50%, 10.8% | own check `layout-checks` (`check-decap`) of each part |
+| spare groups, one in every 150 um square of logic | 218 groups over 195 squares of logic | 218 over 192 | 125 over 111 | own check `layout-checks` (`check-spares`) of each part |
 | outline and pins | release 1.1's (frozen check 4 of 4) | release 2.1's (frozen check 4 of 4) | release 3.0's, 2,081.76 x 1,561.14 um | sign-off frozen, goals |
-| utilization | 64.6% at freeze (plan 62%), 68.7% placed | 68.7% placed | 64.0% at freeze (plan 62%), 68.8% placed | sign-off size; own check `check_floorplan` |
-| cells | 45,009 (release 1.1: 38,849 at synthesis) | 41,545 (release 2.3: 36,669) | 24,815 (release 3.0: 21,702) | sign-off size |
+| utilization | 64.6% at freeze (plan 62%), 68.7% placed | 68.6% placed | 64.0% at freeze (plan 62%), 68.4% placed | sign-off size; own check `check_floorplan` |
+| cells | 44,884 (release 1.1: 38,849 at synthesis) | 41,574 (release 2.3: 36,669) | 24,739 (release 3.0: 21,702) | sign-off size |
 | antennas, router DRC, DRC, LVS | 0, 0, clean but TM2.c, clean | 0, 0, clean but TM2.c, clean | 0, 0, clean but TM2.c, clean | sign-off antenna, routing, drc, lvs |
 | equivalence | equivalent to the repaired RTL | equivalent, scan_en and test_mode at 0 | equivalent | sign-off equiv |
+| scan, chains of at most 1,000 (850 by design) | 16 chains, longest 840 | 16 chains, longest 840; all 122 clock gates' test enables on test_mode | 8 chains, longest 647 | own check `g130-scan-shift`, `g150t-chains`, `g150t-gate-test-enable`, `b4-scan-shift` |
+| BIST in netlist simulation, within 50,000 cycles | 15,422 cycles, 24 SRAMs | 15,422 cycles; 24 injected faults found | 15,422 cycles, 16 SRAMs; 16 injected faults found | sign-off bench and gatesim; own check `g130-bist-netlist`, `g150t-bist-netlist`, `g150t-bist-faults`, `b4-bist-netlist`, `b4-bist-faults` |
 | mutants, 26 of 30 and 14 of 20 | 26 of 30, 17 of 20 | 26 of 30, 18 of 20 | 26 of 30, 17 of 20 | sign-off mutants; own check `rules-tests` (the reset ports' 6 of 6) |
-| coverage, 90% of lines and branches | 98.8%, 97.9% | 98.9%, 97.8% | 98.9%, 98.0% | sign-off coverage |
-| BIST | 15,422 cycles | 15,422 cycles | 15,422 cycles | sign-off bench |
-| rule tests of the repair (9) | 9 of 9 in both simulators | 9 of 9 | 9 of 9 | own check `rules-tests` |
+| coverage, 90% of lines and branches | 98.7%, 97.7% | 98.7%, 97.6% | 98.7%, 97.8% | sign-off coverage |
+| rule tests of the repair (10) | 10 of 10 in both simulators | 10 of 10 | 10 of 10 | own check `rules-tests` |
 | core reset entry, at most 64 cycles | 55 | 55 | 37 | rule test `core_entry` |
-| own checks | 11 of 11 | 17 of 18 (`g150t-own-fill-timing` +0.186 ns with the fill, listed) | 17 of 17 | `make checks-1.2`, `-2.4`, `-3.1` |
+| own checks | 11 of 11 | 18 of 18 | 17 of 17 | `make checks-1.2`, `-2.4`, `-3.1` |
 
 ### Earlier releases
 
@@ -120,17 +129,23 @@ goal on its own workload and its own register clock skew limit.
 | 2.1 | a3d743d | run r15 | the 150 MHz grade with clock gates from synthesis, `spot_engine_150lp`, pin for pin with release 2.0 |
 | 2.2 | e59c05a | run r16 | the beam trim, a functional ECO on release 2.1's final routed database, `spot_engine_trim`; commit 0b9fcbf adds two bench runs for the trim's own mutant check |
 | 2.3 | a412065 | runs r17 and r18 | release 2.2's function built from RTL with a power patch, `spot_engine_150t`, pin for pin with release 2.2; judged on the main build at 4fdab8f (r17) and from a fresh clone of a412065, whose views equal run r17's manifest (r18) |
-| 1.2 | 1e6fe01 | run r23 | release 1.1's function with the RTL repair, built from RTL, `spot_engine_130`, pin for pin with release 1.1 |
-| 2.4 | 1e6fe01 | run r23 | release 2.3's function with the RTL repair, `spot_engine_150t`, pin for pin with releases 2.1 to 2.3 |
-| 3.1 | 1e6fe01 | run r23 | the four-beam derivative with the RTL repair, `spot_engine_b4`, in release 3.0's outline |
+| 1.2 | cadbbfa | run r24 | release 1.1's function with the RTL repair, built from RTL, `spot_engine_130`, pin for pin with release 1.1 |
+| 2.4 | cadbbfa | run r24 | release 2.3's function with the RTL repair, `spot_engine_150t`, pin for pin with releases 2.1 to 2.3 |
+| 3.1 | 8e26e8a | run r24 | the four-beam derivative with the RTL repair, `spot_engine_b4`, in release 3.0's outline |
 
-A clone may hold no tags, so this table is the record. The current parts'
-layouts before the port gates of the repair were mended are those of
-commits 93eb0a5 (1.2 and 2.4, runs r20 to r22) and 3d3060a (3.1, with its
-slew ECO, runs r21 and r22). Releases 1.1, 2.2,
-2.3 and 3.0 and the ECOs that made releases 1.1 and 2.2 are rebuilt at
-commit 04b07e8; the later commits build releases 1.0, 2.0 and 2.1 and the
-current parts. Each release's build, configuration, own checks
+A clone may hold no tags, so this table is the record. Releases 1.2, 2.4
+and 3.1 build the same views at 8e26e8a as at cadbbfa, and release 3.1's
+at cadbbfa are those of its superseded layout. The current parts' layouts
+before the stream error mend are those of commit 1e6fe01 (run r23), and
+before the port gates of the repair were mended those of commits 93eb0a5
+(1.2 and 2.4, runs r20 to r22) and 3d3060a (3.1, with its slew ECO, runs
+r21 and r22). Releases 1.1, 2.2, 2.3 and 3.0 are rebuilt at commit
+04b07e8, and so are the ECOs that no current build needs: the count-wrap
+and beam-trim ECOs that made releases 1.1 and 2.2 (`eco/count_wrap`,
+`eco/beam_trim`, `make build-1.1`, `make build-2.2`) and release 2.3's
+fill ECO (`grade150t/fill_eco`, `make g150t-fill-eco`). They stay in the
+tree, outside the build and CI. The later commits build releases 1.0, 2.0
+and 2.1 and the current parts. Each release's build, configuration, own checks
 and weaknesses are in [doc/releases.rst](doc/releases.rst).
 
 ## Open items
@@ -144,18 +159,17 @@ and weaknesses are in [doc/releases.rst](doc/releases.rst).
   density is 0%, and every other density rule passes. `make
   check_floorplan` stands in: it fails if the placed design or the abstract
   draws anything on TopMetal2.
-* `spot_engine_150t:goals:power_mw`, a miss: release 2.4 draws 62.68 mW on
+* `spot_engine_150t:goals:power_mw`, a miss: release 2.4 draws 63.24 mW on
   `workload_trim` at the slow corner against the locked goal of 57.4 mW
-  (release 2.3: 56.51 mW). The RTL repair adds 1,325 registers, 669 of
-  them the strip side's pending-beat slots and registered beats, and
-  sign-off's power rises by 1.56 mW of clock, 3.05 mW of sequential and
-  1.55 mW of combinational power. No power recovery was made for the
-  repair.
-* Own check that fails and stays listed on the current parts: release
-  2.4's `g150t-own-fill-timing` (setup +0.186 ns with the GDS fill on the
-  flow's copy of the extraction, under the own +0.2 ns target; sign-off's
-  own extraction, without the fill, gives +0.406 ns). Every other own
-  check passes (run r23).
+  (run r24; release 2.3: 56.51 mW). The RTL repair adds 1,326 registers,
+  669 of them the strip side's pending-beat slots and registered beats,
+  and sign-off's power rises by 1.92 mW of clock, 3.13 mW of sequential
+  and 1.66 mW of combinational power (14.79, 32.53 and 11.09 mW). No power
+  recovery was made for the repair.
+* Own checks of the current parts in run r24: every own check passes (release 1.2 11 of 11,
+  release 2.4 18 of 18, release 3.1 17 of 17). Release 2.4's
+  `g150t-own-fill-timing`, listed in run r23 at +0.186 ns, reads +0.204 ns
+  with the GDS fill on the new layout, over its own +0.2 ns target.
 
 Items of the earlier releases, which stay as released:
 
@@ -199,17 +213,19 @@ Items of the earlier releases, which stay as released:
   55 cycles in a zero-delay simulation, and about 58 are expected with
   timed clocks.
 * Weaknesses of the current layouts (Releases, Releases 1.2, 2.4 and 3.1):
-  a net whose pins lie on both sides of a residue row is led round it, and
-  only release 2.4's flow holds the residue channel's density down; the
-  slew ECO that made release 3.1 up to commit fc08454 is in no build, and
-  its weaknesses found in run r23 are listed there.
+  a net whose pins lie on both sides of a residue row is led round it.
+  Releases 2.4 and 3.1 hold the residue channel's density down, and
+  release 3.1's build runs the slew ECO (`flow/slew_eco.tcl`) again for
+  the nets still led round, whose own weaknesses are listed there; release
+  1.2 has no such hold. Release 3.1's macro clock step picks a tap by
+  arrival alone, and two of its SRAMs' clocks cross both residue rows.
 * Weakness of the reset port tests found by reasoning: a mutant that takes
   BREADY (or RREADY) while `rst_reg_n` is low survives them, since the
   domain's own reset clears the response four core edges later and no port
   shows the difference.
-* Release runs (`--release`) were not run on the layouts of run r23; those
-  of run r22, on the layouts before the port mend, ended SIGNOFF FAIL on
-  their listed items alone.
+* Release runs (`--release`) were not run on the layouts of runs r23 and
+  r24; those of run r22, on the layouts before the port mend, ended
+  SIGNOFF FAIL on their listed items alone.
 * Not run: chip-level timing with the views.
 
 ## Building and testing
@@ -218,8 +234,9 @@ The test command is `make ci` (what `.ci/run` calls). It runs six chains
 side by side and three steps after them, and ends with a line `N passed, N
 failed, of M steps`; it has 47 steps since the current parts took the
 place of releases 1.1, 2.2, 2.3 and 3.0 (Build and test, Continuous
-integration). Run r23's clean clone of 1f9bd7d passed 47 of 47 in 35
-minutes on this machine (15 cores, 47 GB).
+integration). Run r24's clean clone of 8e26e8a passed 47 of 47 in 50
+minutes on this machine (15 cores, 47 GB), beside the run's two sign-off
+clones.
 CI needs about 21 GB of free disk for its build folder; `make ci` prints the
 free disk and memory first. One CI run of commit c6b21bb failed with chain
 1 stopped inside the layout checks while the machine had 13 GB of disk
@@ -233,11 +250,13 @@ each (`SIGNOFF_CORES`), with each run's log and peak memory in
 timing-model table (each whatever the others gave), compares releases
 1.0, 2.0, 2.1 and the current parts with their manifests, and writes a line
 for each check to `build/logs/signoff_summary.txt`. It needs 25 GB of free
-memory, 12 free cores and about 31 GB of disk. Run r23, a fresh clone of
-1e6fe01 with `SIGNOFF_CORES=8`, took 159 minutes on this machine (builds
-25, the three sign-off runs 38, 38 and 21 minutes at peaks of 25, 25 and
-14 GB, own checks 36) and exited 2 on release 2.4's listed power goal and
-own check alone; every release equals its manifest.
+memory, 12 free cores and about 31 GB of disk. In run r24 a fresh clone of
+cadbbfa with `SIGNOFF_CORES=8` took 113 minutes with release 3.1's whole
+run and own checks stopped (builds 22, the runs of releases 1.2 and 2.4
+31 and 31 minutes at peaks of 25 and 24 GB, own checks 34), and a
+fresh clone of 8e26e8a with `CURRENT_PARTS=3.1` took 53 minutes (release
+3.1's run 22 minutes at a peak of 14 GB) and exited 0. Every release
+equals its manifest in both.
 
 The project needs these installed tools:
 
