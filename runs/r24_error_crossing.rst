@@ -219,7 +219,9 @@ CI
 
 A clean clone of commit 8e26e8a, ``env -u HOME HOME= .ci/run``, passed 47
 of 47 steps in 50 minutes (22:48 to 23:38 UTC), beside the two sign-off
-clones.
+clones. A clean clone of bf2d2a2, which adds only this record, the
+documents and the pictures, passed 47 of 47 in 33 minutes (23:49 to 00:22
+UTC).
 
 Not run
 -------

@@ -236,7 +236,7 @@ failed, of M steps`; it has 47 steps since the current parts took the
 place of releases 1.1, 2.2, 2.3 and 3.0 (Build and test, Continuous
 integration). Run r24's clean clone of 8e26e8a passed 47 of 47 in 50
 minutes on this machine (15 cores, 47 GB), beside the run's two sign-off
-clones.
+clones, and a clean clone of bf2d2a2 (documents added) in 33 minutes.
 CI needs about 21 GB of free disk for its build folder; `make ci` prints the
 free disk and memory first. One CI run of commit c6b21bb failed with chain
 1 stopped inside the layout checks while the machine had 13 GB of disk
